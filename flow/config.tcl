@@ -30,8 +30,8 @@ set hold_corner ff_n40C_1v95
 
 # synthesis
 set synth_corner ss_100C_1v60
-# ABC stretches every path to its target, so give it the period less clock-to-q, setup, uncertainty and wires
-set synth_delay_target_ps 8000
+# ABC maps for delay and recovers area only where that keeps delay (flow/abc_map.abc)
+set synth_abc_script flow/abc_map.abc
 set synth_driver sky130_fd_sc_hd__buf_4
 set synth_load_ff 10
 

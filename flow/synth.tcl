@@ -3,12 +3,20 @@
 yosys -import
 source flow/config.tcl
 
+# SYNTH_TOP and SYNTH_OUT let flow/unit_sta.sh synthesize one unit alone with the same script
+if {[info exists env(SYNTH_TOP)]} {
+  set design_name $env(SYNTH_TOP)
+}
+set out_dir build/synth
+if {[info exists env(SYNTH_OUT)]} {
+  set out_dir $env(SYNTH_OUT)
+}
 set cell_lib $cell_lib_dir/sky130_fd_sc_hd__$synth_corner.lib
 set dont_use_args {}
 foreach pattern $dont_use {
   lappend dont_use_args -dont_use $pattern
 }
-file mkdir build/synth/reports
+file mkdir $out_dir/reports
 
 # read kit cells and macros as black boxes
 puts "synth: reading [llength $env(RTL_FILES)] RTL files"
@@ -35,23 +43,27 @@ opt -purge
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
-# map flops, then logic to the clock period with ABC's default script
+# map flops, then logic with the project's ABC script
 puts "synth: mapping"
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 setundef -zero
-set constraints [open build/synth/abc.constr w]
+set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell $synth_driver"
 puts $constraints "set_load [expr {$synth_load_ff / 1000.0}]"
 close $constraints
-abc -liberty $cell_lib {*}$dont_use_args -constr build/synth/abc.constr -D $synth_delay_target_ps
+set abc_script $synth_abc_script
+if {[info exists env(SYNTH_ABC_SCRIPT)]} {
+  set abc_script $env(SYNTH_ABC_SCRIPT)
+}
+abc -liberty $cell_lib {*}$dont_use_args -constr $out_dir/abc.constr -script $abc_script
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell $tie_master HI -locell $tie_master LO
 
 # check and report per unit
-tee -o build/synth/reports/check.txt check -assert -mapped
-tee -o build/synth/reports/stat.txt stat -liberty $cell_lib
+tee -o $out_dir/reports/check.txt check -assert -mapped
+tee -o $out_dir/reports/stat.txt stat -liberty $cell_lib
 
-write_verilog -noattr -noexpr -nohex -nodec build/synth/$design_name.v
-puts "synth: wrote build/synth/$design_name.v"
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/$design_name.v
+puts "synth: wrote $out_dir/$design_name.v"
