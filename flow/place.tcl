@@ -36,6 +36,12 @@ repair_design
 global_connect
 stage_done "place: repair_design"
 
+# Size and buffer the setup paths at the slow corner. Without it, weak drivers on long nets left clk_core at
+# -7.40 ns; one pass took it to -0.66 ns in two minutes.
+repair_timing -setup -skip_last_gasp
+global_connect
+stage_done "place: repair_timing"
+
 # legalize
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring

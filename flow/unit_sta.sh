@@ -34,6 +34,7 @@ set_load 0.010 [all_outputs]
 set_input_delay [expr {0.3 * $period}] -clock clk [delete_from_list [all_inputs] [get_ports clk]]
 set_output_delay [expr {0.3 * $period}] -clock clk [all_outputs]
 set_max_transition 1.5 [current_design]
+set_max_fanout 24 [current_design]
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s*}
 buffer_ports
 repair_design
