@@ -55,9 +55,11 @@ Views
 Synthesis
    Yosys reads the RTL with ``read_slang`` in the order of ``design.json`` and keeps every module, so that the units
    keep their names in timing reports and placement. OpenROAD flattens the netlist on reading, with ``/`` between
-   the levels. Multipliers are Booth encoded, carry chains are mapped to Han-Carlson prefix adders, and ABC's default
-   script maps at the slow corner to a delay target of 8.0 ns, the clk_core period less clock-to-q, setup,
-   uncertainty and wires (run record Placement 1 gives the reasons). Every flop bit is named after its
+   the levels. Multipliers are Booth encoded, carry chains are mapped to Han-Carlson prefix adders, and ABC maps
+   at the slow corner with the project's script ``flow/abc_map.abc``, which maps for delay and recovers area only
+   where delay allows. ABC's default script with a delay target recovered area until every path of a unit was as
+   long as its longest one (run record Synthesis 2). ``flow/unit_sta.sh MODULE`` synthesizes one unit alone with
+   the same script and times it at ss_100C_1v60 with no wires, which is the quick check while pipelining. Every flop bit is named after its
    register (``stage1_q[3]_reg``), so that constraints and equivalence checks can find it. Tie cells replace
    constants.
 
@@ -75,7 +77,8 @@ Placement
    Global placement runs at a target density of 0.5, without routability mode. Timing-driven placement is a
    setting (``place_timing_driven``). It is off while the RTL is well above its planned size, because each of its
    net reweightings repairs the whole design once, which at the present size takes longer than the rest of the
-   stage. Global placement is followed by ``repair_design``, detailed placement and ``check_placement``. The stage
+   stage. Global placement is followed by ``repair_design``, one pass of ``repair_timing`` for setup at the slow
+   corner, detailed placement and ``check_placement``. The stage
    loads the setup corner alone, because ``repair_design`` with all three corners loaded is many times slower, so
    hold is judged after the clock tree. Setup is reported at ss_100C_1v60 with placement parasitics and ideal
    clocks, for each clock and for the recovery checks (group ``asynchronous``) and the crossings (group ``path

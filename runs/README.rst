@@ -77,3 +77,23 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - 1,018,688 (cells)
      - ci-1.rst
+   * - synth-2
+     - 3cf6b24
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,154,552 (cells)
+     - synth-2.rst
+   * - place-3
+     - 02c3c47
+     - detailed placement
+     - -0.78
+     - -375
+     - not run
+     - not run
+     - not run
+     - 1,154,552 (cells)
+     - place-3.rst
