@@ -34,7 +34,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
 endef
 
-.PHONY: all views synth floorplan pdn place check-floorplan bench early ci clean FORCE
+.PHONY: all views synth floorplan pdn place check-floorplan bench early ci reset-sim latency pulse-width clean FORCE
 FORCE:
 
 all: place check-floorplan
@@ -95,6 +95,20 @@ early: build/place/4_place.odb
 
 # The test command of the README
 ci: bench check-floorplan early
+
+# own checks
+
+# Netlist and RTL from an unknown state through reset
+reset-sim: build/synth/beamdemod.v
+	tests/reset/run.sh
+
+# UW to first combined sample, on the workload and lagspread runs
+latency:
+	tests/latency/run.sh
+
+# Gated root phases in the stop and restart runs
+pulse-width:
+	tests/clockgate/run.sh
 
 clean:
 	rm -rf build/views build/synth build/floorplan build/pdn build/place
