@@ -32,7 +32,7 @@ module bd_covariance (
   localparam int SCALED = DIAG + 3;
 
   // Set that updates each field, two bits per field, field 0 lowest
-  localparam logic [31:0] FIELD_SET = 32'b11_11_10_10_10_10_01_01_01_01_00_00_11_11_00_00;
+  localparam logic [31:0] FIELD_SET = 32'b11_11_11_11_10_10_10_10_01_01_00_00_01_01_00_00;
 
   logic              beam3_word;
   logic              update_skip;
@@ -72,35 +72,36 @@ module bd_covariance (
   logic               product_write;
   logic               product_load;
 
+  logic signed [SUM-1:0] base [4];
   logic signed [SUM-1:0] lane [4];
   logic                  lane_valid;
   logic [1:0]            lane_set;
   logic [3:0]            lane_write;
-  logic [3:0]            lane_load;
 
   logic signed [SUM-1:0] running [2][16];
-  logic signed [SUM-1:0] lane_total [4][4];
   logic [3:0]            moved;
 
+  logic                  diag_ready;
   logic                  prepare;
   logic [3:0]            quarter;
+  logic [23:0]           noise_copy;
   logic [SCALED-1:0]     scaled_diag [4];
-  logic [SCALED-1:0]     diag_with_noise [4];
   logic [SCALED-1:0]     diag_any;
-  logic [4:0]            shift_next;
-  logic [4:0]            shift;
+  logic [3:0]            shift_next;
+  logic [3:0]            shift;
 
   logic [3:0]            take_delay [3];
   logic [3:0]            latch_mask;
   logic signed [SCALED-1:0] scale_in [4];
-  logic [15:0]           scale_out [4];
+  logic [15:0]           scaled_field [4];
 
   logic [15:0]           latched [4][16];
-  logic [4:0]            latched_shift [4];
+  logic [3:0]            latched_shift [4];
 
   logic                  bank_late;
   logic [15:0]           held [4][16];
-  logic [4:0]            held_shift [4];
+  logic [3:0]            held_shift [4];
+  logic [31:0]           burst_word [4];
 
   // Convert the delay line's I+Q and I-Q back to I and Q
   assign input_old_i = 10'(({old_sum[10], old_sum} + {old_diff[10], old_diff}) >>> 1);
@@ -187,6 +188,7 @@ module bd_covariance (
       product_valid <= 1'b0;
       lane_valid <= 1'b0;
       lane_write <= '0;
+      diag_ready <= 1'b0;
       prepare <= 1'b0;
       quarter <= '0;
     end else begin
@@ -196,6 +198,7 @@ module bd_covariance (
       for (int s = 0; s < 4; s++) begin
         lane_write[s] <= product_valid && product_write && product_set == 2'(s);
       end
+      diag_ready <= lane_valid && lane_set == 2'd1;
       prepare <= lane_valid && lane_set == 2'd3;
       quarter <= {quarter[2:0], prepare};
     end
@@ -214,7 +217,8 @@ module bd_covariance (
 
   // Route the operands of each set a cycle ahead
   // Multipliers 0 to 7 take the new sample time and 8 to 15 the old one, in the same pattern. The operands are
-  // registered so that the set decode and the routing do not sit in front of the multipliers.
+  // registered so that the set decode and the routing do not sit in front of the multipliers. The diagonals go in
+  // sets 0 and 1, so they are final three cycles before the last set and the block exponent has cycles of its own.
   always_comb begin
     logic [1:0] a;
     logic [1:0] b;
@@ -229,22 +233,22 @@ module bd_covariance (
         d = 2'd1;
       end
       2'd1: begin
-        // R02, R03
+        // R02, D2, D3
         a = 2'd0;
         b = 2'd2;
-        c = 2'd0;
+        c = 2'd2;
         d = 2'd3;
       end
       2'd2: begin
-        // R12, R13
-        a = 2'd1;
-        b = 2'd2;
+        // R03, R12
+        a = 2'd0;
+        b = 2'd3;
         c = 2'd1;
-        d = 2'd3;
+        d = 2'd2;
       end
       default: begin
-        // R23, D2, D3
-        a = 2'd2;
+        // R13, R23
+        a = 2'd1;
         b = 2'd3;
         c = 2'd2;
         d = 2'd3;
@@ -259,16 +263,16 @@ module bd_covariance (
       right_next[8 * half + 2] = half == 0 ? new_i_next[b] : old_i_next[b];
       left_next[8 * half + 3] = half == 0 ? new_i_next[a] : old_i_next[a];
       right_next[8 * half + 3] = half == 0 ? new_q_next[b] : old_q_next[b];
-      if (set_number_next == 2'd0 || set_number_next == 2'd3) begin
+      if (set_number_next == 2'd0 || set_number_next == 2'd1) begin
         // two diagonals
-        left_next[8 * half + 4] = half == 0 ? new_i_next[a] : old_i_next[a];
-        right_next[8 * half + 4] = half == 0 ? new_i_next[a] : old_i_next[a];
-        left_next[8 * half + 5] = half == 0 ? new_q_next[a] : old_q_next[a];
-        right_next[8 * half + 5] = half == 0 ? new_q_next[a] : old_q_next[a];
-        left_next[8 * half + 6] = half == 0 ? new_i_next[b] : old_i_next[b];
-        right_next[8 * half + 6] = half == 0 ? new_i_next[b] : old_i_next[b];
-        left_next[8 * half + 7] = half == 0 ? new_q_next[b] : old_q_next[b];
-        right_next[8 * half + 7] = half == 0 ? new_q_next[b] : old_q_next[b];
+        left_next[8 * half + 4] = half == 0 ? new_i_next[c] : old_i_next[c];
+        right_next[8 * half + 4] = half == 0 ? new_i_next[c] : old_i_next[c];
+        left_next[8 * half + 5] = half == 0 ? new_q_next[c] : old_q_next[c];
+        right_next[8 * half + 5] = half == 0 ? new_q_next[c] : old_q_next[c];
+        left_next[8 * half + 6] = half == 0 ? new_i_next[d] : old_i_next[d];
+        right_next[8 * half + 6] = half == 0 ? new_i_next[d] : old_i_next[d];
+        left_next[8 * half + 7] = half == 0 ? new_q_next[d] : old_q_next[d];
+        right_next[8 * half + 7] = half == 0 ? new_q_next[d] : old_q_next[d];
       end else begin
         // a second cross term
         left_next[8 * half + 4] = half == 0 ? new_i_next[c] : old_i_next[c];
@@ -301,51 +305,54 @@ module bd_covariance (
     product_load <= snap_load;
   end
 
-  // Form each lane's change, new terms minus old terms
-  // Lane 3 subtracts its second product in sets 1 and 2 (imaginary part) and adds it in sets 0 and 3 (diagonal).
-  always_ff @(posedge clk) begin
-    logic cross_set;
-    cross_set = product_set == 2'd1 || product_set == 2'd2;
-    lane[0] <= SUM'(product[0]) + SUM'(product[1]) - SUM'(product[8]) - SUM'(product[9]);
-    lane[1] <= SUM'(product[2]) - SUM'(product[3]) - SUM'(product[10]) + SUM'(product[11]);
-    lane[2] <= SUM'(product[4]) + SUM'(product[5]) - SUM'(product[12]) - SUM'(product[13]);
-    if (cross_set) begin
-      lane[3] <= SUM'(product[6]) - SUM'(product[7]) - SUM'(product[14]) + SUM'(product[15]);
-    end else begin
-      lane[3] <= SUM'(product[6]) + SUM'(product[7]) - SUM'(product[14]) - SUM'(product[15]);
-    end
-    lane_set <= product_set;
-    for (int s = 0; s < 4; s++) begin
-      lane_load[s] <= product_load && product_set == 2'(s);
-    end
-  end
-
-  // Add each lane to its running sum
-  // Set 0 holds lanes R01re, R01im, D0, D1; set 1 R02, R03; set 2 R12, R13; set 3 R23, D2, D3.
+  // Pick the sum that each lane updates
+  // Set 0 holds lanes R01re, R01im, D0, D1; set 1 R02, D2, D3; set 2 R03, R12; set 3 R13, R23.
   function automatic int lane_field(int set, int l);
     case (set)
       0: return l < 2 ? 4 + l : l - 2;
-      1: return 6 + l;
-      2: return 10 + l;
-      default: return l < 2 ? 14 + l : l;
+      1: return l < 2 ? 6 + l : l;
+      2: return 8 + l;
+      default: return 12 + l;
     endcase
   endfunction
 
   // The even and odd sums trade places at every update of a field, so running[0] always holds the sum to update
-  // and running[1] the one just updated. No sample-time parity select then sits in front of the adders.
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      for (int l = 0; l < 4; l++) begin
-        lane_total[s][l] = (lane_load[s] ? SUM'(0) : running[0][lane_field(s, l)]) + lane[l];
+  // and running[1] the one just updated. No sample-time parity select then sits in front of the adders. The sum is
+  // read alongside the multiply, two cycles ahead of its write, which is safe because the same field was last
+  // written two or more cycles before the read.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      base[l] <= '0;
+      for (int s = 0; s < 4; s++) begin
+        if (set_number == 2'(s) && !snap_load) begin
+          base[l] <= running[0][lane_field(s, l)];
+        end
       end
     end
   end
 
+  // Add new terms and subtract old terms
+  // Lane 3 subtracts its second product in sets 2 and 3 (imaginary part) and adds it in sets 0 and 1 (diagonal).
+  always_ff @(posedge clk) begin
+    logic cross_set;
+    cross_set = product_set[1];
+    lane[0] <= base[0] + SUM'(product[0]) + SUM'(product[1]) - SUM'(product[8]) - SUM'(product[9]);
+    lane[1] <= base[1] + SUM'(product[2]) - SUM'(product[3]) - SUM'(product[10]) + SUM'(product[11]);
+    lane[2] <= base[2] + SUM'(product[4]) + SUM'(product[5]) - SUM'(product[12]) - SUM'(product[13]);
+    if (cross_set) begin
+      lane[3] <= base[3] + SUM'(product[6]) - SUM'(product[7]) - SUM'(product[14]) + SUM'(product[15]);
+    end else begin
+      lane[3] <= base[3] + SUM'(product[6]) + SUM'(product[7]) - SUM'(product[14]) - SUM'(product[15]);
+    end
+    lane_set <= product_set;
+  end
+
+  // Write the new sums
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (lane_write[s]) begin
         for (int l = 0; l < 4; l++) begin
-          running[1][lane_field(s, l)] <= lane_total[s][l];
+          running[1][lane_field(s, l)] <= lane[l];
           running[0][lane_field(s, l)] <= running[1][lane_field(s, l)];
         end
       end
@@ -367,28 +374,38 @@ module bd_covariance (
     end
   end
 
-  // Add NOISE to the diagonal and find the block exponent
-  // Every D is non-negative, so the bit length of the largest equals that of their OR.
-  always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      diag_with_noise[a] = SCALED'(running[1][a][DIAG-1:0]) + SCALED'(noise);
+  // Copy NOISE
+  // The adders read a local copy, so the wire from the register block ends at a flop. A write reaches the
+  // covariance one cycle later, which no firmware sequence can observe.
+  always_ff @(posedge clk) begin
+    noise_copy <= noise;
+  end
+
+  // Add NOISE to the diagonal once sets 0 and 1 are in
+  always_ff @(posedge clk) begin
+    if (diag_ready) begin
+      for (int a = 0; a < 4; a++) begin
+        scaled_diag[a] <= SCALED'(running[1][a][DIAG-1:0]) + SCALED'(noise_copy);
+      end
     end
-    diag_any = diag_with_noise[0] | diag_with_noise[1] | diag_with_noise[2] | diag_with_noise[3];
+  end
+
+  // Find the block exponent
+  // Every D is non-negative, so the bit length of the largest equals that of their OR. The exponent follows the
+  // diagonal one cycle later, and the next sample time's diagonal comes four cycles after this one at the earliest,
+  // so SHIFT holds through the last fetch.
+  always_comb begin
+    diag_any = scaled_diag[0] | scaled_diag[1] | scaled_diag[2] | scaled_diag[3];
     shift_next = '0;
     for (int j = 15; j < SCALED; j++) begin
       if (diag_any[j]) begin
-        shift_next = 5'(j - 14);
+        shift_next = 4'(j - 14);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (prepare) begin
-      for (int a = 0; a < 4; a++) begin
-        scaled_diag[a] <= diag_with_noise[a];
-      end
-      shift <= shift_next;
-    end
+    shift <= shift_next;
   end
 
   // Delay the correlator's peak takes to the scaling of their sample time
@@ -401,13 +418,14 @@ module bd_covariance (
     end
   end
 
-  // Scale four fields per cycle, the diagonal first
-  // A field that the next sample time has updated meanwhile is read from running[0], where its value moved.
+  // Fetch and scale four fields per cycle, a cycle ahead of their latch, the diagonal first
+  // A field that the next sample time has updated meanwhile is read from running[0], where its value moved. A
+  // field that moves at the fetch edge is still read correctly from running[1].
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      scale_in[l] = SCALED'($signed(scaled_diag[l]));
+      scale_in[l] = $signed(scaled_diag[l]);
       for (int q = 1; q < 4; q++) begin
-        if (quarter[q]) begin
+        if (quarter[q - 1]) begin
           if (moved[FIELD_SET[2 * (4 * q + l) +: 2]]) begin
             scale_in[l] = SCALED'(running[0][4 * q + l]);
           end else begin
@@ -415,7 +433,12 @@ module bd_covariance (
           end
         end
       end
-      scale_out[l] = 16'(scale_in[l] >>> shift);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      scaled_field[l] <= 16'(scale_in[l] >>> shift);
     end
   end
 
@@ -426,7 +449,7 @@ module bd_covariance (
         for (int q = 0; q < 4; q++) begin
           if (quarter[q]) begin
             for (int l = 0; l < 4; l++) begin
-              latched[k][4 * q + l] <= scale_out[l];
+              latched[k][4 * q + l] <= scaled_field[l];
             end
           end
         end
@@ -465,12 +488,19 @@ module bd_covariance (
   end
 
   // Register the selected record word
-  always_ff @(posedge clk) begin
-    if (cov_select[3]) begin
-      cov_word <= {27'd0, held_shift[cov_select[5:4]]};
-    end else begin
-      cov_word <= {held[cov_select[5:4]][2 * cov_select[2:0]], held[cov_select[5:4]][2 * cov_select[2:0] + 1]};
+  // The burst bits of the select come through the scheduler's record order, so they pick among four words
+  // already selected by the step bits.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      burst_word[k] = {held[k][2 * cov_select[2:0]], held[k][2 * cov_select[2:0] + 1]};
+      if (cov_select[3]) begin
+        burst_word[k] = {28'd0, held_shift[k]};
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cov_word <= burst_word[cov_select[5:4]];
   end
 
 endmodule
