@@ -253,18 +253,21 @@ takes at that edge, so that only the multiplier lies between the operand and pro
    * - 1
      - 2
      - R02
-     - R03
+     - D2, D3
    * - 2
      - 3
+     - R03
      - R12
-     - R13
    * - 3
      - 4
+     - R13
      - R23
-     - D2, D3
 
-Each set is multiplied in its cycle, combined into four lanes (new products minus old products) in the next, and added
-to the running sum in the one after. A running sum relies on subtracting exactly what it added 16 sample times
+The diagonals go in the first two sets, so they are final three cycles before the last set. Each set is multiplied in
+its cycle, and the four sums that it updates are read alongside. In the next cycle each lane adds its new products to
+its sum and subtracts its old products, and in the one after the new sums are written, so the running-sum flops load
+straight from the lane registers. A sum is read two cycles before its write, and the same field was last written at
+least two cycles before that read. A running sum relies on subtracting exactly what it added 16 sample times
 earlier, so it is restarted after reset, after a word with ``sample_gap`` or ``sample_restart`` and in the sample time
 of such a word. The update of that sample time is skipped, the next two updates load their sums, and the old sample
 is subtracted only from the 17th update on. ``R(e)`` is therefore exact whenever ``x(e - 14)`` is newer than the
@@ -273,11 +276,15 @@ last gap word, which holds for every latched ``e`` of a kept window because ``va
 Normalization and latch
 -----------------------
 
-Seven cycles after the beam 3 word, the covariance forms ``D_a = R_aa + NOISE`` of the sum just updated and the block
-exponent ``s = max(0, bitlength(m) - 15)`` with ``m = max(D_a)``. Because every ``D_a`` is non-negative, the bit
-length of ``m`` equals that of ``D0 | D1 | D2 | D3``, so no comparison is needed, and ``s`` is at most 10. In the
-next four cycles four shifters produce ``D'_a = D_a >> s`` and ``R'_ab = R_ab >>> s`` (arithmetic shift, rounding
-towards minus infinity), four fields per cycle. Both fit 16 bits signed, because ``|R_ab|`` never exceeds ``m``.
+Five cycles after the beam 3 word, once sets 0 and 1 are in, the covariance forms ``D_a = R_aa + NOISE`` of the sum
+just updated. In the next cycle it forms the block exponent ``s = max(0, bitlength(m) - 15)`` with ``m = max(D_a)``.
+Because every ``D_a`` is non-negative, the bit length of ``m`` equals that of ``D0 | D1 | D2 | D3``, so no comparison
+is needed, and ``s`` is at most 10. NOISE is read from a copy that the covariance registers, so a write to NOISE
+takes effect one core cycle later than the register. From seven to ten cycles after the beam 3 word four shifters
+produce ``D'_a = D_a >> s`` and ``R'_ab = R_ab >>> s`` (arithmetic shift, rounding towards minus infinity), four
+fields per cycle, each one cycle ahead of its latch. Both fit 16 bits signed, because ``|R_ab|`` never exceeds ``m``.
+The next sample time's ``D_a`` comes four cycles later at the earliest, so ``s`` holds until the last fields are
+shifted.
 
 ``peak_take`` is delayed to these four cycles, and every burst whose peak moved to this correlation end latches the 16
 fields and ``s``. The latch holds 16-bit fields, because normalizing once per sample time before the four latches
