@@ -234,13 +234,14 @@ module bd_regs (
 
   // Core side sequencer
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     CORE_IDLE,
     CORE_PLAN_GRANT,
     CORE_PLAN_WORD1,
     CORE_PLAN_READ,
     CORE_RAM_GRANT,
     CORE_CAPTURE,
+    CORE_SELECT,
     CORE_ANSWER,
     CORE_DONE
   } core_state_t;
@@ -256,6 +257,9 @@ module bd_regs (
   logic        capture_wgt_q;
   logic        capture_plan_q;
   logic [31:0] core_rdata;
+  logic [31:0] plan_word_q;
+  logic [31:0] estimate_word_q;
+  logic [31:0] weight_word_q;
   logic [2:0]  request_space;
   logic [7:0]  request_offset;
 
@@ -291,6 +295,13 @@ module bd_regs (
       GAPS: core_rdata = {16'd0, gaps_q};
       default: core_rdata = '0;
     endcase
+  end
+
+  // Capture the three read buses with no logic in front, to keep the select off the RAM paths
+  always_ff @(posedge clk_core) begin
+    plan_word_q <= plan_rdata;
+    estimate_word_q <= est_rdata;
+    weight_word_q <= wgt_rdata;
   end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -412,14 +423,18 @@ module bd_regs (
           end
         end
 
-        // Take the read data at the rising edge after it became valid
+        // Wait for the read data to reach its capture register
         CORE_CAPTURE: begin
+          core_state_q <= CORE_SELECT;
+        end
+
+        CORE_SELECT: begin
           if (capture_plan_q) begin
-            answer_rdata_q <= plan_rdata;
+            answer_rdata_q <= plan_word_q;
           end else if (capture_wgt_q) begin
-            answer_rdata_q <= wgt_rdata;
+            answer_rdata_q <= weight_word_q;
           end else begin
-            answer_rdata_q <= est_rdata;
+            answer_rdata_q <= estimate_word_q;
           end
           core_state_q <= CORE_ANSWER;
         end

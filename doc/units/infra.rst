@@ -326,6 +326,11 @@ For an ``u_est`` read the core side raises ``est_rd_req`` with ``est_rd_addr``. 
 second edge after the grant cycle began, which is the first edge after the falling-edge data. ``u_wgt`` reads use
 ``wgt_rd_req``, ``wgt_rd_addr`` and ``wgt_rd_grant`` with the solver in the same way.
 
+Each of the three read buses is registered every cycle in its own flop (``plan_word_q``, ``estimate_word_q``,
+``weight_word_q``) with no logic in front, and the answer register selects among them one cycle later. The select
+would otherwise sit behind the falling-edge data of ``u_est`` and ``u_wgt``, which stand at the far edge of the
+core. A RAM read therefore takes one core cycle more than a register read, far inside the 32 edges allowed.
+
 Clock control
 -------------
 
