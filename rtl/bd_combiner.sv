@@ -106,7 +106,11 @@ module bd_combiner (
   logic [2:0]  word_cut;
   logic [2:0]  cut;
   logic [4:0]  shift_left;
-  logic [23:0] narrow_word;
+  logic        round_valid;
+  logic [1:0]  round_column;
+  logic [1:0]  round_index;
+  logic [14:0] round_real;
+  logic [14:0] round_imag;
 
   // Spare bank
   logic [23:0] spare_weight [4][4];
@@ -145,6 +149,7 @@ module bd_combiner (
   logic [1:0]  column_group;
   logic        column_busy;
   logic [15:0] column_oldest;
+  logic [16:0] column_limit;
   logic        column_owned;
   logic        column_ready;
   logic        start_try;
@@ -153,20 +158,26 @@ module bd_combiner (
   logic        retire_spare;
   logic [2:0]  mask_count;
 
-  // Slot decision
+  // Slot decision, with the burst's state prepared a cycle ahead
+  logic [15:0] ahead_time;
+  logic [8:0]  ahead_index;
+  logic [8:0]  ahead_final;
   logic [15:0] slot_time;
+  logic [16:0] slot_limit;
   logic [8:0]  slot_index;
-  logic [8:0]  slot_final;
+  logic        slot_first;
+  logic        slot_beat;
+  logic        slot_last;
   logic        slot_busy;
   logic [5:0]  in_flight_up;
   logic [5:0]  in_flight_down;
-  logic [15:0] slot_behind;
   logic        slot_available;
   logic        slot_stale;
-  logic        slot_beat;
   logic        slot_room;
   logic        slot_take;
-  logic        slot_last;
+  logic [3:0]  take_hot;
+  logic [15:0] advance_time;
+  logic [8:0]  advance_index;
 
   // Pipeline sideband, stages 0 to 5
   logic        stage_valid [6];
@@ -209,6 +220,20 @@ module bd_combiner (
     return $signed(first - second) < 16'sd0;
   endfunction
 
+  // Tell whether a sample time lies more than LAP_LIMIT behind the newest and not ahead of it. The limit
+  // (sample time + LAP_LIMIT + 1, 17 bits) is formed a cycle early, so that the newest time, which arrives
+  // late, meets comparators only and no subtraction.
+  function automatic logic beyond_lap(input logic [15:0] newest, input logic [15:0] sample_time,
+                                      input logic [16:0] limit);
+    logic reached;
+    if (newest >= sample_time) begin
+      reached = !limit[16] && (newest >= limit[15:0]);
+    end else begin
+      reached = !limit[16] || (newest >= limit[15:0]);
+    end
+    return reached && !older(newest, sample_time);
+  endfunction
+
   function automatic logic [11:0] saturate12(input logic signed [25:0] value);
     if (value > 26'sd2047) begin
       return 12'h7ff;
@@ -219,20 +244,37 @@ module bd_combiner (
     return value[11:0];
   endfunction
 
-  // Round a 16-bit weight part to 12 bits
-  function automatic logic [11:0] narrow(input logic signed [15:0] value, input logic [2:0] amount);
-    logic signed [17:0] rounded;
-    rounded = 18'(value);
-    if (amount != 3'd0) begin
-      rounded = (rounded + (18'sd1 <<< (amount - 3'd1))) >>> amount;
-    end
-    if (rounded > 18'sd2047) begin
+  // Round a 16-bit weight part by up to four bits: the shifted part, the bit below the cut that rounds it,
+  // and whether the rounded part saturates high or low
+  function automatic logic [14:0] round_part(input logic signed [15:0] value, input logic [2:0] amount);
+    logic signed [15:0] shifted;
+    logic        half;
+    logic        high;
+    logic        low;
+    shifted = value >>> amount;
+    half = (amount != 3'd0) && value[amount - 3'd1];
+    high = (shifted > 16'sd2047) || ((shifted == 16'sd2047) && half);
+    low = half ? (shifted < -16'sd2049) : (shifted < -16'sd2048);
+    return {high, low, half, shifted[11:0]};
+  endfunction
+
+  // Finish the rounding and saturate to 12 bits. The increment takes its carries from a prefix tree, which
+  // the mapper would otherwise build as a ripple chain.
+  function automatic logic [11:0] saturate_part(input logic [14:0] rounded);
+    logic [11:0] ones;
+    if (rounded[14]) begin
       return 12'h7ff;
     end
-    if (rounded < -18'sd2048) begin
+    if (rounded[13]) begin
       return 12'h800;
     end
-    return rounded[11:0];
+    ones = rounded[11:0];
+    for (int step = 1; step < 12; step *= 2) begin
+      for (int i = 11; i >= step; i--) begin
+        ones[i] = ones[i] & ones[i - step];
+      end
+    end
+    return rounded[11:0] ^ {ones[10:0] & {11{rounded[12]}}, rounded[12]};
   endfunction
 
   // Read wshift first, so that the weights can be narrowed as they arrive
@@ -391,19 +433,33 @@ module bd_combiner (
   // Narrow the weights by up to four bits and take the same amount off wshift
   assign cut = (word_data[4:0] > 5'(WEIGHT_CUT)) ? WEIGHT_CUT : word_data[2:0];
   assign shift_left = word_data[4:0] - 5'(cut);
-  assign narrow_word = {narrow(word_data[31:16], word_cut), narrow(word_data[15:0], word_cut)};
+
+  // Round the weights in one cycle and saturate them into the spare bank in the next. The last weight then
+  // lands with word 5, still a cycle before the column counts as full.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_valid <= 1'b0;
+    end else begin
+      round_valid <= word_valid && (word_word < 3'd4);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    round_column <= word_column;
+    round_index <= word_word[1:0];
+    round_real <= round_part(word_data[31:16], word_cut);
+    round_imag <= round_part(word_data[15:0], word_cut);
+  end
 
   // Fill the spare bank
   always_ff @(posedge clk) begin
     if (pick_valid) begin
       spare_group[pick_column] <= pick_entry[3:2];
     end
+    if (round_valid) begin
+      spare_weight[round_column][round_index] <= {saturate_part(round_real), saturate_part(round_imag)};
+    end
     if (word_valid) begin
-      for (int b = 0; b < 4; b++) begin
-        if (word_word == 3'(b)) begin
-          spare_weight[word_column][b] <= narrow_word;
-        end
-      end
       if (word_word == 3'd4) begin
         word_cut <= cut;
         spare_shift[word_column] <= (shift_left > SHIFT_LIMIT) ? SHIFT_LIMIT : shift_left;
@@ -439,11 +495,11 @@ module bd_combiner (
   // late, which is harmless because the column cannot be full before the next cycle.
   always_ff @(posedge clk) begin
     column_oldest <= spare_start[slot + 2'd2] - 16'd1;
+    column_limit <= {1'b0, spare_start[slot + 2'd2] - 16'd1} + 17'(LAP_LIMIT) + 17'd1;
   end
 
   assign column_owned = column_full && head_ready && (column_group == current_group);
-  assign column_ready = !older(column_oldest, valid_since)
-                        && (((write_time - column_oldest) <= LAP_LIMIT) || older(write_time, column_oldest));
+  assign column_ready = !older(column_oldest, valid_since) && !beyond_lap(write_time, column_oldest, column_limit);
   assign start_try = column_owned && !column_busy;
   assign drop = start_try && !group_started && !group_dropped && (lapped || !column_ready);
   assign start = start_try && !group_dropped && !drop;
@@ -487,6 +543,8 @@ module bd_combiner (
     end
   end
 
+  // Copy the rest of the burst while its column is idle, which keeps the start decision off these enables.
+  // An idle column's live values are never used, and the copy in the start cycle is the one that counts.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (weight_load[k]) begin
@@ -495,7 +553,7 @@ module bd_combiner (
         end
         shift[k] <= spare_shift[k];
       end
-      if (start && (column == 2'(k))) begin
+      if (!busy[k]) begin
         modulation[k] <= spare_mod[k];
         frac[k] <= spare_frac[k];
         tag[k] <= spare_tag[k];
@@ -504,28 +562,42 @@ module bd_combiner (
     end
   end
 
-  // Select the slot's state through a one-hot copy of the counter, to keep the fan-out of slot off this path
+  // Prepare the next slot's burst a cycle ahead. A burst that starts in this cycle is not yet busy, so its
+  // spare values are taken, as the start copies them.
   always_comb begin
-    slot_time = '0;
-    slot_index = '0;
-    slot_final = '0;
+    ahead_time = '0;
+    ahead_index = '0;
+    ahead_final = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (column_hot[k]) begin
+        ahead_time = busy[k] ? next_time[k] : spare_start[k] - 16'd1;
+        ahead_index = busy[k] ? sample_index[k] : 9'd0;
+        ahead_final = busy[k] ? last_index[k] : {spare_payload[k], 1'b0} + 9'd16;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_time <= ahead_time;
+    slot_limit <= {1'b0, ahead_time} + 17'(LAP_LIMIT) + 17'd1;
+    slot_index <= ahead_index;
+    slot_first <= (ahead_index == 9'd0);
+    slot_beat <= !ahead_index[0] && (ahead_index >= 9'd18);
+    slot_last <= (ahead_index == ahead_final);
+  end
+
+  always_comb begin
     slot_busy = 1'b0;
     for (int k = 0; k < 4; k++) begin
-      slot_time = slot_time | (next_time[k] & {16{slot_hot[k]}});
-      slot_index = slot_index | (sample_index[k] & {9{slot_hot[k]}});
-      slot_final = slot_final | (last_index[k] & {9{slot_hot[k]}});
       slot_busy = slot_busy | (busy[k] & slot_hot[k]);
     end
   end
 
   // Decide one slot per cycle in fixed order
-  assign slot_behind = write_time - slot_time;
-  assign slot_available = !slot_behind[15];
-  assign slot_stale = older(slot_time, valid_since) || (slot_available && (slot_behind > LAP_LIMIT));
-  assign slot_beat = !slot_index[0] && (slot_index >= 9'd18);
+  assign slot_available = !older(write_time, slot_time);
+  assign slot_stale = older(slot_time, valid_since) || beyond_lap(write_time, slot_time, slot_limit);
   assign slot_room = ({1'b0, in_flight} + {1'b0, SPACE_MARGIN} + 7'd1) <= {1'b0, llr_free};
   assign slot_take = slot_busy && (slot_stale || slot_available) && (!slot_beat || slot_room);
-  assign slot_last = (slot_index == slot_final);
 
   // Run the group
   always_ff @(posedge clk or negedge rst_n) begin
@@ -588,16 +660,26 @@ module bd_combiner (
     end
   end
 
-  // Advance the sample pointers
+  // Advance the sample pointers a cycle after the take, from registers only. The burst's next slot is three
+  // cycles later, and oldest_unread takes the advanced time directly in the cycle between.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_hot <= 4'd0;
+    end else begin
+      take_hot <= slot_take ? slot_hot : 4'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
+    advance_time <= slot_time + 16'd1;
+    advance_index <= slot_index + 9'd1;
     for (int k = 0; k < 4; k++) begin
-      if (start && (column == 2'(k))) begin
+      if (!busy[k]) begin
         next_time[k] <= spare_start[k] - 16'd1;
         sample_index[k] <= 9'd0;
-      end
-      if (slot_take && (slot == 2'(k))) begin
-        next_time[k] <= slot_time + 16'd1;
-        sample_index[k] <= sample_index[k] + 9'd1;
+      end else if (take_hot[k]) begin
+        next_time[k] <= advance_time;
+        sample_index[k] <= advance_index;
       end
     end
   end
@@ -634,7 +716,7 @@ module bd_combiner (
   always_ff @(posedge clk) begin
     stage_erase[0] <= slot_stale;
     stage_burst[0] <= slot;
-    stage_first[0] <= (slot_index == 9'd0);
+    stage_first[0] <= slot_first;
     stage_last[0] <= slot_last;
     stage_frac[0] <= frac[slot];
     stage_mod[0] <= modulation[slot];
@@ -749,7 +831,7 @@ module bd_combiner (
   // Report the oldest sample still to be read, a live burst before the spare one of its column
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      column_time[k] = busy[k] ? next_time[k] : spare_start[k] - 16'd1;
+      column_time[k] = !busy[k] ? spare_start[k] - 16'd1 : take_hot[k] ? advance_time : next_time[k];
       column_valid[k] = busy[k] || spare_full[k];
     end
     for (int p = 0; p < 2; p++) begin
