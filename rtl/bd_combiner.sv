@@ -60,6 +60,8 @@ module bd_combiner (
   localparam logic [5:0] SPACE_MARGIN = 6'd2;
   localparam logic [4:0] SHIFT_LIMIT = 5'd25;
   localparam logic [2:0] WEIGHT_CUT = 3'd4;
+  // Offset of every carry-save product, 2^12 for each of the five Booth rows
+  localparam logic [25:0] PRODUCT_BIAS = 26'(4096 * 341);
 
   // Group queue
   logic [1:0] queue_group [4];
@@ -109,8 +111,8 @@ module bd_combiner (
   logic        round_valid;
   logic [1:0]  round_column;
   logic [1:0]  round_index;
-  logic [14:0] round_real;
-  logic [14:0] round_imag;
+  logic [13:0] round_real;
+  logic [13:0] round_imag;
 
   // Spare bank
   logic [23:0] spare_weight [4][4];
@@ -198,7 +200,8 @@ module bd_combiner (
   logic [4:0]  shift_d;
   logic [4:0]  shift_e;
   logic [4:0]  shift_f;
-  logic signed [21:0] product [4][4];
+  logic [21:0] product_sum [4][4];
+  logic [21:0] product_carry [4][4];
   logic signed [25:0] half_unit;
   logic signed [25:0] pair_real [2];
   logic signed [25:0] pair_imag [2];
@@ -244,9 +247,9 @@ module bd_combiner (
     return value[11:0];
   endfunction
 
-  // Round a 16-bit weight part by up to four bits: the shifted part, the bit below the cut that rounds it,
-  // and whether the rounded part saturates high or low
-  function automatic logic [14:0] round_part(input logic signed [15:0] value, input logic [2:0] amount);
+  // Round a 16-bit weight part by up to four bits: whether the rounded part saturates high or low, and its
+  // low 12 bits
+  function automatic logic [13:0] round_part(input logic signed [15:0] value, input logic [2:0] amount);
     logic signed [15:0] shifted;
     logic        half;
     logic        high;
@@ -255,26 +258,57 @@ module bd_combiner (
     half = (amount != 3'd0) && value[amount - 3'd1];
     high = (shifted > 16'sd2047) || ((shifted == 16'sd2047) && half);
     low = half ? (shifted < -16'sd2049) : (shifted < -16'sd2048);
-    return {high, low, half, shifted[11:0]};
+    return {high, low, shifted[11:0] + 12'(half)};
   endfunction
 
-  // Finish the rounding and saturate to 12 bits. The increment takes its carries from a prefix tree, which
-  // the mapper would otherwise build as a ripple chain.
-  function automatic logic [11:0] saturate_part(input logic [14:0] rounded);
-    logic [11:0] ones;
-    if (rounded[14]) begin
+  // Saturate a rounded weight part to 12 bits
+  function automatic logic [11:0] saturate_part(input logic [13:0] rounded);
+    if (rounded[13]) begin
       return 12'h7ff;
     end
-    if (rounded[13]) begin
+    if (rounded[12]) begin
       return 12'h800;
     end
-    ones = rounded[11:0];
-    for (int step = 1; step < 12; step *= 2) begin
-      for (int i = 11; i >= step; i--) begin
-        ones[i] = ones[i] & ones[i - step];
+    return rounded[11:0];
+  endfunction
+
+  // Add three words without propagating carries
+  function automatic logic [43:0] compress(input logic [21:0] first, input logic [21:0] second,
+                                          input logic [21:0] third);
+    return {first ^ second ^ third, ((first & second) | (first & third) | (second & third)) << 1};
+  endfunction
+
+  // Multiply a 12-bit weight part by a 10-bit sample part into two words that add up to the product plus
+  // PRODUCT_BIAS. Each radix-4 Booth row is offset by 2^12 to make it non-negative, so the carry-save tree
+  // loses no carry above bit 21 and the words need no sign extension. The carry-propagating add is left to
+  // the next stage, which has an adder tree anyway.
+  function automatic logic [43:0] multiply(input logic [11:0] factor, input logic [9:0] multiplier);
+    logic [10:0] bits;
+    logic [2:0]  group;
+    logic [12:0] multiple;
+    logic [21:0] row [6];
+    logic [43:0] first;
+    logic [43:0] second;
+    logic [43:0] third;
+    bits = {multiplier, 1'b0};
+    row[5] = '0;
+    for (int j = 0; j < 5; j++) begin
+      group = bits[2 * j +: 3];
+      if (group[1] ^ group[0]) begin
+        multiple = {factor[11], factor};
+      end else if ((group == 3'b011) || (group == 3'b100)) begin
+        multiple = {factor, 1'b0};
+      end else begin
+        multiple = '0;
       end
+      multiple = multiple ^ {13{group[2]}};
+      row[j] = 22'({~multiple[12], multiple[11:0]}) << (2 * j);
+      row[5][2 * j] = group[2];
     end
-    return rounded[11:0] ^ {ones[10:0] & {11{rounded[12]}}, rounded[12]};
+    first = compress(row[0], row[1], row[2]);
+    second = compress(row[3], row[4], row[5]);
+    third = compress(first[43:22], first[21:0], second[43:22]);
+    return compress(third[43:22], third[21:0], second[21:0]);
   endfunction
 
   // Read wshift first, so that the weights can be narrowed as they arrive
@@ -434,8 +468,9 @@ module bd_combiner (
   assign cut = (word_data[4:0] > 5'(WEIGHT_CUT)) ? WEIGHT_CUT : word_data[2:0];
   assign shift_left = word_data[4:0] - 5'(cut);
 
-  // Round the weights in one cycle and saturate them into the spare bank in the next. The last weight then
-  // lands with word 5, still a cycle before the column counts as full.
+  // Round the weights in one cycle and saturate them into the spare bank in the next, which keeps the
+  // rounding off the wide spare bank. The last weight then lands with word 5, still a cycle before the
+  // column counts as full.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round_valid <= 1'b0;
@@ -768,10 +803,10 @@ module bd_combiner (
   // Multiply conj(w) by x per beam
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      product[b][0] <= $signed(weight_q[b][23:12]) * $signed(sample[b][19:10]);
-      product[b][1] <= $signed(weight_q[b][11:0]) * $signed(sample[b][9:0]);
-      product[b][2] <= $signed(weight_q[b][23:12]) * $signed(sample[b][9:0]);
-      product[b][3] <= $signed(weight_q[b][11:0]) * $signed(sample[b][19:10]);
+      {product_sum[b][0], product_carry[b][0]} <= multiply(weight_q[b][23:12], sample[b][19:10]);
+      {product_sum[b][1], product_carry[b][1]} <= multiply(weight_q[b][11:0], sample[b][9:0]);
+      {product_sum[b][2], product_carry[b][2]} <= multiply(weight_q[b][23:12], sample[b][9:0]);
+      {product_sum[b][3], product_carry[b][3]} <= multiply(weight_q[b][11:0], sample[b][19:10]);
     end
     shift_d <= shift_c;
     half_unit <= (shift_c == 5'd0) ? 26'sd0 : (26'sd1 <<< (shift_c - 5'd1));
@@ -780,12 +815,21 @@ module bd_combiner (
   // Ignore the unused snapshot bits
   assign unused_bits = ^{snap_dout1_0[31:20], snap_dout1_1[31:20], snap_dout1_2[31:20], snap_dout1_3[31:20]};
 
-  // Add beams 0 and 1 with the rounding half, and beams 2 and 3
+  // Add beams 0 and 1 with the rounding half, and beams 2 and 3, taking the product offsets back out. The
+  // offsets of the imaginary parts cancel.
   always_ff @(posedge clk) begin
-    pair_real[0] <= half_unit + 26'(product[0][0]) + 26'(product[0][1]) + 26'(product[1][0]) + 26'(product[1][1]);
-    pair_imag[0] <= half_unit + 26'(product[0][2]) - 26'(product[0][3]) + 26'(product[1][2]) - 26'(product[1][3]);
-    pair_real[1] <= 26'(product[2][0]) + 26'(product[2][1]) + 26'(product[3][0]) + 26'(product[3][1]);
-    pair_imag[1] <= 26'(product[2][2]) - 26'(product[2][3]) + 26'(product[3][2]) - 26'(product[3][3]);
+    for (int p = 0; p < 2; p++) begin
+      pair_real[p] <= ((p == 0) ? half_unit : 26'sd0) - 26'(PRODUCT_BIAS * 4)
+                      + 26'(product_sum[2 * p][0]) + 26'(product_carry[2 * p][0])
+                      + 26'(product_sum[2 * p][1]) + 26'(product_carry[2 * p][1])
+                      + 26'(product_sum[2 * p + 1][0]) + 26'(product_carry[2 * p + 1][0])
+                      + 26'(product_sum[2 * p + 1][1]) + 26'(product_carry[2 * p + 1][1]);
+      pair_imag[p] <= ((p == 0) ? half_unit : 26'sd0)
+                      + 26'(product_sum[2 * p][2]) + 26'(product_carry[2 * p][2])
+                      - 26'(product_sum[2 * p][3]) - 26'(product_carry[2 * p][3])
+                      + 26'(product_sum[2 * p + 1][2]) + 26'(product_carry[2 * p + 1][2])
+                      - 26'(product_sum[2 * p + 1][3]) - 26'(product_carry[2 * p + 1][3]);
+    end
     shift_e <= shift_d;
   end
 
