@@ -116,7 +116,8 @@ group's bursts first, then the next group's, lowest ``k`` first. The load reads 
 ``+0`` to ``+3``, ``+5`` and ``+6`` from ``u_wgt`` port 1 in seven consecutive cycles (``wshift`` first, so
 that the weights can be narrowed as they arrive). Address and enable come from flops, and each word is
 captured at the rising edge after its falling-edge data with no logic in front, then written into the spare
-set in the next cycle.
+set in the next cycle. A weight word is rounded in that cycle instead and saturated into the spare set in the
+cycle after, so the last weight lands together with word ``+5``, one cycle before the bank counts as full.
 
 A spare bank counts as taken from the pick of its burst, not from the arrival of its last word, which lands
 three cycles after the seven reads. Without this, a burst of the next group could be picked for the same bank
@@ -133,7 +134,9 @@ Word         Fields used
 ============ =========================================================================================
 
 A spare burst of the current group moves into its live bank, and starts, in the cycle before its own slot
-(the cycle in which the slot counter equals ``k - 1``). The previous user of the live bank has then taken its
+(the cycle in which the slot counter equals ``k - 1``). While a live bank is idle, its modulation, fractional
+delay, tag, length and sample pointer follow the spare bank in every cycle, so the copy in the start cycle is
+the one that counts and the start decision drives only the busy flag and the weight load. The previous user of the live bank has then taken its
 last sample at least three cycles earlier, so its last sample has already selected its weights. Because
 the current group becomes the head only when the previous group has issued its last sample, the bursts of a
 group never share the round with bursts of another group, and each burst starts as soon as it is loaded.
@@ -180,7 +183,10 @@ and ``write_time - n > 508``
 ``n > write_time``                                         Slot idle, the burst waits
 ========================================================= ===============================================
 
-The round advances whether or not a slot is used.
+The round advances whether or not a slot is used. The burst's sample time, index and their derived flags
+are registered one cycle before its slot, together with ``n + 509``, so that ``write_time`` and
+``valid_since`` meet comparators only. A taken sample advances the burst's pointers one cycle after its slot,
+and ``oldest_unread`` takes the advanced time in that cycle.
 
 The limit of 508 keeps every read out of the way of capture. A read decided in cycle ``c`` reaches the RAM at
 the rising edge of cycle ``c + 2``, when capture writes time ``write_time + 2`` at most (one time takes four
@@ -229,7 +235,9 @@ which no usable signal needs, so those weights simply saturate. With 12-bit weig
 every product fits 22 bits and the sum of eight 2^23, so the sum with the rounding half fits 26 bits. For
 ``s' >= 25`` the result is always zero, which is why the shift is limited to 25.
 
-The 16 products are formed in one stage (Booth in the flow). The next stage adds beams 0 and 1 with the rounding
+The 16 products are formed in one stage in carry-save form. Each is a radix-4 Booth tree on the sample part
+whose five rows are each offset by 2^12 to be non-negative, so the two words add up to the product plus
+1,396,736 exactly and need no sign extension. The next stage adds the words of beams 0 and 1 with the rounding
 half and beams 2 and 3, the stage after it adds the two pairs, and the last shifts and saturates. A
 three-multiplier complex product was measured and gives no saving at these widths, because one pre-addition
 falls on the sample side and needs an extra stage.
@@ -241,7 +249,7 @@ Slot decision (logic only)                    ``c``
 Address and enable to the RAMs                ``c + 1``
 RAM read (address sampled at the edge)        ``c + 2``
 Read buses and selected weights               ``c + 3``
-Products                                      ``c + 4``
+Products, two words each                      ``c + 4``
 Two-beam sums, one with rounding half         ``c + 5``
 Four-beam sum                                 ``c + 6``
 Shifted and saturated ``comb_*``              ``c + 7``
@@ -490,8 +498,11 @@ The derotator grew from 5,913 cells when the UW vectoring got a pipeline of its 
 started from the eight step-1 values, both to shorten the stages inside the tracking loop. It grew again to
 9,347 cells when every CORDIC step received a stage of its own and the payload its seven cycles of delay.
 
-The combiner is dominated by its 16 multipliers (about 450 cells each with Booth at 12 by 10 bits) and
-their product registers. Its two register banks for four bursts take 1,060 enable flops.
+The combiner is dominated by its 16 multipliers and their product registers. Its two register banks for four
+bursts take 1,060 enable flops. The table predates the carry-save products, which need 273 more flops than
+the plain products once their constant bits are removed. In the flow's own synthesis (``flow/unit_sta.sh``)
+the combiner nevertheless went from 28,066 cells (185,367 um²) to 20,080 cells (156,259 um²), because each of
+the flow's Booth multipliers carried its own final adder.
 
 Verification
 ------------
