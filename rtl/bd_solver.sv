@@ -40,21 +40,24 @@ module bd_solver #(
 
   // Sequencing
   logic [5:0]       phase;
-  logic [5:0]       phase_next;
   logic [BANKS-1:0] live;
-  logic [BANKS-1:0] live_next;
   bank_t            pointer;
-  bank_t            pointer_next;
   logic             accept;
-  logic             advance;
+  logic             wrap;
+  logic [5:0]       phase_step;
+  logic [BANKS-1:0] live_restart;
+  bank_t            pointer_restart;
+  logic [WORD-1:0]  rom_step;
+  logic [WORD-1:0]  rom_following;
+  logic [WORD-1:0]  rom_restart;
+  logic [WORD-1:0]  rom_second;
   logic [WORD-1:0]  rom_word;
 
   // Program word for this cycle, gated by the records in flight
   logic       issue_valid [N];
-  bank_t      issue_bank [N];
   logic       issue_conjugate [N];
-  logic [4:0] issue_a [N];
-  logic [4:0] issue_b [N];
+  logic [BANKS-1:0][31:0] issue_a [N];
+  logic [BANKS-1:0][31:0] issue_b [N];
   logic       accumulate_valid [N];
   bank_t      accumulate_bank [N];
   logic       accumulate_first [N];
@@ -137,6 +140,7 @@ module bd_solver #(
   logic [4:0]         lane_shift [N];
   logic signed [13:0] lane_result_re [N];
   logic signed [13:0] lane_result_im [N];
+  logic               lane_below_one [N];
   logic signed [13:0] lane_write_re [N];
   logic signed [13:0] lane_write_im [N];
 
@@ -183,38 +187,63 @@ module bd_solver #(
   logic               read_holdoff;
 
   // Advance the phase; a record may start at the end of a period or when nothing is in flight
+  // The phase holds at the end of a period while nothing is in flight, so that every start falls in a wrap cycle
+  // and solve_start selects neither the program word nor the banks.
   always_comb begin
+    phase_step = phase + 6'd1;
     accept = solve_start && solve_ready;
-    advance = (phase == 6'(PERIOD)) || (accept && live == '0);
-    phase_next = advance ? 6'd1 : phase + 6'd1;
-    live_next = live;
-    pointer_next = pointer;
-    if (advance) begin
-      live_next = {live[BANKS-2:0], accept};
-      pointer_next = (pointer == bank_t'(BANKS - 1)) ? bank_t'(0) : pointer + bank_t'(1);
-    end
+    live_restart = {live[BANKS-2:0], accept};
+    pointer_restart = (pointer == bank_t'(BANKS - 1)) ? bank_t'(0) : pointer + bank_t'(1);
+    rom_word = wrap ? rom_restart : rom_step;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= 6'd1;
+      phase <= 6'(PERIOD);
+      wrap <= 1'b1;
       live <= '0;
       pointer <= '0;
       solve_ready <= 1'b0;
+    end else if (wrap) begin
+      phase <= (live_restart == '0) ? 6'(PERIOD) : 6'd1;
+      wrap <= live_restart == '0;
+      live <= live_restart;
+      pointer <= pointer_restart;
+      solve_ready <= live_restart == '0;
     end else begin
-      phase <= phase_next;
-      live <= live_next;
-      pointer <= pointer_next;
-      solve_ready <= (phase_next == 6'(PERIOD)) || (live_next == '0);
+      phase <= phase_step;
+      wrap <= phase_step == 6'(PERIOD);
+      solve_ready <= phase_step == 6'(PERIOD);
     end
+  end
+
+  // Look up the word of the next phase a cycle ahead
+  always_ff @(posedge clk) begin
+    rom_step <= wrap ? rom_second : rom_following;
   end
 
   bd_solver_program #(
     .N    (N),
     .WORD (WORD)
   ) u_program (
-    .phase (phase_next),
-    .word  (rom_word)
+    .phase (phase + 6'd2),
+    .word  (rom_following)
+  );
+
+  bd_solver_program #(
+    .N    (N),
+    .WORD (WORD)
+  ) u_program_restart (
+    .phase (6'd1),
+    .word  (rom_restart)
+  );
+
+  bd_solver_program #(
+    .N    (N),
+    .WORD (WORD)
+  ) u_program_second (
+    .phase (6'd2),
+    .word  (rom_second)
   );
 
   // Register the program word with the bank of every unit
@@ -246,10 +275,9 @@ module bd_solver #(
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < N; l++) begin
-      issue_bank[l] <= unit_bank(LANE_BITS * l);
       issue_conjugate[l] <= rom_word[LANE_BITS * l + 4];
-      issue_a[l] <= rom_word[LANE_BITS * l + 5 +: 5];
-      issue_b[l] <= rom_word[LANE_BITS * l + 10 +: 5];
+      issue_a[l] <= operand_select(LANE_BITS * l, LANE_BITS * l + 5);
+      issue_b[l] <= operand_select(LANE_BITS * l, LANE_BITS * l + 10);
       accumulate_bank[l] <= unit_bank(LANE_BITS * l + 15);
       accumulate_first[l] <= rom_word[LANE_BITS * l + 19];
       accumulate_negate[l] <= rom_word[LANE_BITS * l + 20];
@@ -290,9 +318,9 @@ module bd_solver #(
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      load_bank <= pointer_next;
+      load_bank <= pointer_restart;
       load_entry <= solve_entry;
-      entry[pointer_next] <= solve_entry;
+      entry[pointer_restart] <= solve_entry;
       est_addr1 <= {solve_entry, 4'd0};
     end else begin
       est_addr1 <= {load_entry, load_cycle[3:0]};
@@ -382,15 +410,15 @@ module bd_solver #(
       diagonal_shifted[i] = 16'({1'b0, diagonal_value[i]} << {diagonal_scale[i], 1'b0}) + 16'd2;
       diagonal_result[i] = (diagonal_shifted[i][15:2] > 14'd8191) ? 14'd8191 : diagonal_shifted[i][15:2];
     end
-    general_result_re = saturate30((general_re + 30'sd1) >>> 1);
-    general_result_im = saturate30((general_im + 30'sd1) >>> 1);
+    general_result_re = round_general(general_re);
+    general_result_im = round_general(general_im);
   end
 
   // Lane operands: the first from the matrix, reciprocals and responses, the second from everything else
   always_comb begin
     for (int l = 0; l < N; l++) begin
-      {lane_a_re[l], lane_a_im[l]} = read_first(issue_a[l], issue_bank[l]);
-      {lane_b_re[l], lane_b_im[l]} = read_second(issue_b[l], issue_bank[l]);
+      {lane_a_re[l], lane_a_im[l]} = read_first(issue_a[l]);
+      {lane_b_re[l], lane_b_im[l]} = read_second(issue_b[l]);
     end
   end
 
@@ -439,7 +467,8 @@ module bd_solver #(
       .start_im          (lane_start_im[l]),
       .start_shift       (lane_shift[l]),
       .result_re         (lane_result_re[l]),
-      .result_im         (lane_result_im[l])
+      .result_im         (lane_result_im[l]),
+      .result_below_one  (lane_below_one[l])
     );
   end
 
@@ -449,7 +478,7 @@ module bd_solver #(
       lane_write_re[l] = lane_result_re[l];
       lane_write_im[l] = lane_result_im[l];
       if (write_clamp[l]) begin
-        lane_write_re[l] = (lane_result_re[l] < 14'sd1) ? 14'sd1 : lane_result_re[l];
+        lane_write_re[l] = lane_below_one[l] ? 14'sd1 : lane_result_re[l];
         lane_write_im[l] = '0;
       end
     end
@@ -609,8 +638,8 @@ module bd_solver #(
 
   // Format a weight: second stage rounds and saturates to 16 bits
   always_comb begin
-    rounded_re = saturate31((format_value_re + 31'sd1) >>> 1);
-    rounded_im = saturate31((format_value_im + 31'sd1) >>> 1);
+    rounded_re = round_weight(format_value_re);
+    rounded_im = round_weight(format_value_im);
   end
 
   // Drive the weight port: results first, firmware reads in the free cycles
@@ -656,17 +685,29 @@ module bd_solver #(
 
   // Valid bit of one unit of the program word, for a record that is in flight
   function automatic logic unit_valid(input int position);
-    logic [2:0] age;
-    age = rom_word[position + 1 +: 3];
-    return rom_word[position] && (int'(age) < BANKS) && live_next[age[1:0]];
+    logic [2:0] step_age;
+    logic [2:0] restart_age;
+    logic       step_valid;
+    logic       restart_valid;
+    step_age = rom_step[position + 1 +: 3];
+    restart_age = rom_restart[position + 1 +: 3];
+    step_valid = rom_step[position] && (int'(step_age) < BANKS) && live[step_age[1:0]];
+    restart_valid = rom_restart[position] && (int'(restart_age) < BANKS) && live_restart[restart_age[1:0]];
+    return wrap ? restart_valid : step_valid;
   endfunction
 
   // Bank of one unit of the program word
   function automatic bank_t unit_bank(input int position);
-    logic [2:0] age;
+    bank_t step_bank;
+    bank_t restart_bank;
+    step_bank = bank_of(rom_step[position + 1 +: 3], pointer);
+    restart_bank = bank_of(rom_restart[position + 1 +: 3], pointer_restart);
+    return wrap ? restart_bank : step_bank;
+  endfunction
+
+  function automatic bank_t bank_of(input logic [2:0] age, input bank_t current);
     logic signed [3:0] bank;
-    age = rom_word[position + 1 +: 3];
-    bank = 4'(signed'({2'd0, pointer_next})) - 4'(signed'({1'b0, age}));
+    bank = 4'(signed'({2'd0, current})) - 4'(signed'({1'b0, age}));
     if (bank < 4'sd0) begin
       bank = bank + 4'(BANKS);
     end
@@ -678,34 +719,58 @@ module bd_solver #(
     return (c < 10) ? 5'(c + 4) : 5'(c + 8);
   endfunction
 
+  // Operand select of one issue unit, one bit per bank and register code
+  // The selects are decoded here so that the register file read is a plain AND-OR.
+  function automatic logic [BANKS-1:0][31:0] operand_select(input int position, input int field);
+    logic [BANKS-1:0][31:0] step_select;
+    logic [BANKS-1:0][31:0] restart_select;
+    bank_t                  step_bank;
+    bank_t                  restart_bank;
+    step_bank = bank_of(rom_step[position + 1 +: 3], pointer);
+    restart_bank = bank_of(rom_restart[position + 1 +: 3], pointer_restart);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      step_select[bank] = (step_bank == bank_t'(bank)) ? 32'd1 << rom_step[field +: 5] : '0;
+      restart_select[bank] = (restart_bank == bank_t'(bank)) ? 32'd1 << rom_restart[field +: 5] : '0;
+    end
+    return wrap ? restart_select : step_select;
+  endfunction
+
   // Read a first operand as {re, im}: pivots, cross terms, reciprocals and responses
-  function automatic logic [27:0] read_first(input logic [4:0] code, input bank_t bank);
+  function automatic logic [27:0] read_first(input logic [BANKS-1:0][31:0] select);
     logic [27:0] value;
     value = '0;
-    case (code)
-      5'd0, 5'd1, 5'd2: value = {diagonal[bank][code[1:0]], 14'd0};
-      5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9: begin
-        value = {complex_re[bank][4'(code - 5'd4)], complex_im[bank][4'(code - 5'd4)]};
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int a = 0; a < 3; a++) begin
+        value |= select[bank][a] ? {diagonal[bank][a], 14'd0} : '0;
       end
-      5'd14, 5'd15, 5'd16, 5'd17: value = {1'b0, reciprocal[bank][2'(code - 5'd14)], 14'd0};
-      5'd18, 5'd19: value = {complex_re[bank][4'(code - 5'd8)], complex_im[bank][4'(code - 5'd8)]};
-      default: value = '0;
-    endcase
+      for (int c = 0; c < 6; c++) begin
+        value |= select[bank][c + 4] ? {complex_re[bank][c], complex_im[bank][c]} : '0;
+      end
+      for (int j = 0; j < 4; j++) begin
+        value |= select[bank][j + 14] ? {1'b0, reciprocal[bank][j], 14'd0} : '0;
+      end
+      for (int c = 10; c < 12; c++) begin
+        value |= select[bank][c + 8] ? {complex_re[bank][c], complex_im[bank][c]} : '0;
+      end
+    end
     return value;
   endfunction
 
   // Read a second operand as {re, im}: matrix, right-hand side and responses
-  function automatic logic [27:0] read_second(input logic [4:0] code, input bank_t bank);
+  function automatic logic [27:0] read_second(input logic [BANKS-1:0][31:0] select);
     logic [27:0] value;
     value = '0;
-    case (code)
-      5'd1, 5'd2, 5'd3: value = {diagonal[bank][code[1:0]], 14'd0};
-      5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10, 5'd11, 5'd12, 5'd13: begin
-        value = {complex_re[bank][4'(code - 5'd4)], complex_im[bank][4'(code - 5'd4)]};
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int a = 1; a < 4; a++) begin
+        value |= select[bank][a] ? {diagonal[bank][a], 14'd0} : '0;
       end
-      5'd19, 5'd20: value = {complex_re[bank][4'(code - 5'd8)], complex_im[bank][4'(code - 5'd8)]};
-      default: value = '0;
-    endcase
+      for (int c = 0; c < 10; c++) begin
+        value |= select[bank][c + 4] ? {complex_re[bank][c], complex_im[bank][c]} : '0;
+      end
+      for (int c = 11; c < 13; c++) begin
+        value |= select[bank][c + 8] ? {complex_re[bank][c], complex_im[bank][c]} : '0;
+      end
+    end
     return value;
   endfunction
 
@@ -745,24 +810,31 @@ module bd_solver #(
     return (a > b) ? a : b;
   endfunction
 
-  function automatic logic signed [13:0] saturate30(input logic signed [29:0] value);
-    if (value > 30'sd8191) begin
+  // Halve with rounding and saturate to 14 bits
+  // The range is tested on the input, so that the adder only spans the bits that are kept.
+  function automatic logic signed [13:0] round_general(input logic signed [29:0] value);
+    logic [14:0] sum;
+    sum = value[14:0] + 15'd1;
+    if (value > 30'sd16382) begin
       return 14'sh1FFF;
     end
-    if (value < -30'sd8192) begin
+    if (value < -30'sd16385) begin
       return 14'sh2000;
     end
-    return value[13:0];
+    return sum[14:1];
   endfunction
 
-  function automatic logic signed [15:0] saturate31(input logic signed [30:0] value);
-    if (value > 31'sd32767) begin
+  // Halve with rounding and saturate to 16 bits, tested on the input as above
+  function automatic logic signed [15:0] round_weight(input logic signed [30:0] value);
+    logic [16:0] sum;
+    sum = value[16:0] + 17'd1;
+    if (value > 31'sd65534) begin
       return 16'sh7FFF;
     end
-    if (value < -31'sd32768) begin
+    if (value < -31'sd65537) begin
       return 16'sh8000;
     end
-    return value[15:0];
+    return sum[16:1];
   endfunction
 
 endmodule

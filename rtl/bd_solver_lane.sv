@@ -14,7 +14,8 @@ module bd_solver_lane (
   input  logic signed [30:0] start_im,
   input  logic [4:0]         start_shift,
   output logic signed [13:0] result_re,
-  output logic signed [13:0] result_im
+  output logic signed [13:0] result_im,
+  output logic               result_below_one
 );
 
   // Operands
@@ -58,8 +59,12 @@ module bd_solver_lane (
   logic signed [30:0] accumulator_re;
   logic signed [30:0] accumulator_im;
   logic [4:0]         shift;
+  logic [30:0]        kept_mask;
+  logic [30:0]        sign_mask;
   logic signed [30:0] shifted_re;
   logic signed [30:0] shifted_im;
+  logic               fits_re;
+  logic               fits_im;
 
   // Register the operands
   always_ff @(posedge clk) begin
@@ -149,25 +154,22 @@ module bd_solver_lane (
     end
     if (valid_2 && first_2) begin
       shift <= start_q_shift;
+      kept_mask <= {31{1'b1}} << start_q_shift;
+      sign_mask <= {31{1'b1}} << (6'(start_q_shift) + 6'd13);
     end
   end
 
   // Shift out the result and saturate; the rounding half is in the start value
+  // The saturation and the test for a result below one are read from the accumulator through masks set with the
+  // shift, in parallel with the shifter.
   always_comb begin
     shifted_re = accumulator_re >>> shift;
     shifted_im = accumulator_im >>> shift;
-    result_re = saturate(shifted_re);
-    result_im = saturate(shifted_im);
+    fits_re = &(accumulator_re | ~sign_mask) || ~|(accumulator_re & sign_mask);
+    fits_im = &(accumulator_im | ~sign_mask) || ~|(accumulator_im & sign_mask);
+    result_re = fits_re ? shifted_re[13:0] : {accumulator_re[30], {13{!accumulator_re[30]}}};
+    result_im = fits_im ? shifted_im[13:0] : {accumulator_im[30], {13{!accumulator_im[30]}}};
+    result_below_one = accumulator_re[30] || (accumulator_re & kept_mask) == '0;
   end
-
-  function automatic logic signed [13:0] saturate(input logic signed [30:0] value);
-    if (value > 31'sd8191) begin
-      return 14'sh1FFF;
-    end
-    if (value < -31'sd8192) begin
-      return 14'sh2000;
-    end
-    return value[13:0];
-  endfunction
 
 endmodule
