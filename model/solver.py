@@ -295,8 +295,8 @@ COPY_EARLIEST = {6: 13, 5: 18}
 COPY_LATEST = {6: 12, 5: 17}
 SHIFT_AFTER_SCAN = 2
 SHIFT_WORD_AFTER_SHIFT = 2
-WEIGHT_AFTER_SHIFT = 3
-PORT_STAGES = 2
+WEIGHT_AFTER_SHIFT = 4
+PORT_STAGES = 3
 LAST_CYCLE = 160
 
 
@@ -436,18 +436,18 @@ def try_schedule(n_macs, period):
     last_scan = max(plan[op["index"]]["cycle"] for op in PROGRAM if op["kind"] == "scan")
     shift_cycle = last_scan + SHIFT_AFTER_SCAN
     writes = {}
+    for word in [4, 0, 1, 2, 3]:
+        t = shift_cycle + (SHIFT_WORD_AFTER_SHIFT if word == 4 else WEIGHT_AFTER_SHIFT)
+        while not free("port", t):
+            t += 1
+        take("port", t, word)
+        writes[word] = t
     for word, earliest in sorted(COPY_EARLIEST.items(), key=lambda item: item[1]):
         t = earliest
         while not free("port", t):
             t += 1
         if t > period + COPY_LATEST[word]:
             return None
-        take("port", t, word)
-        writes[word] = t
-    for word in [4, 0, 1, 2, 3]:
-        t = shift_cycle + (SHIFT_WORD_AFTER_SHIFT if word == 4 else WEIGHT_AFTER_SHIFT)
-        while not free("port", t) or t in writes.values():
-            t += 1
         take("port", t, word)
         writes[word] = t
     done = max(writes.values()) + 1

@@ -172,6 +172,12 @@ module bd_solver #(
   logic signed [7:0]  shift_total;
 
   // Write port
+  logic               align_stage;
+  bank_t              align_bank;
+  logic [2:0]         align_word;
+  logic signed [13:0] align_re;
+  logic signed [13:0] align_im;
+  logic [4:0]         align_distance;
   logic               format_stage;
   bank_t              format_bank;
   logic [2:0]         format_word;
@@ -605,7 +611,7 @@ module bd_solver #(
     end
   end
 
-  // Format a weight: first stage shifts with one guard bit
+  // Format a weight: first stage selects the weight and finds its shift
   always_comb begin
     emit_re = complex_re[port_bank][4'(6) + 4'(port_word[1:0])];
     emit_im = complex_im[port_bank][4'(6) + 4'(port_word[1:0])];
@@ -623,20 +629,31 @@ module bd_solver #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      align_stage <= 1'b0;
       format_stage <= 1'b0;
     end else begin
-      format_stage <= port_valid;
+      align_stage <= port_valid;
+      format_stage <= align_stage;
     end
   end
 
   always_ff @(posedge clk) begin
-    format_bank <= port_bank;
-    format_word <= port_word;
-    format_value_re <= $signed({emit_re, 17'd0}) >>> emit_distance;
-    format_value_im <= $signed({emit_im, 17'd0}) >>> emit_distance;
+    align_bank <= port_bank;
+    align_word <= port_word;
+    align_re <= emit_re;
+    align_im <= emit_im;
+    align_distance <= emit_distance;
   end
 
-  // Format a weight: second stage rounds and saturates to 16 bits
+  // Format a weight: second stage shifts with one guard bit
+  always_ff @(posedge clk) begin
+    format_bank <= align_bank;
+    format_word <= align_word;
+    format_value_re <= $signed({align_re, 17'd0}) >>> align_distance;
+    format_value_im <= $signed({align_im, 17'd0}) >>> align_distance;
+  end
+
+  // Format a weight: third stage rounds and saturates to 16 bits
   always_comb begin
     rounded_re = round_weight(format_value_re);
     rounded_im = round_weight(format_value_im);
@@ -737,41 +754,54 @@ module bd_solver #(
 
   // Read a first operand as {re, im}: pivots, cross terms, reciprocals and responses
   function automatic logic [27:0] read_first(input logic [BANKS-1:0][31:0] select);
-    logic [27:0] value;
-    value = '0;
+    logic [BANKS*15-1:0][27:0] terms;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int a = 0; a < 3; a++) begin
-        value |= select[bank][a] ? {diagonal[bank][a], 14'd0} : '0;
+        terms[bank * 15 + a] = select[bank][a] ? {diagonal[bank][a], 14'd0} : '0;
       end
       for (int c = 0; c < 6; c++) begin
-        value |= select[bank][c + 4] ? {complex_re[bank][c], complex_im[bank][c]} : '0;
+        terms[bank * 15 + 3 + c] = select[bank][c + 4] ? {complex_re[bank][c], complex_im[bank][c]} : '0;
       end
       for (int j = 0; j < 4; j++) begin
-        value |= select[bank][j + 14] ? {1'b0, reciprocal[bank][j], 14'd0} : '0;
+        terms[bank * 15 + 9 + j] = select[bank][j + 14] ? {1'b0, reciprocal[bank][j], 14'd0} : '0;
       end
       for (int c = 10; c < 12; c++) begin
-        value |= select[bank][c + 8] ? {complex_re[bank][c], complex_im[bank][c]} : '0;
+        terms[bank * 15 + 3 + c] = select[bank][c + 8] ? {complex_re[bank][c], complex_im[bank][c]} : '0;
       end
     end
-    return value;
+    return merge(terms);
   endfunction
 
   // Read a second operand as {re, im}: matrix, right-hand side and responses
   function automatic logic [27:0] read_second(input logic [BANKS-1:0][31:0] select);
-    logic [27:0] value;
-    value = '0;
+    logic [BANKS*15-1:0][27:0] terms;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int a = 1; a < 4; a++) begin
-        value |= select[bank][a] ? {diagonal[bank][a], 14'd0} : '0;
+        terms[bank * 15 + a - 1] = select[bank][a] ? {diagonal[bank][a], 14'd0} : '0;
       end
       for (int c = 0; c < 10; c++) begin
-        value |= select[bank][c + 4] ? {complex_re[bank][c], complex_im[bank][c]} : '0;
+        terms[bank * 15 + 3 + c] = select[bank][c + 4] ? {complex_re[bank][c], complex_im[bank][c]} : '0;
       end
       for (int c = 11; c < 13; c++) begin
-        value |= select[bank][c + 8] ? {complex_re[bank][c], complex_im[bank][c]} : '0;
+        terms[bank * 15 + 2 + c] = select[bank][c + 8] ? {complex_re[bank][c], complex_im[bank][c]} : '0;
       end
     end
-    return value;
+    return merge(terms);
+  endfunction
+
+  // OR the selected operands pairwise, as a balanced tree
+  function automatic logic [27:0] merge(input logic [BANKS*15-1:0][27:0] terms);
+    logic [BANKS*15-1:0][27:0] level;
+    level = terms;
+    for (int width = BANKS * 15; width > 1; width = (width + 1) / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        level[i] = level[2 * i] | level[2 * i + 1];
+      end
+      if (width % 2 == 1) begin
+        level[width / 2] = level[width - 1];
+      end
+    end
+    return level[0];
   endfunction
 
   // Read an initial value as {re, im}
