@@ -33,3 +33,32 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.slot_binary_q[7]_reg", "u_capture.slot_gray_q[*]_reg", "u_capture.u_fifo.rd_binary_q[4]_reg", "u_capture.u_fifo.rd_clear_q_reg", "u_capture.u_fifo.rd_gray_q[*]_reg", "u_capture.u_fifo.rd_hold_q_reg", "u_capture.u_fifo.wr_binary_q[4]_reg", "u_capture.u_fifo.wr_clear_q_reg", "u_capture.u_fifo.wr_gray_q[*]_reg", "u_capture.u_fifo.wr_hold_q_reg", "u_clkctl.core_stopped_q_reg", "u_clkctl.dec_stopped_q_reg", "u_clkctl.smp_stopped_q_reg", "u_llr_out.u_fifo.rd_binary_q[5]_reg", "u_llr_out.u_fifo.rd_clear_q_reg", "u_llr_out.u_fifo.rd_gray_q[*]_reg", "u_llr_out.u_fifo.rd_hold_q_reg", "u_llr_out.u_fifo.wr_binary_q[5]_reg", "u_llr_out.u_fifo.wr_clear_q_reg", "u_llr_out.u_fifo.wr_gray_q[*]_reg", "u_llr_out.u_fifo.wr_hold_q_reg", "u_regs.access_seq_q_reg", "u_regs.answer_seq_q_reg", "u_regs.clock_stop[*]_reg", "u_regs.core_ack_q_reg", "u_regs.core_req_q_reg", "u_clkctl.u_core_reset.stage_q[1]_reg", "u_clkctl.u_dec_reset.stage_q[1]_reg", "u_clkctl.u_smp_reset.stage_q[1]_reg"]
+reason = "Gray pointers and slot counts, the FIFO reset handshakes, the register request and answer toggles, the stop requests and the stopped and reset states, each into a two-stage synchronizer on the destination clock (Interface specification, Clock domain crossings)"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_smp_n", "rst_dec_n", "rst_ctl_n", "rst_core_n"]
+to = ["u_clkctl.u_smp_reset.stage_q[*]_reg", "u_clkctl.u_dec_reset.stage_q[*]_reg", "u_clkctl.u_ctl_reset.stage_q[*]_reg", "u_clkctl.u_core_reset.stage_q[*]_reg"]
+reason = "each reset pin asserts its domain's synchronizer asynchronously and is released through two stages; in shift mode the resets are held released by case analysis and cross nothing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.answer_rdata_q[*]_reg"]
+to = ["u_regs.reg_rdata[*]_reg"]
+reason = "read data held in clk_core until clk_ctl has synchronized the answer toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_wdata_q[*]_reg", "u_regs.access_addr_q[*]_reg", "u_regs.access_we_q_reg"]
+reason = "access held in clk_ctl until clk_core has synchronized the request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_llr_out.u_fifo.memory_q[*][*]_reg", "u_capture.u_fifo.memory_q[*][*]_reg"]
+reason = "FIFO words read only after the write pointer has passed the read side's synchronizer"
