@@ -97,3 +97,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - 1,154,552 (cells)
      - place-3.rst
+   * - place-4
+     - b3c76cb
+     - detailed placement
+     - -0.05
+     - -0.20
+     - not run
+     - not run
+     - not run
+     - 1,121,840 (cells)
+     - place-4.rst
