@@ -1371,13 +1371,14 @@ module beamdemod_tb;
   endtask
 
   // restart a domain
-  task automatic restart_domain(input int domain, input int window);
+  task automatic restart_domain(input int domain, input int window, input logic backlog = 1'b0);
     real write_ns;
+    real earliest_ns;
     int gaps_before;
     logic waiting;
     string name;
     name = domain_name(domain);
-    waiting = open_count() > 0;
+    waiting = open_count() > 0 || backlog;
 
     // count the gaps before
     if (domain == SMP) read_gaps(gaps_before);
@@ -1411,6 +1412,17 @@ module beamdemod_tb;
           fail($sformatf("%s restart: no beat offered within 48 clk_ctl cycles of the write, one was waiting", name));
         end
       end
+
+      // A beat that entered the FIFO while the gate was shut needs the gate to open (edge 4 after the bit falls at
+      // edge 1), three read edges to pass the pointer stages and two to reach the pins, so edge 8 at the earliest.
+      // An earlier offer means that the read side kept its clock during the stop.
+      if (backlog && !offer_watch) begin
+        earliest_ns = write_ns + ctl_period + 6.5 * dec_period;
+        check(offer_ns >= earliest_ns, $sformatf("%s restart: beat offered %.1f ns after the stop bit fell, %.1f ns at the earliest with the clock stopped",
+                                                 name, offer_ns - write_ns - ctl_period, 6.5 * dec_period));
+        note($sformatf("%s restart: first beat offered %.1f clk_dec cycles after the stop bit fell", name,
+                       (offer_ns - write_ns - ctl_period) / dec_period));
+      end
       offer_watch = 1'b0;
       ready_force_high = 1'b0;
       if (window >= 0) close_window(window, write_ns + FIRST_TRANSFER_CYCLES * ctl_period);
@@ -1431,8 +1443,25 @@ module beamdemod_tb;
     west_gap_percent = gap_percent;
     ready_percent = ready_share;
     start_up();
+    stop_dec_before_first_beat();
     drain();
     check_counters(1'b1, 0);
+  endtask
+
+  // Stop clk_dec while the LLR FIFO is still empty and restart it once the first burst's beats wait behind the gate.
+  task automatic stop_dec_before_first_beat();
+    int window;
+    int first;
+    first = -1;
+    for (int burst = burst_total - 1; burst >= 0; burst--) begin
+      if (burst_origin[burst] == PLANNED && burst_expect[burst] != 0) first = burst;
+    end
+    if (first < 0) return;
+    check(beats_taken == 0 && !llr_valid, "a beat was offered before the first burst could be combined");
+    stop_domain(DEC, window, 1'b1);
+    wait (pin_time >= burst_last[first] + 40 || west_done);
+    note($sformatf("clk_dec stopped from alignment to sample time %0d, restarting", pin_time));
+    restart_domain(DEC, window, 1'b1);
   endtask
 
   // stop and restart run
