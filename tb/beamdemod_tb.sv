@@ -1546,6 +1546,38 @@ module beamdemod_tb;
     reg_read(ADDRESS_THRESHOLD, value);
     check(value == threshold_value, $sformatf("THRESHOLD reads %08h after clk_ctl reset, expected it kept", value));
     clock_control = 32'd0;
+    reset_ctl_in_core_access();
+  endtask
+
+  // The control side raises the core request at edge 2 of a core access. A reset 15 ns later falls after the first
+  // clk_core edge that can take the request and before the core acts on it, whatever the phase of clk_core.
+  task automatic reset_ctl_in_core_access();
+    logic [31:0] value;
+    logic error;
+    int edges;
+    while (reg_busy) @(negedge clk_ctl);
+    reg_busy = 1'b1;
+    @(negedge clk_ctl);
+    reg_we = 1'b0;
+    reg_addr = ADDRESS_THRESHOLD;
+    reg_req = 1'b1;
+    repeat (3) @(posedge clk_ctl);
+    #15.0;
+    rst_ctl_n = 1'b0;
+    @(negedge clk_ctl);
+    reg_req = 1'b0;
+    repeat (2) @(negedge clk_ctl);
+    rst_ctl_n = 1'b1;
+    reg_busy = 1'b0;
+
+    // serve the next core access once the pin register runs
+    wait_ctl(2);
+    access(1'b0, ADDRESS_THRESHOLD, 32'd0, value, error, edges);
+    check(!error && value == threshold_value, $sformatf("THRESHOLD after a clk_ctl reset during a core access: %08h, reg_err %0d after edge %0d",
+                                                        value, error, edges));
+    access(1'b0, ADDRESS_NOISE, 32'd0, value, error, edges);
+    check(!error && value == noise_value, $sformatf("NOISE after a clk_ctl reset during a core access: %08h, reg_err %0d after edge %0d",
+                                                    value, error, edges));
   endtask
 
   task automatic reset_core(input logic dec_is_stopped);
