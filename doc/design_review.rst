@@ -204,3 +204,14 @@ from ``tests/unit/<unit>/run.sh``. The Result column gives what has passed on th
      - back-end model self-test, bit check of the reference chain, bench run workload (group rate)
      - the derotator's worst placed path moves from -23.3 to -2.8 ns (runs place-1, place-2); the bit
        check moves by a few errors either way per case; the workload run keeps 713.2 kgps
+   * - G3
+     - A clk_ctl reset that falls 4 to 24 ns after the control side raises a core request (edge 2 of the
+       access) clears the held address after the core's synchronizer has taken the request. The core
+       then decodes space 0, sends no RAM request and waits for a grant for good, so every later core
+       access ends with ``reg_err``.
+     - serious
+     - The core side sends an estimate or weight request only for those two spaces and answers zero for
+       any space it does not serve, so the access in flight ends and the next one is served.
+     - bench runs resets (seeds 1 and 2), with a clk_ctl reset 15 ns after edge 2 of a THRESHOLD read
+     - the runs failed on the earlier ``bd_regs`` (next THRESHOLD and NOISE reads ended with
+       ``reg_err`` after edge 65) and pass with the fix

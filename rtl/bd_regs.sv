@@ -380,7 +380,7 @@ module bd_regs (
               core_state_q <= CORE_PLAN_READ;
 
             // Estimate and weight reads through their port owners
-            end else begin
+            end else if (request_space == SPACE_EST || request_space == SPACE_WGT) begin
               capture_plan_q <= 1'b0;
               capture_wgt_q <= (request_space == SPACE_WGT);
               est_rd_req <= (request_space == SPACE_EST);
@@ -389,6 +389,9 @@ module bd_regs (
               wgt_rd_addr <= request_offset;
               core_state_q <= CORE_RAM_GRANT;
             end
+
+            // Any other space reads zero. A clk_ctl reset can clear the held address after the request has
+            // crossed, and waiting for a grant that nobody asked for would hang every later access.
           end
         end
 
