@@ -871,6 +871,11 @@ module beamdemod_tb;
   // The pin register leaves reset two edges after rst_ctl_n, so an access raised at once starts late.
   always @(posedge rst_ctl_n) ctl_release_ns = $realtime;
 
+  // Follow the sequence bit that every core access passed to the core toggles, which a clk_ctl reset clears.
+  logic core_sequence = 1'b0;
+
+  always @(negedge rst_ctl_n) core_sequence = 1'b0;
+
   always @(posedge clk_ctl) reg_req_at_edge = reg_req;
 
   // check the handshake
@@ -922,6 +927,7 @@ module beamdemod_tb;
     edges = falling - 1;
     read_data = reg_rdata;
     error = reg_err;
+    if (core_address(address) && !(error && edges == EDGE_CTL)) core_sequence = ~core_sequence;
 
     // check timing and data
     checks++;
@@ -1547,6 +1553,8 @@ module beamdemod_tb;
     check(value == threshold_value, $sformatf("THRESHOLD reads %08h after clk_ctl reset, expected it kept", value));
     clock_control = 32'd0;
     reset_ctl_in_core_access();
+    for (int attempt = 0; attempt < 4 && !finished; attempt++) reset_ctl_in_estimate_read();
+    note("clk_ctl reset during four u_est reads, each next access served");
   endtask
 
   // The control side raises the core request at edge 2 of a core access. A reset 15 ns later falls after the first
@@ -1578,6 +1586,72 @@ module beamdemod_tb;
     access(1'b0, ADDRESS_NOISE, 32'd0, value, error, edges);
     check(!error && value == noise_value, $sformatf("NOISE after a clk_ctl reset during a core access: %08h, reg_err %0d after edge %0d",
                                                     value, error, edges));
+  endtask
+
+  // Reset clk_ctl as a u_est read crosses, early in the record writes of a four-burst group, where the read waits
+  // for its grant. The reset clears the held address, so the core must answer at once from no space. The read
+  // carries sequence bit 1, as does the first access after the reset, so a late answer to the lost read would be
+  // taken as the answer to that access.
+  task automatic reset_ctl_in_estimate_read();
+    logic [31:0] value;
+    logic error;
+    int edges;
+    int slot;
+    int first;
+    int planned;
+    string what;
+
+    // find the next four-burst slot
+    slot = -1;
+    for (int candidate = 0; candidate < slot_total && slot < 0; candidate++) begin
+      planned = 0;
+      first = 0;
+      for (int burst = 0; burst < burst_total; burst++) begin
+        if (burst_slot[burst] == candidate && burst_origin[burst] == PLANNED && burst_expect[burst] != 0) begin
+          planned++;
+          first = burst_first[burst];
+        end
+      end
+      if (planned == 4 && first + 33 - pin_time > 12) slot = candidate;
+    end
+    if (slot < 0) begin
+      note("no four-burst slot left for a clk_ctl reset during a u_est read");
+      return;
+    end
+
+    // make the read's sequence bit 1
+    if (core_sequence) begin
+      reg_read(ADDRESS_NOISE, value);
+      check(value == noise_value, $sformatf("NOISE reads %08h, expected %08h", value, noise_value));
+    end
+
+    // The records of a group are written from about sample time first + 35 at the pins.
+    wait (pin_time >= first + 33 || west_done);
+    if (west_done) return;
+    while (reg_busy) @(negedge clk_ctl);
+    reg_busy = 1'b1;
+    @(negedge clk_ctl);
+    reg_we = 1'b0;
+    reg_addr = ADDRESS_ESTIMATES + 16'(draw_range(0, 255));
+    reg_req = 1'b1;
+    repeat (3) @(posedge clk_ctl);
+    #15.0;
+    rst_ctl_n = 1'b0;
+    @(negedge clk_ctl);
+    reg_req = 1'b0;
+    repeat (2) @(negedge clk_ctl);
+    rst_ctl_n = 1'b1;
+    reg_busy = 1'b0;
+
+    // serve the next core accesses
+    wait_ctl(2);
+    what = $sformatf("after a clk_ctl reset during a u_est read in slot %0d", slot);
+    access(1'b0, ADDRESS_THRESHOLD, 32'd0, value, error, edges);
+    check(!error && value == threshold_value, $sformatf("THRESHOLD %s: %08h, reg_err %0d after edge %0d", what, value,
+                                                        error, edges));
+    access(1'b0, ADDRESS_NOISE, 32'd0, value, error, edges);
+    check(!error && value == noise_value, $sformatf("NOISE %s: %08h, reg_err %0d after edge %0d", what, value, error,
+                                                    edges));
   endtask
 
   task automatic reset_core(input logic dec_is_stopped);
