@@ -65,3 +65,5 @@ set place_timing_driven 0
 set place_timing_overflows {30}
 set place_routability_driven 0
 set max_displacement {500 100}
+# Chain i runs from scan_in[i] to scan_out[i] on its clock
+set scan_chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_smp clk_dec clk_ctl}

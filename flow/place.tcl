@@ -30,6 +30,11 @@ if {$place_routability_driven} {
 global_placement {*}$gpl_args
 stage_done "place: global placement"
 
+# stitch the scan chains by location
+source flow/scan_stitch.tcl
+stitch_scan_chains build/place/reports/scan_chains.txt
+stage_done "place: scan chains"
+
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
@@ -96,30 +101,21 @@ close $units
 report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -format end > build/place/reports/setup_endpoints.txt
 report_design_area
 
-# Fail on an unconstrained endpoint. Scan inputs stay open until the chains are stitched, so pins without a net are
-# listed apart.
+# Fail on an unconstrained endpoint
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > build/place/reports/check_setup.txt
 set in [open build/place/reports/check_setup.txt]
 set findings {}
-set open_pins 0
 while {[gets $in line] >= 0} {
-  if {[regexp {^  (\S+)/([^/]+)$} $line -> inst_name pin_name]} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    if {$inst ne "NULL" && [[$inst findITerm $pin_name] getNet] eq "NULL"} {
-      incr open_pins
-      continue
-    }
-  }
   if {![regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
     lappend findings $line
   }
 }
 close $in
-puts "place: $open_pins unconnected scan pins left out of the endpoint check"
 if {[llength $findings]} {
   puts [join [lrange $findings 0 40] \n]
   error "place: check_setup found [llength $findings] unconstrained endpoints, unclocked registers or loops"
 }
+puts "place: no unconstrained endpoint, unclocked register or loop"
 
 # Fail on a crossing without a bound
 set unbounded 0
