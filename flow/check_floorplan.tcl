@@ -184,6 +184,190 @@ foreach bterm [$block getBTerms] {
 }
 judge [expr {$high_pins == 0}] "no signal pin above met4"
 
+# Scan chains. The placed netlist is walked through the buffers that repair adds, independently of the stitching
+# script's own timing queries.
+proc buffer_cell {inst} {
+  regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|dlymetal6s\d|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]
+}
+
+# list the pins and ports that a net reaches through buffers
+proc net_sinks {net} {
+  set sinks {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend sinks $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[buffer_cell $inst]} {
+      set next [[$inst findITerm X] getNet]
+      if {$next ne "NULL"} {
+        lappend sinks {*}[net_sinks $next]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# name the port whose clock reaches a pin through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "none"
+  }
+  set name [$net getName]
+  if {[dict exists $::clock_sources $name]} {
+    return [dict get $::clock_sources $name]
+  }
+  set source "undriven"
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set source [$bterm getName]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$source eq "undriven" && $driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[buffer_cell $inst] || [regexp {__(clk)?inv_\d+$} $master]} {
+      set source [clock_source [$inst findITerm A]]
+    } elseif {[regexp {__s?dlclkp_\d+$} $master]} {
+      set source [clock_source [$inst findITerm CLK]]
+    } else {
+      set source "[$inst getName] ($master)"
+    }
+  }
+  dict set ::clock_sources $name $source
+  return $source
+}
+set clock_sources [dict create]
+
+proc scan_flop {inst} {
+  expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}
+}
+
+# Find what feeds a pin's logic cone: ports and the clock ports of the flops, gates and macros
+proc data_sources {iterm} {
+  set sources {}
+  set pending [list $iterm]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending pin]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend sources "port [$bterm getName]"
+      }
+    }
+    set candidate [$net getFirstOutput]
+    if {$candidate ne "NULL"} {
+      set inst [$candidate getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        lappend sources "macro [$inst getName]"
+      } elseif {[$master findMTerm CLK] ne "NULL"} {
+        lappend sources [clock_source [$inst findITerm CLK]]
+      } elseif {[$master findMTerm GATE] ne "NULL"} {
+        lappend sources "latch [$inst getName]"
+      } else {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend pending $input
+          }
+        }
+      }
+    }
+  }
+  lsort -unique $sources
+}
+
+set scan_flops [dict create]
+foreach inst [$block getInsts] {
+  if {[scan_flop $inst]} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+set scan_en [[$block findBTerm scan_en] getNet]
+set enabled 0
+foreach sink [net_sinks $scan_en] {
+  if {[string match *dbITerm* $sink] && [[$sink getMTerm] getName] eq "SCE" && [scan_flop [$sink getInst]]} {
+    incr enabled
+  }
+}
+judge [expr {$enabled == [dict size $scan_flops]}] "scan_en reaches SCE of $enabled of [dict size $scan_flops] scan flops"
+
+for {set index 0} {$index < [llength $scan_chain_clocks]} {incr index} {
+  set clock [lindex $scan_chain_clocks $index]
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  set out_name "scan_out\[$index\]"
+  set net [expr {$in_port eq "NULL" ? "NULL" : [$in_port getNet]}]
+  set length 0
+  set foreign {}
+  set fault ""
+  set last ""
+  while {$fault eq ""} {
+    if {$net eq "NULL"} {
+      set fault "open after [expr {$last eq {} ? "scan_in" : $last}]"
+      break
+    }
+    set next {}
+    set reached_out 0
+    foreach sink [net_sinks $net] {
+      if {[string match *dbBTerm* $sink]} {
+        if {[$sink getName] eq $out_name} {
+          set reached_out 1
+        } elseif {[string match scan_out* [$sink getName]]} {
+          set fault "reaches [$sink getName]"
+        }
+      } elseif {[[$sink getMTerm] getName] eq "SCD"} {
+        lappend next [$sink getInst]
+      }
+    }
+    if {$reached_out && ![llength $next]} break
+    if {[llength $next] != 1} {
+      set fault "[llength $next] scan inputs and [expr {$reached_out ? {} : {no }}]scan_out after [expr {$last eq {} ? "scan_in" : $last}]"
+      break
+    }
+    set inst [lindex $next 0]
+    set last [$inst getName]
+    dict incr scan_flops $last
+    if {[dict get $scan_flops $last] > 1} {
+      set fault "loops or joins another chain at $last"
+      break
+    }
+    incr length
+    set source [clock_source [$inst findITerm CLK]]
+    if {$source ne $clock} {
+      lappend foreign "$last on $source"
+    }
+    set net [[$inst findITerm Q] getNet]
+  }
+  judge [expr {$fault eq ""}] "scan chain $index runs from scan_in\[$index\] to $out_name through $length flops $fault"
+  judge [expr {![llength $foreign]}] "scan chain $index holds $clock flops only [lrange $foreign 0 3]"
+  if {$fault ne "" || $last eq ""} continue
+
+  # Fail on an end at a synchronizer's first stage or on data from another clock
+  set end [$block findInst $last]
+  set sources {}
+  foreach pin {D DE} {
+    if {[$end findITerm $pin] ne "NULL"} {
+      lappend sources {*}[data_sources [$end findITerm $pin]]
+    }
+  }
+  set sources [lsearch -all -inline -not -exact [lsort -unique $sources] $clock]
+  set first_stage [regexp {(^|/)(stage1_q(\[\d+\])?|stage_q(\[0\])?)_reg$} [string map {\\ {}} $last]]
+  judge [expr {!$first_stage && ![llength $sources]}] \
+    "scan chain $index ends on [string map {\\ {}} $last], no synchronizer first stage, data from $clock only [lrange $sources 0 3]"
+}
+set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
+judge [expr {$unchained == 0}] "every scan flop on a chain ($unchained of [dict size $scan_flops] left out)"
+
 if {$failures} {
   puts "check-floorplan: $failures failed"
   exit 1
