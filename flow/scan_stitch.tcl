@@ -36,6 +36,10 @@ proc scan_distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+proc scan_name {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
 proc scan_port_point {block name} {
   set box [[$block findBTerm $name] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -57,7 +61,7 @@ proc stitch_scan_chains {report_file} {
       lappend clocks [get_name $clock]
     }
     if {[llength $clocks] != 1 || $clocks ni $scan_chain_clocks} {
-      error "scan: [$inst getName] is clocked by '$clocks'"
+      error "scan: [scan_name $inst] is clocked by '$clocks'"
     }
     dict set domains [$inst getName] $clocks
     lassign [$inst getLocation] x y
@@ -68,7 +72,7 @@ proc stitch_scan_chains {report_file} {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
       incr scan_count
       if {![dict exists $domains [$inst getName]]} {
-        error "scan: [$inst getName] has no clock"
+        error "scan: [scan_name $inst] has no clock"
       }
     }
   }
@@ -127,7 +131,7 @@ proc stitch_scan_chains {report_file} {
       error "scan: chain $index has no flop that may end it"
     }
     if {$last < [llength $chain] - 1} {
-      puts "scan: chain $index ends on [[lindex $chain $last] getName] in place of [[lindex $chain end] getName]"
+      puts "scan: chain $index ends on [scan_name [lindex $chain $last]] in place of [scan_name [lindex $chain end]]"
       set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
     }
 
@@ -140,7 +144,7 @@ proc stitch_scan_chains {report_file} {
       set scan_data [$inst findITerm SCD]
       set scan_enable [$inst findITerm SCE]
       if {[$scan_data getNet] ne "NULL" || [$scan_enable getNet] ne "NULL"} {
-        error "scan: [$inst getName] is already stitched"
+        error "scan: [scan_name $inst] is already stitched"
       }
       $scan_data connect $net
       $scan_enable connect $scan_en
@@ -161,10 +165,10 @@ proc stitch_scan_chains {report_file} {
     set wire [expr {($wire + [scan_distance $previous $out_point]) / double($dbu)}]
 
     set clock [lindex $scan_chain_clocks $index]
-    set ends "[[lindex $chain 0] getName], [[lindex $chain end] getName]"
+    set ends "[scan_name [lindex $chain 0]], [scan_name [lindex $chain end]]"
     puts $report [format "%-6d %-9s %7d %10.0f  %s" $index $clock [llength $chain] $wire $ends]
     puts [format "scan: chain %d on %s, %d flops, %.0f um, ends on %s" $index $clock [llength $chain] $wire \
-      [[lindex $chain end] getName]]
+      [scan_name [lindex $chain end]]]
   }
   close $report
 
@@ -181,7 +185,7 @@ proc stitch_scan_chains {report_file} {
         }
       }
       if {!$used} {
-        puts "scan: removed tie [$tie getName]"
+        puts "scan: removed tie [scan_name $tie]"
         odb::dbInst_destroy $tie
       }
     }
