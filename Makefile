@@ -34,7 +34,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
 endef
 
-.PHONY: all views synth floorplan pdn place check-floorplan bench early ci clean FORCE
+.PHONY: all views synth floorplan pdn place check-floorplan scan-sim bench early ci clean FORCE
 FORCE:
 
 all: place check-floorplan
@@ -80,6 +80,11 @@ build/place/4_place.odb: build/place/inputs.sha
 check-floorplan: build/place/4_place.odb
 	$(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 | tee build/place/check_floorplan.log
 
+# Shift every scan chain in a gate netlist written from the placed (or SCAN_DB) database
+SCAN_DB ?= build/place/4_place.odb
+scan-sim: $(SCAN_DB)
+	SCAN_DB=$(SCAN_DB) tests/scan/run.sh
+
 # bench and sign-off
 
 SIGNOFF ?= signoff
@@ -97,4 +102,4 @@ early: build/place/4_place.odb
 ci: bench check-floorplan early
 
 clean:
-	rm -rf build/views build/synth build/floorplan build/pdn build/place
+	rm -rf build/views build/synth build/floorplan build/pdn build/place build/scan
