@@ -2,7 +2,7 @@
 # Scan shift simulation on the placed netlist
 #
 # tests/scan/run.sh            netlist from build/place/4_place.odb, every chain
-# tests/scan/run.sh --cut C:N  the same with the link into flop N of chain C cut, in build/scan/cut/
+# tests/scan/run.sh --cut C:N  chain C alone, with the link into its flop N cut, in build/scan/cut/
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -11,8 +11,10 @@ report=${SCAN_REPORT:-build/place/reports/scan_chains.txt}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 out=build/scan
 cut=""
+only=()
 if [[ ${1:-} == --cut ]]; then
   cut=$2
+  only=("+chain=${cut%%:*}")
   out=build/scan/cut
 fi
 mkdir -p "$out"
@@ -50,7 +52,7 @@ echo "scan: compiled in $((SECONDS - start)) s"
 # shift every chain
 start=$SECONDS
 status=0
-vvp -n "$out/scan.vvp" "${lengths[@]}" 2>&1 | tee "$out/sim.log" || status=$?
+vvp -n "$out/scan.vvp" "${lengths[@]}" "${only[@]}" 2>&1 | tee "$out/sim.log" || status=$?
 echo "scan: simulated in $((SECONDS - start)) s"
 if (( status )) || ! grep -q '^scan: PASS' "$out/sim.log"; then
   echo "scan: FAIL"

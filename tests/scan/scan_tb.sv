@@ -71,6 +71,7 @@ module scan_tb;
   end
 
   int failures = 0;
+  int shifted = 0;
   int finished = 0;
 
   for (genvar chain = 0; chain < CHAINS; chain++) begin : g_chain
@@ -92,7 +93,7 @@ module scan_tb;
       return count;
     endfunction
 
-    initial begin
+    task automatic shift_chain();
       logic [15:0] lfsr;
       int found;
 
@@ -120,21 +121,30 @@ module scan_tb;
       if (misses(length) == 0) begin
         $display("scan: chain %0d on %s: %0d bits out after exactly %0d cycles, pass", chain, clock_name,
           bits - length, length);
+        return;
+      end
+      failures++;
+      found = -1;
+      for (int delay = length > 32 ? length - 32 : 0; delay <= length + 32; delay++) begin
+        if (found < 0 && misses(delay) == 0) begin
+          found = delay;
+        end
+      end
+      if (found < 0) begin
+        $display("scan: chain %0d on %s: FAIL, %0d of %0d bits differ at %0d cycles, and no delay within 32 cycles fits",
+          chain, clock_name, misses(length), bits - length, length);
       end else begin
-        failures++;
-        found = -1;
-        for (int delay = length > 32 ? length - 32 : 0; delay <= length + 32; delay++) begin
-          if (found < 0 && misses(delay) == 0) begin
-            found = delay;
-          end
-        end
-        if (found < 0) begin
-          $display("scan: chain %0d on %s: FAIL, %0d of %0d bits differ at %0d cycles, and no delay within 32 cycles fits",
-            chain, clock_name, misses(length), bits - length, length);
-        end else begin
-          $display("scan: chain %0d on %s: FAIL, %0d of %0d bits differ at %0d cycles; the pattern comes out after %0d",
-            chain, clock_name, misses(length), bits - length, length, found);
-        end
+        $display("scan: chain %0d on %s: FAIL, %0d of %0d bits differ at %0d cycles; the pattern comes out after %0d",
+          chain, clock_name, misses(length), bits - length, length, found);
+      end
+    endtask
+
+    // shift one chain alone on request
+    initial begin
+      int only;
+      if (!$value$plusargs("chain=%d", only) || only == chain) begin
+        shift_chain();
+        shifted++;
       end
       finished++;
     end
@@ -143,10 +153,10 @@ module scan_tb;
   initial begin
     wait (finished == CHAINS);
     if (failures) begin
-      $display("scan: FAIL, %0d of %0d chains", failures, CHAINS);
+      $display("scan: FAIL, %0d of %0d chains", failures, shifted);
       $fatal(1);
     end
-    $display("scan: PASS, %0d chains", CHAINS);
+    $display("scan: PASS, %0d chains", shifted);
     $finish;
   end
 
