@@ -35,9 +35,12 @@ source flow/scan_stitch.tcl
 stitch_scan_chains build/place/reports/scan_chains.txt
 stage_done "place: scan chains"
 
-# repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout with the test ports free. repair_design skips a net under case analysis, which
+# left scan_en on 19,354 SCE pins at a 484 ns slew.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_connect
 stage_done "place: repair_design"
 
