@@ -31,11 +31,14 @@ the same inputs at the same thread count gives the same result.
      - ``flow/pdn.tcl``
      - ``build/pdn/3_pdn.odb``
    * - ``place``
-     - ``flow/place.tcl``, ``flow/image.tcl``
+     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``, ``flow/image.tcl``
      - ``build/place/4_place.odb``, ``build/place/4_place.png``, reports in ``build/place/reports/``
    * - ``check-floorplan``
      - ``flow/check_floorplan.tcl``
-     - pass or fail of each floorplan target
+     - pass or fail of each floorplan target and of the scan chains
+   * - ``scan-sim``
+     - ``tests/scan/run.sh``
+     - pass or fail of a shift through each scan chain, log in ``build/scan/sim.log``
 
 Make decides what to rebuild from the content of each stage's inputs, never from file dates. Each stage has a stamp
 (``build/STAGE/inputs.sha``) that holds the SHA-256 of its scripts, settings and the database or netlist of the
@@ -77,7 +80,7 @@ Placement
    Global placement runs at a target density of 0.5, without routability mode. Timing-driven placement is a
    setting (``place_timing_driven``). It is off while the RTL is well above its planned size, because each of its
    net reweightings repairs the whole design once, which at the present size takes longer than the rest of the
-   stage. Global placement is followed by ``repair_design``, one pass of ``repair_timing`` for setup at the slow
+   stage. Global placement is followed by scan stitching (see Scan), ``repair_design``, one pass of ``repair_timing`` for setup at the slow
    corner, detailed placement and ``check_placement``. The stage
    loads the setup corner alone, because ``repair_design`` with all three corners loaded is many times slower, so
    hold is judged after the clock tree. Setup is reported at ss_100C_1v60 with placement parasitics and ideal
@@ -103,6 +106,8 @@ The placement reports are these.
      - the worst endpoints of every group
    * - ``check_setup.txt``, ``check_placement.txt``
      - what the two checks found
+   * - ``scan_chains.txt``
+     - clock, length, estimated wire and end flops of each scan chain
 
 Floorplan
 ---------
@@ -186,7 +191,7 @@ The pins are placed on their edges in groups, in bit order.
 within 2 points of 45%, die aspect within 1% of 1.5:1 with the long edges north and south, the orientation of every
 RAM, macros fixed, inside the die, on the 5 nm grid and apart, a halo on every macro, the channel and gap sizes
 above, rows beside macros absent or at least 14 um tall, taps present, every pin on its edge, and signals on met1 to
-met4.
+met4. It also checks the scan chains, as described under Scan.
 
 Corners and parasitics
 ----------------------
@@ -213,6 +218,61 @@ paths. Each reset pin is bounded the same way to its synchronizer.
 Scan
 ----
 
-The flops are swapped for scan flops at the floorplan, so that placement and its timing include them. The chains are
-stitched after placement, so until then the scan inputs of the flops are open. The placement stage lists those pins
-apart from the unconstrained endpoints, which must be none.
+The flops are swapped for scan flops at the floorplan, so that the core is sized and placement is timed with them.
+The placement stage stitches them into eight chains right after global placement (``flow/scan_stitch.tcl``), so that
+``repair_design`` buffers the links and the ``scan_en`` net along with the rest of the design. It runs with the case
+analysis on ``test_mode`` and ``scan_en`` lifted, because it skips a constant net, and ``scan_en`` drives every scan
+flop. The SRAMs are not on the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 4
+     - ``clk_core``
+     - 3,668, 3,668, 3,668, 3,668 and 3,667
+   * - 5
+     - ``clk_smp``
+     - 706
+   * - 6
+     - ``clk_dec``
+     - 148
+   * - 7
+     - ``clk_ctl``
+     - 161
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. A chain holds the flops of one clock only, so no lockup latch
+is needed. The script asks the timer for the clock at each flop's clock pin, which it traces through the root clock
+gates to the port. The flops of each clock are ordered in a serpentine of horizontal bands, and the ``clk_core``
+serpentine is cut into five chains of equal length. Each chain is turned so that its ends lie nearer its ports, and
+the tie that held ``scan_out`` low in the RTL is removed.
+
+A chain must not end on the first stage of a synchronizer (``stage1_q`` of ``bd_sync``, ``stage_q[0]`` of
+``bd_reset_sync``), nor on a flop whose data comes from another clock, a macro or a port, because the crossing check
+of sign-off would then see a first stage that drives a port. Where the last flop is such a flop, the nearest allowed
+flop of the chain is moved to the end, and the log names both.
+
+In test mode (``test_mode`` high) the reset synchronizers and FIFO pointer resets are bypassed and the root clock
+gates are open. While ``scan_en`` is high, every flop takes its ``SCD`` input. The shift mode constraints clock all four
+domains at 25 MHz, hold ``test_mode``, ``scan_en`` and the resets high, and time ``scan_in[i]`` and ``scan_out[i]``
+against the clock of chain i.
+
+OpenROAD's own ``execute_dft_plan`` is not used. On a copy of the placed design with ``-max_chains 8 -clock_mixing
+no_mix`` it built fourteen chains (eight on ``clk_core``, four on ``clk_smp``), added ports of its own
+(``scan_in_0`` to ``scan_in_13``, ``scan_enable_0``) beside those of the RTL, and has no setting that binds a chain to
+a port or that keeps a flop off the end of a chain.
+
+``make check-floorplan`` walks each chain on the placed database from ``scan_in[i]`` through the repair buffers to
+``scan_out[i]``, apart from the stitching script. It fails unless every flop of chain i is clocked from the port of
+its clock (through buffers and clock gates), every scan flop lies on exactly one chain, ``scan_en`` reaches every
+``SCE`` pin, and no chain ends on a synchronizer's first stage or on a flop fed from another domain.
+
+``make scan-sim`` (``tests/scan/run.sh``) writes a gate netlist from the placed database, or from ``SCAN_DB``, and
+simulates it in Icarus Verilog with the kit's functional cell models (``-DFUNCTIONAL -DUNIT_DELAY=#1``) and the SRAM
+models. With ``test_mode`` and ``scan_en`` high and the resets released, it shifts a PRBS-16 pattern of twice the
+chain length plus 64 bits through all eight chains at once, each on its own clock (periods of 40, 42, 44 and 46 ns
+for ``clk_core``, ``clk_smp``, ``clk_dec`` and ``clk_ctl``). Each chain must return the pattern after exactly the
+length in ``scan_chains.txt``. ``tests/scan/run.sh --cut C:N`` shifts chain C alone in a scratch netlist under
+``build/scan/cut/`` whose link into flop N of that chain is cut, and must fail.
