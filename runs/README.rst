@@ -97,3 +97,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - 1,154,552 (cells)
      - place-3.rst
+   * - scan-1
+     - 536e096
+     - detailed placement, scan chains
+     - -0.74
+     - -381
+     - not run
+     - not run
+     - not run
+     - 1,154,552 (cells)
+     - scan-1.rst
