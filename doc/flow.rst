@@ -275,4 +275,5 @@ models. With ``test_mode`` and ``scan_en`` high and the resets released, it shif
 chain length plus 64 bits through all eight chains at once, each on its own clock (periods of 40, 42, 44 and 46 ns
 for ``clk_core``, ``clk_smp``, ``clk_dec`` and ``clk_ctl``). Each chain must return the pattern after exactly the
 length in ``scan_chains.txt``. ``tests/scan/run.sh --cut C:N`` shifts chain C alone in a scratch netlist under
-``build/scan/cut/`` whose link into flop N of that chain is cut, and must fail.
+``build/scan/cut/`` whose link into flop N of that chain is cut, and must fail (``--bad`` does so for flop 50 of
+chain 6).

@@ -3,6 +3,7 @@
 #
 # tests/scan/run.sh            netlist from build/place/4_place.odb, every chain
 # tests/scan/run.sh --cut C:N  chain C alone, with the link into its flop N cut, in build/scan/cut/
+# tests/scan/run.sh --bad      the same as --cut 6:50, in build/scan/bad/
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -16,6 +17,10 @@ if [[ ${1:-} == --cut ]]; then
   cut=$2
   only=("+chain=${cut%%:*}")
   out=build/scan/cut
+elif [[ ${1:-} == --bad ]]; then
+  cut=6:50
+  only=("+chain=6")
+  out=build/scan/bad
 fi
 mkdir -p "$out"
 
