@@ -34,7 +34,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
 endef
 
-.PHONY: all views synth floorplan pdn place check-floorplan bench early ci reset-sim latency pulse-width clean FORCE
+.PHONY: all views synth floorplan pdn place check-floorplan scan-sim bench early ci reset-sim latency pulse-width clean FORCE
 FORCE:
 
 all: place check-floorplan
@@ -69,7 +69,7 @@ build/pdn/3_pdn.odb: build/pdn/inputs.sha
 
 place: build/place/4_place.odb
 build/place/inputs.sha: build/pdn/3_pdn.odb FORCE
-	$(call stamp,build/pdn/3_pdn.odb flow/place.tcl flow/image.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,placement))
+	$(call stamp,build/pdn/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/image.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,placement))
 build/place/4_place.odb: build/place/inputs.sha
 	$(OPENROAD) -no_init -exit flow/place.tcl 2>&1 | tee build/place/place.log
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$@ IMAGE_PNG=build/place/4_place.png \
@@ -79,6 +79,11 @@ build/place/4_place.odb: build/place/inputs.sha
 # checks on the placed design
 check-floorplan: build/place/4_place.odb
 	$(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 | tee build/place/check_floorplan.log
+
+# Shift every scan chain in a gate netlist written from the placed (or SCAN_DB) database
+SCAN_DB ?= build/place/4_place.odb
+scan-sim: $(SCAN_DB)
+	SCAN_DB=$(SCAN_DB) tests/scan/run.sh
 
 # bench and sign-off
 
@@ -111,4 +116,4 @@ pulse-width:
 	tests/clockgate/run.sh
 
 clean:
-	rm -rf build/views build/synth build/floorplan build/pdn build/place
+	rm -rf build/views build/synth build/floorplan build/pdn build/place build/scan
