@@ -1553,8 +1553,10 @@ module beamdemod_tb;
     check(value == threshold_value, $sformatf("THRESHOLD reads %08h after clk_ctl reset, expected it kept", value));
     clock_control = 32'd0;
     reset_ctl_in_core_access();
-    for (int attempt = 0; attempt < 4 && !finished; attempt++) reset_ctl_in_estimate_read();
-    note("clk_ctl reset during four u_est reads, each next access served");
+    for (int attempt = 0; attempt < 4 && !finished; attempt++) reset_ctl_in_estimate_read(15.0);
+    note("clk_ctl reset during four u_est reads before the core took them");
+    for (int attempt = 0; attempt < 2 && !finished; attempt++) reset_ctl_in_estimate_read(40.0);
+    note("clk_ctl reset during two u_est reads after the core took them");
   endtask
 
   // The control side raises the core request at edge 2 of a core access. A reset 15 ns later falls after the first
@@ -1589,10 +1591,11 @@ module beamdemod_tb;
   endtask
 
   // Reset clk_ctl as a u_est read crosses, early in the record writes of a four-burst group, where the read waits
-  // for its grant. The reset clears the held address, so the core must answer at once from no space. The read
-  // carries sequence bit 1, as does the first access after the reset, so a late answer to the lost read would be
-  // taken as the answer to that access.
-  task automatic reset_ctl_in_estimate_read();
+  // for its grant. The read carries sequence bit 1, as does the first access after the reset, so a late answer to
+  // the lost read would be taken as the answer to that access. A reset 15 ns after edge 2 clears the held address
+  // before the core decodes it, and one 40 ns after edge 2 comes after the core has taken the read (its decode is
+  // at most three clk_core periods, 34.1 ns, after edge 2).
+  task automatic reset_ctl_in_estimate_read(input real delay_ns);
     logic [31:0] value;
     logic error;
     int edges;
@@ -1635,7 +1638,7 @@ module beamdemod_tb;
     reg_addr = ADDRESS_ESTIMATES + 16'(draw_range(0, 255));
     reg_req = 1'b1;
     repeat (3) @(posedge clk_ctl);
-    #15.0;
+    #(delay_ns);
     rst_ctl_n = 1'b0;
     @(negedge clk_ctl);
     reg_req = 1'b0;
@@ -1645,7 +1648,7 @@ module beamdemod_tb;
 
     // serve the next core accesses
     wait_ctl(2);
-    what = $sformatf("after a clk_ctl reset during a u_est read in slot %0d", slot);
+    what = $sformatf("after a clk_ctl reset %.0f ns into a u_est read in slot %0d", delay_ns, slot);
     access(1'b0, ADDRESS_THRESHOLD, 32'd0, value, error, edges);
     check(!error && value == threshold_value, $sformatf("THRESHOLD %s: %08h, reg_err %0d after edge %0d", what, value,
                                                         error, edges));
