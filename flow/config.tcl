@@ -61,9 +61,11 @@ set met5_strap {1.6 27.2 13.6}
 
 # placement
 set place_density 0.50
+set padded_units {u_solver}
+set unit_padding_sites 1
 set place_timing_driven 0
 set place_timing_overflows {30}
-set place_routability_driven 0
+set place_routability_driven 1
 set max_displacement {500 100}
 # Chain i runs from scan_in[i] to scan_out[i] on its clock
 set scan_chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_smp clk_dec clk_ctl}

@@ -16,6 +16,13 @@ set_dont_use $dont_use
 # Pad tie cells, because conb_1 beside some cells breaks npc.2
 set_placement_padding -masters $tie_master -left 1 -right 1
 
+# Spread the solver, whose crossbars held almost all of the global-route overflow. One site a side and
+# routability-driven placement took the overflow from 47,000 to 10,300 at the same layer adjustments; two sites
+# or a density of 0.4 changed little on their own.
+foreach unit $padded_units {
+  set_placement_padding -instances [get_cells $unit/*] -left $unit_padding_sites -right $unit_padding_sites
+}
+
 # global placement
 puts "place: global placement at density $place_density"
 set gpl_args [list -density $place_density -pad_left 0 -pad_right 0]
