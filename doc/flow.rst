@@ -77,7 +77,9 @@ Power grid
    fails unless ``check_power_grid`` passes on VPWR and VGND.
 
 Placement
-   Global placement runs at a target density of 0.5, without routability mode. Timing-driven placement is a
+   Global placement runs at a target density of 0.5 in routability mode, with one site of padding on each side
+   of every solver cell, because the solver's operand crossbars held almost all of the global-route overflow
+   (run record Placement 5). Timing-driven placement is a
    setting (``place_timing_driven``). It is off while the RTL is well above its planned size, because each of its
    net reweightings repairs the whole design once, which at the present size takes longer than the rest of the
    stage. Global placement is followed by scan stitching (see Scan), ``repair_design``, one pass of ``repair_timing`` for setup at the slow
