@@ -34,7 +34,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
 endef
 
-.PHONY: all views synth floorplan pdn place check-floorplan bench early ci clean FORCE
+.PHONY: all views synth floorplan pdn place cts grt route eco final gds handoff clock-report check-floorplan bench \
+	early ci clean FORCE
 FORCE:
 
 all: place check-floorplan
@@ -76,6 +77,69 @@ build/place/4_place.odb: build/place/inputs.sha
 	  $(OPENROAD) -no_init -exit flow/image.tcl > build/place/image.log 2>&1
 	@tail -1 build/place/image.log
 
+cts: build/cts/5_cts.odb
+build/cts/inputs.sha: build/place/4_place.odb FORCE
+	$(call stamp,build/place/4_place.odb flow/cts.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,clock tree))
+build/cts/5_cts.odb: build/cts/inputs.sha
+	$(OPENROAD) -no_init -exit flow/cts.tcl 2>&1 | tee build/cts/cts.log
+
+grt: build/route/6_grt.odb
+build/route/grt_inputs.sha: build/cts/5_cts.odb FORCE
+	$(call stamp,build/cts/5_cts.odb flow/grt.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,clock tree|routing))
+build/route/6_grt.odb: build/route/grt_inputs.sha
+	$(OPENROAD) -no_init -exit flow/grt.tcl 2>&1 | tee build/route/grt.log
+
+route: build/route/7_route.odb
+build/route/inputs.sha: build/route/6_grt.odb FORCE
+	$(call stamp,build/route/6_grt.odb flow/route.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,routing))
+build/route/7_route.odb: build/route/inputs.sha
+	$(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee build/route/route.log
+
+eco: build/eco/8_eco.odb
+build/eco/inputs.sha: build/route/7_route.odb FORCE
+	$(call stamp,build/route/7_route.odb flow/eco.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,clock tree|routing|eco))
+build/eco/8_eco.odb: build/eco/inputs.sha
+	$(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee build/eco/eco.log
+
+final: build/final/beamdemod.odb
+build/final/inputs.sha: build/eco/8_eco.odb FORCE
+	$(call stamp,build/eco/8_eco.odb flow/final.tcl flow/image.tcl flow/common.tcl,$(call settings,final))
+build/final/beamdemod.odb: build/final/inputs.sha
+	$(OPENROAD) -no_init -exit flow/final.tcl 2>&1 | tee build/final/final.log
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$@ IMAGE_PNG=build/final/beamdemod.png \
+	  $(OPENROAD) -no_init -exit flow/image.tcl > build/final/image.log 2>&1
+	@tail -1 build/final/image.log
+
+# Stream the cells from the kit and the SRAMs from their own GDS
+KLAYOUT ?= klayout
+SRAM_GDS := $(foreach master,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)
+gds: build/final/beamdemod.gds
+build/final/gds_inputs.sha: build/final/beamdemod.odb FORCE
+	$(call stamp,build/final/beamdemod.def flow/gds.py build/views/*.lef $(SRAM_GDS),)
+build/final/beamdemod.gds: build/final/gds_inputs.sha
+	$(KLAYOUT) -zz -r flow/gds.py -rd input_def=build/final/beamdemod.def -rd output_gds=$@.new \
+	  -rd lef_files="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(wildcard build/views/*.lef)" \
+	  -rd gds_files="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" \
+	  -rd top_cell=beamdemod -rd layer_map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map 2>&1 | tee build/final/gds.log
+	mv $@.new $@
+
+# Abstract, netlist and SDCs, then parasitics and a timing model for each corner, one session each
+CORNERS := $(shell echo 'source flow/config.tcl; foreach {corner rules role} $$corners {puts $$corner}' | $(TCLSH))
+handoff: build/handoff/handoff.done
+build/handoff/inputs.sha: build/final/beamdemod.odb FORCE
+	$(call stamp,build/final/beamdemod.odb flow/handoff.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc constraints/beamdemod_shift.sdc,$(THREADS))
+build/handoff/handoff.done: build/handoff/inputs.sha
+	$(OPENROAD) -no_init -exit flow/handoff.tcl 2>&1 | tee build/handoff/handoff.log
+	for corner in $(CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(OPENROAD) -no_init -exit flow/handoff.tcl 2>&1 | tee -a build/handoff/handoff.log || exit 1; \
+	done
+	touch $@
+
+# Insertion and skew of each domain at every corner; CLOCK_DB and limits as CLOCK=NS or skew=NS may be given
+CLOCK_DB ?= build/cts/5_cts.odb
+clock-report: $(CLOCK_DB)
+	$(TCLSH) flow/clock_report.tcl $(CLOCK_DB) $(CLOCK_LIMITS)
+
 # checks on the placed design
 check-floorplan: build/place/4_place.odb
 	$(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 | tee build/place/check_floorplan.log
@@ -97,4 +161,5 @@ early: build/place/4_place.odb
 ci: bench check-floorplan early
 
 clean:
-	rm -rf build/views build/synth build/floorplan build/pdn build/place
+	rm -rf build/views build/synth build/floorplan build/pdn build/place build/cts build/route build/eco build/final \
+	  build/handoff

@@ -65,3 +65,33 @@ set place_timing_driven 0
 set place_timing_overflows {30}
 set place_routability_driven 0
 set max_displacement {500 100}
+# clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_sink_cluster {20 50}
+set clock_root_gates {
+  clk_core u_clkctl/u_core_gate/u_cell channel
+  clk_smp u_clkctl/u_smp_gate/u_cell pin
+  clk_dec u_clkctl/u_dec_gate/u_cell pin
+}
+set clock_gate_pin_offset 20.0
+set hold_margin 0.1
+set setup_repair_tns 100
+set clock_insertion_limit {clk_core 3.5 clk_smp 3.0 clk_dec 3.0 clk_ctl 3.0}
+set clock_skew_limit 0.6
+
+# routing
+set route_layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_ratio_margin 30
+set route_end_iteration 64
+
+# final
+set fill_masters {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+
+# eco
+set eco_repairs {design hold}

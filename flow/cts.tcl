@@ -1,0 +1,82 @@
+# Clock trees
+
+source flow/clocked.tcl
+
+# Load the setup and hold corners alone: repair_timing with the typical one as well gains nothing and costs time
+keep_corners [list $setup_corner $hold_corner]
+read_libraries
+read_db build/place/4_place.odb
+set_corner_rc
+set ::clock_tree_built 0
+read_constraints $sdc_func
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir build/cts/reports
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place the root gates where their trees start: clk_core's at the east end of the combiner channel, past u_est and
+# u_wgt, where the core logic centres; the others just inside their pins
+set halo [expr {round($macro_halo * $dbu)}]
+set channel_east [expr {[[[find_macro $block u_est] getBBox] xMax] + 2 * $halo}]
+set channel_middle [expr {([[[find_macro $block u_wgt] getBBox] yMax] + [[[find_macro $block u_est] getBBox] yMin]) / 2}]
+set core [$block getCoreArea]
+set inset [expr {round($clock_gate_pin_offset * $dbu)}]
+foreach {clock name where} $clock_root_gates {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: no root gate $name"
+  }
+  if {$where eq "channel"} {
+    set x $channel_east
+    set y $channel_middle
+  } else {
+    set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  }
+  lassign [$inst getLocation] old_x old_y
+  place_inst -name $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -status PLACED
+  puts [format "cts: %s gate at (%.1f, %.1f), moved from (%.1f, %.1f)" $clock [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}]]
+}
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement -max_displacement $max_displacement
+
+# build the trees
+puts "cts: building trees"
+lassign $clock_sink_cluster cluster_size cluster_diameter
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -apply_ndr none -repair_clock_nets
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement -max_displacement $max_displacement
+stage_done "cts: trees"
+
+# Time against the trees: port delays now refer to the mean arrival at each domain's registers
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $sdc_func
+report_clock_skew -setup -scenes $setup_corner -digits 3
+report_clock_skew -hold -scenes $hold_corner -digits 3
+report_slack "cts: before repair" build/cts/reports/before_repair
+
+# repair setup, then hold
+puts "cts: repairing setup at $setup_corner"
+repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
+stage_done "cts: setup repair"
+puts "cts: repairing hold at $hold_corner with $hold_margin ns margin"
+repair_timing -hold -hold_margin $hold_margin
+stage_done "cts: hold repair"
+
+# legalize
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement -max_displacement $max_displacement
+optimize_mirroring
+check_placement -verbose -report_file_name build/cts/reports/check_placement.txt
+write_db build/cts/5_cts.odb
+stage_done "cts: legalized"
+
+estimate_parasitics -placement
+report_slack cts build/cts/reports
+stage_done cts

@@ -1,0 +1,37 @@
+# Global route
+
+source flow/clocked.tcl
+
+keep_corners [list $setup_corner $hold_corner]
+open_clocked build/cts/5_cts.odb
+set block [ord::get_db_block]
+file mkdir build/route/reports
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Reserve part of each layer's tracks, more on the crowded lower ones. Set here rather than at placement, since the
+# placer reads the same adjustments and would inflate the cells.
+foreach {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# route
+puts "grt: routing"
+global_route -congestion_iterations 50 -congestion_report_file build/route/reports/congestion.rpt -verbose
+stage_done "grt: global route"
+
+# Protect the gates that long wires reach, the SRAM inputs among them
+puts "grt: repairing antennas"
+repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_antennas -report_file build/route/reports/antenna_grt.txt
+stage_done "grt: antennas"
+
+# check the diodes and save
+check_placement -verbose -report_file_name build/route/reports/check_placement_grt.txt
+write_db build/route/6_grt.odb
+stage_done "grt: saved"
+
+# time with routed wire estimates
+estimate_parasitics -global_routing
+report_slack grt build/route/reports/grt
+stage_done grt

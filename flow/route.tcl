@@ -1,0 +1,42 @@
+# Detailed route
+
+source flow/clocked.tcl
+
+keep_corners [list $setup_corner $hold_corner]
+read_libraries
+read_db build/route/6_grt.odb
+set_corner_rc
+file mkdir build/route/reports
+
+# route on the guides that global route saved
+puts "route: detailed routing"
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc build/route/reports/drc.rpt -droute_end_iter $route_end_iteration \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+stage_done "route: detailed route"
+
+# Save before extraction, which drops the router's patches
+write_db build/route/7_route.odb
+write_def build/route/7_route.def
+stage_done "route: saved"
+
+# count what the router left
+set violations 0
+if {[file exists build/route/reports/drc.rpt]} {
+  set in [open build/route/reports/drc.rpt]
+  while {[gets $in line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $in
+}
+puts "route: $violations router violations"
+check_antennas -report_file build/route/reports/antenna.txt
+
+# time with extracted parasitics
+extract_corners build/route/spef
+set ::clock_tree_built 1
+read_constraints $sdc_func
+report_slack route build/route/reports
+stage_done route
