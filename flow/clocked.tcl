@@ -81,7 +81,12 @@ proc report_slack {stage reports} {
         set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
         incr failing
       }
-      append line [format " %10s %10.3f %8d" [expr {$worst eq "" ? "-" : [format %.3f $worst]}] $total $failing]
+      if {$worst ne ""} {
+        set worst [format %.3f $worst]
+      } else {
+        set worst -
+      }
+      append line [format " %10s %10.3f %8d" $worst $total $failing]
     }
     puts $summary $line
     puts "$stage: $line"

@@ -8,16 +8,22 @@ import sys
 
 import pya
 
+
+def fail(message):
+    print(f"gds: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
 keys = ("input_def", "output_gds", "lef_files", "gds_files", "top_cell", "layer_map")
 missing = [key for key in keys if key not in globals()]
 if missing:
-    sys.exit(f"gds: missing -rd {' '.join(missing)}")
+    fail(f"missing -rd {' '.join(missing)}")
 options = {key: globals()[key] for key in keys}
 lef_files = options["lef_files"].split()
 cell_files = options["gds_files"].split()
 for path in [options["input_def"], options["layer_map"], *lef_files, *cell_files]:
     if not os.path.isfile(path):
-        sys.exit(f"gds: no file {path}")
+        fail(f"no file {path}")
 
 # Add labels for the block's own pins, which the kit's map leaves out, so that each port gets its text on the
 # metal's label datatype
@@ -46,27 +52,28 @@ for path in cell_files:
 # Fail on a cell that no GDS filled
 top = layout.cell(options["top_cell"])
 if top is None:
-    sys.exit(f"gds: no top cell {options['top_cell']}")
+    fail(f"no top cell {options['top_cell']}")
 empty = sorted(layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty())
 if empty:
-    sys.exit(f"gds: {len(empty)} cells without layout: {' '.join(empty[:20])}")
+    fail(f"{len(empty)} cells without layout: {' '.join(empty[:20])}")
 
-# Count vias and labels, since a DEF read without its LEFs loses the vias with warnings only
+# Count the vias and labels of the block's own wiring and pins, since a DEF read without its LEFs loses the vias
+# with warnings only
 counts = {}
 for name, layer, datatype in (("via", 68, 44), ("via2", 69, 44), ("via3", 70, 44), ("met3 labels", 70, 5),
-                              ("met2 labels", 69, 5)):
+                              ("met2 labels", 69, 5), ("met5 labels", 72, 5)):
     index = layout.find_layer(layer, datatype)
     total = 0
     if index is not None:
         iterator = top.begin_shapes_rec(index)
-        iterator.max_depth = 0
+        iterator.unselect_cells("sky130_*")
         while not iterator.at_end():
             total += 1
             iterator.next()
     counts[name] = total
 print("gds: top cell " + ", ".join(f"{count} {name}" for name, count in counts.items()))
 if not counts["via"] or not counts["via2"]:
-    sys.exit("gds: the top cell has no vias")
+    fail("the top cell has no vias")
 
 # write the top cell and everything below it
 save = pya.SaveLayoutOptions()
