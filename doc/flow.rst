@@ -36,13 +36,43 @@ the same inputs at the same thread count gives the same result.
    * - ``check-floorplan``
      - ``flow/check_floorplan.tcl``
      - pass or fail of each floorplan target
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``build/cts/5_cts.odb``, reports in ``build/cts/reports/``
+   * - ``clock-report``
+     - ``flow/clock_report.tcl``
+     - insertion and skew per clock and corner in ``build/cts/reports/clocks/table.txt``
+   * - ``grt``
+     - ``flow/grt.tcl``
+     - ``build/route/6_grt.odb``, congestion and antenna reports in ``build/route/reports/``
+   * - ``route``
+     - ``flow/route.tcl``
+     - ``build/route/7_route.odb``, its DEF and SPEF per corner in ``build/route/spef/``
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - ``build/eco/8_eco.odb``
+   * - ``final``
+     - ``flow/final.tcl``, ``flow/image.tcl``
+     - ``build/final/beamdemod.odb``, its DEF, the netlist ``build/final/beamdemod.v`` and
+       ``build/final/beamdemod.png``
+   * - ``gds``
+     - ``flow/gds.py``
+     - ``build/final/beamdemod.gds``
+   * - ``handoff``
+     - ``flow/handoff.tcl``
+     - abstract LEF, Liberty and SPEF per corner, netlist and both SDCs in ``build/handoff/``
 
 Make decides what to rebuild from the content of each stage's inputs, never from file dates. Each stage has a stamp
 (``build/STAGE/inputs.sha``) that holds the SHA-256 of its scripts, settings and the database or netlist of the
 stage before it. The stamp is rewritten only when that hash changes, so a fresh checkout rebuilds nothing that is up
 to date, and a changed setting rebuilds only the stages from its own onwards. Each stage logs to
 ``build/STAGE/STAGE.log`` and prints its progress as it runs. Settings are in ``flow/config.tcl``, grouped by
-stage, and the common set-up (libraries, corners, wire RC, reading constraints) is in ``flow/common.tcl``.
+stage, and the common set-up (libraries, corners, wire RC, reading constraints) is in ``flow/common.tcl``. The
+stages after the clock tree add ``flow/clocked.tcl`` (corner selection, extraction and the slack summary).
+
+Note that the thread count is part of every stamp from the floorplan onwards. To run the later stages at another
+thread count on a placed database from elsewhere, hold the placed database with make's ``-o`` option, for example
+``make -o build/place/4_place.odb cts THREADS=6``.
 
 Stages
 ------
@@ -100,6 +130,63 @@ The placement reports are these.
      - the worst endpoints of every group
    * - ``check_setup.txt``, ``check_placement.txt``
      - what the two checks found
+
+Clock tree
+   The stage loads the setup and hold corners only. It first places the root gates (``sky130_fd_sc_hd__sdlclkp_4``
+   in ``u_clkctl``): the clk_core gate at the east end of the combiner channel, just past ``u_est`` and ``u_wgt``,
+   and the clk_smp and clk_dec gates 20 um inside their pins. The trees are then built with
+   ``clock_tree_synthesis`` on met3 and met4, from ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with a
+   ``clkbuf_16`` root, in clusters of up to 20 sinks within 50 um. The RAM clock pins are sinks of the clk_core
+   tree like the flops. Once the trees stand, ``::clock_tree_built`` is set and the SDC is read again, so the clocks
+   are propagated and the port delays count from the mean arrival at each domain's registers. Setup is then
+   repaired at ss_100C_1v60 and hold at ff_n40C_1v95 with a margin of 0.1 ns, and the cells are legalized.
+
+Clock report
+   ``make clock-report`` measures the late arrival of the rising edge at every register and RAM clock pin of each
+   clock, in one OpenROAD session per corner with that corner alone. It prints the smallest, mean and largest
+   insertion and the skew (largest less smallest) of each domain and fails when one exceeds its limit: 3.5 ns
+   insertion for clk_core, 3.0 ns for the other clocks, and 0.6 ns skew for all. ``CLOCK_DB`` names another
+   database and ``CLOCK_LIMITS`` overrides limits, for example ``make clock-report CLOCK_LIMITS="clk_dec=1.0
+   skew=0.3"``. A routed database is extracted, a placed one is estimated.
+
+Global route
+   Signals route on met1 to met4. The route stage reserves 45% of met1, 35% of met2 and 10% of met3 and met4 for
+   pin access and detailed routing. These adjustments are set only here, because the placer reads them too and
+   would otherwise inflate the cells. Global routing runs ten congestion iterations and keeps the result even with
+   overflow, so that the congestion report in ``build/route/reports/congestion.rpt`` can be read.
+   ``repair_antennas`` (five iterations, 30% ratio margin) follows with ``sky130_fd_sc_hd__diode_2``. The SRAM
+   inputs take part, because their run-time LEF gives each input a gate area.
+
+Detailed route
+   ``detailed_route`` runs on the saved guides for up to 64 iterations. The database and DEF are written before
+   extraction, because extraction drops the router's patches. Each corner is then extracted with the kit's OpenRCX
+   rules, its SPEF is written to ``build/route/spef/``, and setup and hold are reported on it.
+
+ECO
+   The ECO stage reads the routed database with the SPEF of each corner and repairs what the settings name
+   (``eco_repairs``: slew, capacitance and fanout, then hold, optionally setup). Unchanged cells are locked during
+   legalization, so that only new and resized cells move. Every net whose pins changed or moved loses its wires,
+   the global route is updated incrementally, and detailed routing completes those nets. If the new wires break an
+   antenna rule, the diodes are repaired and the router runs once more.
+
+Final
+   Decap cells (``decap_3`` to ``decap_12``) fill every gap that takes one, and ``fill_1`` and ``fill_2`` the rest.
+   This follows routing, which is safe here because the decap cells hold nothing but li1 and the met1 rails.
+   ``global_connect`` ties their supplies. The stage writes the database named in the sign-off configuration, its
+   DEF, the netlist without fill and taps (also with supplies, ``beamdemod.pg.v``) and a picture.
+
+GDS
+   ``flow/gds.py`` runs in KLayout. It reads the final DEF with absolute LEF paths, because the LEF paths of a
+   ``.lyt`` count from the DEF's folder and a DEF read without its LEFs loses its vias with warnings only. Every
+   cell is then filled from the kit's cell GDS and the SRAM GDS. The kit's layer map is copied to
+   ``build/final/gds.map`` with the label datatype (5) added for the block's own pins. The script fails on a cell
+   without layout and on a top cell without vias.
+
+Hand-off
+   ``make handoff`` writes the abstract LEF, then, for each corner in a session of its own, the SPEF and a
+   Liberty timing model. With several corners loaded, every model would take the slow corner's clock-to-output.
+   The final netlist and both SDCs are copied beside them. The models count the SDC's input driver
+   (``buf_4``) into every arc, so a top that sets its own drivers sees them twice.
 
 Floorplan
 ---------

@@ -17,7 +17,8 @@ foreach {layer adjustment} $route_layer_adjustment {
 
 # route
 puts "grt: routing"
-global_route -congestion_iterations 50 -congestion_report_file build/route/reports/congestion.rpt -verbose
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file build/route/reports/congestion.rpt -verbose
 stage_done "grt: global route"
 
 # Protect the gates that long wires reach, the SRAM inputs among them
