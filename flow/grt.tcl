@@ -21,11 +21,14 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
   -congestion_report_file build/route/reports/congestion.rpt -verbose
 stage_done "grt: global route"
 
-# Protect the gates that long wires reach, the SRAM inputs among them
-puts "grt: repairing antennas"
-repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+# Protect the gates that long wires reach, the SRAM inputs among them. The repair reroutes every net that it
+# changes, which under heavy overflow did not end in 25 minutes, so antenna_iterations 0 leaves it out.
+if {$antenna_iterations > 0} {
+  puts "grt: repairing antennas"
+  repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  stage_done "grt: antennas"
+}
 check_antennas -report_file build/route/reports/antenna_grt.txt
-stage_done "grt: antennas"
 
 # check the diodes and save
 check_placement -verbose -report_file_name build/route/reports/check_placement_grt.txt
