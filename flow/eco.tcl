@@ -104,16 +104,13 @@ global_route -end_incremental
 stage_done "eco: global route"
 
 # Route the touched nets; repair antennas that the new wires break and route again
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc build/eco/reports/drc.rpt -droute_end_iter $route_end_iteration \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+detailed_route -output_drc build/eco/reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 stage_done "eco: detailed route"
 set antenna_nets [check_antennas -report_file build/eco/reports/antenna.txt]
 if {$antenna_nets ne "" && $antenna_nets > 0} {
   puts "eco: $antenna_nets antenna nets after the reroute, repairing"
   repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  detailed_route -output_drc build/eco/reports/drc.rpt -droute_end_iter $route_end_iteration \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  detailed_route -output_drc build/eco/reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   check_antennas -report_file build/eco/reports/antenna.txt
 }
 write_db build/eco/8_eco.odb

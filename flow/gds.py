@@ -27,7 +27,7 @@ for path in [options["input_def"], options["layer_map"], *lef_files, *cell_files
 
 # Add labels for the block's own pins, which the kit's map leaves out, so that each port gets its text on the
 # metal's label datatype
-run_map = os.path.join(os.path.dirname(options["output_gds"]), "gds.map")
+run_map = os.path.abspath(os.path.join(os.path.dirname(options["output_gds"]), "gds.map"))
 with open(options["layer_map"]) as kit_map, open(run_map, "w") as out:
     out.write(kit_map.read())
     for layer, number in (("met1", 68), ("met2", 69), ("met3", 70), ("met4", 71), ("met5", 72)):
@@ -39,15 +39,22 @@ config = load.lefdef_config
 config.map_file = run_map
 config.lef_files = [os.path.abspath(path) for path in lef_files]
 config.read_lef_with_def = False
-config.macro_resolution_mode = 1
+config.macro_resolution_mode = 2
 layout = pya.Layout()
 layout.read(options["input_def"], load)
 print(f"gds: read {options['input_def']} with {len(lef_files)} LEF files")
 
-# merge the cell and SRAM layouts
+# Fill each empty cell from the file that has it. Both SRAMs carry the same bit cells under the same names, so
+# each tree is copied in on its own, which renames the second set, rather than read over the first.
 for path in cell_files:
-    layout.read(path)
-    print(f"gds: merged {path}")
+    source = pya.Layout()
+    source.read(path)
+    filled = 0
+    for cell in list(layout.each_cell()):
+        if cell.is_empty() and source.has_cell(cell.name):
+            cell.copy_tree(source.cell(cell.name))
+            filled += 1
+    print(f"gds: filled {filled} cells from {path}")
 
 # Fail on a cell that no GDS filled
 top = layout.cell(options["top_cell"])

@@ -7,12 +7,11 @@ read_libraries
 read_db build/route/6_grt.odb
 set_corner_rc
 file mkdir build/route/reports
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # route on the guides that global route saved
 puts "route: detailed routing"
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc build/route/reports/drc.rpt -droute_end_iter $route_end_iteration \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+detailed_route -output_drc build/route/reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 stage_done "route: detailed route"
 
 # Save before extraction, which drops the router's patches
