@@ -40,6 +40,10 @@ foreach {clock name where} $clock_root_gates {
   puts [format "cts: %s gate at (%.1f, %.1f), moved from (%.1f, %.1f)" $clock [expr {$x / double($dbu)}] \
     [expr {$y / double($dbu)}] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}]]
 }
+
+# Give every tied pin its own tie cell beside it; one cell fanned out to the SRAM masks broke the slew limit
+repair_tie_fanout $tie_master/HI
+repair_tie_fanout $tie_master/LO
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
 
@@ -53,8 +57,14 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
 stage_done "cts: trees"
 
-# Time against the trees: port delays now refer to the mean arrival at each domain's registers
+# Repair slew and load once the gates have moved away from their enable flops. The test ports are freed for it,
+# because repair leaves nets under case analysis alone and test_mode reaches every reset synchronizer.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+stage_done "cts: repair_design"
+
+# Time against the trees: port delays now refer to the mean arrival at each domain's registers
 set ::clock_tree_built 1
 read_constraints $sdc_func
 report_clock_skew -setup -scenes $setup_corner -digits 3

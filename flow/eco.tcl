@@ -102,6 +102,13 @@ puts "eco: [expr {[dict size $cells_after] - [dict size $cells_before]}] cells a
   [dict size $touched] nets touched, $unrouted wires removed"
 global_route -end_incremental
 stage_done "eco: global route"
+if {![dict size $touched]} {
+  puts "eco: nothing to route"
+  write_db build/eco/8_eco.odb
+  report_slack eco build/eco/reports
+  stage_done eco
+  exit
+}
 
 # Route the touched nets; repair antennas that the new wires break and route again
 detailed_route -output_drc build/eco/reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
