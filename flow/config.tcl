@@ -86,7 +86,7 @@ set route_congestion_iterations 10
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_iterations 0
 set antenna_ratio_margin 30
-set route_end_iteration 4
+set route_end_iteration 1
 
 # final
 set fill_masters {
@@ -95,4 +95,4 @@ set fill_masters {
 }
 
 # eco
-set eco_repairs {design hold}
+set eco_repairs {}

@@ -20,6 +20,14 @@ foreach {layer adjustment} $route_layer_adjustment {
 }
 report_slack "eco: before" build/eco/reports/before
 
+# Pass the routed database on unchanged when no repair is asked for
+if {![llength $eco_repairs]} {
+  puts "eco: no repairs set"
+  file copy -force build/route/7_route.odb build/eco/8_eco.odb
+  stage_done eco
+  exit
+}
+
 # Note each cell's master and place and each net's pins, to find what the repairs touch
 proc snapshot {block} {
   set cells [dict create]
