@@ -155,16 +155,20 @@ Global route
    would otherwise inflate the cells. Global routing runs ten congestion iterations and keeps the result even with
    overflow, so that the congestion report in ``build/route/reports/congestion.rpt`` can be read.
    ``repair_antennas`` (five iterations, 30% ratio margin) follows with ``sky130_fd_sc_hd__diode_2``. The SRAM
-   inputs take part, because their run-time LEF gives each input a gate area.
+   inputs take part, because their run-time LEF gives each input a gate area. The repair reroutes every net that
+   it changes, and under the present overflow that reroute did not end, so ``antenna_iterations`` is 0 until the
+   congestion is cured (run record Back end 1).
 
 Detailed route
-   ``detailed_route`` runs on the saved guides for up to 64 iterations. The database and DEF are written before
+   ``detailed_route`` runs on the saved guides up to the pass ``route_end_iteration``, counted from 0: two passes
+   (1) while the global route overflows, and 64 once it does not. The database and DEF are written before
    extraction, because extraction drops the router's patches. Each corner is then extracted with the kit's OpenRCX
    rules, its SPEF is written to ``build/route/spef/``, and setup and hold are reported on it.
 
 ECO
    The ECO stage reads the routed database with the SPEF of each corner and repairs what the settings name
-   (``eco_repairs``: slew, capacitance and fanout, then hold, optionally setup). Unchanged cells are locked during
+   (``eco_repairs``: ``design`` for slew, capacitance and fanout, ``hold``, ``setup``). With none named, the routed
+   database passes through unchanged. Unchanged cells are locked during
    legalization, so that only new and resized cells move. Every net whose pins changed or moved loses its wires,
    the global route is updated incrementally, and detailed routing completes those nets. If the new wires break an
    antenna rule, the diodes are repaired and the router runs once more.
