@@ -67,7 +67,8 @@ set place_timing_driven 0
 set place_timing_overflows {30}
 set place_routability_driven 1
 set max_displacement {500 100}
-set scan_chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_smp clk_dec clk_ctl} ;# chain i from scan_in[i] to scan_out[i]
+# Chain i runs from scan_in[i] to scan_out[i] on its clock
+set scan_chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_smp clk_dec clk_ctl}
 
 # clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
