@@ -215,3 +215,14 @@ from ``tests/unit/<unit>/run.sh``. The Result column gives what has passed on th
      - bench runs resets (seeds 1 and 2), with a clk_ctl reset 15 ns after edge 2 of a THRESHOLD read
      - the runs failed on the earlier ``bd_regs`` (next THRESHOLD and NOISE reads ended with
        ``reg_err`` after edge 65) and pass with the fix
+   * - G4
+     - A clk_ctl reset that falls after the core side has taken a RAM read leaves the core serving it. The
+       control side restarts its sequence bit, so its first access after the reset can carry the same bit
+       as the lost read and take that read's late answer as its own.
+     - serious
+     - The core side drops an access whose request has fallen (from a clk_ctl reset or the control side's
+       time-out) in every state before it answers, and withdraws its RAM request.
+     - bench runs resets (seeds 1 and 2), with clk_ctl resets 15 ns and 40 ns after edge 2 of a waiting
+       ``u_est`` read
+     - the runs failed on the earlier ``bd_regs`` (THRESHOLD read back a ``u_est`` word after edge 13 or
+       14) and pass with the fix

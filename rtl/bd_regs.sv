@@ -396,7 +396,10 @@ module bd_regs (
         end
 
         CORE_PLAN_GRANT: begin
-          if (plan_wr_grant) begin
+          if (!core_req_sync) begin
+            plan_wr_req <= 1'b0;
+            core_state_q <= CORE_IDLE;
+          end else if (plan_wr_grant) begin
             plan_wr_req <= 1'b0;
             plan_en <= 1'b1;
             plan_we <= 1'b1;
@@ -415,11 +418,17 @@ module bd_regs (
         end
 
         CORE_PLAN_READ: begin
-          core_state_q <= CORE_CAPTURE;
+          core_state_q <= core_req_sync ? CORE_CAPTURE : CORE_IDLE;
         end
 
+        // Drop a read whose request has fallen, from a clk_ctl reset or the control side's time-out, so that a
+        // late answer can never be taken for the next access, which may carry the same sequence bit
         CORE_RAM_GRANT: begin
-          if ((est_rd_req && est_rd_grant) || (wgt_rd_req && wgt_rd_grant)) begin
+          if (!core_req_sync) begin
+            est_rd_req <= 1'b0;
+            wgt_rd_req <= 1'b0;
+            core_state_q <= CORE_IDLE;
+          end else if ((est_rd_req && est_rd_grant) || (wgt_rd_req && wgt_rd_grant)) begin
             est_rd_req <= 1'b0;
             wgt_rd_req <= 1'b0;
             core_state_q <= CORE_CAPTURE;
@@ -428,7 +437,7 @@ module bd_regs (
 
         // Wait for the read data to reach its capture register
         CORE_CAPTURE: begin
-          core_state_q <= CORE_SELECT;
+          core_state_q <= core_req_sync ? CORE_SELECT : CORE_IDLE;
         end
 
         CORE_SELECT: begin
@@ -439,12 +448,16 @@ module bd_regs (
           end else begin
             answer_rdata_q <= estimate_word_q;
           end
-          core_state_q <= CORE_ANSWER;
+          core_state_q <= core_req_sync ? CORE_ANSWER : CORE_IDLE;
         end
 
         CORE_ANSWER: begin
-          answer_seq_q <= serving_seq_q;
-          core_state_q <= CORE_DONE;
+          if (core_req_sync) begin
+            answer_seq_q <= serving_seq_q;
+            core_state_q <= CORE_DONE;
+          end else begin
+            core_state_q <= CORE_IDLE;
+          end
         end
 
         // Hold the answer until the request falls or a newer request arrives
