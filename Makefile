@@ -35,7 +35,7 @@ define stamp
 endef
 
 .PHONY: all views synth floorplan pdn place cts grt route eco final gds handoff clock-report check-floorplan scan-sim \
-	bench early ci reset-sim latency pulse-width clean FORCE
+	bench early ci ci-bench ci-place signoff reset-sim latency pulse-width clean FORCE
 FORCE:
 
 all: place check-floorplan
@@ -162,8 +162,25 @@ bench:
 early: build/place/4_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/place/4_place.odb --out build/signoff/early -j $(THREADS)
 
-# The test command of the README
-ci: bench check-floorplan early
+# The test command of the README: the bench with its mutants and coverage beside the flow through placement
+ci:
+	$(MAKE) -j2 ci-bench ci-place
+ci-bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j 6
+ci-place: check-floorplan early
+
+# Everything from a clean checkout: the flow to GDS and hand-off views, the whole sign-off run, then every own check.
+# The own checks all run; the target fails at the end if any of them did.
+OWN_CHECKS := check-floorplan clock-report scan-sim reset-sim latency pulse-width
+signoff: gds handoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  echo "signoff: own check $$check"; \
+	  $(MAKE) --no-print-directory $$check CLOCK_DB=build/final/beamdemod.odb SCAN_DB=build/final/beamdemod.odb \
+	    || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: own checks failed:$$failed"; exit 1; fi; \
+	echo "signoff: every own check passed"
 
 # own checks
 
