@@ -121,6 +121,7 @@ if {![dict size $touched]} {
 # Route the touched nets; repair antennas that the new wires break and route again
 detailed_route -output_drc build/eco/reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 stage_done "eco: detailed route"
+puts "eco: [detailed_route_num_drvs] router violations"
 set antenna_nets [check_antennas -report_file build/eco/reports/antenna.txt]
 if {$antenna_nets ne "" && $antenna_nets > 0} {
   puts "eco: $antenna_nets antenna nets after the reroute, repairing"

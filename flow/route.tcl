@@ -19,18 +19,8 @@ write_db build/route/7_route.odb
 write_def build/route/7_route.def
 stage_done "route: saved"
 
-# count what the router left
-set violations 0
-if {[file exists build/route/reports/drc.rpt]} {
-  set in [open build/route/reports/drc.rpt]
-  while {[gets $in line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $in
-}
-puts "route: $violations router violations"
+# Count what the router left from its own tally; its report file holds far fewer markers
+puts "route: [detailed_route_num_drvs] router violations"
 check_antennas -report_file build/route/reports/antenna.txt
 
 # time with extracted parasitics
