@@ -77,3 +77,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - 1,018,688 (cells)
      - ci-1.rst
+   * - backend-1
+     - 190d651
+     - GDS, route not clean
+     - -13.22
+     - -6,368
+     - -0.498
+     - 47,160
+     - 384,903
+     - 3,278,239 (design)
+     - backend-1.rst
