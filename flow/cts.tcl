@@ -47,7 +47,8 @@ repair_tie_fanout $tie_master/LO
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
 
-# build the trees
+# Build the trees without non-default rules, which have stopped repair after the tree (ODB-0445) and global
+# routing (GRT-0183) on sky130hd
 puts "cts: building trees"
 lassign $clock_sink_cluster cluster_size cluster_diameter
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
