@@ -117,3 +117,23 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - 1,154,552 (cells)
      - scan-1.rst
+   * - backend-1
+     - 190d651
+     - GDS, route not clean
+     - -13.22
+     - -6,368
+     - -0.498
+     - 47,160
+     - 384,903
+     - 3,278,239 (design)
+     - backend-1.rst
+   * - place-5
+     - 7e9fd9d
+     - global route (study)
+     - -0.07
+     - n/a
+     - not run
+     - 1,599
+     - not run
+     - n/a
+     - place-5.rst
