@@ -176,8 +176,20 @@ def case_modulations():
         offset = int(case.rng.integers(8, 25))
         length = offset + 2 * (8 + payload) + 28
         case.add_slot(length, offset, payload, modulations, lags=(-4, 4), frequency_limit=4e-4)
+
+    # Leave beam 0 idle for the rest of the case, so that its combiner column keeps a start time more than
+    # 510 sample times old while later groups load beam 1 first.
+    case.add_slot(300, 8, 24, case.random_modulations((2, 3)), lags=(-4, 4), frequency_limit=4e-4)
+    first_lone = len(case.slots)
+    for index in range(16):
+        beams = ((1,), (1, 2), (1, 3), (1, 2, 3))[index % 4]
+        case.add_slot(64, 8, int(case.rng.integers(6, 11)), case.random_modulations(beams), lags=(-3, 3),
+                      frequency_limit=4e-4)
+    case.keys["beam_one_slots"] = f"{first_lone}-{len(case.slots) - 1}"
     case.notes.append("Carrier frequency offsets are drawn within 4e-4 cycles per sample, so a 100-symbol burst "
                       "turns by up to 29 degrees over its payload.")
+    case.notes.append("After slot 11 no burst uses beam 0. From the slots in beam_one_slots on, every group has "
+                      "its lowest burst on beam 1 and starts alone.")
     return case
 
 
