@@ -143,13 +143,18 @@ The placement reports are these.
 
 Clock tree
    The stage loads the setup and hold corners only. It first places the root gates (``sky130_fd_sc_hd__sdlclkp_4``
-   in ``u_clkctl``): the clk_core gate at the east end of the combiner channel, just past ``u_est`` and ``u_wgt``,
-   and the clk_smp and clk_dec gates 20 um inside their pins. The trees are then built with
-   ``clock_tree_synthesis`` on met3 and met4, from ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with a
+   in ``u_clkctl``). The clk_core gate goes to the centre of the bounding box of its gated net, because
+   ``clock_tree_synthesis`` moves a gate there in any case. The clk_smp and clk_dec gates stand 20 um inside their
+   pins. The ungated clk_core registers (enable, stopped and request flops of ``u_clkctl`` and the reset handshake
+   flops of both FIFOs) are moved next to the gate, so that their own small tree no longer spans the die. The reset
+   synchronizer stays by the ``rst_core_n`` pin, because its input comes straight from the port. The trees are then
+   built with ``clock_tree_synthesis`` on met3 and met4, from ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with a
    ``clkbuf_16`` root, in clusters of up to 20 sinks within 50 um. The RAM clock pins are sinks of the clk_core
-   tree like the flops. Once the trees stand, ``::clock_tree_built`` is set and the SDC is read again, so the clocks
-   are propagated and the port delays count from the mean arrival at each domain's registers. Setup is then
-   repaired at ss_100C_1v60 and hold at ff_n40C_1v95 with a margin of 0.1 ns, and the cells are legalized.
+   tree like the flops. A ``clkbuf_16`` is then inserted at the clk_core pin, because the input driver of the
+   constraints (``buf_4``) is too weak for the 1 mm trunk to the gate. Once the trees stand, ``::clock_tree_built``
+   is set and the SDC is read again, so the clocks are propagated and the port delays count from the mean arrival
+   at each domain's registers. Setup is then repaired at ss_100C_1v60 and hold at ff_n40C_1v95 with a margin of
+   0.1 ns, and the cells are legalized.
 
 Clock report
    ``make clock-report`` measures the late arrival of the rising edge at every register and RAM clock pin of each

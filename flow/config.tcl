@@ -75,11 +75,13 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_sink_cluster {20 50}
 set clock_root_gates {
-  clk_core u_clkctl/u_core_gate/u_cell channel
+  clk_core u_clkctl/u_core_gate/u_cell centre
   clk_smp u_clkctl/u_smp_gate/u_cell pin
   clk_dec u_clkctl/u_dec_gate/u_cell pin
 }
 set clock_gate_pin_offset 20.0
+set clock_free_registers_at_gate {clk_core}
+set clock_pin_buffers {clk_core}
 set hold_margin 0.1
 set setup_repair_tns 100
 set clock_insertion_limit {clk_core 3.5 clk_smp 3.0 clk_dec 3.0 clk_ctl 3.0}

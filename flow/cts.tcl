@@ -15,11 +15,8 @@ file mkdir build/cts/reports
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Place the root gates where their trees start: clk_core's at the east end of the combiner channel, past u_est and
-# u_wgt, where the core logic centres; the others just inside their pins
-set halo [expr {round($macro_halo * $dbu)}]
-set channel_east [expr {[[[find_macro $block u_est] getBBox] xMax] + 2 * $halo}]
-set channel_middle [expr {([[[find_macro $block u_wgt] getBBox] yMax] + [[[find_macro $block u_est] getBBox] yMin]) / 2}]
+# Place the root gates where their trees start. clock_tree_synthesis moves a gate to the centre of the bounding box
+# of its output net, so clk_core's gate is put there first, and the others just inside their pins.
 set core [$block getCoreArea]
 set inset [expr {round($clock_gate_pin_offset * $dbu)}]
 foreach {clock name where} $clock_root_gates {
@@ -27,9 +24,10 @@ foreach {clock name where} $clock_root_gates {
   if {$inst eq "NULL"} {
     error "cts: no root gate $name"
   }
-  if {$where eq "channel"} {
-    set x $channel_east
-    set y $channel_middle
+  if {$where eq "centre"} {
+    set box [[[$inst findITerm GCLK] getNet] getTermBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
   } else {
     set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
@@ -39,6 +37,32 @@ foreach {clock name where} $clock_root_gates {
   place_inst -name $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -status PLACED
   puts [format "cts: %s gate at (%.1f, %.1f), moved from (%.1f, %.1f)" $clock [expr {$x / double($dbu)}] \
     [expr {$y / double($dbu)}] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}]]
+
+  # Move the clock's ungated registers next to its gate. Spread over the die, they were the latest sinks, behind
+  # a last stage that spanned the die. A register fed straight from a port (the reset synchronizer) stays by its
+  # pin, because the port's net is not buffered.
+  if {$clock in $clock_free_registers_at_gate} {
+    set moved 0
+    foreach iterm [[$block findNet $clock] getITerms] {
+      set register [$iterm getInst]
+      if {$register eq $inst || ![[$register getMaster] isSequential]} continue
+      set from_port 0
+      foreach input [$register getITerms] {
+        set net [$input getNet]
+        if {[$input isInputSignal] && $net ne "NULL" && $net ne [$iterm getNet] && [llength [$net getBTerms]]} {
+          set from_port 1
+        }
+      }
+      if {$from_port} {
+        puts "cts: $clock, [$register getName] stays by its port"
+        continue
+      }
+      $register setLocation $x $y
+      $register setPlacementStatus PLACED
+      incr moved
+    }
+    puts "cts: $clock, $moved ungated registers moved to its gate"
+  }
 }
 
 # Give every tied pin its own tie cell beside it; one cell fanned out to the SRAM masks broke the slew limit
@@ -57,6 +81,17 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
 stage_done "cts: trees"
+
+# Buffer each named clock at its pin. The SDC's buf_4 otherwise drives the whole trunk to the tree's first buffer
+# (0.2 pF, 0.9 ns slew at ss_100C_1v60).
+foreach clock $clock_pin_buffers {
+  set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  insert_buffer -net $clock -buffer_cell $clock_root_buffer -buffer_name clkbuf_pin_$clock \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  puts [format "cts: %s buffered at (%.1f, %.1f)" $clock [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 
 # Repair slew and load once the gates have moved away from their enable flops. The test ports are freed for it,
 # because repair leaves nets under case analysis alone and test_mode reaches every reset synchronizer.
