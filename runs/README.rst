@@ -137,3 +137,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - n/a
      - place-5.rst
+   * - cts-2
+     - 19cd32a
+     - clock tree (study)
+     - -0.54
+     - -1.09
+     - +0.095
+     - not run
+     - not run
+     - 3,320,938 (design)
+     - cts-2.rst
