@@ -21,24 +21,19 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
   -congestion_report_file build/route/reports/congestion.rpt -verbose
 stage_done "grt: global route"
 
-# Repair what the routes lengthened. Detours around the solver put up to 0.5 pF on single gates and read
-# -5.4 ns against -0.05 ns with placement estimates.
+# Repair what the routes lengthened, then route again from scratch. Detours around the solver put up to 0.5 pF
+# on single gates and read -5.4 ns against -0.05 ns with placement estimates. An incremental reroute of the
+# repaired nets had not ended after 12 minutes, where a whole route takes under 3.
 estimate_parasitics -global_routing
 repair_design
-global_route -start_incremental
-set_placement_padding -masters $tie_master -left 1 -right 1
-detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file build/route/reports/congestion_repair_design.rpt
-stage_done "grt: repair_design"
-
-estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file build/route/reports/congestion_repair_timing.rpt
-stage_done "grt: repair_timing"
+stage_done "grt: repair"
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file build/route/reports/congestion_repaired.rpt -verbose
+stage_done "grt: global route after repair"
 
 # Protect the gates that long wires reach, the SRAM inputs among them. The repair reroutes every net that it
 # changes, which under heavy overflow did not end in 25 minutes, so antenna_iterations 0 leaves it out.
