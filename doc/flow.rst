@@ -165,18 +165,20 @@ Clock report
    skew=0.3"``. A routed database is extracted, a placed one is estimated.
 
 Global route
-   Signals route on met1 to met4. The route stage reserves 45% of met1, 35% of met2 and 10% of met3 and met4 for
-   pin access and detailed routing. These adjustments are set only here, because the placer reads them too and
-   would otherwise inflate the cells. Global routing runs ten congestion iterations and keeps the result even with
-   overflow, so that the congestion report in ``build/route/reports/congestion.rpt`` can be read.
-   ``repair_antennas`` (five iterations, 30% ratio margin) follows with ``sky130_fd_sc_hd__diode_2``. The SRAM
-   inputs take part, because their run-time LEF gives each input a gate area. The repair reroutes every net that
-   it changes, and under the present overflow that reroute did not end, so ``antenna_iterations`` is 0 until the
-   congestion is cured (run record Back end 1).
+   Signals route on met1 to met4. The route stage reserves 30% of met1, 25% of met2 and 10% of met3 and met4 for
+   pin access and detailed routing (run record Placement 5 compares these with 45% and 35%). These adjustments are
+   set only here, because the placer reads them too and would otherwise inflate the cells. Global routing runs ten
+   congestion iterations and keeps the result even with overflow, so that the congestion report in
+   ``build/route/reports/congestion.rpt`` can be read. Slew, load, setup and hold are then repaired on
+   global-route parasitics, the cells are legalized and the design is routed again from scratch, because detours
+   around the solver lengthen nets that placement estimated as short (run record Route 1).
+   ``repair_antennas`` with ``sky130_fd_sc_hd__diode_2`` is a setting (``antenna_iterations``). The SRAM inputs
+   take part, because their run-time LEF gives each input a gate area. The repair reroutes every net that it
+   changes, and one iteration had not finished that reroute after 33 minutes, so it is 0 and antennas are judged
+   after detailed routing.
 
 Detailed route
-   ``detailed_route`` runs on the saved guides up to the pass ``route_end_iteration``, counted from 0: two passes
-   (1) while the global route overflows, and 64 once it does not. The database and DEF are written before
+   ``detailed_route`` runs on the saved guides up to the pass ``route_end_iteration``, counted from 0 (12). The database and DEF are written before
    extraction, because extraction drops the router's patches. Each corner is then extracted with the kit's OpenRCX
    rules, its SPEF is written to ``build/route/spef/``, and setup and hold are reported on it.
 
