@@ -147,3 +147,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - 3,320,938 (design)
      - cts-2.rst
+   * - route-1
+     - 6c883ef
+     - detailed route (running at this commit)
+     - -3.52 (global route)
+     - -27.3 (global route)
+     - +0.027 (global route)
+     - 2,206
+     - 26,172 after pass 4 of 12
+     - 3,331,207 (design)
+     - route-1.rst
