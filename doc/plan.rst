@@ -508,8 +508,8 @@ clk_ctl has no gate.
 ======== ======================= ================ =============== ===============================
 Clock    Root gate location      Insertion limit  Skew limit      Tree target
 ======== ======================= ================ =============== ===============================
-clk_core east end of the         3.5 ns           0.6 ns          balanced over cells and RAM pins
-         combiner channel
+clk_core centre of the gated    3.5 ns           0.6 ns          balanced over cells and RAM pins
+         sinks
 clk_smp  west pins               3.0 ns           0.6 ns          short, west edge only
 clk_dec  east pins               3.0 ns           0.6 ns          about 1 ns, for the east budget
 clk_ctl  none                    3.0 ns (flow)    0.6 ns (flow)   north half
@@ -524,6 +524,12 @@ away, so the longest path is about 3.2 mm. At an estimated 0.8 to 0.95 ns per mm
 plus the gate, this is 2.7 to 3.3 ns against the 3.5 ns limit. If the tree misses, placement regions
 keep core logic out of the far corners before the limit is touched. The clock tree script measures
 insertion and skew per domain, RAM clock pins included, and the gated-root pulse width.
+
+The first trees did not bear this estimate out. The tree builder moves the clk_core gate to the centre of
+its gated sinks, so the flow now places it there, with a clkbuf_16 at the pin. Its H-tree runs about the
+width plus the height of the sink region to every sink, and at ss_100C_1v60 the first routed pass reads
+4.73 to 5.68 ns with 0.95 ns of skew (run records Clock tree 2 and Route 1); the typical and fast corners
+meet both limits. A hand-built trunk to regional taps is the next step.
 
 ************
 Port budgets
