@@ -66,3 +66,37 @@ scratch (an incremental reroute of the repaired nets had not ended after 12 minu
 The worst path after repair still has an ``o21ai_4`` driving 0.44 pF. Antenna repair was left out of the
 stage: one iteration (3,148 violations, 1,552 jumpers, 7,770 diodes) had not finished its reroute after
 33 minutes in a trial on the previous placed database.
+
+Detailed route
+--------------
+
+``detailed_route`` with ``-droute_end_iter 12`` (thirteen passes, counted from 0) on the repaired global
+route. The router's own counts after each pass::
+
+    pass       0        1       2       3       4       5       6       7       8
+    violations 140,254  83,230  77,877  38,877* 26,172  15,379  12,448  11,268  10,345
+
+(* at 90% of the pass.) The first passes took about 8 minutes each and the later ones about 4. The run
+was still in its tenth pass when this record was written, so it has no routed database, extraction,
+routed timing, fill, GDS or hand-off views yet. At about 10% fewer violations a pass it will not end
+clean; the remaining markers and their places are the next thing to read.
+
+Checks on the globally routed netlist
+-------------------------------------
+
+The database after global routing holds the final netlist (detailed routing and fill change no cell
+but fill), so the logic and gate-level checks of the sign-off command were run on it with
+``build/final/beamdemod.odb`` standing in for the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - gatesim
+     - PASS, 24 of 24, 292 s
+   * - equiv, structure, crossings
+     - PASS, PASS, PASS (crossings: the shift mode only shifts chains and was not searched)
+   * - rtl
+     - FAIL: 5,035 of 19,848 registers' next states differ, with 4,636 RTL and 1,585 netlist
+       registers unmatched and 501 undecided, 539 s
