@@ -154,6 +154,6 @@ flow with the stage they reached. Figures come from the reports of the run named
      - -27.3 (global route)
      - +0.027 (global route)
      - 2,206
-     - 10,345 after pass 9 of 13
+     - 10,345 after pass 8 of 13
      - 3,331,207 (design)
      - route-1.rst

@@ -73,11 +73,11 @@ Detailed route
 ``detailed_route`` with ``-droute_end_iter 12`` (thirteen passes, counted from 0) on the repaired global
 route. The router's own counts after each pass::
 
-    pass       0        1       2       3       4       5       6       7       8
-    violations 140,254  83,230  77,877  38,877* 26,172  15,379  12,448  11,268  10,345
+    pass       0        1       2       3       4       5       6       7
+    violations 140,254  83,230  77,877  26,172  15,379  12,448  11,268  10,345
 
-(* at 90% of the pass.) The first passes took about 8 minutes each and the later ones about 4. The run
-was still in its tenth pass when this record was written, so it has no routed database, extraction,
+The first passes took about 8 minutes each and the later ones about 4. The run was still in its ninth
+pass when this record was written, so it has no routed database, extraction,
 routed timing, fill, GDS or hand-off views yet. At about 10% fewer violations a pass it will not end
 clean; the remaining markers and their places are the next thing to read.
 
