@@ -24,7 +24,8 @@ SRAM_SOURCES := $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/s
 
 # Hash the common sections of flow/config.tcl and the one of a stage, so that a setting reruns only its own stage
 # and those after it
-settings = $(shell awk '/^\# /{section = substr($$0, 3)} section ~ /^(design|kit|corners|$(1))/' flow/config.tcl | sha256sum)
+SECTIONS := design|kit|corners|synthesis|floorplan|power grid|placement|clock tree|routing|detailed route|final|eco
+settings = $(shell awk '/^\# ($(SECTIONS))/{section = substr($$0, 3)} section ~ /^(design|kit|corners|$(1))/' flow/config.tcl | sha256sum)
 
 # Rewrite a stage's stamp only when the content of its inputs or settings changes, so that a fresh checkout with
 # new file dates rebuilds nothing that is up to date
@@ -91,13 +92,13 @@ build/route/6_grt.odb: build/route/grt_inputs.sha
 
 route: build/route/7_route.odb
 build/route/inputs.sha: build/route/6_grt.odb FORCE
-	$(call stamp,build/route/6_grt.odb flow/route.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,routing))
+	$(call stamp,build/route/6_grt.odb flow/route.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,routing|detailed route))
 build/route/7_route.odb: build/route/inputs.sha
 	$(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee build/route/route.log
 
 eco: build/eco/8_eco.odb
 build/eco/inputs.sha: build/route/7_route.odb FORCE
-	$(call stamp,build/route/7_route.odb flow/eco.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,clock tree|routing|eco))
+	$(call stamp,build/route/7_route.odb flow/eco.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,clock tree|routing|detailed route|eco))
 build/eco/8_eco.odb: build/eco/inputs.sha
 	$(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee build/eco/eco.log
 

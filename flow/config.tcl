@@ -93,7 +93,11 @@ set route_congestion_iterations 10
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_iterations 0
 set antenna_ratio_margin 30
-set route_end_iteration 12
+
+# detailed route
+# last pass (counted from 0), and a marker report after every this many passes
+set route_end_iteration 24
+set route_drc_report_step 4
 
 # final
 set fill_masters {

@@ -11,7 +11,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # route on the guides that global route saved
 puts "route: detailed routing"
-detailed_route -output_drc build/route/reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc build/route/reports/drc.rpt -drc_report_iter_step $route_drc_report_step \
+  -droute_end_iter $route_end_iteration -verbose 1
 stage_done "route: detailed route"
 
 # Save before extraction, which drops the router's patches
