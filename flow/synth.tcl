@@ -29,8 +29,36 @@ foreach master $sram_masters {
 read_slang --keep-hierarchy --top $design_name {*}$env(RTL_FILES)
 hierarchy -check -top $design_name
 
-# coarse synthesis with Booth multipliers
-synth -top $design_name -booth -noabc -run :fine
+# coarse synthesis with Booth multipliers, as synth runs it up to the memory passes
+synth -top $design_name -booth -noabc -run :coarse
+yosys proc
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+
+# infer memories without trimming or widening their words
+# A widened or trimmed word of a flop array takes the name of an RTL word or bit that it does not hold, so
+# equivalence pairs the wrong registers. Flops also stay out of the read ports, so that address registers keep their
+# names. The mapped flops lose their constant and unused bits one by one later, each under its own name.
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+opt_clean
+memory_share
+opt_clean
+memory_collect
+opt_clean
+
 opt -fast -full
 memory_map
 opt -full
