@@ -32,6 +32,11 @@ hierarchy -check -top $design_name
 # coarse synthesis with Booth multipliers, as synth runs it up to the memory passes
 synth -top $design_name -booth -noabc -run :coarse
 yosys proc
+
+# keep duplicate registers apart until the flops are mapped
+# opt_merge folds registers with the same next state into one, and the other's name is lost. The rtl check then
+# finds no partner for it and fails what it feeds (Gray MSBs, left and right in u_covariance, previous_time_q).
+setattr -set keep 1 t:$*dff*
 opt_expr
 opt_clean
 check
@@ -61,11 +66,17 @@ opt_clean
 
 opt -fast -full
 memory_map
+setattr -set keep 1 t:$*dff*
 opt -full
 
 # Map carry chains to Han-Carlson prefix adders: the default ripple chains put 35 ns into one derotator stage
 techmap -map +/techmap.v -map +/choices/han-carlson.v
 opt -purge
+
+# drop constant and unread flops now that no merge follows
+setattr -unset keep t:*DFF*
+opt_dff
+opt_clean
 
 # name every flop bit after the register it holds
 splitnets
