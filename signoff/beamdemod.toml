@@ -37,7 +37,7 @@ reason = "scan chains are stitched after placement; scan_out is tied low in the 
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.slot_binary_q[7]_reg", "u_capture.slot_gray_q[*]_reg", "u_capture.u_fifo.rd_binary_q[4]_reg", "u_capture.u_fifo.rd_clear_q_reg", "u_capture.u_fifo.rd_gray_q[*]_reg", "u_capture.u_fifo.rd_hold_q_reg", "u_capture.u_fifo.wr_binary_q[4]_reg", "u_capture.u_fifo.wr_clear_q_reg", "u_capture.u_fifo.wr_gray_q[*]_reg", "u_capture.u_fifo.wr_hold_q_reg", "u_clkctl.core_stopped_q_reg", "u_clkctl.dec_stopped_q_reg", "u_clkctl.smp_stopped_q_reg", "u_llr_out.u_fifo.rd_binary_q[5]_reg", "u_llr_out.u_fifo.rd_clear_q_reg", "u_llr_out.u_fifo.rd_gray_q[*]_reg", "u_llr_out.u_fifo.rd_hold_q_reg", "u_llr_out.u_fifo.wr_binary_q[5]_reg", "u_llr_out.u_fifo.wr_clear_q_reg", "u_llr_out.u_fifo.wr_gray_q[*]_reg", "u_llr_out.u_fifo.wr_hold_q_reg", "u_regs.access_seq_q_reg", "u_regs.answer_seq_q_reg", "u_regs.clock_stop[*]_reg", "u_regs.core_ack_q_reg", "u_regs.core_req_q_reg", "u_clkctl.u_core_reset.stage_q[1]_reg", "u_clkctl.u_dec_reset.stage_q[1]_reg", "u_clkctl.u_smp_reset.stage_q[1]_reg"]
+from = ["u_capture.slot_gray_q[*]_reg", "u_capture.u_fifo.rd_clear_q_reg", "u_capture.u_fifo.rd_gray_q[*]_reg", "u_capture.u_fifo.rd_hold_q_reg", "u_capture.u_fifo.wr_clear_q_reg", "u_capture.u_fifo.wr_gray_q[*]_reg", "u_capture.u_fifo.wr_hold_q_reg", "u_clkctl.core_stopped_q_reg", "u_clkctl.dec_stopped_q_reg", "u_clkctl.smp_stopped_q_reg", "u_llr_out.u_fifo.rd_clear_q_reg", "u_llr_out.u_fifo.rd_gray_q[*]_reg", "u_llr_out.u_fifo.rd_hold_q_reg", "u_llr_out.u_fifo.wr_clear_q_reg", "u_llr_out.u_fifo.wr_gray_q[*]_reg", "u_llr_out.u_fifo.wr_hold_q_reg", "u_regs.access_seq_q_reg", "u_regs.answer_seq_q_reg", "u_regs.clock_stop[*]_reg", "u_regs.core_ack_q_reg", "u_regs.core_req_q_reg", "u_clkctl.u_core_reset.stage_q[1]_reg", "u_clkctl.u_dec_reset.stage_q[1]_reg", "u_clkctl.u_smp_reset.stage_q[1]_reg"]
 reason = "Gray pointers and slot counts, the FIFO reset handshakes, the register request and answer toggles, the stop requests and the stopped and reset states, each into a two-stage synchronizer on the destination clock (Interface specification, Clock domain crossings)"
 
 [[crossing]]
