@@ -96,6 +96,13 @@ Synthesis
    register (``stage1_q[3]_reg``), so that constraints and equivalence checks can find it. Tie cells replace
    constants.
 
+   The names must also hold the RTL's contents, because the rtl check of the sign-off command pairs registers by
+   name. Arrays that become flops therefore go through the memory passes without trimming or widening their words
+   and without flops merged into their read ports, since a widened word of ``u_covariance.latched`` took the name
+   of an RTL word that it did not hold. Registers with the same next state are kept apart until the flops are
+   mapped, so that each RTL register has its own flop. This adds 191 flops and 0.6% to the cell area of the frozen
+   RTL's netlist.
+
 Floorplan
    The netlist is read, every flop is replaced by its scan flop, and the core is sized from the resulting cell area
    and the macro area. The macros, halos, rows, taps, soft blockages and pins are then placed as described below.
