@@ -29,14 +29,15 @@ foreach master $sram_masters {
 read_slang --keep-hierarchy --top $design_name {*}$env(RTL_FILES)
 hierarchy -check -top $design_name
 
-# coarse synthesis with Booth multipliers, as synth runs it up to the memory passes
-synth -top $design_name -booth -noabc -run :coarse
+# convert processes
 yosys proc
 
 # keep duplicate registers apart until the flops are mapped
 # opt_merge folds registers with the same next state into one, and the other's name is lost. The rtl check then
 # finds no partner for it and fails what it feeds (Gray MSBs, left and right in u_covariance, previous_time_q).
 setattr -set keep 1 t:$*dff*
+
+# coarse steps of synth with Booth multipliers, up to its memory passes
 opt_expr
 opt_clean
 check
@@ -64,6 +65,7 @@ opt_clean
 memory_collect
 opt_clean
 
+# map the arrays to flops and keep those apart too
 opt -fast -full
 memory_map
 setattr -set keep 1 t:$*dff*
