@@ -79,7 +79,9 @@ kept.
 
 On the same netlist, crossings passes 9 of 9 with the new synchronizer entry (the old entry fails on its five
 binary MSBs), gatesim passes 24 of 24, ``make reset-sim`` passes and size counts 132,141 logic cells against
-131,987 before. structure fails on scan_in, scan_en and scan_out, as it does on every netlist before the scan
+131,987 before. The floorplan stage sizes the core from the cell area with scan flops (1,293,274 um2 against
+1,285,438), so the core grows from 3160.20 x 2108.00 um to 3164.34 x 2110.72 um at the same 46.2% utilization,
+and ``u_snap0``, ``u_snap1`` and ``u_plan`` move by up to 6.8 um. structure fails on scan_in, scan_en and scan_out, as it does on every netlist before the scan
 chains are stitched.
 
 Not run: the layout from the new synthesis, and with it rtl, equiv, structure, crossings and gatesim on a
