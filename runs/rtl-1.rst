@@ -85,5 +85,6 @@ and ``u_snap0``, ``u_snap1`` and ``u_plan`` move by up to 6.8 um. structure fail
 chains are stitched.
 
 Not run: the layout from the new synthesis, and with it rtl, equiv, structure, crossings and gatesim on a
-routed netlist, timing, and CI. Until the layout is rebuilt, crossings with the new entry will fail on the
-route-1 netlist, where the Gray MSBs are still merged.
+routed netlist, timing, and CI. Until the layout is rebuilt, crossings with the new entry fails on the route-1
+netlist, where the Gray MSBs are still merged: it finds 5 crossings with no entry, from
+``u_capture.slot_binary_q[7]_reg``, the two ``rd_binary_q`` and the two ``wr_binary_q`` MSBs.
