@@ -20,7 +20,7 @@ Two kinds of Yosys step gave flops names that did not hold the RTL's contents:
 - ``opt_merge`` folded registers with the same next state into one flop, and the check found no partner for
   the other 191 bits. These are the Gray pointer MSBs (equal to the binary MSBs), ``u_capture.previous_time_q``
   (equal to ``sample_time``), ``left`` and ``right`` words 2, 3, 8 and 9 in ``u_covariance``, and smaller ones
-  in other units (``u_derotate``, ``u_demap``, ``u_regs``, ``u_scheduler``, ``u_solver``, ``u_combiner``).
+  in other units (``u_derotate``, ``u_demap``, ``u_regs``, ``u_scheduler``, ``u_solver``, ``u_combiner``, ``u_correlator``).
 
 The fix is in ``flow/synth.tcl``. The memory passes run without ``opt_mem``, ``memory_dff`` and
 ``opt_mem_widen`` (commit 03ec9b6), and every flop carries ``keep`` from elaboration until the carry chains are
