@@ -29,15 +29,56 @@ foreach master $sram_masters {
 read_slang --keep-hierarchy --top $design_name {*}$env(RTL_FILES)
 hierarchy -check -top $design_name
 
-# coarse synthesis with Booth multipliers
-synth -top $design_name -booth -noabc -run :fine
+# convert processes
+yosys proc
+
+# keep duplicate registers apart until the flops are mapped
+# opt_merge folds registers with the same next state into one, and the other's name is lost. The rtl check then
+# finds no partner for it and fails what it feeds (Gray MSBs, left and right in u_covariance, previous_time_q).
+setattr -set keep 1 t:$*dff*
+
+# coarse steps of synth with Booth multipliers, up to its memory passes
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+
+# infer memories without trimming or widening their words
+# A widened or trimmed word of a flop array takes the name of an RTL word or bit that it does not hold, so
+# equivalence pairs the wrong registers. Flops also stay out of the read ports, so that address registers keep their
+# names. The mapped flops lose their constant and unused bits one by one later, each under its own name.
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+opt_clean
+memory_share
+opt_clean
+memory_collect
+opt_clean
+
+# map the arrays to flops and keep those apart too
 opt -fast -full
 memory_map
+setattr -set keep 1 t:$*dff*
 opt -full
 
 # Map carry chains to Han-Carlson prefix adders: the default ripple chains put 35 ns into one derotator stage
 techmap -map +/techmap.v -map +/choices/han-carlson.v
 opt -purge
+
+# drop constant and unread flops now that no merge follows
+setattr -unset keep t:*DFF*
+opt_dff
+opt_clean
 
 # name every flop bit after the register it holds
 splitnets
