@@ -157,3 +157,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 10,345 after pass 8 of 13
      - 3,331,207 (design)
      - route-1.rst
+   * - rtl-1
+     - 285e7cf
+     - synthesis (rtl check)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,127,715 (cells)
+     - rtl-1.rst
