@@ -76,12 +76,27 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_sink_cluster {20 50}
 set clock_root_gates {
   clk_core u_clkctl/u_core_gate/u_cell centre
-  clk_smp u_clkctl/u_smp_gate/u_cell pin
+  clk_smp u_clkctl/u_smp_gate/u_cell centre
   clk_dec u_clkctl/u_dec_gate/u_cell pin
 }
 set clock_gate_pin_offset 20.0
 set clock_free_registers_at_gate {clk_core}
-set clock_pin_buffers {clk_core}
+set clock_pin_buffers {clk_core clk_smp}
+# Trees that the script builds below the gate: regions per level as {columns rows}, split by count or size, then
+# leaf buffers of at most so many sinks within a square of so many um
+set clock_regional_trees {
+  clk_core {{1 1} {2 2} {3 3}}
+  clk_smp {{1 2}}
+}
+set clock_trunk_buffer sky130_fd_sc_hd__buf_16
+set clock_region_split count
+set clock_leaf_size 40
+set clock_leaf_span 1000.0
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_ungated_span 400.0
+# latest less earliest sink that padding aims at, and the delay of one pad at ss_100C_1v60
+set clock_leaf_window 0.45
+set clock_pad_delay 0.3
 set hold_margin 0.1
 set setup_repair_tns 100
 set clock_insertion_limit {clk_core 3.5 clk_smp 3.0 clk_dec 3.0 clk_ctl 3.0}

@@ -19,7 +19,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # of its output net, so clk_core's gate is put there first, and the others just inside their pins.
 set core [$block getCoreArea]
 set inset [expr {round($clock_gate_pin_offset * $dbu)}]
+set gate_names [dict create]
 foreach {clock name where} $clock_root_gates {
+  dict set gate_names $clock $name
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "cts: no root gate $name"
@@ -71,19 +73,8 @@ repair_tie_fanout $tie_master/LO
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
 
-# Build the trees without non-default rules, which have stopped repair after the tree (ODB-0445) and global
-# routing (GRT-0183) on sky130hd
-puts "cts: building trees"
-lassign $clock_sink_cluster cluster_size cluster_diameter
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-  -apply_ndr none -repair_clock_nets
-set_placement_padding -masters $tie_master -left 1 -right 1
-detailed_placement -max_displacement $max_displacement
-stage_done "cts: trees"
-
-# Buffer each named clock at its pin. The SDC's buf_4 otherwise drives the whole trunk to the tree's first buffer
-# (0.2 pF, 0.9 ns slew at ss_100C_1v60).
+# Buffer each named clock at its pin. The SDC's buf_4 otherwise drives the whole trunk to the first buffer (0.2 pF,
+# 0.9 ns slew at ss_100C_1v60).
 foreach clock $clock_pin_buffers {
   set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
@@ -92,6 +83,221 @@ foreach clock $clock_pin_buffers {
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   puts [format "cts: %s buffered at (%.1f, %.1f)" $clock [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+
+# Split sinks, each {pin x y}, into columns by x and then rows by y within each column, of equal count or of equal
+# size
+proc split_sinks {sinks columns rows by} {
+  set groups {}
+  foreach strip [split_axis $sinks 1 $columns $by] {
+    foreach group [split_axis $strip 2 $rows $by] {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
+proc split_axis {sinks index parts by} {
+  set sorted [lsort -real -index $index $sinks]
+  set count [llength $sorted]
+  set low [lindex $sorted 0 $index]
+  set span [expr {max([lindex $sorted end $index] - $low, 1e-3)}]
+  set pieces {}
+  set first 0
+  for {set part 1} {$part <= $parts} {incr part} {
+    if {$by eq "count"} {
+      set next [expr {$part * $count / $parts}]
+    } else {
+      set next $first
+      set edge [expr {$low + $part * $span / $parts}]
+      while {$next < $count && ($part == $parts || [lindex $sorted $next $index] < $edge)} {
+        incr next
+      }
+    }
+    if {$next > $first} {
+      lappend pieces [lrange $sorted $first [expr {$next - 1}]]
+    }
+    set first $next
+  }
+  return $pieces
+}
+
+# Drive the sinks on net through one buffer per region of each level and a last level of leaf buffers, each at the
+# centre of its sinks. Every sink sees the same number of stages. A leaf takes at most leaf_size sinks within a
+# square of side leaf_span. Returns the top buffers' inputs with their places.
+proc build_regions {net prefix sinks levels} {
+  global clock_root_buffer clock_trunk_buffer clock_region_split clock_leaf_size clock_leaf_span
+  set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+  set width [expr {max([lindex $xs end] - [lindex $xs 0], 1.0)}]
+  set height [expr {max([lindex $ys end] - [lindex $ys 0], 1.0)}]
+  if {[llength $levels]} {
+    set groups [split_sinks $sinks {*}[lindex $levels 0] $clock_region_split]
+  } else {
+    set count [expr {max(int(ceil([llength $sinks] / double($clock_leaf_size))),
+      int(ceil($width / $clock_leaf_span)) * int(ceil($height / $clock_leaf_span)))}]
+    set columns [expr {min($count, max(1, round(sqrt($count * $width / $height))))}]
+    set groups [split_sinks $sinks $columns [expr {int(ceil($count / double($columns)))}] count]
+  }
+  set drivers {}
+  set index 0
+  foreach group $groups {
+    if {[llength $levels]} {
+      set loads [build_regions $net ${prefix}_$index $group [lrange $levels 1 end]]
+    } else {
+      set loads $group
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    set cell [expr {[llength $levels] ? $clock_trunk_buffer : $clock_root_buffer}]
+    set buffer [insert_buffer -net $net -load_pins [lmap load $loads {lindex $load 0}] \
+      -buffer_cell $cell -location [list $x $y] -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
+    lappend drivers [list [get_pins [get_full_name $buffer]/A] $x $y]
+    incr index
+  }
+  return $drivers
+}
+
+# Build the gated trees of the named clocks by hand. The tree builder runs a path about as long as the width plus
+# the height of the sink region to every sink, and it adds a root and a leaf buffer in front of each gate.
+set regional_sinks [dict create]
+foreach {clock levels} $clock_regional_trees {
+  set gate [$block findInst [dict get $gate_names $clock]]
+  set net [get_nets [[[$gate findITerm GCLK] getNet] getName]]
+  set sinks {}
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    lappend sinks [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  dict set regional_sinks $clock [lmap sink $sinks {lindex $sink 0}]
+  set top [build_regions $net clktree_$clock $sinks $levels]
+  puts "cts: $clock, [llength $sinks] gated sinks behind [llength $top] top buffers, regions $levels"
+}
+
+# Build the other trees without non-default rules, which have stopped repair after the tree (ODB-0445) and global
+# routing (GRT-0183) on sky130hd. The hand-built clocks are skipped from their pin onwards.
+puts "cts: building trees"
+set skipped {}
+foreach {clock levels} $clock_regional_trees {
+  lappend skipped $clock [[[[$block findInst [dict get $gate_names $clock]] findITerm CLK] getNet] getName]
+}
+set_cts_config -skip_nets $skipped
+lassign $clock_sink_cluster cluster_size cluster_diameter
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -apply_ndr none -repair_clock_nets
+
+# Measure the mean late arrival of the rising edge over pins
+proc mean_arrival {pins} {
+  report_worst_slack -max
+  set total 0.0
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    set total [expr {$total + [sta::time_sta_ui [$path arrival]]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Pad the early leaves of each hand-built tree with small buffers before their inputs, until every gated sink
+# arrives within clock_leaf_window of the latest one. A pad leaves the slew at the sinks as it was.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $sdc_func
+foreach {clock levels} $clock_regional_trees {
+  set step $clock_pad_delay
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set leaves [dict create]
+    set latest 0.0
+    foreach pin [dict get $regional_sinks $clock] {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+      set time [sta::time_sta_ui [$path arrival]]
+      set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+      if {[dict exists $leaves $leaf]} {
+        lassign [dict get $leaves $leaf] early late
+        dict set leaves $leaf [list [expr {min($early, $time)}] [expr {max($late, $time)}]]
+      } else {
+        dict set leaves $leaf [list $time $time]
+      }
+      set latest [expr {max($latest, $time)}]
+    }
+    set floor [expr {$latest - $clock_leaf_window}]
+    set padded 0
+    set pads 0
+    dict for {leaf range} $leaves {
+      lassign $range early late
+      set stages [expr {min(int(ceil(($floor - $early) / $step)), int(($latest - $late) / $step))}]
+      if {$stages <= 0} continue
+      set input [get_pins [$leaf getName]/A]
+      set place [lrange [$leaf getLocation] 0 1]
+      set place [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]
+      for {set index 0} {$index < $stages} {incr index} {
+        set input [get_pins [get_full_name [insert_buffer -load_pins $input -buffer_cell $clock_delay_buffer \
+          -location $place -buffer_name clkpad_$clock -net_name clk_pad_$clock]]/A]
+      }
+      incr padded
+      incr pads $stages
+    }
+    puts [format "cts: %s, pass %d, latest sink %.3f ns, %d of %d leaves padded with %d buffers" \
+      $clock $pass $latest $padded [dict size $leaves] $pads]
+    if {!$padded} break
+  }
+}
+
+# Delay the ungated registers of each hand-built clock to the mean arrival of its gated sinks. Each group of them
+# (by squares of clock_ungated_span) gets a chain of small buffers before one buffer that drives the group. The
+# chains are measured after legalization, because spreading a chain's buffers adds a few ps to each stage.
+set chains {}
+foreach {clock levels} $clock_regional_trees {
+  set gate [$block findInst [dict get $gate_names $clock]]
+  set clock_pin [get_pins [$gate getName]/CLK]
+  set groups [dict create]
+  foreach pin [get_pins -of_objects [get_nets [[[$gate findITerm CLK] getNet] getName]]] {
+    if {[get_property $pin direction] ne "input" || $pin eq $clock_pin} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    set square [list [expr {int($x / $dbu / $clock_ungated_span)}] [expr {int($y / $dbu / $clock_ungated_span)}]]
+    dict lappend groups $square [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  dict for {square group} $groups {
+    set place [list [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}] \
+      [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]]
+    set buffer [insert_buffer -net [get_nets [[[$gate findITerm CLK] getNet] getName]] \
+      -load_pins [lmap sink $group {lindex $sink 0}] -buffer_cell $clock_root_buffer -location $place \
+      -buffer_name clkbuf_ungated_$clock -net_name clk_ungated_$clock]
+    lappend chains [list $clock [get_pins [get_full_name $buffer]/A] [lmap sink $group {lindex $sink 0}] $place 0]
+  }
+}
+estimate_parasitics -placement
+set targets [dict create]
+foreach {clock levels} $clock_regional_trees {
+  dict set targets $clock [mean_arrival [dict get $regional_sinks $clock]]
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set_placement_padding -masters $tie_master -left 1 -right 1
+  detailed_placement -max_displacement $max_displacement
+  estimate_parasitics -placement
+  set short 0
+  set next {}
+  foreach chain $chains {
+    lassign $chain clock input registers place stages
+    set target [dict get $targets $clock]
+    set late [mean_arrival $registers]
+    set added [expr {int(($target - $late) / $clock_pad_delay)}]
+    puts [format "cts: %s, pass %d, %d ungated registers at (%.0f, %.0f) behind %d delay buffers, %.3f ns against %.3f ns" \
+      $clock $pass [llength $registers] {*}$place $stages $late $target]
+    for {set index 0} {$index < $added} {incr index} {
+      set input [get_pins [get_full_name [insert_buffer -load_pins $input -buffer_cell $clock_delay_buffer \
+        -location $place -buffer_name clkdly_$clock -net_name clk_delay_$clock]]/A]
+    }
+    incr short $added
+    lappend next [list $clock $input $registers $place [expr {$stages + $added}]]
+  }
+  set chains $next
+  if {!$short} break
+}
+
+stage_done "cts: trees"
 
 # Repair slew and load once the gates have moved away from their enable flops. The test ports are freed for it,
 # because repair leaves nets under case analysis alone and test_mode reaches every reset synchronizer.
