@@ -143,18 +143,29 @@ The placement reports are these.
 
 Clock tree
    The stage loads the setup and hold corners only. It first places the root gates (``sky130_fd_sc_hd__sdlclkp_4``
-   in ``u_clkctl``). The clk_core gate goes to the centre of the bounding box of its gated net, because
-   ``clock_tree_synthesis`` moves a gate there in any case. The clk_smp and clk_dec gates stand 20 um inside their
-   pins. The ungated clk_core registers (enable, stopped and request flops of ``u_clkctl`` and the reset handshake
-   flops of both FIFOs) are moved next to the gate, so that their own small tree no longer spans the die. The reset
-   synchronizer stays by the ``rst_core_n`` pin, because its input comes straight from the port. The trees are then
-   built with ``clock_tree_synthesis`` on met3 and met4, from ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with a
-   ``clkbuf_16`` root, in clusters of up to 20 sinks within 50 um. The RAM clock pins are sinks of the clk_core
-   tree like the flops. A ``clkbuf_16`` is then inserted at the clk_core pin, because the input driver of the
-   constraints (``buf_4``) is too weak for the 1 mm trunk to the gate. Once the trees stand, ``::clock_tree_built``
-   is set and the SDC is read again, so the clocks are propagated and the port delays count from the mean arrival
-   at each domain's registers. Setup is then repaired at ss_100C_1v60 and hold at ff_n40C_1v95 with a margin of
-   0.1 ns, and the cells are legalized.
+   in ``u_clkctl``). The clk_core and clk_smp gates go to the centre of the bounding box of their gated nets, and the
+   clk_dec gate stands 20 um inside its pin. The ungated clk_core registers (enable, stopped and request flops of
+   ``u_clkctl`` and the reset handshake flops of both FIFOs) are moved next to the gate. The reset synchronizer
+   stays by the ``rst_core_n`` pin, because its input comes straight from the port. A ``clkbuf_16`` is inserted at
+   the clk_core and clk_smp pins, because the input driver of the constraints (``buf_4``) is too weak for the
+   trunk to the gate.
+
+   The gated trees of clk_core and clk_smp are built by the script (``clock_regional_trees``). The sinks behind the
+   gate, RAM clock pins included, are split into regions of equal sink count, level by level (clk_core: one root,
+   then 2 x 2 regions, then 3 x 3 in each), and each region gets one ``buf_16`` at the centre of its sinks. Each
+   last region is cut into leaves of at most 40 sinks, each driven by a ``clkbuf_16``, so every gated sink sees
+   the same number of stages. ``clock_tree_synthesis`` builds the clk_dec and clk_ctl trees on met3 and met4, from
+   ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with a ``clkbuf_16`` root, in clusters of up to 20 sinks within
+   50 um, and it skips the two hand-built clocks from their pins on (``set_cts_config -skip_nets``).
+
+   The hand-built trees are then balanced by measured delay at ss_100C_1v60. Every leaf whose earliest sink
+   arrives more than 0.45 ns before the latest sink of its clock gets one or more ``clkbuf_2`` before its input,
+   two passes at most. The ungated registers of each of the two clocks are grouped by 400 um squares, and each
+   group gets a ``clkbuf_16`` behind a chain of ``clkbuf_2``, lengthened after each legalization until the group
+   arrives within one stage of the mean of the gated sinks. Once the trees stand, ``::clock_tree_built`` is set
+   and the SDC is read again, so the clocks are propagated and the port delays count from the mean arrival at each
+   domain's registers. Setup is then repaired at ss_100C_1v60 and hold at ff_n40C_1v95 with a margin of 0.1 ns,
+   and the cells are legalized.
 
 Clock report
    ``make clock-report`` measures the late arrival of the rising edge at every register and RAM clock pin of each
