@@ -529,7 +529,10 @@ The first trees did not bear this estimate out. The tree builder moves the clk_c
 its gated sinks, so the flow now places it there, with a clkbuf_16 at the pin. Its H-tree runs about the
 width plus the height of the sink region to every sink, and at ss_100C_1v60 the first routed pass reads
 4.73 to 5.68 ns with 0.95 ns of skew (run records Clock tree 2 and Route 1); the typical and fast corners
-meet both limits. A hand-built trunk to regional taps is the next step.
+meet both limits. With trees built by the flow below the clk_core and clk_smp gates, balanced by measured delay,
+clk_core reads 4.65 to 5.17 ns with 0.52 ns of skew and clk_smp at most 2.86 ns with 0.49 ns of skew at
+ss_100C_1v60 on the placed database (run record Clock tree 3). Every stage of a tree across this core costs 0.4 to
+0.8 ns at that corner, so clk_core stays about 1.7 ns over its insertion limit.
 
 ************
 Port budgets

@@ -15,8 +15,8 @@ file mkdir build/cts/reports
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Place the root gates where their trees start. clock_tree_synthesis moves a gate to the centre of the bounding box
-# of its output net, so clk_core's gate is put there first, and the others just inside their pins.
+# Place the root gates where their trees start: at the centre of the bounding box of the output net (where
+# clock_tree_synthesis would move a gate in any case) or just inside the pin.
 set core [$block getCoreArea]
 set inset [expr {round($clock_gate_pin_offset * $dbu)}]
 set gate_names [dict create]
