@@ -167,3 +167,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - n/a
      - 1,127,715 (cells)
      - rtl-1.rst
+   * - cts-3
+     - 7e5b877
+     - clock tree (study)
+     - -0.20
+     - -0.44
+     - +0.100
+     - not run
+     - not run
+     - 3,245,872 (design)
+     - cts-3.rst
