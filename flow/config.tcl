@@ -96,7 +96,9 @@ set antenna_ratio_margin 30
 
 # detailed route
 # last pass (counted from 0), and a marker report after every this many passes
-set route_end_iteration 24
+# Stop after eight passes: from the ninth on, each pass took over 10 minutes and removed under 5% of the markers,
+# which sit in the solver's congestion (run record Route 2).
+set route_end_iteration 7
 set route_drc_report_step 4
 
 # final
