@@ -71,7 +71,7 @@ build/pdn/3_pdn.odb: build/pdn/inputs.sha
 
 place: build/place/4_place.odb
 build/place/inputs.sha: build/pdn/3_pdn.odb FORCE
-	$(call stamp,build/pdn/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/image.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,placement))
+	$(call stamp,build/pdn/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl flow/image.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,placement))
 build/place/4_place.odb: build/place/inputs.sha
 	$(OPENROAD) -no_init -exit flow/place.tcl 2>&1 | tee build/place/place.log
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$@ IMAGE_PNG=build/place/4_place.png \

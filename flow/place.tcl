@@ -42,6 +42,14 @@ source flow/scan_stitch.tcl
 stitch_scan_chains build/place/reports/scan_chains.txt
 stage_done "place: scan chains"
 
+# Drive the largest nets through buffer trees by location. repair_design buffered the 20,514 SCE pins of scan_en
+# one buffer at a time and re-estimated the whole net after each, which took 37 minutes of the stage.
+source flow/fanout_tree.tcl
+foreach {net leaf branch buffer} $fanout_trees {
+  build_fanout_tree $net $leaf $branch $buffer
+}
+stage_done "place: fanout trees"
+
 # Repair slew, capacitance and fanout with the test ports free. repair_design skips a net under case analysis, which
 # left scan_en on 19,354 SCE pins at a 484 ns slew.
 estimate_parasitics -placement
