@@ -35,11 +35,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
 endef
 
-.PHONY: all views synth floorplan pdn place cts grt route eco final gds handoff clock-report check-floorplan scan-sim \
-	bench early ci ci-bench ci-place signoff reset-sim latency pulse-width clean FORCE
+.PHONY: all views synth floorplan pdn place cts grt route eco final gds handoff clock-report check-floorplan check-drv \
+	scan-sim bench early ci ci-bench ci-place signoff reset-sim latency pulse-width clean FORCE
 FORCE:
 
-all: place check-floorplan
+all: place check-floorplan check-drv
 
 # flow stages
 
@@ -145,6 +145,10 @@ clock-report: $(CLOCK_DB)
 check-floorplan: build/place/4_place.odb
 	$(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 | tee build/place/check_floorplan.log
 
+# Slew and load with the test ports free, failing on a violation on the scan_en or test_mode nets
+check-drv: build/place/4_place.odb
+	$(OPENROAD) -no_init -exit flow/check_drv.tcl 2>&1 | tee build/place/check_drv.log
+
 # Shift every scan chain in a gate netlist written from the placed (or SCAN_DB) database
 SCAN_DB ?= build/place/4_place.odb
 scan-sim: $(SCAN_DB)
@@ -168,7 +172,7 @@ ci:
 	$(MAKE) -j2 ci-bench ci-place
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j 6
-ci-place: check-floorplan early
+ci-place: check-floorplan check-drv early
 
 # Everything from a clean checkout: the flow to GDS and hand-off views, the whole sign-off run, then every own check.
 # The own checks all run; the target fails at the end if any of them did.
