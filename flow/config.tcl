@@ -19,6 +19,11 @@ set dont_use {
   sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s*
 }
 
+# run-time SRAM views: supply pins, layers whose supply slots are closed, and the edge band kept for signal pins
+set sram_supply_pins {vccd1 vssd1}
+set sram_fill_layers {met3 met4}
+set sram_pin_band 1.2
+
 # corners: name, RC rules, role
 set corners {
   ss_100C_1v60 max slow
