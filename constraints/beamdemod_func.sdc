@@ -1,7 +1,5 @@
 # BeamDemod functional mode
 
-source /opt/signoff/sdc.tcl
-
 # clk_core
 create_clock -name clk_core -period 11.36 [get_ports clk_core]
 set_clock_uncertainty -setup 0.341 [get_clocks clk_core]
@@ -48,27 +46,30 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
 # in violation at ss_100C_1v60 and kept repair_design busy for over half an hour.
 set_max_transition 1.5 [current_design]
 
+# Port delays count from the clock's edge at its pin, as the specification times every port, so each tree's
+# insertion is part of the budget and input hold is mended by delay at the inputs.
+
 # west sample bus, source-synchronous to clk_smp
-set smp_clock [at_mean_arrival clk_smp]
+set smp_clock [list -clock clk_smp]
 set_input_delay {*}$smp_clock -max 5.6 [get_ports smp_*]
 set_input_delay {*}$smp_clock -min 1.0 [get_ports smp_*]
 
 # east LLR stream on clk_dec
-set dec_clock [at_mean_arrival clk_dec]
+set dec_clock [list -clock clk_dec]
 set_input_delay {*}$dec_clock -max 8.67 [get_ports llr_ready]
 set_input_delay {*}$dec_clock -min 1.0 [get_ports llr_ready]
 set_output_delay {*}$dec_clock -max 8.67 [get_ports {llr_valid llr_last llr_data[*] llr_tag[*]}]
 set_output_delay {*}$dec_clock -min 0.0 [get_ports {llr_valid llr_last llr_data[*] llr_tag[*]}]
 
 # north register port on clk_ctl
-set ctl_clock [at_mean_arrival clk_ctl]
+set ctl_clock [list -clock clk_ctl]
 set_input_delay {*}$ctl_clock -max 20.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$ctl_clock -min 1.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$ctl_clock -max 20.0 [get_ports {reg_ack reg_err reg_rdata[*]}]
 set_output_delay {*}$ctl_clock -min 0.0 [get_ports {reg_ack reg_err reg_rdata[*]}]
 
 # resets, each against its own domain's clock
-set core_clock [at_mean_arrival clk_core]
+set core_clock [list -clock clk_core]
 foreach {reset clock} [list rst_core_n $core_clock rst_smp_n $smp_clock rst_dec_n $dec_clock rst_ctl_n $ctl_clock] {
   set_input_delay {*}$clock -max 5.6 [get_ports $reset]
   set_input_delay {*}$clock -min 1.0 [get_ports $reset]

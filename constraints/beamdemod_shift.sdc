@@ -1,7 +1,5 @@
 # BeamDemod scan shift mode
 
-source /opt/signoff/sdc.tcl
-
 # every clock at 25 MHz from its own pin
 foreach clock {clk_core clk_smp clk_dec clk_ctl} {
   create_clock -name $clock -period 40.0 [get_ports $clock]
@@ -39,11 +37,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
 # in violation at ss_100C_1v60 and kept repair_design busy for over half an hour.
 set_max_transition 1.5 [current_design]
 
-# every port 20 ns in and out against its own clock
-set core_clock [at_mean_arrival clk_core]
-set smp_clock [at_mean_arrival clk_smp]
-set dec_clock [at_mean_arrival clk_dec]
-set ctl_clock [at_mean_arrival clk_ctl]
+# every port 20 ns in and out against its own clock's edge at its pin
+set core_clock [list -clock clk_core]
+set smp_clock [list -clock clk_smp]
+set dec_clock [list -clock clk_dec]
+set ctl_clock [list -clock clk_ctl]
 set inputs [list \
   $smp_clock {smp_* rst_smp_n} \
   $dec_clock {llr_ready rst_dec_n} \

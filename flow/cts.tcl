@@ -306,7 +306,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 stage_done "cts: repair_design"
 
-# Time against the trees: port delays now refer to the mean arrival at each domain's registers
+# Time against the trees, whose insertion now counts against every port budget
 set ::clock_tree_built 1
 read_constraints $sdc_func
 report_clock_skew -setup -scenes $setup_corner -digits 3
