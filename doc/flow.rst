@@ -36,6 +36,9 @@ the same inputs at the same thread count gives the same result.
    * - ``check-floorplan``
      - ``flow/check_floorplan.tcl``
      - pass or fail of each floorplan target and of the scan chains
+   * - ``check-drv``
+     - ``flow/check_drv.tcl``
+     - slew and capacitance violations, and pass or fail of the ``scan_en`` and ``test_mode`` nets
    * - ``scan-sim``
      - ``tests/scan/run.sh``
      - pass or fail of a shift through each scan chain, log in ``build/scan/sim.log``
@@ -112,14 +115,39 @@ Placement
    (run record Placement 5). Timing-driven placement is a
    setting (``place_timing_driven``). It is off while the RTL is well above its planned size, because each of its
    net reweightings repairs the whole design once, which at the present size takes longer than the rest of the
-   stage. Global placement is followed by scan stitching (see Scan), ``repair_design``, one pass of ``repair_timing`` for setup at the slow
-   corner, detailed placement and ``check_placement``. The stage
+   stage. Global placement is followed by scan stitching (see Scan), the buffer trees below, ``repair_design``, one
+   pass of ``repair_timing`` for setup at the slow corner, detailed placement and ``check_placement``. The stage
    loads the setup corner alone, because ``repair_design`` with all three corners loaded is many times slower, so
    hold is judged after the clock tree. Setup is reported at ss_100C_1v60 with placement parasitics and ideal
    clocks, for each clock and for the recovery checks (group ``asynchronous``) and the crossings (group ``path
    delay``). The stage fails on an unconstrained endpoint, a crossing without a bound, a constraint that matches
    nothing, an illegal macro or an unconnected supply. It also writes a picture of the placed design, with each unit
    in its own colour, to ``build/place/4_place.png``.
+
+   The nets in ``fanout_trees`` (``scan_en`` and ``sample_valid``) are driven through buffer trees that
+   ``flow/fanout_tree.tcl`` builds by location before ``repair_design``. The sinks are split in halves across the
+   longer side of their bounding box until each group has at most the leaf size, and each group gets a buffer at
+   its centre. The buffers are grouped the same way, level by level, until the driver has at most the branch size
+   of loads. ``repair_design`` then sees no net of more than 32 loads on these trees and fixes only slew and
+   load on them. Left to itself, it buffered the 20,514 ``SCE`` pins of ``scan_en`` one buffer at a time and
+   re-estimated the whole net after each (37 minutes of a 51-minute stage), and it drove the 1,419 loads of
+   ``sample_valid`` through a chain of 14 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Sinks per leaf
+     - Loads per upper buffer and on the driver
+     - Buffer
+   * - ``scan_en``
+     - 32
+     - 16
+     - ``buf_4``
+   * - ``sample_valid``
+     - 16
+     - 8
+     - ``buf_8``
 
 The placement reports are these.
 
@@ -140,6 +168,8 @@ The placement reports are these.
      - what the two checks found
    * - ``scan_chains.txt``
      - clock, length, estimated wire and end flops of each scan chain
+   * - ``drv.txt``
+     - the slew and capacitance violators that ``make check-drv`` found
 
 Clock tree
    The stage loads the setup and hold corners only. It first places the root gates (``sky130_fd_sc_hd__sdlclkp_4``
@@ -293,6 +323,12 @@ RAM, macros fixed, inside the die, on the 5 nm grid and apart, a halo on every m
 above, rows beside macros absent or at least 14 um tall, taps present, every pin on its edge, and signals on met1 to
 met4. It also checks the scan chains, as described under Scan.
 
+``make check-drv`` times the placed database (or ``DRV_DB``) at ss_100C_1v60 with placement parasitics and with the
+case analysis on ``test_mode`` and ``scan_en`` lifted. It counts the slew and capacitance violations of the whole
+design, then walks ``scan_en`` and ``test_mode`` from their ports through every buffer and fails if a pin on the way
+is a violator. It prints the largest fanout and the worst slew it met on each net. With ``DRV_BAD=1`` it first
+puts every scan flop's ``SCE`` pin back on the ``scan_en`` port net, and must fail.
+
 Corners and parasitics
 ----------------------
 
@@ -320,9 +356,9 @@ Scan
 
 The flops are swapped for scan flops at the floorplan, so that the core is sized and placement is timed with them.
 The placement stage stitches them into eight chains right after global placement (``flow/scan_stitch.tcl``), so that
-``repair_design`` buffers the links and the ``scan_en`` net along with the rest of the design. It runs with the case
-analysis on ``test_mode`` and ``scan_en`` lifted, because it skips a constant net, and ``scan_en`` drives every scan
-flop. The SRAMs are not on the chains.
+``repair_design`` buffers the links along with the rest of the design. ``scan_en``, which drives every scan flop, gets
+its buffer tree by location first (see Placement). ``repair_design`` runs with the case analysis on ``test_mode`` and
+``scan_en`` lifted, because it skips a constant net. The SRAMs are not on the chains.
 
 .. list-table::
    :header-rows: 1

@@ -70,6 +70,7 @@ set max_displacement {500 100}
 # Buffer trees: net, sinks per leaf buffer, pins per upper buffer and on the driver, buffer
 set fanout_trees {
   scan_en 32 16 sky130_fd_sc_hd__buf_4
+  sample_valid 16 8 sky130_fd_sc_hd__buf_8
 }
 # Chain i runs from scan_in[i] to scan_out[i] on its clock
 set scan_chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_smp clk_dec clk_ctl}

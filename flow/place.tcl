@@ -43,7 +43,8 @@ stitch_scan_chains build/place/reports/scan_chains.txt
 stage_done "place: scan chains"
 
 # Drive the largest nets through buffer trees by location. repair_design buffered the 20,514 SCE pins of scan_en
-# one buffer at a time and re-estimated the whole net after each, which took 37 minutes of the stage.
+# one buffer at a time and re-estimated the whole net after each, which took 37 minutes of the stage, and it
+# drove the 1,419 loads of sample_valid through a chain of 14 buffers.
 source flow/fanout_tree.tcl
 foreach {net leaf branch buffer} $fanout_trees {
   build_fanout_tree $net $leaf $branch $buffer
