@@ -112,7 +112,10 @@ Power grid
 Placement
    Global placement runs at a target density of 0.5 in routability mode, with one site of padding on each side
    of every solver cell, because the solver's operand crossbars held almost all of the global-route overflow
-   (run record Placement 5). Timing-driven placement is a
+   (run record Placement 5). Soft partial blockages (``place_partial_blockages``) hold it to half of the sites
+   south and east of the south-east corner of ``u_wgt`` and to 70% of the sites in the south-east of the solver,
+   where global routing overflowed most and ran wires over the RAM (run record Placement 6). Legalization and
+   repair buffers may use every site there. Timing-driven placement is a
    setting (``place_timing_driven``). It is off while the RTL is well above its planned size, because each of its
    net reweightings repairs the whole design once, which at the present size takes longer than the rest of the
    stage. Global placement is followed by scan stitching (see Scan), the buffer trees below, ``repair_design``, one

@@ -66,6 +66,13 @@ set unit_padding_sites 1
 set place_timing_driven 0
 set place_timing_overflows {30}
 set place_routability_driven 1
+# Partial blockages: corners in um and the percentage of their sites that global placement may fill (u_wgt's
+# south-east corner is at 2,092 and 542 um)
+set place_partial_blockages {
+  1900 250 2350 532 50
+  2102 532 2350 800 50
+  2200 0 2900 500 70
+}
 set max_displacement {500 100}
 # Buffer trees: net, sinks per leaf buffer, pins per upper buffer and on the driver, buffer
 set fanout_trees {

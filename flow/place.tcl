@@ -23,6 +23,17 @@ foreach unit $padded_units {
   set_placement_padding -instances [get_cells $unit/*] -left $unit_padding_sites -right $unit_padding_sites
 }
 
+# Thin the placement where global routing overflowed most: south and east of the south-east corner of u_wgt, where
+# two fifths of the overflow was wire over the RAM between solver cells on either side of the corner, and the
+# south-east of the solver. The blockages are soft, so legalization and repair buffers may use every site.
+foreach {x0 y0 x1 y1 density} $place_partial_blockages {
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+  $blockage setMaxDensity $density
+  puts "place: partial blockage $x0 $y0 $x1 $y1 at $density%"
+}
+
 # global placement
 puts "place: global placement at density $place_density"
 set gpl_args [list -density $place_density -pad_left 0 -pad_right 0]
