@@ -50,9 +50,10 @@ proc build_fanout_tree {net_name leaf_size branch_size master_name} {
       set y_sum [tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]]
       set x [expr {round(double($x_sum) / [llength $group])}]
       set y [expr {round(double($y_sum) / [llength $group])}]
+      # Name the net apart from the buffer, because a Verilog module holds both in one scope
       set name "[string map {/ _} $net_name]_fanout${level}_$index"
       set inst [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block ${name}_net]
       foreach node $group {
         set iterm [lindex $node 2]
         $iterm disconnect
