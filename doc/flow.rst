@@ -119,7 +119,10 @@ Power grid
 Placement
    Global placement runs at a target density of 0.5 in routability mode, with one site of padding on each side
    of every solver cell, because the solver's operand crossbars held almost all of the global-route overflow
-   (run record Placement 5). Timing-driven placement is a
+   (run record Placement 5). Soft partial blockages (``place_partial_blockages``) hold it to half of the sites
+   south and east of the south-east corner of ``u_wgt`` and to 70% of the sites in the south-east of the solver,
+   where global routing overflowed most and ran wires over the RAM (run record Placement 6). Legalization and
+   repair buffers may use every site there. Timing-driven placement is a
    setting (``place_timing_driven``). It is off while the RTL is well above its planned size, because each of its
    net reweightings repairs the whole design once, which at the present size takes longer than the rest of the
    stage. Global placement is followed by scan stitching (see Scan), the buffer trees below, ``repair_design``, one
@@ -138,7 +141,7 @@ Placement
    of loads. ``repair_design`` then sees no net of more than 32 loads on these trees and fixes only slew and
    load on them. Left to itself, it buffered the 20,514 ``SCE`` pins of ``scan_en`` one buffer at a time and
    re-estimated the whole net after each (37 minutes of a 51-minute stage), and it drove the 1,419 loads of
-   ``sample_valid`` through a chain of 16 buffers.
+   ``sample_valid`` through a chain of 14 buffers.
 
 .. list-table::
    :header-rows: 1
