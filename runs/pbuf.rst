@@ -237,8 +237,20 @@ The runs with the trees read about 160 more overflow than the reference after re
 level (the tree nets among them) were the majority held 150 of the overflow, against 21 in Route 1. What is
 left at the corner of ``u_wgt`` is 83 of overflow over the RAM in the 2,000 to 2,200 by 400 to 600 um bin.
 
-Not run: detailed routing and everything after it, ``make scan-sim`` on these placements, the sign-off
-command's early checks, and a global route of the reference at ``THREADS=4``. A run with more congestion
+``tests/scan/run.sh`` on the fourth placement did not compile: each tree net had the name of its buffer, and a
+Verilog module holds nets and instances in one scope (``error: 'scan_en_fanout2_0' has already been declared in
+this scope``). The tree nets now end in ``_net``. The last placement was built again with that change, and its
+chains, placed slack and global route came out the same as before (stage times aside, which rose with the load
+on the machine, 1,033 s for the placement stage). On that database ``tests/scan/run.sh`` shifted all eight chains
+through the trees in 982 s::
+
+    scan: chain 0 on clk_core: 3964 bits out after exactly 3900 cycles, pass
+    scan: PASS, 8 chains
+
+``make check-floorplan`` and ``make check-drv`` pass on it as well.
+
+Not run: detailed routing and everything after it, the sign-off command's checks on these databases, and a
+global route of the reference at ``THREADS=4``. A run with more congestion
 iterations (40 against 10) on the third run's tree database was stopped before it ended. The congestion
 report counts each congested tile and direction, so its totals (2,154 in Route 1) differ slightly from the
 router's own summary (2,206).
