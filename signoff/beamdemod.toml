@@ -27,6 +27,11 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
+# SRAM pins whose view limits slew to 0.04 ns
+[[timing.macro_pin]]
+name = ["u_*/u_macro/addr0[*]", "u_*/u_macro/wmask0[*]", "u_*/u_macro/addr1[*]"]
+reason = "the kit's SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit meets; the SDC's 1.5 ns limit holds these pins as it holds every net"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
