@@ -177,3 +177,23 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - 3,245,872 (design)
      - cts-3.rst
+   * - place-6
+     - 86b61c3
+     - global route (study)
+     - -0.415 (global route)
+     - -12.3 (global route)
+     - +0.081 (global route)
+     - 525
+     - not run
+     - 3,330,089 (design)
+     - place-6.rst
+   * - route-2
+     - 9a07233
+     - GDS, hand-off views, full sign-off run
+     - -4.364
+     - -74.4
+     - -0.094 (hold), -0.140 (removal)
+     - 2,206 (global route)
+     - 10,345 router markers; 1,370 deck markers
+     - 3,331,207 (design)
+     - route-2.rst
