@@ -86,7 +86,11 @@ Stages
 Views
    The SRAM macros come with typical Liberty only. The flow uses a run-time copy of each view without the 0.04 ns
    slew limit on the address and mask pins, which no cell can meet, and a run-time copy of each LEF in which every
-   input pin has ``ANTENNAGATEAREA 0.06``, so that the router protects the nets into the macros.
+   input pin has ``ANTENNAGATEAREA 0.06``, so that the router protects the nets into the macros. The LEF copy also
+   closes the 0.6 um slots that the kit's LEF leaves between the supply rings and the obstructions on met3 and met4,
+   with obstructions that keep 1.2 um clear of the macro's edge, where the signal pins lie. The router had run signal
+   wires through such a slot at a corner of ``u_wgt`` (run record Route 2). The stage fails if an added obstruction
+   touches a signal pin.
 
 Synthesis
    Yosys reads the RTL with ``read_slang`` in the order of ``design.json`` and keeps every module, so that the units
@@ -203,8 +207,8 @@ Clock tree
    two passes at most. The ungated registers of each of the two clocks are grouped by 400 um squares, and each
    group gets a ``clkbuf_16`` behind a chain of ``clkbuf_2``, lengthened after each legalization until the group
    arrives within one stage of the mean of the gated sinks. Once the trees stand, ``::clock_tree_built`` is set
-   and the SDC is read again, so the clocks are propagated and the port delays count from the mean arrival at each
-   domain's registers. Setup is then repaired at ss_100C_1v60 and hold at ff_n40C_1v95 with a margin of 0.1 ns,
+   and the SDC is read again, so the clocks are propagated and each tree's insertion counts against the port budgets,
+   which start at the clock pin. Setup is then repaired at ss_100C_1v60 and hold at ff_n40C_1v95 with a margin of 0.1 ns,
    and the cells are legalized.
 
 Clock report
@@ -229,7 +233,10 @@ Global route
    after detailed routing.
 
 Detailed route
-   ``detailed_route`` runs on the saved guides up to the pass ``route_end_iteration``, counted from 0 (12). The database and DEF are written before
+   ``detailed_route`` runs on the saved guides up to the pass ``route_end_iteration``, counted from 0 (7), and writes
+   its markers to ``build/route/reports/drc.rpt`` and, every ``route_drc_report_step`` passes, to a numbered copy. From
+   the ninth pass on, each pass took over 10 minutes and removed under 5% of the markers in run route-2, so the stage
+   stops after eight. The database and DEF are written before
    extraction, because extraction drops the router's patches. Each corner is then extracted with the kit's OpenRCX
    rules, its SPEF is written to ``build/route/spef/``, and setup and hold are reported on it.
 
@@ -363,9 +370,10 @@ Constraints
 -----------
 
 ``constraints/beamdemod_func.sdc`` and ``constraints/beamdemod_shift.sdc`` hold the two modes. Both are arranged by
-clock and then by interface, and each exception has its reason above it. Port delays are taken against the mean
-clock arrival at the port registers (``at_mean_arrival``), so the same files serve before and after the clock tree:
-a stage that runs after the tree sets ``::clock_tree_built`` to 1 and reads the file again.
+clock and then by interface, and each exception has its reason above it. Port delays count from the clock's edge
+at its pin (``-clock`` with no reference pin), as the specification times every port, so each tree's insertion
+counts against the budget and input hold is repaired by delay at the inputs. A stage that runs after the tree sets
+``::clock_tree_built`` to 1 and reads the file again, which propagates the clocks.
 
 The four clocks are asynchronous, and no clock groups are used. Every crossing has ``set_max_delay 10
 -ignore_clock_latency`` from its source clock or registers to the first stage of its synchronizer, or to the

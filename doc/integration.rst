@@ -29,8 +29,8 @@ Constraints
 
 Use ``constraints/beamdemod_func.sdc`` for functional mode and ``constraints/beamdemod_shift.sdc`` for
 scan shift, in which every clock runs at 25 MHz from its own pin with ``test_mode`` and ``scan_en``
-high. Both files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which sets each port delay
-against the mean clock arrival at the block's registers. The port budgets are the specification's:
+high. Each port delay counts from the clock's edge at the block's clock pin, so the block's clock
+insertion is part of every budget. The port budgets are the specification's:
 5.6 ns and 1.0 ns on the sample bus against clk_smp, 8.67 ns on the LLR stream against clk_dec, and
 20 ns on the register port against clk_ctl. The decoder is across the die, so the LLR outputs come
 straight from flops at the east edge.
