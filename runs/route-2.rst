@@ -126,7 +126,8 @@ The run ended in SIGNOFF FAIL with 18 checks passed. Every miss has a row in ``s
      - FAIL, 26 of 28 items: clock-pin slew 564 ps at tt_025C_1v80 on 86 pins (limit 150 ps)
    * - sdc
      - FAIL, 21 of 25 items: port budgets were counted from the mean clock arrival, where the specification
-       counts them from the pin (fixed in the constraints from commit 05696cd)
+       counts them from the pin. With the constraints of commit 05696cd, ``--only electrical,sdc`` on the same
+       layout passes sdc (25 of 25)
 
 Own checks on the final database
 --------------------------------
@@ -149,6 +150,9 @@ Own checks on the final database
      - FAIL for queued bursts, as before (258.7 cycles at most)
    * - ``make pulse-width``
      - PASS, shortest gated phase 50.0%
+
+The second run (``--only electrical,sdc``, commit f878e64 with the constraints of 05696cd) also shows the SRAM
+address and mask pins held to the SDC's slew limit: at ff_n40C_1v95 the slew misses fall from 128 pins to 9.
 
 Not run on this database: the ECO stage with repairs, antenna repair, the DRC deck's density rules (the command
 skips them), and a check of the hand-off Liberty views against the database.
