@@ -78,6 +78,11 @@ set place_partial_blockages {
   2102 532 2350 800 50
   2200 0 2900 500 70
 }
+# Regions that hold a unit's cells (um): the solver east of u_wgt, the covariance under the RAM rows
+set unit_regions {
+  u_solver 2110 10 3160 900
+  u_covariance 10 10 2100 515
+}
 set max_displacement {500 100}
 # Buffer trees: net, sinks per leaf buffer, pins per upper buffer and on the driver, buffer
 set fanout_trees {

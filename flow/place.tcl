@@ -34,6 +34,25 @@ foreach {x0 y0 x1 y1 density} $place_partial_blockages {
   puts "place: partial blockage $x0 $y0 $x1 $y1 at $density%"
 }
 
+# Keep the solver east of u_wgt and the covariance under the RAM rows, where run route-1 put them. Without the
+# regions the synthesis of run rtl-1 moved the covariance into the RAM channel and spread the solver along the
+# whole south edge, and global route overflowed by 40,000.
+foreach {unit x0 y0 x1 y1} $unit_regions {
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] \
+    [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $unit]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "$unit/*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "place: region $unit $x0 $y0 $x1 $y1 with $members cells"
+}
+
 # global placement
 puts "place: global placement at density $place_density"
 set gpl_args [list -density $place_density -pad_left 0 -pad_right 0]
