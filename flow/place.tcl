@@ -37,11 +37,26 @@ foreach {x0 y0 x1 y1 density} $place_partial_blockages {
 # Keep the solver east of u_wgt and the covariance under the RAM rows, where run route-1 put them. Without the
 # regions the synthesis of run rtl-1 moved the covariance into the RAM channel and spread the solver along the
 # whole south edge, and global route overflowed by 40,000.
+# Each box is clipped to the core and snapped to whole sites and rows, since the detailed placer crashed on a
+# region that reached outside the core.
+set core [$block getCoreArea]
+set first_row [lindex [$block getRows] 0]
+set site_width [[$first_row getSite] getWidth]
+set row_height [[$first_row getSite] getHeight]
 foreach {unit x0 y0 x1 y1} $unit_regions {
+  set box {}
+  foreach {value edge step} [list $x0 [$core xMin] $site_width $y0 [$core yMin] $row_height \
+      $x1 [$core xMin] $site_width $y1 [$core yMin] $row_height] {
+    lappend box [expr {$edge + int(round(($value * $dbu - $edge) / double($step))) * $step}]
+  }
+  lassign $box left bottom right top
+  set left [expr {max($left, [$core xMin])}]
+  set bottom [expr {max($bottom, [$core yMin])}]
+  set right [expr {min($right, [$core xMax])}]
+  set top [expr {min($top, [$core yMax])}]
   set region [odb::dbRegion_create $block $unit]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] \
-    [expr {round($y1 * $dbu)}]
+  odb::dbBox_create $region $left $bottom $right $top
   set group [odb::dbGroup_create $region $unit]
   set members 0
   foreach inst [$block getInsts] {
