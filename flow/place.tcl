@@ -82,6 +82,16 @@ if {$place_routability_driven} {
 global_placement {*}$gpl_args
 stage_done "place: global placement"
 
+# Let the regions go once global placement has used them. The detailed placer keeps every other cell out of a
+# region, and 669 cells that global placement had left inside, repair buffers among them, failed to legalize
+# (DPL-0036).
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # stitch the scan chains by location
 source flow/scan_stitch.tcl
 stitch_scan_chains build/place/reports/scan_chains.txt
