@@ -78,9 +78,10 @@ set place_partial_blockages {
   2102 532 2350 800 50
   2200 0 2900 500 70
 }
-# Regions that hold a unit's cells (um): the solver east of u_wgt, the covariance under the RAM rows
+# Regions that hold a unit's cells during global placement (um): the solver east of the RAMs, the covariance under
+# them. A solver region up to 900 um packed the solver to 25,000 of global-route overflow.
 set unit_regions {
-  u_solver 2110 10 3160 900
+  u_solver 2110 10 3160 1450
   u_covariance 10 10 2100 515
 }
 set max_displacement {500 100}
