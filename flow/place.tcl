@@ -34,6 +34,40 @@ foreach {x0 y0 x1 y1 density} $place_partial_blockages {
   puts "place: partial blockage $x0 $y0 $x1 $y1 at $density%"
 }
 
+# Keep the solver east of u_wgt and the covariance under the RAM rows, where run route-1 put them. Without the
+# regions the synthesis of run rtl-1 moved the covariance into the RAM channel and spread the solver along the
+# whole south edge, and global route overflowed by 40,000.
+# Each box is clipped to the core and snapped to whole sites and rows, since the detailed placer crashed on a
+# region that reached outside the core.
+set core [$block getCoreArea]
+set first_row [lindex [$block getRows] 0]
+set site_width [[$first_row getSite] getWidth]
+set row_height [[$first_row getSite] getHeight]
+foreach {unit x0 y0 x1 y1} $unit_regions {
+  set box {}
+  foreach {value edge step} [list $x0 [$core xMin] $site_width $y0 [$core yMin] $row_height \
+      $x1 [$core xMin] $site_width $y1 [$core yMin] $row_height] {
+    lappend box [expr {$edge + int(round(($value * $dbu - $edge) / double($step))) * $step}]
+  }
+  lassign $box left bottom right top
+  set left [expr {max($left, [$core xMin])}]
+  set bottom [expr {max($bottom, [$core yMin])}]
+  set right [expr {min($right, [$core xMax])}]
+  set top [expr {min($top, [$core yMax])}]
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left $bottom $right $top
+  set group [odb::dbGroup_create $region $unit]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "$unit/*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "place: region $unit $x0 $y0 $x1 $y1 with $members cells"
+}
+
 # global placement
 puts "place: global placement at density $place_density"
 set gpl_args [list -density $place_density -pad_left 0 -pad_right 0]
@@ -47,6 +81,16 @@ if {$place_routability_driven} {
 }
 global_placement {*}$gpl_args
 stage_done "place: global placement"
+
+# Let the regions go once global placement has used them. The detailed placer keeps every other cell out of a
+# region, and 669 cells that global placement had left inside, repair buffers among them, failed to legalize
+# (DPL-0036).
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # stitch the scan chains by location
 source flow/scan_stitch.tcl
