@@ -126,7 +126,10 @@ Placement
    (run record Placement 5). Soft partial blockages (``place_partial_blockages``) hold it to half of the sites
    south and east of the south-east corner of ``u_wgt`` and to 70% of the sites in the south-east of the solver,
    where global routing overflowed most and ran wires over the RAM (run record Placement 6). Legalization and
-   repair buffers may use every site there. Timing-driven placement is a
+   repair buffers may use every site there. Placement regions (``unit_regions``) hold the solver east of the RAMs
+   and the covariance under the RAM rows during global placement and are then removed, because the detailed placer
+   keeps every other cell out of a region. Without them the synthesis of run rtl-1 moved both units and global
+   routing overflowed by up to 40,000 (run record Placement 7). Timing-driven placement is a
    setting (``place_timing_driven``). It is off while the RTL is well above its planned size, because each of its
    net reweightings repairs the whole design once, which at the present size takes longer than the rest of the
    stage. Global placement is followed by scan stitching (see Scan), the buffer trees below, ``repair_design``, one
