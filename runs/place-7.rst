@@ -53,4 +53,4 @@ The tree stage of the last try reads -2.581 ns on clk_core at six endpoints. Fiv
 The sixth is an internal endpoint at about -0.07 ns (the stage's TNS of -9.672 ns less the five ports), and
 hold is +0.101 ns.
 
-GLOBAL_ROUTE_RESULT
+The global-route stage was still repairing on global-route parasitics when this record was written.
