@@ -197,3 +197,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 10,345 router markers; 1,370 deck markers
      - 3,331,207 (design)
      - route-2.rst
+   * - place-7
+     - 02f14f6
+     - global route (study)
+     - -2.581 (tree, scan_out ports)
+     - -9.672 (tree)
+     - +0.101 (tree)
+     - 2,667 (first route)
+     - not run
+     - n/a
+     - place-7.rst
