@@ -207,3 +207,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - n/a
      - place-7.rst
+   * - eco-1
+     - 82975e0
+     - ECO on route-2 (study, routing at this commit)
+     - -1.504 (estimated, recovery)
+     - n/a
+     - +0.100 (estimated)
+     - n/a
+     - 92,701 after pass 5 (running)
+     - n/a
+     - eco-1.rst
