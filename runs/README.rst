@@ -200,10 +200,10 @@ flow with the stage they reached. Figures come from the reports of the run named
    * - place-7
      - 02f14f6
      - global route (study)
-     - -2.581 (tree, scan_out ports)
-     - -9.672 (tree)
-     - +0.101 (tree)
-     - 2,667 (first route)
+     - -4.787 (global route)
+     - -65.9 (global route)
+     - -0.655 (global route)
+     - 2,389
      - not run
      - n/a
      - place-7.rst

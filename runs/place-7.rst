@@ -53,4 +53,38 @@ The tree stage of the last try reads -2.581 ns on clk_core at six endpoints. Fiv
 The sixth is an internal endpoint at about -0.07 ns (the stage's TNS of -9.672 ns less the five ports), and
 hold is +0.101 ns.
 
-The global-route stage was still repairing on global-route parasitics when this record was written.
+Global route
+------------
+
+The stage repaired on global-route parasitics and routed again (1,448 s on 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Failing
+     - Hold WNS (ns), failing
+   * - clk_core
+     - -4.787
+     - -65.851
+     - 204
+     - -0.655, 72
+   * - clk_smp
+     - +0.601
+     - 0
+     - 0
+     - +0.166
+   * - clk_dec
+     - -0.120
+     - -1.260
+     - 24
+     - +0.186
+
+Overflow after the repair is 2,389. The worst setup path ends at ``scan_out[1]``, whose launch clock arrives at
+7.29 ns at ss_100C_1v60. The worst hold path runs inside the covariance from a flop clocked at 2.10 ns to one
+clocked at 3.36 ns at ff_n40C_1v95, so the hand-built trees, balanced on placement estimates to 0.52 ns of skew
+at ss_100C_1v60, spread by over 1.2 ns once their long trunk nets carry global-route parasitics. clk_dec misses
+by 0.12 ns on the LLR outputs (``llr_data[6]``, clock at 2.74 ns), whose 8.67 ns budget now counts the clk_dec
+insertion. The build was not detail-routed.
