@@ -201,7 +201,9 @@ proc net_sinks {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[buffer_cell $inst]} {
+    # follow a scan_out gate's data input, which test_mode opens
+    set scan_gate [expr {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
+    if {[buffer_cell $inst] || $scan_gate} {
       set next [[$inst findITerm X] getNet]
       if {$next ne "NULL"} {
         lappend sinks {*}[net_sinks $next]

@@ -92,6 +92,8 @@ set fanout_trees {
 }
 # Chain i runs from scan_in[i] to scan_out[i] on its clock
 set scan_chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_smp clk_dec clk_ctl}
+set scan_out_gate sky130_fd_sc_hd__and2_2
+set port_buffer sky130_fd_sc_hd__buf_4
 
 # clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
@@ -129,8 +131,9 @@ set clock_skew_limit 0.6
 set route_layer_adjustment {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
 set route_congestion_iterations 10
 set diode_master sky130_fd_sc_hd__diode_2
-set antenna_iterations 0
+set antenna_iterations 3
 set antenna_ratio_margin 30
+set sram_antenna_gate_area 0.06
 
 # detailed route
 # last pass (counted from 0), and a marker report after every this many passes
@@ -146,4 +149,4 @@ set fill_masters {
 }
 
 # eco
-set eco_repairs {}
+set eco_repairs {design setup hold}

@@ -106,10 +106,15 @@ foreach {net leaf branch buffer} $fanout_trees {
 }
 stage_done "place: fanout trees"
 
+# Put a buffer between every port but the clocks and its logic, with the test ports free, since buffer_ports skips an
+# input under case analysis. Sign-off found 149 ports wired straight to logic.
+unset_case_analysis [get_ports {test_mode scan_en}]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+stage_done "place: port buffers"
+
 # Repair slew, capacitance and fanout with the test ports free. repair_design skips a net under case analysis, which
 # left scan_en on 19,354 SCE pins at a 484 ns slew.
 estimate_parasitics -placement
-unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_connect

@@ -45,8 +45,16 @@ proc scan_port_point {block name} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Clip a point to the core, 10 um inside its north and east edges so that a cell placed there fits
+proc scan_inside_core {block point} {
+  set core [$block getCoreArea]
+  set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+  list [expr {min(max([lindex $point 0], [$core xMin]), [$core xMax] - $margin)}] \
+    [expr {min(max([lindex $point 1], [$core yMin]), [$core yMax] - $margin)}]
+}
+
 proc stitch_scan_chains {report_file} {
-  global scan_chain_clocks
+  global scan_chain_clocks scan_out_gate
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -111,6 +119,8 @@ proc stitch_scan_chains {report_file} {
 
   # turn each chain to its ports, then move a legal flop to its end
   set report [open $report_file w]
+  set gate_master [[ord::get_db] findMaster $scan_out_gate]
+  set test_mode [[$block findBTerm test_mode] getNet]
   puts $report [format "%-6s %-9s %7s %10s  %s" chain clock flops wire_um "first, last"]
   set scan_en [[$block findBTerm scan_en] getNet]
   set old_nets {}
@@ -158,10 +168,19 @@ proc stitch_scan_chains {report_file} {
       }
       incr position
     }
+    # Gate scan_out with test_mode, so that the port stays low in functional mode as in the RTL. Open, the port
+    # followed the chain's last flop and missed its functional output budget behind the clk_core tree.
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm X] connect $gated
+    $gate setLocation {*}[scan_inside_core $block $out_point]
+    $gate setPlacementStatus PLACED
     set port [$block findBTerm "scan_out\[$index\]"]
     lappend old_nets [$port getNet]
     $port disconnect
-    $port connect $net
+    $port connect $gated
     set wire [expr {($wire + [scan_distance $previous $out_point]) / double($dbu)}]
 
     set clock [lindex $scan_chain_clocks $index]
