@@ -137,9 +137,9 @@ set sram_antenna_gate_area 0.06
 
 # detailed route
 # last pass (counted from 0), and a marker report after every this many passes
-# Stop after eight passes: from the ninth on, each pass took over 10 minutes and removed under 5% of the markers,
-# which sit in the solver's congestion (run record Route 2).
-set route_end_iteration 7
+# Stop after sixteen passes. In run route-2 the passes after the eighth took over 10 minutes and removed under 5% of
+# the markers, most of them at a slot of the weight RAM's LEF that the run-time views now close.
+set route_end_iteration 15
 set route_drc_report_step 4
 
 # final
