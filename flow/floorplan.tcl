@@ -207,7 +207,9 @@ foreach box $blocked {
   }
 }
 
-# pins: west sample bus and east LLR stream at the channel mouths, north register port over u_plan, south the rest
+# Pins: west sample bus at the channel mouth, east LLR stream just below u_plan, north register port over u_plan,
+# south the rest. The solver fills the east edge at the channel's height, so bd_llr_out is placed below u_plan and
+# its pins follow it there, to keep the clk_dec tree and the output routes short.
 set channel_low [expr {[[[macro u_snap2] getBBox] yMax] / double($dbu)}]
 set channel_high [expr {[[[macro u_snap0] getBBox] yMin] / double($dbu)}]
 set plan_box [[macro u_plan] getBBox]
@@ -226,7 +228,8 @@ set north_pins [list {*}[port_names reg_addr*] reg_req reg_we clk_ctl rst_ctl_n 
   {*}[port_names reg_wdata*] {*}[port_names reg_rdata*]]
 set south_pins [list {*}[port_names scan_in*] scan_en test_mode clk_core rst_core_n {*}[port_names scan_out*]]
 set_io_pin_constraint -region left:[format %.2f-%.2f $channel_low $channel_high] -pin_names $west_pins
-set_io_pin_constraint -region right:[format %.2f-%.2f $channel_low $channel_high] -pin_names $east_pins
+set_io_pin_constraint -region right:[format %.2f-%.2f [expr {[$plan_box yMin] / double($dbu) - 190}] \
+  [expr {[$plan_box yMin] / double($dbu) - 20}]] -pin_names $east_pins
 set_io_pin_constraint -region top:[format %.2f-%.2f [expr {[$plan_box xMin] / double($dbu) - 200}] \
   [expr {[$plan_box xMax] / double($dbu)}]] -pin_names $north_pins
 set_io_pin_constraint -region bottom:[format %.2f-%.2f [expr {$core_middle - 150}] [expr {$core_middle + 150}]] \
