@@ -128,11 +128,14 @@ Placement
    where global routing overflowed most and ran wires over the RAM (run record Placement 6). Legalization and
    repair buffers may use every site there. Placement regions (``unit_regions``) hold the solver east of the RAMs
    and the covariance under the RAM rows during global placement and are then removed, because the detailed placer
-   keeps every other cell out of a region. Without them the synthesis of run rtl-1 moved both units and global
+   keeps every other cell out of a region. A third region holds ``bd_llr_out`` between the solver and ``u_plan``,
+   next to the LLR pins. Without them the synthesis of run rtl-1 moved both units and global
    routing overflowed by up to 40,000 (run record Placement 7). Timing-driven placement is a
    setting (``place_timing_driven``). It is off while the RTL is well above its planned size, because each of its
    net reweightings repairs the whole design once, which at the present size takes longer than the rest of the
-   stage. Global placement is followed by scan stitching (see Scan), the buffer trees below, ``repair_design``, one
+   stage. Global placement is followed by scan stitching (see Scan), the buffer trees below, a ``buf_4`` between
+   every port but the clocks and its logic (``buffer_ports``, with the test ports freed from their case analysis,
+   which it would skip), ``repair_design``, one
    pass of ``repair_timing`` for setup at the slow corner, detailed placement and ``check_placement``. The stage
    loads the setup corner alone, because ``repair_design`` with all three corners loaded is many times slower, so
    hold is judged after the clock tree. Setup is reported at ss_100C_1v60 with placement parasitics and ideal
@@ -232,14 +235,14 @@ Global route
    around the solver lengthen nets that placement estimated as short (run record Route 1).
    ``repair_antennas`` with ``sky130_fd_sc_hd__diode_2`` is a setting (``antenna_iterations``). The SRAM inputs
    take part, because their run-time LEF gives each input a gate area. The repair reroutes every net that it
-   changes, and one iteration had not finished that reroute after 33 minutes, so it is 0 and antennas are judged
-   after detailed routing.
+   changes. In run route-1 one iteration had not finished that reroute after 33 minutes under heavy overflow; the
+   flow now runs three iterations with a ratio margin of 30%.
 
 Detailed route
-   ``detailed_route`` runs on the saved guides up to the pass ``route_end_iteration``, counted from 0 (7), and writes
-   its markers to ``build/route/reports/drc.rpt`` and, every ``route_drc_report_step`` passes, to a numbered copy. From
-   the ninth pass on, each pass took over 10 minutes and removed under 5% of the markers in run route-2, so the stage
-   stops after eight. The database and DEF are written before
+   ``detailed_route`` runs on the saved guides up to the pass ``route_end_iteration``, counted from 0 (15), and writes
+   its markers to ``build/route/reports/drc.rpt`` and, every ``route_drc_report_step`` passes, to a numbered copy. In
+   run route-2 the passes after the eighth took over 10 minutes and removed under 5% of the markers, most of which
+   lay at a slot of the weight RAM's LEF that the run-time views now close. The database and DEF are written before
    extraction, because extraction drops the router's patches. Each corner is then extracted with the kit's OpenRCX
    rules, its SPEF is written to ``build/route/spef/``, and setup and hold are reported on it.
 
@@ -415,7 +418,9 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. A chain holds the flops of 
 is needed. The script asks the timer for the clock at each flop's clock pin, which it traces through the root clock
 gates to the port. The flops of each clock are ordered in a serpentine of horizontal bands, and the ``clk_core``
 serpentine is cut into five chains of equal length. Each chain is turned so that its ends lie nearer its ports, and
-the tie that held ``scan_out`` low in the RTL is removed.
+the tie that held ``scan_out`` low in the RTL is removed. The last flop reaches ``scan_out[i]`` through an AND gate
+with ``test_mode`` (``scan_out_gate_i``), so that in functional mode the port stays low as in the RTL and carries no
+path from the clk_core tree. The check of the placed database follows the gate's data input.
 
 A chain must not end on the first stage of a synchronizer (``stage1_q`` of ``bd_sync``, ``stage_q[0]`` of
 ``bd_reset_sync``), nor on a flop whose data comes from another clock, a macro or a port, because the crossing check

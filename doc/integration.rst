@@ -51,7 +51,8 @@ Scan
 
 The RTL carries eight scan inputs and outputs (``scan_in[c]``, ``scan_out[c]``), with ``scan_out`` tied
 low until the flow stitches the chains: chains 0 to 4 on clk_core, 5 on clk_smp, 6 on clk_dec and 7 on
-clk_ctl. At this stage the flops are replaced by scan flops at the floorplan, and the chains are not yet
+clk_ctl. In the layout each ``scan_out[c]`` is the AND of its chain's last flop and ``test_mode``, so it is low
+whenever ``test_mode`` is low. At this stage the flops are replaced by scan flops at the floorplan, and the chains are not yet
 stitched.
 
 Hand-off views

@@ -44,7 +44,7 @@ Port           Edge  Dir    Width Clock          Meaning
 ``test_mode``  south in     1     static         0 in functional mode
 ``scan_en``    south in     1     static         0 in functional mode
 ``scan_in``    south in     8     chain's clock  scan data in, chain c on bit c
-``scan_out``   south out    8     chain's clock  scan data out, chain c on bit c
+``scan_out``   south out    8     chain's clock  scan data out, chain c on bit c, low while ``test_mode`` is low
 ============== ===== ====== ===== ============== ==========================================================
 
 That is 169 signal pins. The pin clocks must run whenever their domain is out of reset, also while the

@@ -456,8 +456,9 @@ both face the solver above them, and the 60 um gap between them holds the pins t
 The record writes reach ``u_est`` port 0 from the front end in the south-west, and the combiner's load
 registers for ``u_wgt`` sit beside its read pins at the south edge, with a full cycle to the combiner.
 ``u_plan`` (MX) stands at the north edge, its port 0 facing ``bd_regs`` and the north pins and its read
-port facing south. Interpolation, derotation, demapping and ``bd_llr_out`` run east along the band at the
-height of the combiner channel to the LLR pins.
+port facing south. Interpolation, derotation and demapping run east along the band at the height of the
+combiner channel. The solver fills the east edge at that height, so ``bd_llr_out`` is held by a placement region
+between the solver and ``u_plan``, and the LLR pins sit on the east edge next to it, just below ``u_plan``.
 
 ============= =========== ===================== ======================================================
 Macro         Orientation Lower-left corner     Placement rule
@@ -485,7 +486,8 @@ Edge  Pins                                                                    Co
 ===== ======================================================================= ======
 west  ``clk_smp``, ``rst_smp_n``, ``smp_*``, placed at the height of the       26
       combiner channel so that the capture registers sit at the pins
-east  ``clk_dec``, ``rst_dec_n``, ``llr_*``, at the height of the channel      37
+east  ``clk_dec``, ``rst_dec_n``, ``llr_*``, below ``u_plan``, next to       37
+      ``bd_llr_out``
 north ``clk_ctl``, ``rst_ctl_n``, ``reg_*``, above ``bd_regs``                  86
 south ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in``,   20
       ``scan_out``

@@ -135,7 +135,6 @@ set route_congestion_iterations 10
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_iterations 3
 set antenna_ratio_margin 30
-set sram_antenna_gate_area 0.06
 
 # detailed route
 # last pass (counted from 0), and a marker report after every this many passes

@@ -35,20 +35,8 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
   -congestion_report_file build/route/reports/congestion_repaired.rpt -verbose
 stage_done "grt: global route after repair"
 
-# Give the SRAM inputs the gate area that the kit's LEF leaves out, so that antenna repair protects the long nets into
-# them too
-foreach master_name $sram_masters {
-  foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
-    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
-    if {![$mterm hasDefaultAntennaModel]} {
-      $mterm createDefaultAntennaModel
-    }
-    [$mterm getDefaultAntennaModel] addGateAreaEntry $sram_antenna_gate_area
-  }
-}
-
-# Protect the gates that long wires reach, the SRAM inputs among them. The repair reroutes every net that it
-# changes, which under heavy overflow did not end in 25 minutes, so antenna_iterations 0 leaves it out.
+# Protect the gates that long wires reach, the SRAM inputs among them, whose gate area the run-time LEF gives. The
+# repair reroutes every net that it changes.
 if {$antenna_iterations > 0} {
   puts "grt: repairing antennas"
   repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
