@@ -128,8 +128,8 @@ Placement
    where global routing overflowed most and ran wires over the RAM (run record Placement 6). Legalization and
    repair buffers may use every site there. Placement regions (``unit_regions``) hold the solver east of the RAMs
    and the covariance under the RAM rows during global placement and are then removed, because the detailed placer
-   keeps every other cell out of a region. A third region holds ``bd_llr_out`` between the solver and ``u_plan``,
-   next to the LLR pins. Without them the synthesis of run rtl-1 moved both units and global
+   keeps every other cell out of a region. A third region for ``bd_llr_out`` next to the LLR pins made global
+   placement diverge, so the pins are placed where that unit lands, below ``u_plan``. Without them the synthesis of run rtl-1 moved both units and global
    routing overflowed by up to 40,000 (run record Placement 7). Timing-driven placement is a
    setting (``place_timing_driven``). It is off while the RTL is well above its planned size, because each of its
    net reweightings repairs the whole design once, which at the present size takes longer than the rest of the

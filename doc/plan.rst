@@ -457,8 +457,8 @@ The record writes reach ``u_est`` port 0 from the front end in the south-west, a
 registers for ``u_wgt`` sit beside its read pins at the south edge, with a full cycle to the combiner.
 ``u_plan`` (MX) stands at the north edge, its port 0 facing ``bd_regs`` and the north pins and its read
 port facing south. Interpolation, derotation and demapping run east along the band at the height of the
-combiner channel. The solver fills the east edge at that height, so ``bd_llr_out`` is held by a placement region
-between the solver and ``u_plan``, and the LLR pins sit on the east edge next to it, just below ``u_plan``.
+combiner channel. The solver fills the east edge at that height, and ``bd_llr_out`` lands between the solver
+and ``u_plan``, so the LLR pins sit on the east edge just below ``u_plan``.
 
 ============= =========== ===================== ======================================================
 Macro         Orientation Lower-left corner     Placement rule

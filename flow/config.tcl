@@ -79,12 +79,12 @@ set place_partial_blockages {
   2200 0 2900 500 70
 }
 # Regions that hold a unit's cells during global placement (um): the solver east of the RAMs, the covariance under
-# them, and bd_llr_out between the solver and u_plan next to its east pins. A solver region up to 900 um packed the
-# solver to 25,000 of global-route overflow.
+# them. A solver region up to 900 um packed the solver to 25,000 of global-route overflow, and a region for
+# bd_llr_out between the solver and u_plan (2450 to 3160 by 1455 to 1650 um, 48% filled) made global placement
+# diverge (GPL-0305).
 set unit_regions {
   u_solver 2110 10 3160 1450
   u_covariance 10 10 2100 515
-  u_llr_out 2450 1455 3160 1650
 }
 set max_displacement {500 100}
 # Buffer trees: net, sinks per leaf buffer, pins per upper buffer and on the driver, buffer

@@ -208,8 +208,8 @@ foreach box $blocked {
 }
 
 # Pins: west sample bus at the channel mouth, east LLR stream just below u_plan, north register port over u_plan,
-# south the rest. The solver fills the east edge at the channel's height, so bd_llr_out is placed below u_plan and
-# its pins follow it there, to keep the clk_dec tree and the output routes short.
+# south the rest. The solver fills the east edge at the channel's height and bd_llr_out lands below u_plan, so its
+# pins follow it there, to keep the clk_dec tree and the output routes short.
 set channel_low [expr {[[[macro u_snap2] getBBox] yMax] / double($dbu)}]
 set channel_high [expr {[[[macro u_snap0] getBBox] yMin] / double($dbu)}]
 set plan_box [[macro u_plan] getBBox]
