@@ -109,11 +109,13 @@ set clock_root_gates {
 set clock_gate_pin_offset 20.0
 set clock_free_registers_at_gate {clk_core}
 set clock_pin_buffers {clk_core clk_smp}
+set port_registers_at_pins {llr_*}
 # Trees that the script builds below the gate: regions per level as {columns rows}, split by count or size, then
 # leaf buffers of at most so many sinks within a square of so many um
 set clock_regional_trees {
   clk_core {{1 1} {2 2} {3 3}}
   clk_smp {{1 2}}
+  clk_dec {}
 }
 set clock_trunk_buffer sky130_fd_sc_hd__buf_16
 set clock_region_split count

@@ -1,6 +1,7 @@
 # Clock trees
 
 source flow/clocked.tcl
+source flow/scan_stitch.tcl
 
 # Load the setup and hold corners alone: repair_timing with the typical one as well gains nothing and costs time
 keep_corners [list $setup_corner $hold_corner]
@@ -65,6 +66,38 @@ foreach {clock name where} $clock_root_gates {
     }
     puts "cts: $clock, $moved ungated registers moved to its gate"
   }
+}
+
+# Move the registers that drive the named output ports next to their pins, with the buffers between. Placed with
+# bd_llr_out about 700 um inside the east edge, the LLR output flops missed their 4.26 ns budget by 0.25 ns, half
+# of it in the route to the pins.
+foreach pattern $port_registers_at_pins {
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    set place [scan_inside_core $block [scan_port_point $block [$bterm getName]]]
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      $inst setLocation {*}$place
+      $inst setPlacementStatus PLACED
+      if {[$master isSequential]} {
+        incr moved
+        break
+      }
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      set net [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getNet] : "NULL"}]
+    }
+  }
+  puts "cts: $moved registers of $pattern moved next to their pins"
 }
 
 # Give every tied pin its own tie cell beside it; one cell fanned out to the SRAM masks broke the slew limit
