@@ -108,7 +108,7 @@ set clock_root_gates {
 }
 set clock_gate_pin_offset 20.0
 set clock_free_registers_at_gate {clk_core}
-set clock_pin_buffers {clk_core clk_smp}
+set clock_pin_buffers {clk_core clk_smp clk_dec}
 set port_registers_at_pins {llr_*}
 # Trees that the script builds below the gate: regions per level as {columns rows}, split by count or size, then
 # leaf buffers of at most so many sinks within a square of so many um
