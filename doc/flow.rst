@@ -234,15 +234,18 @@ Global route
    global-route parasitics, the cells are legalized and the design is routed again from scratch, because detours
    around the solver lengthen nets that placement estimated as short (run record Route 1).
    ``repair_antennas`` with ``sky130_fd_sc_hd__diode_2`` is a setting (``antenna_iterations``). The SRAM inputs
-   take part, because their run-time LEF gives each input a gate area. The repair reroutes every net that it
-   changes. In run route-1 one iteration had not finished that reroute after 33 minutes under heavy overflow; the
-   flow now runs three iterations with a ratio margin of 30%.
+   take part, because their run-time LEF gives each input a gate area. The repair at global route reroutes every
+   net that it changes. On the placement of run place-7 its first iteration inserted 9,428 diodes and 2,278
+   jumpers on 1,740 nets, and the reroute had not finished after 25 minutes, so ``antenna_at_global_route`` is 0
+   and antennas are repaired on the detailed routes (see Detailed route).
 
 Detailed route
    ``detailed_route`` runs on the saved guides up to the pass ``route_end_iteration``, counted from 0 (15), and writes
    its markers to ``build/route/reports/drc.rpt`` and, every ``route_drc_report_step`` passes, to a numbered copy. In
    run route-2 the passes after the eighth took over 10 minutes and removed under 5% of the markers, most of which
-   lay at a slot of the weight RAM's LEF that the run-time views now close. The database and DEF are written before
+   lay at a slot of the weight RAM's LEF that the run-time views now close. Up to ``antenna_rounds`` (2) rounds then
+   check the antenna rules on the detailed routes, put diodes on the nets that break them (``repair_antennas`` with
+   a ratio margin of 30%) and route the changed nets again. The database and DEF are written before
    extraction, because extraction drops the router's patches. Each corner is then extracted with the kit's OpenRCX
    rules, its SPEF is written to ``build/route/spef/``, and setup and hold are reported on it.
 

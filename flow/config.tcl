@@ -135,8 +135,10 @@ set clock_skew_limit 0.6
 set route_layer_adjustment {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
 set route_congestion_iterations 10
 set diode_master sky130_fd_sc_hd__diode_2
+set antenna_at_global_route 0
 set antenna_iterations 3
 set antenna_ratio_margin 30
+set antenna_rounds 2
 
 # detailed route
 # last pass (counted from 0), and a marker report after every this many passes

@@ -36,8 +36,10 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
 stage_done "grt: global route after repair"
 
 # Protect the gates that long wires reach, the SRAM inputs among them, whose gate area the run-time LEF gives. The
-# repair reroutes every net that it changes.
-if {$antenna_iterations > 0} {
+# repair reroutes every net that it changes, and with three iterations it had not finished after 25 minutes (9,428
+# diodes and 2,278 jumpers on 1,740 nets in the first), so antenna_at_global_route is 0 and the ECO stage repairs
+# antennas on the detailed routes.
+if {$antenna_at_global_route} {
   puts "grt: repairing antennas"
   repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
   stage_done "grt: antennas"

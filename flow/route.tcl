@@ -15,6 +15,16 @@ detailed_route -output_drc build/route/reports/drc.rpt -drc_report_iter_step $ro
   -droute_end_iter $route_end_iteration -verbose 1
 stage_done "route: detailed route"
 
+# Repair antennas with diodes on the detailed routes and route the changed nets again
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set antenna_nets [check_antennas]
+  puts "route: $antenna_nets antenna nets before repair round $round"
+  if {!$antenna_nets} break
+  repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  detailed_route -output_drc build/route/reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  stage_done "route: antenna round $round"
+}
+
 # Save before extraction, which drops the router's patches
 write_db build/route/7_route.odb
 write_def build/route/7_route.def
