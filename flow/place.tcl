@@ -113,9 +113,10 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 stage_done "place: port buffers"
 
 # Repair slew, capacitance and fanout with the test ports free. repair_design skips a net under case analysis, which
-# left scan_en on 19,354 SCE pins at a 484 ns slew.
+# left scan_en on 19,354 SCE pins at a 484 ns slew. Repair to 10% inside the limits, since setup repair and
+# legalization move cells afterwards and left 32 SCE pins of one scan_en leaf at 1.502 ns against 1.5 ns.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_connect
 stage_done "place: repair_design"
