@@ -114,16 +114,23 @@ read_db $env(CLOCK_DB)
 set_corner_rc
 set block [ord::get_db_block]
 
-# Extract a routed database, estimate a placed one
+# Extract a routed database, take a globally routed one from its route guides, estimate a placed one
 set routed 0
+set guided 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     set routed 1
     break
   }
+  if {!$guided && [llength [$net getGuides]]} {
+    set guided 1
+  }
 }
 if {$routed} {
   extract_corners [file dirname $env(CLOCK_OUT)]/spef
+} elseif {$guided} {
+  estimate_parasitics -global_routing
+  puts "clock-report: $corner, global-route parasitics"
 } else {
   estimate_parasitics -placement
 }
