@@ -155,3 +155,4 @@ set fill_masters {
 
 # eco
 set eco_repairs {design setup hold}
+set eco_hold_cells {sky130_fd_sc_hd__dlygate4sd3_1}

@@ -57,9 +57,13 @@ if {"setup" in $eco_repairs} {
   puts "eco: repairing setup at $setup_corner"
   repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
 }
+# Let hold repair use delay cells. The clk_core tree spreads by over 1 ns at ff_n40C_1v95 on routed parasitics,
+# and one clkbuf_2 adds about 0.07 ns there.
 if {"hold" in $eco_repairs} {
   puts "eco: repairing hold at $hold_corner with $hold_margin ns margin"
+  unset_dont_use $eco_hold_cells
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $dont_use
 }
 stage_done "eco: repairs"
 
