@@ -217,3 +217,23 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 92,701 after pass 5 (running)
      - n/a
      - eco-1.rst
+   * - clk-4
+     - 02f14f6 (database of place-7)
+     - clock trees at global route (study)
+     - -4.787 (global route)
+     - -65.9 (global route)
+     - -0.655 (global route)
+     - 2,389
+     - not run
+     - n/a
+     - clk-4.rst
+   * - route-3
+     - a26bf71
+     - detailed route, pass 14 (running)
+     - -1.929 (global route)
+     - -65.3 (global route)
+     - +0.031 (global route)
+     - 1,811
+     - 380 router markers after pass 13
+     - n/a
+     - route-3.rst
