@@ -27,6 +27,10 @@ set_corner_rc
 extract_corners $out/spef
 set ::clock_tree_built 1
 read_constraints $sdc_func
+
+# Drop the ports' driving cells, which write_timing_model would count into every arc, so that the chip's own
+# drivers are not counted twice
+set_input_transition 0 [all_inputs]
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $out/${design_name}_$corner.lib
 puts "handoff: wrote $out/spef/$corner.spef and $out/${design_name}_$corner.lib"
 stage_done "handoff: $corner"
