@@ -273,8 +273,9 @@ GDS
 Hand-off
    ``make handoff`` writes the abstract LEF, then, for each corner in a session of its own, the SPEF and a
    Liberty timing model. With several corners loaded, every model would take the slow corner's clock-to-output.
-   The final netlist and both SDCs are copied beside them. The models count the SDC's input driver
-   (``buf_4``) into every arc, so a top that sets its own drivers sees them twice.
+   The final netlist and both SDCs are copied beside them. The models are written with a zero input transition
+   in place of the SDC's input driver (``buf_4``), which ``write_timing_model`` would count into every arc, so a
+   top that sets its own drivers does not see them twice.
 
 Floorplan
 ---------

@@ -58,6 +58,7 @@ stitched.
 Hand-off views
 ==============
 
-The Makefile builds the design through placement (``make place``). The clock tree, routing, GDS, LEF,
-Liberty timing models, scan netlist and SPEF are not built yet, so no hand-off view exists at this
-stage. The README lists what is closed and what is open.
+``make handoff`` writes the views to ``build/handoff/``: the abstract LEF, the scan netlist, both SDCs, and for
+each corner the SPEF and a Liberty timing model, each corner in a session of its own. ``make gds`` writes
+``build/final/beamdemod.gds``. The models leave out the SDC's input driver, so the chip's own drivers count
+once. The README lists what is closed and what is open, and no view is signed off yet.
