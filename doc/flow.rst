@@ -240,12 +240,13 @@ Global route
    and antennas are repaired on the detailed routes (see Detailed route).
 
 Detailed route
-   ``detailed_route`` runs on the saved guides up to the pass ``route_end_iteration``, counted from 0 (15), and writes
+   ``detailed_route`` runs on the saved guides up to the pass ``route_end_iteration``, counted from 0 (12), and writes
    its markers to ``build/route/reports/drc.rpt`` and, every ``route_drc_report_step`` passes, to a numbered copy. In
-   run route-2 the passes after the eighth took over 10 minutes and removed under 5% of the markers, most of which
-   lay at a slot of the weight RAM's LEF that the run-time views now close. Up to ``antenna_rounds`` (2) rounds then
-   check the antenna rules on the detailed routes, put diodes on the nets that break them (``repair_antennas`` with
-   a ratio margin of 30%) and route the changed nets again. The database and DEF are written before
+   run route-3 the markers fell from 127,614 after the first pass to 380 after the thirteenth, and the fourteenth
+   took 27 minutes on one thread for 34 more, so the stage stops after thirteen. The routes are saved to
+   ``7_route_unrepaired.odb``. Up to ``antenna_rounds`` (2) rounds then check the antenna rules on the detailed
+   routes, put diodes on the nets that break them (``repair_antennas`` with a ratio margin of 30%) and route again
+   for ``antenna_route_end_iteration`` + 1 (3) passes, since every pass returns to the markers that are left. The database and DEF are written before
    extraction, because extraction drops the router's patches. Each corner is then extracted with the kit's OpenRCX
    rules, its SPEF is written to ``build/route/spef/``, and setup and hold are reported on it.
 
@@ -254,8 +255,9 @@ ECO
    (``eco_repairs``: ``design`` for slew, capacitance and fanout, ``hold``, ``setup``). With none named, the routed
    database passes through unchanged. Unchanged cells are locked during
    legalization, so that only new and resized cells move. Every net whose pins changed or moved loses its wires,
-   the global route is updated incrementally, and detailed routing completes those nets. If the new wires break an
-   antenna rule, the diodes are repaired and the router runs once more.
+   the global route is updated incrementally, and detailed routing completes those nets in up to five passes
+   (``eco_route_end_iteration``). If the new wires break an antenna rule, the diodes are repaired and the router
+   runs once more.
 
 Final
    Decap cells (``decap_3`` to ``decap_12``) fill every gap that takes one, and ``fill_1`` and ``fill_2`` the rest.

@@ -142,10 +142,12 @@ set antenna_rounds 2
 
 # detailed route
 # last pass (counted from 0), and a marker report after every this many passes
-# Stop after sixteen passes. In run route-2 the passes after the eighth took over 10 minutes and removed under 5% of
-# the markers, most of them at a slot of the weight RAM's LEF that the run-time views now close.
-set route_end_iteration 15
+# Stop after thirteen passes. In run route-3 passes 8 to 12 took 4 to 6 minutes each and brought the markers from
+# 1,568 to 380, and pass 13 took 27 minutes on one thread for 34 more.
+set route_end_iteration 12
 set route_drc_report_step 4
+# last pass of each antenna round's route
+set antenna_route_end_iteration 2
 
 # final
 set fill_masters {
@@ -156,3 +158,5 @@ set fill_masters {
 # eco
 set eco_repairs {design setup hold}
 set eco_hold_cells {sky130_fd_sc_hd__dlygate4sd3_1}
+# Route the touched nets in a few passes, because every pass also returns to the markers left in the solver
+set eco_route_end_iteration 4

@@ -123,14 +123,14 @@ if {![dict size $touched]} {
 }
 
 # Route the touched nets; repair antennas that the new wires break and route again
-detailed_route -output_drc build/eco/reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc build/eco/reports/drc.rpt -droute_end_iter $eco_route_end_iteration -verbose 1
 stage_done "eco: detailed route"
 puts "eco: [detailed_route_num_drvs] router violations"
 set antenna_nets [check_antennas -report_file build/eco/reports/antenna.txt]
 if {$antenna_nets ne "" && $antenna_nets > 0} {
   puts "eco: $antenna_nets antenna nets after the reroute, repairing"
   repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  detailed_route -output_drc build/eco/reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  detailed_route -output_drc build/eco/reports/drc.rpt -droute_end_iter $antenna_route_end_iteration -verbose 1
   check_antennas -report_file build/eco/reports/antenna.txt
 }
 write_db build/eco/8_eco.odb

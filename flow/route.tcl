@@ -15,13 +15,19 @@ detailed_route -output_drc build/route/reports/drc.rpt -drc_report_iter_step $ro
   -droute_end_iter $route_end_iteration -verbose 1
 stage_done "route: detailed route"
 
-# Repair antennas with diodes on the detailed routes and route the changed nets again
+# Keep the routes before antenna repair, so that a stopped repair loses nothing
+write_db build/route/7_route_unrepaired.odb
+stage_done "route: saved before antenna repair"
+
+# Repair antennas with diodes on the detailed routes and route the changed nets again. Each pass of the router
+# goes back to the markers that are left, and in run route-3 one pass over the solver's last markers took 27
+# minutes, so these routes stop after a few passes.
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set antenna_nets [check_antennas]
   puts "route: $antenna_nets antenna nets before repair round $round"
   if {!$antenna_nets} break
   repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  detailed_route -output_drc build/route/reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  detailed_route -output_drc build/route/reports/drc.rpt -droute_end_iter $antenna_route_end_iteration -verbose 1
   stage_done "route: antenna round $round"
 }
 
