@@ -228,12 +228,12 @@ flow with the stage they reached. Figures come from the reports of the run named
      - n/a
      - clk-4.rst
    * - route-3
-     - a26bf71
-     - detailed route, pass 14 (running)
+     - a26bf71, 3d2f977 (route)
+     - detailed route, stopped in pass 14; routed again
      - -1.929 (global route)
      - -65.3 (global route)
      - +0.031 (global route)
      - 1,811
-     - 380 router markers after pass 13
+     - 380 router markers after pass 12, 342 after pass 13
      - n/a
      - route-3.rst

@@ -149,5 +149,13 @@ Detailed route
 
 After pass 4 the 5,107 markers lay in the solver (x 2,000 to 3,000 um, y 500 to 1,250 um, 1,076 of them in one
 250 um tile), 3,698 shorts and 1,393 spacing markers, 3,428 of them on met1. None lay at ``u_wgt``'s corner, where
-route-2 had 3,207. The first passes took about 7 minutes each on 7 threads, the later ones 4 to 6 minutes.
-Pass 13 spent over 15 minutes on one thread at half way, so the last passes are bound by a few crowded tiles.
+route-2 had 3,207. The first passes took about 7 minutes each on 7 threads, passes 8 to 12 took 4 to 6 minutes, and pass 13
+took about 27 minutes, most of it on one thread, for 342 markers. The last passes are bound by a few crowded
+tiles in the solver.
+
+With ``route_end_iteration`` at 15 the stage would have gone on for two more such passes, and its antenna rounds
+used the same limit, so each round's route would have gone back over the same tiles for up to sixteen passes
+before the database was first written. The run was stopped in pass 14. Commit 3d2f977 stops the route after pass
+12, saves ``7_route_unrepaired.odb`` before the antenna rounds and gives those rounds and the ECO's route three
+and five passes. The route was started again from the same global route with that flow (run route-3b, ``make -o
+build/route/6_grt.odb route THREADS=7``). At the same thread count its first pass gave the same 127,614 markers.
