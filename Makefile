@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
 endef
 
-.PHONY: all views synth floorplan pdn place cts grt route eco final gds handoff clock-report check-floorplan check-drv \
+.PHONY: all views synth floorplan pdn place cts grt route eco final gds handoff power-sources clock-report check-floorplan check-drv \
 	scan-sim bench early ci ci-bench ci-place signoff reset-sim latency pulse-width clean FORCE
 FORCE:
 
@@ -136,6 +136,11 @@ build/handoff/handoff.done: build/handoff/inputs.sha
 	done
 	touch $@
 
+# Supply feed points for sign-off, at the ends of the met5 straps
+power-sources: signoff/beamdemod.sources.toml
+signoff/beamdemod.sources.toml: build/pdn/3_pdn.odb flow/power_sources.tcl
+	$(OPENROAD) -no_init -exit flow/power_sources.tcl 2>&1 | tail -3
+
 # Insertion and skew of each domain at every corner; CLOCK_DB and limits as CLOCK=NS or skew=NS may be given
 CLOCK_DB ?= build/cts/5_cts.odb
 clock-report: $(CLOCK_DB)
@@ -177,7 +182,7 @@ ci-place: check-floorplan check-drv early
 # Everything from a clean checkout: the flow to GDS and hand-off views, the whole sign-off run, then every own check.
 # The own checks all run; the target fails at the end if any of them did.
 OWN_CHECKS := check-floorplan clock-report scan-sim reset-sim latency pulse-width
-signoff: gds handoff
+signoff: gds handoff power-sources
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  echo "signoff: own check $$check"; \

@@ -1,6 +1,6 @@
 # BeamDemod sign-off configuration
 
-include = "signoff/beamdemod.limits.toml"
+include = ["signoff/beamdemod.limits.toml", "signoff/beamdemod.sources.toml"]
 design = "design.json"
 patience = 4
 
