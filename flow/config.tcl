@@ -134,6 +134,8 @@ set clock_skew_limit 0.6
 # routing
 set route_layer_adjustment {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
 set route_congestion_iterations 10
+# delay cells that hold repair may use on global and detailed routes
+set hold_delay_cells {sky130_fd_sc_hd__dlygate4sd3_1}
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_at_global_route 0
 set antenna_iterations 3
@@ -157,6 +159,5 @@ set fill_masters {
 
 # eco
 set eco_repairs {design setup hold}
-set eco_hold_cells {sky130_fd_sc_hd__dlygate4sd3_1}
 # Route the touched nets in a few passes, because every pass also returns to the markers left in the solver
 set eco_route_end_iteration 4

@@ -61,7 +61,7 @@ if {"setup" in $eco_repairs} {
 # and one clkbuf_2 adds about 0.07 ns there.
 if {"hold" in $eco_repairs} {
   puts "eco: repairing hold at $hold_corner with $hold_margin ns margin"
-  unset_dont_use $eco_hold_cells
+  unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $dont_use
 }

@@ -3,11 +3,32 @@
 source flow/clocked.tcl
 
 keep_corners [list $setup_corner $hold_corner]
-read_libraries
-read_db build/route/6_grt.odb
-set_corner_rc
+open_clocked build/route/6_grt.odb
+set block [ord::get_db_block]
 file mkdir build/route/reports
+set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Repair again on the final global routes and reroute only the nets that change. The whole reroute at the end of
+# the global-route stage lengthens some nets that its repair had left alone, and in run route-4 it left 0.52 pF on
+# one nand2_2 and clk_core at -4.38 ns. This round touched 651 nets and took about 2.5 minutes there.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental
+check_placement -verbose -report_file_name build/route/reports/check_placement_route.txt
+estimate_parasitics -global_routing
+report_slack "route: repaired global routes" build/route/reports/grt_repaired
+stage_done "route: repair on global routes"
 
 # route on the guides that global route saved
 puts "route: detailed routing"
@@ -42,7 +63,5 @@ check_antennas -report_file build/route/reports/antenna.txt
 
 # time with extracted parasitics
 extract_corners build/route/spef
-set ::clock_tree_built 1
-read_constraints $sdc_func
 report_slack route build/route/reports
 stage_done route
