@@ -67,3 +67,15 @@ reason = "access held in clk_ctl until clk_core has synchronized the request tog
 scheme = "qualified"
 from = ["u_llr_out.u_fifo.memory_q[*][*]_reg", "u_capture.u_fifo.memory_q[*][*]_reg"]
 reason = "FIFO words read only after the write pointer has passed the read side's synchronizer"
+
+# SRAM pin rules over the collision runs
+[[extra_bench]]
+top = "ram_watch_tb"
+files = ["tb/beamdemod_tb.sv", "tests/mutants/ram_watch_tb.sv"]
+plusargs = ["+test=collisions", "+test=collisions +seed=4", "+test=collisions +seed=6"]
+
+# restart marker at the shortest open gate, clk_smp at 400 ns
+[[extra_bench]]
+top = "restart_marker_tb"
+files = ["tests/mutants/restart_marker_tb.sv"]
+plusargs = ["+trials=4"]
