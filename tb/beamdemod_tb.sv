@@ -1561,6 +1561,7 @@ module beamdemod_tb;
 
   // The control side raises the core request at edge 2 of a core access. A reset 15 ns later falls after the first
   // clk_core edge that can take the request and before the core acts on it, whatever the phase of clk_core.
+  // With +cut_plan_read the access is a plan read, which the core would serve on the plan RAM's own port.
   task automatic reset_ctl_in_core_access();
     logic [31:0] value;
     logic error;
@@ -1569,7 +1570,7 @@ module beamdemod_tb;
     reg_busy = 1'b1;
     @(negedge clk_ctl);
     reg_we = 1'b0;
-    reg_addr = ADDRESS_THRESHOLD;
+    reg_addr = $test$plusargs("cut_plan_read") ? ADDRESS_PLAN + 16'd1 : ADDRESS_THRESHOLD;
     reg_req = 1'b1;
     repeat (3) @(posedge clk_ctl);
     #15.0;

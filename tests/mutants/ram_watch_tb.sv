@@ -2,6 +2,11 @@
 
 `timescale 1ns / 1ps
 
+// register port state, set by the bench top
+package ram_watch_pkg;
+  logic plan_read_open = 1'b0;
+endpackage
+
 // Watch one 256x32 macro at its pins. The binding is by cell name, so it holds in the RTL and in a flat
 // netlist alike, and the instance is told apart by its path.
 module ram_watch (
@@ -77,6 +82,11 @@ module ram_watch (
         end
       end
 
+      // Port 0 reads the plan RAM only for a plan read that waits at the register port.
+      if (plan && !csb0 && web0) begin
+        judge(ram_watch_pkg::plan_read_open, "port 0 read with no plan read at the register port");
+      end
+
       // A write grant locks descriptor fetches for three cycles, so a fetch read comes two edges after the
       // second word's write at the earliest.
       if (plan) begin
@@ -104,5 +114,7 @@ bind sky130_sram_1kbyte_1rw1r_32x256_8 ram_watch watch (
 module ram_watch_tb;
 
   beamdemod_tb bench ();
+
+  always_comb ram_watch_pkg::plan_read_open = bench.reg_req && !bench.reg_we && bench.reg_addr[15:8] == 8'h02;
 
 endmodule

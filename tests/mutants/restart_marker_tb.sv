@@ -210,8 +210,11 @@ module restart_marker_tb;
   // main sequence
   initial begin
     int trials;
+    int first_open;
     trials = 4;
+    first_open = 5;
     void'($value$plusargs("trials=%d", trials));
+    void'($value$plusargs("first_open=%d", first_open));
 
     // release the resets
     repeat (4) @(posedge clk_ctl);
@@ -225,7 +228,7 @@ module restart_marker_tb;
     // trials from the shortest open gate the marker allows
     $display("[%9.3f us] resets released, clk_smp at %.1f ns", $realtime / 1000.0, SMP_PERIOD);
     write_register(ADDRESS_CLOCK_CONTROL, 32'd1);
-    for (int open_edges = 5; open_edges < 5 + trials; open_edges++) restart_and_stop(open_edges);
+    for (int open_edges = first_open; open_edges < first_open + trials; open_edges++) restart_and_stop(open_edges);
 
     $display("[%9.3f us] %0d checks, %0d errors", $realtime / 1000.0, checks, failures);
     if (failures == 0 && checks > 0) $display("BENCH PASS");
