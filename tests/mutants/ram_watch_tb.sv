@@ -60,7 +60,8 @@ module ram_watch (
     end
   end
 
-  // Judge only after reset has deselected write port 0 once, since the pins are unknown before.
+  // Judge only after reset has deselected port 0 once, since the pins are unknown before. Both ports run on
+  // clk_core_gated, so port 1 is sampled on clk0.
   logic armed = 1'b0;
   int edges = 0;
   int selected_run = 0;
