@@ -240,7 +240,11 @@ Global route
    and antennas are repaired on the detailed routes (see Detailed route).
 
 Detailed route
-   ``detailed_route`` runs on the saved guides up to the pass ``route_end_iteration``, counted from 0 (12), and writes
+   The stage first repairs slew, load, setup and hold once more on the saved global routes and reroutes only the
+   nets that change (``global_route -start_incremental`` and ``-end_incremental``). The whole reroute at the end
+   of the global-route stage lengthens some nets that its repair left alone, and on run route-4 one ``nand2_2``
+   drove 0.52 pF and clk_core read -4.38 ns there. The second round touched 651 nets and left setup and hold met
+   on global-route parasitics (run record Route 4). ``detailed_route`` then runs on the guides up to the pass ``route_end_iteration``, counted from 0 (12), and writes
    its markers to ``build/route/reports/drc.rpt`` and, every ``route_drc_report_step`` passes, to a numbered copy. In
    run route-3 the markers fell from 127,614 after the first pass to 380 after the thirteenth, and the fourteenth
    took 27 minutes on one thread for 34 more, so the stage stops after thirteen. The routes are saved to
@@ -264,6 +268,12 @@ Final
    This follows routing, which is safe here because the decap cells hold nothing but li1 and the met1 rails.
    ``global_connect`` ties their supplies. The stage writes the database named in the sign-off configuration, its
    DEF, the netlist without fill and taps (also with supplies, ``beamdemod.pg.v``) and a picture.
+
+Supply feed points
+   ``make power-sources`` writes ``signoff/beamdemod.sources.toml`` from the power grid stage. It lists both ends of
+   every met5 strap of each supply as a feed point of the IR check, where the chip's grid meets the block. The block
+   pins cover each strap along its whole length, and a feed at every pin shape would hide the drop along the straps.
+   The file is committed and ``make signoff`` writes it again.
 
 GDS
    ``flow/gds.py`` runs in KLayout. It reads the final DEF with absolute LEF paths, because the LEF paths of a

@@ -1,0 +1,97 @@
+Route 4: a fresh build to GDS and a full sign-off run
+====================================================
+
+This build starts from an empty build folder on a new machine and takes the frozen RTL through every stage with
+``make route THREADS=8`` at commit a0c44c2, then the route stage of commit 5642339 (``make -o
+build/route/6_grt.odb route THREADS=8``), and then the ECO, final, GDS and hand-off stages and the sign-off run.
+Against run route-3 it adds placement repair 10% inside the slew and load limits (f5123f9), the ECO's hold delay
+cells (7cd0a2f), the supply feed at the ends of the met5 straps in the IR check (a0c44c2) and a second timing
+repair on the final global routes (5642339).
+
+Placement, tree and global route
+--------------------------------
+
+Synthesis took about 3 minutes, and placement 1,538 s, of which ``repair_design`` took 1,265 s. The tree stage
+took 532 s and the global-route stage 2,320 s, of which 1,901 s were its repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - clk_core WNS (ns), endpoints
+     - clk_dec WNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+   * - placement, ideal clocks
+     - -0.038, 3
+     - +0.337
+     - not timed
+     - n/a
+   * - after the tree stage, placement estimates
+     - -0.068, 5
+     - +0.141
+     - +0.098
+     - n/a
+   * - global route, after repair and a whole reroute
+     - -4.384, 287 (TNS -99.7)
+     - -0.005
+     - -0.188, 202 endpoints
+     - 2,040 first, 1,966 after the reroute
+   * - global route, second repair (route stage)
+     - +0.003, 0
+     - +0.010
+     - +0.100
+     - incremental
+
+The global-route stage repairs on its first routes and then routes every net again. That reroute lengthened nets
+that the repair had left alone, and the worst path then ran through a ``nand2_2`` in the correlator that drove
+0.517 pF at 4.26 ns of slew::
+
+    1    0.517    4.259    3.081   15.121 v u_correlator/_07554_/Y (sky130_fd_sc_hd__nand2_2)
+    2    0.022    1.067    2.327   17.448 ^ u_correlator/_07556_/Y (sky130_fd_sc_hd__nand2_1)
+                                    -4.384   slack (VIOLATED)
+
+The detailed router had been started on those routes, against the flow's rule that routing starts with timing
+nearly met, and was stopped in its first pass. A trial on the saved global routes repaired them once more with an
+incremental reroute of the changed nets: 651 nets, about 2.5 minutes, and setup 0.00 ns and hold +0.10 ns on
+global-route parasitics. Commit 5642339 puts that round at the start of the route stage. In the run it fixed 127
+slew and 44 load violations (92 cells resized, 98 buffers), resized 137 cells for setup and added 196 hold
+buffers.
+
+``make clock-report`` on the global routes before the second repair (global-route parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk_core min / mean / max (ns)
+     - Skew
+     - clk_smp max, skew
+     - clk_dec max, skew
+   * - ss_100C_1v60
+     - 5.540 / 6.521 / 7.798
+     - 2.258
+     - 3.052, 0.553
+     - 2.697, 0.323
+   * - tt_025C_1v80
+     - 3.032 / 3.587 / 4.378
+     - 1.345
+     - 1.694, 0.317
+     - 1.480, 0.170
+   * - ff_n40C_1v95
+     - 1.990 / 2.294 / 2.809
+     - 0.819
+     - 1.111, 0.202
+     - 0.952, 0.085
+
+The overflow after the repair sits in the solver and runs almost all north-south. ``flow/congestion_map.py`` on
+``build/route/reports/congestion_repaired.rpt``::
+
+    congestion: overflow 1864, of it 180 on tiles without capacity (over macros)
+    congestion: by direction Vertical 1730, Horizontal 134
+    congestion: by the unit with most nets in the tile u_solver 1648, u_combiner 93, top 58, ...
+
+By 200 um bin, 1,622 of the overflow lies between x = 2,000 and 3,000 um and y = 400 and 1,000 um, the middle of
+the solver's placement region (2,110 to 3,160 by 10 to 1,450 um), with up to 288 in one bin. Met2 holds 1,177 of
+the first route's 2,040 and met4 671. The solver therefore wants more vertical tracks than its region gives, and
+a wider, lower region or a smaller reserve on met2 inside it are the next changes to judge at global route.
