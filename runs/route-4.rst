@@ -95,3 +95,8 @@ By 200 um bin, 1,622 of the overflow lies between x = 2,000 and 3,000 um and y =
 the solver's placement region (2,110 to 3,160 by 10 to 1,450 um), with up to 288 in one bin. Met2 holds 1,177 of
 the first route's 2,040 and met4 671. The solver therefore wants more vertical tracks than its region gives, and
 a wider, lower region or a smaller reserve on met2 inside it are the next changes to judge at global route.
+
+A first global route of the same tree database with 15% of met2 and 5% of met4 in reserve, in place of 25% and
+10%, read 266 of overflow in place of 2,040 (met1 17, met2 114, met3 30, met4 105). Commit NEXTCOMMIT makes
+those the flow's settings. They were judged at global route only: the repair, the detailed route and the
+router's pin access with the smaller reserve have not been run.
