@@ -97,6 +97,6 @@ the first route's 2,040 and met4 671. The solver therefore wants more vertical t
 a wider, lower region or a smaller reserve on met2 inside it are the next changes to judge at global route.
 
 A first global route of the same tree database with 15% of met2 and 5% of met4 in reserve, in place of 25% and
-10%, read 266 of overflow in place of 2,040 (met1 17, met2 114, met3 30, met4 105). Commit NEXTCOMMIT makes
+10%, read 266 of overflow in place of 2,040 (met1 17, met2 114, met3 30, met4 105). Commit 8266436 makes
 those the flow's settings. They were judged at global route only: the repair, the detailed route and the
 router's pin access with the smaller reserve have not been run.
