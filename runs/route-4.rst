@@ -100,3 +100,118 @@ A first global route of the same tree database with 15% of met2 and 5% of met4 i
 10%, read 266 of overflow in place of 2,040 (met1 17, met2 114, met3 30, met4 105). Commit 8266436 makes
 those the flow's settings. They were judged at global route only: the repair, the detailed route and the
 router's pin access with the smaller reserve have not been run.
+
+Detailed route
+--------------
+
+The route stage took 11,468 s to the end of its thirteenth pass (3 h 11 min on 8 threads, the second repair's
+206 s included). Markers after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - route-4
+     - 114,396
+     - 73,967
+     - 68,762
+     - 17,542
+     - 6,497
+     - 4,017
+     - 2,834
+     - 2,281
+     - 1,886
+     - 1,605
+     - 966
+     - 519
+     - 375
+   * - route-3
+     - 127,614
+     - 69,538
+     - 64,284
+     - 14,734
+     - 5,107
+     - 2,730
+     - 2,004
+     - 1,568
+     - 1,279
+     - 1,131
+     - 690
+     - 438
+     - 380
+
+Passes 1 and 2 took 16 to 20 minutes each while other runs shared the machine, passes 3 to 9 about 5 to 8, and
+passes 10 to 12 about 35, 25 and 14 minutes, mostly on one thread. The 375 markers of the last pass are 245
+shorts, 129 spacing markers and one minimum-hole marker, 178 of them on met1. 244 of them (156 shorts, 88 spacing)
+lie in one spot of 56 by 31 um at the south-east corner of ``u_est`` (x 2,051 to 2,107 um, y 1,176 to 1,207 um),
+45 of them against the macro itself, on nets that run round that corner from the logic south of ``u_est`` to the
+logic east of it (``u_combiner/_02543_`` alone has 40). The rest lie in the solver. ``u_est`` is placed MX, so that corner is the
+macro's own north-east corner. The run-time LEF adds no obstruction there on met1 and met2 and keeps the 1.2 um
+pin band open on met3 and met4, so this may be the same kind of fault as the slot at ``u_wgt``'s corner in run
+route-2. It has not been traced further than the marker report.
+
+Timing on the detailed routes
+-----------------------------
+
+The routes were saved to ``7_route_unrepaired.odb`` before the antenna rounds. A separate session extracted that
+database at ss_100C_1v60 and ff_n40C_1v95 with the kit's OpenRCX rules and timed it with the functional SDC
+(the route stage's own extraction follows its antenna rounds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Failing
+     - Hold WNS (ns)
+     - Failing
+   * - clk_core
+     - -0.944
+     - -51.8
+     - 216
+     - -0.074
+     - 7
+   * - clk_dec
+     - -0.131
+     - -0.362
+     - 12
+     - +0.092
+     - 0
+   * - clk_smp
+     - +5.440
+     - 0
+     - 0
+     - +0.093
+     - 0
+   * - asynchronous (recovery, removal)
+     - +4.443
+     - 0
+     - 0
+     - +0.073
+     - 0
+
+Setup at ss_100C_1v60 went from -4.364 ns in run route-2 to -0.944 ns. The worst path runs inside the solver
+through seven buffers that repair placed on long nets, and its launch clock arrives
+0.66 ns later than its capture clock::
+
+                            6.785    6.785   clock network delay (propagated)
+    10    0.308    1.041    1.468   14.029 v u_solver/_32981_/X (sky130_fd_sc_hd__clkbuf_4)
+                            6.123   17.483   clock network delay (propagated)
+                                    -0.944   slack (VIOLATED)
+
+The worst hold path is inside ``u_covariance`` (-0.074 ns). 2,051 nets broke an antenna rule before the first
+antenna round, which inserted 9,814 diodes. The design area is 3,306,987 um2 (50% utilization).
