@@ -229,7 +229,7 @@ flow with the stage they reached. Figures come from the reports of the run named
      - clk-4.rst
    * - route-3
      - a26bf71, 3d2f977 (route)
-     - detailed route, stopped in pass 14; routed again
+     - detailed route, stopped in pass 14; its second route was lost with its machine
      - -1.929 (global route)
      - -65.3 (global route)
      - +0.031 (global route)
@@ -237,3 +237,23 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 380 router markers after pass 12, 342 after pass 13
      - n/a
      - route-3.rst
+   * - mut-3
+     - 3e27d72
+     - RTL bench, mutants and coverage with the two mutant benches
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tests/README.rst (Mutant benches)
+   * - route-4
+     - 5642339 (route stage), a0c44c2 (earlier stages)
+     - detailed route (13 passes), antenna rounds running
+     - -0.944 (extracted, before antenna rounds)
+     - -51.8
+     - -0.074
+     - 2,040 first, 1,966 after repair
+     - 375 router markers after pass 12
+     - 3,306,987
+     - route-4.rst

@@ -159,3 +159,6 @@ before the database was first written. The run was stopped in pass 14. Commit 3d
 12, saves ``7_route_unrepaired.odb`` before the antenna rounds and gives those rounds and the ECO's route three
 and five passes. The route was started again from the same global route with that flow (run route-3b, ``make -o
 build/route/6_grt.odb route THREADS=7``). At the same thread count its first pass gave the same 127,614 markers.
+
+Run route-3b did not finish: its build folder was on a machine that was replaced while it routed, and nothing of
+it was kept. Run route-4 rebuilt the design from an empty build folder.
