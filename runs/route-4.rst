@@ -215,3 +215,39 @@ through seven buffers that repair placed on long nets, and its launch clock arri
 
 The worst hold path is inside ``u_covariance`` (-0.074 ns). 2,051 nets broke an antenna rule before the first
 antenna round, which inserted 9,814 diodes. The design area is 3,306,987 um2 (50% utilization).
+
+Own checks on the detailed routes
+---------------------------------
+
+``make clock-report CLOCK_DB=build/route/7_route_unrepaired.odb`` (each corner extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk_core min / mean / max (ns)
+     - Skew
+     - clk_smp max, skew
+     - clk_dec max, skew
+   * - ss_100C_1v60
+     - 5.561 / 7.014 / 8.461
+     - 2.901
+     - 3.174, 0.688
+     - 2.927, 0.541
+   * - tt_025C_1v80
+     - 3.030 / 3.826 / 4.684
+     - 1.654
+     - 1.752, 0.382
+     - 1.578, 0.267
+   * - ff_n40C_1v95
+     - 1.969 / 2.397 / 2.940
+     - 0.971
+     - 1.138, 0.235
+     - 0.998, 0.141
+
+The clk_core tree spreads from 2.26 ns of skew at global route to 2.90 ns on the detailed routes, against 1.43 ns
+at global route in run route-3, and is the largest miss of the clock targets.
+
+``make reset-sim`` with ``NETLIST`` set to a netlist written from the same database (taps removed, before the
+antenna diodes and fill) passed: 1,047 samples of the control outputs after reset, none unknown, on the netlist and
+on the RTL.
