@@ -251,3 +251,14 @@ at global route in run route-3, and is the largest miss of the clock targets.
 ``make reset-sim`` with ``NETLIST`` set to a netlist written from the same database (taps removed, before the
 antenna diodes and fill) passed: 1,047 samples of the control outputs after reset, none unknown, on the netlist and
 on the RTL.
+
+Antenna rounds
+--------------
+
+The first antenna round found 2,051 nets over a rule on the detailed routes and inserted 9,814 diodes. Its route
+(three passes) stood at 103,959 markers at 70% of its first pass after 17 minutes, about as many as the stage's
+first route of all nets, so the router is routing the design again rather than the diode nets alone. Three
+passes cannot bring that back to a few hundred markers, and the two rounds as set up in commit 3d2f977 would
+leave a database far worse than the one saved before them. The antenna repair has to happen before the detailed
+route, on the global routes with an incremental reroute as the second timing repair does, which has not been
+tried yet. The round was still running when this record was written.
