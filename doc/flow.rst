@@ -245,7 +245,10 @@ Detailed route
    nets that change (``global_route -start_incremental`` and ``-end_incremental``). The whole reroute at the end
    of the global-route stage lengthens some nets that its repair left alone, and on run route-4 one ``nand2_2``
    drove 0.52 pF and clk_core read -4.38 ns there. The second round touched 651 nets and left setup and hold met
-   on global-route parasitics (run record Route 4). ``detailed_route`` then runs on the guides up to the pass ``route_end_iteration``, counted from 0 (12), and writes
+   on global-route parasitics (run record Route 4). Diodes then go on the global routes with one iteration of
+   ``repair_antennas`` (``antenna_global_iterations``), which on route-4's global routes took 2,459 antenna nets
+   to 154 in under 3 minutes, because a round of diodes on the detailed routes sent the router over the whole
+   design again. ``detailed_route`` then runs on the guides up to the pass ``route_end_iteration``, counted from 0 (12), and writes
    its markers to ``build/route/reports/drc.rpt`` and, every ``route_drc_report_step`` passes, to a numbered copy. In
    run route-3 the markers fell from 127,614 after the first pass to 380 after the thirteenth, and the fourteenth
    took 27 minutes on one thread for 34 more, so the stage stops after thirteen. The routes are saved to

@@ -140,6 +140,7 @@ set route_congestion_iterations 10
 set hold_delay_cells {sky130_fd_sc_hd__dlygate4sd3_1}
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_at_global_route 0
+set antenna_global_iterations 1
 set antenna_iterations 3
 set antenna_ratio_margin 30
 set antenna_rounds 2
