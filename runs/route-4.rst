@@ -260,5 +260,7 @@ The first antenna round found 2,051 nets over a rule on the detailed routes and 
 first route of all nets, so the router is routing the design again rather than the diode nets alone. Three
 passes cannot bring that back to a few hundred markers, and the two rounds as set up in commit 3d2f977 would
 leave a database far worse than the one saved before them. The antenna repair has to happen before the detailed
-route, on the global routes with an incremental reroute as the second timing repair does, which has not been
-tried yet. The round was still running when this record was written.
+route. A trial on the saved global routes (``repair_antennas`` with one iteration and a ratio margin of 30%)
+took 2,459 antenna nets to 154 with 9,143 diodes in 163 s, and commit 522d0a6 puts that step into the route
+stage after the second timing repair. No route has run with it. The round was still running when this record
+was written.
