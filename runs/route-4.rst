@@ -1,9 +1,10 @@
-Route 4: a fresh build to GDS and a full sign-off run
-====================================================
+Route 4: a fresh build through detailed routing
+===============================================
 
 This build starts from an empty build folder on a new machine and takes the frozen RTL through every stage with
-``make route THREADS=8`` at commit a0c44c2, then the route stage of commit 5642339 (``make -o
-build/route/6_grt.odb route THREADS=8``), and then the ECO, final, GDS and hand-off stages and the sign-off run.
+``make route THREADS=8`` at commit a0c44c2 up to global route, then the route stage of commit 5642339 (``make -o
+build/route/6_grt.odb route THREADS=8``). Its ECO, final, GDS and hand-off stages and a sign-off run did not run
+in the time that the detailed route left.
 Against run route-3 it adds placement repair 10% inside the slew and load limits (f5123f9), the ECO's hold delay
 cells (7cd0a2f), the supply feed at the ends of the met5 straps in the IR check (a0c44c2) and a second timing
 repair on the final global routes (5642339).
