@@ -31,7 +31,7 @@ report_slack "route: repaired global routes" build/route/reports/grt_repaired
 stage_done "route: repair on global routes"
 
 # Put diodes on the global routes before detailed routing. In run route-4 the diodes of a round on the detailed
-# routes sent the router over the whole design again (103,959 markers in its first pass), while one iteration on
+# routes sent the router over the whole design again (222,522 markers after its first pass), while one iteration on
 # the global routes took 2,459 antenna nets to 154 with 9,143 diodes in under 3 minutes.
 puts "route: [check_antennas] antenna nets on the global routes"
 repair_antennas $diode_master -iterations $antenna_global_iterations -ratio_margin $antenna_ratio_margin

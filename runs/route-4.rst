@@ -257,8 +257,8 @@ Antenna rounds
 --------------
 
 The first antenna round found 2,051 nets over a rule on the detailed routes and inserted 9,814 diodes. Its route
-(three passes) stood at 103,959 markers at 70% of its first pass after 17 minutes, about as many as the stage's
-first route of all nets, so the router is routing the design again rather than the diode nets alone. Three
+(three passes) ended its first pass at 222,522 markers, against 114,396 after the stage's first route of all
+nets, so the router is routing the design again rather than the diode nets alone. Three
 passes cannot bring that back to a few hundred markers, and the two rounds as set up in commit 3d2f977 would
 leave a database far worse than the one saved before them. The antenna repair has to happen before the detailed
 route. A trial on the saved global routes (``repair_antennas`` with one iteration and a ratio margin of 30%)
