@@ -249,7 +249,7 @@ flow with the stage they reached. Figures come from the reports of the run named
      - tests/README.rst (Mutant benches)
    * - route-4
      - 5642339 (route stage), a0c44c2 (earlier stages)
-     - detailed route (13 passes), antenna rounds running
+     - detailed route (13 passes); stopped in the first antenna round
      - -0.944 (extracted, before antenna rounds)
      - -51.8
      - -0.074

@@ -263,5 +263,7 @@ passes cannot bring that back to a few hundred markers, and the two rounds as se
 leave a database far worse than the one saved before them. The antenna repair has to happen before the detailed
 route. A trial on the saved global routes (``repair_antennas`` with one iteration and a ratio margin of 30%)
 took 2,459 antenna nets to 154 with 9,143 diodes in 163 s, and commit 522d0a6 puts that step into the route
-stage after the second timing repair. No route has run with it. The round was still running when this record
-was written.
+stage after the second timing repair. No route has run with it.
+
+The run was stopped in the second pass of the first round, because its rounds could not end in a usable
+database. ``build/route/7_route_unrepaired.odb`` is the run's last routed database.
