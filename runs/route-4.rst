@@ -249,6 +249,13 @@ Own checks on the detailed routes
 The clk_core tree spreads from 2.26 ns of skew at global route to 2.90 ns on the detailed routes, against 1.43 ns
 at global route in run route-3, and is the largest miss of the clock targets.
 
+``tests/scan/run.sh`` with ``SCAN_DB`` set to the same database wrote its netlist, shifted all eight chains in
+2,421 s and passed::
+
+    scan: chain 0 on clk_core: 4001 bits out after exactly 3937 cycles, pass
+    scan: chain 5 on clk_smp: 772 bits out after exactly 708 cycles, pass
+    scan: PASS, 8 chains
+
 ``make reset-sim`` with ``NETLIST`` set to a netlist written from the same database (taps removed, before the
 antenna diodes and fill) passed: 1,047 samples of the control outputs after reset, none unknown, on the netlist and
 on the RTL.
