@@ -19,13 +19,17 @@ name = "shift"
 sdc = ["constraints/beamdemod_shift.sdc"]
 
 # macros
+# The layout is made with run-time copies of the SRAM LEFs (make views): the kit's obstructions with the slots
+# between the supply rings and the obstruction on met3 and met4 closed, and a gate area on every input pin
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # SRAM pins whose view limits slew to 0.04 ns
 [[timing.macro_pin]]
