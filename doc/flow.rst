@@ -342,8 +342,12 @@ port 0 data along the bottom edge, with the port 0 controls at the bottom left a
   reads ``u_wgt`` from it.
 - ``u_plan`` (mirrored) stands in the north-east corner, 60 um from both core edges, with port 0 facing the register
   pins.
-- Each RAM is placed with its top edge 0.8 to 1.5 um above a multiple of 6.9 um, where its pins route, and with
-  every met3 pin of it on a met3 track. The x position is on the placement site grid.
+- Each RAM is placed with the edge that holds its read port's pins 0.8 to 1.5 um beyond a multiple of 6.9 um
+  (the global-route cell), so that the cell row holding those pins is nearly free: the top edge of an unrotated
+  RAM lies that far above such a line, the bottom edge of a mirrored one that far below it. Every met3 pin is on a
+  met3 track, and the x position is on the placement site grid. Up to run route-5 the flow aligned the top edge of
+  every RAM, which put ``u_est``'s pin edge 3.93 um above a line, with the cell row of its 34 pins 57% covered;
+  global route overflowed at that edge's east corner, and run route-4 left 244 of its 375 router markers there.
 - Each macro has a 10 um halo. Rows are cut under the macros and halos, and every stack of rows beside a macro is
   either absent or at least 14 um tall, so that it holds taps. Tap cells stand every 14 um.
 - A soft placement blockage covers every channel of 100 um or less between a macro and a neighbour or the core

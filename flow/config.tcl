@@ -51,7 +51,8 @@ set snap_channel 250.0
 set snap_column_gap 90.0
 set macro_spacing 80.0
 set sram_grid_pitch 6.9
-set sram_top_offset {0.8 1.5}
+# the pin edge of an SRAM lies this far beyond a multiple of sram_grid_pitch, outwards (um)
+set sram_edge_offset {0.8 1.5}
 set row_min_width 14.0
 set tap_distance 14
 set pin_layer_horizontal met3
@@ -132,9 +133,11 @@ set clock_insertion_limit {clk_core 3.5 clk_smp 3.0 clk_dec 3.0 clk_ctl 3.0}
 set clock_skew_limit 0.6
 
 # routing
-# Keep less of the vertical layers in reserve: the overflow of run route-4 was 1,730 of 1,864 north-south, in the
-# solver, and met2 0.15 with met4 0.05 took its first global route from 2,040 to 266
-set route_layer_adjustment {met1 0.3 met2 0.15 met3 0.1 met4 0.05}
+# Share of each layer that global route keeps in reserve for the detailed router. With met2 0.25 and met4 0.1 run
+# route-4's detailed route reached 375 markers in 13 passes despite 1,966 global-route overflow. Run route-5 kept
+# less (met2 0.15, met4 0.05): its global-route overflow fell to 225, but the router's first two passes ended at
+# 226,656 and 172,108 markers (route-4: 114,396 and 73,967) with twice the processor time, so it was stopped.
+set route_layer_adjustment {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
 set route_congestion_iterations 10
 # delay cells that hold repair may use on global and detailed routes
 set hold_delay_cells {sky130_fd_sc_hd__dlygate4sd3_1}

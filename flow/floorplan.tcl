@@ -77,10 +77,14 @@ proc macro_size {name} {
 lassign [macro_size u_snap0] snap_width snap_height
 lassign [macro_size u_est] table_width table_height
 
-# Place an SRAM with its top edge 0.8 to 1.5 um above a multiple of 6.9 um, where its pins route, and with every
-# met3 pin on a met3 track; x goes on the site grid
+# Place an SRAM with its pin edge 0.8 to 1.5 um beyond a multiple of 6.9 um (the global-route cell), so that the
+# cell row that holds its pins is nearly free, and with every met3 pin on a met3 track; x goes on the site grid.
+# The pins of the read port lie on the master's top edge, which is the bottom edge of a mirrored (MX) macro: there
+# the bottom edge lies 0.8 to 1.5 um below the line. The flow of run route-4 aligned the top edge of every macro,
+# which left u_est's pin edge 3.93 um above a line and the cell row that holds its 34 pins 57% covered; that run
+# left 244 of its 375 router markers at the east corner of that edge, and its global route overflowed there.
 proc place_sram {name x y orient direction} {
-  global sram_grid_pitch sram_top_offset core_left site_width
+  global sram_grid_pitch sram_edge_offset core_left site_width
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [macro $name]
@@ -101,12 +105,17 @@ proc place_sram {name x y orient direction} {
     }
   }
   set pitch [expr {round($sram_grid_pitch * $dbu)}]
-  set top [expr {round(($y * $dbu) + $height)}]
-  set line [expr {$direction eq "up" ? int(ceil(double($top) / $pitch)) : int(floor(double($top) / $pitch))}]
+  set mirrored [expr {$orient eq "MX"}]
+  # the edge to align: the top edge of an upright macro, the bottom edge of a mirrored one
+  set edge [expr {round($y * $dbu) + ($mirrored ? 0 : $height)}]
+  set line [expr {$direction eq "up" ? int(ceil(double($edge) / $pitch)) : int(floor(double($edge) / $pitch))}]
+  if {$mirrored && $direction eq "up"} {
+    incr line
+  }
   set best {}
-  for {set offset [expr {round([lindex $sram_top_offset 0] * $dbu)}]} \
-      {$offset <= round([lindex $sram_top_offset 1] * $dbu)} {incr offset 5} {
-    set bottom [expr {$line * $pitch + $offset - $height}]
+  for {set offset [expr {round([lindex $sram_edge_offset 0] * $dbu)}]} \
+      {$offset <= round([lindex $sram_edge_offset 1] * $dbu)} {incr offset 5} {
+    set bottom [expr {$mirrored ? $line * $pitch - $offset : $line * $pitch + $offset - $height}]
     set on_track 0
     foreach centre $pin_centres {
       if {($bottom + $centre - $track_offset) % $track_pitch == 0} {
@@ -122,9 +131,15 @@ proc place_sram {name x y orient direction} {
   place_macro -macro_name [$inst getName] -location [list [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}]] \
     -orientation $orient -exact
   $inst setPlacementStatus FIRM
-  puts [format "floorplan: %-8s %s at (%.3f, %.3f), top edge %.3f um above the 6.9 um line, %d of %d met3 pins on track" \
-    $name $orient [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
-    [expr {($bottom + $height - $line * $pitch) / double($dbu)}] $on_track [llength $pin_centres]]
+  if {$mirrored} {
+    set beyond [expr {($line * $pitch - $bottom) / double($dbu)}]
+    set which "bottom edge %.3f um below"
+  } else {
+    set beyond [expr {($bottom + $height - $line * $pitch) / double($dbu)}]
+    set which "top edge %.3f um above"
+  }
+  puts [format "floorplan: %-8s %s at (%.3f, %.3f), $which the 6.9 um line, %d of %d met3 pins on track" \
+    $name $orient [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] $beyond $on_track [llength $pin_centres]]
 }
 
 # Place the snapshot RAMs as a 2x2 cluster in the west half. The top pair is mirrored so that all four read buses
