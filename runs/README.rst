@@ -257,3 +257,23 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 375 router markers after pass 12
      - 3,306,987
      - route-4.rst
+   * - signoff-4
+     - b167e18 (final, GDS, hand-off, sign-off); routes of route-4
+     - full sign-off run on route-4's detailed routes, no antenna round and no ECO
+     - -0.944 (sign-off, ss_100C_1v60)
+     - -51.8
+     - -0.074 (ff_n40C_1v95)
+     - n/a
+     - 356 router markers, 73 deck markers, 25 LVS shorts, 2,051 antenna nets
+     - 3,306,987
+     - signoff-4.rst
+   * - route-5
+     - b167e18 (global route and route), tree database of route-4
+     - detailed route, stopped in pass 2
+     - -0.374 (global route, second repair)
+     - -0.374
+     - +0.100 (global route)
+     - 237 first, 225 after repair
+     - 172,108 router markers after pass 1
+     - 3,301,734
+     - route-5.rst
