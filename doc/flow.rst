@@ -289,9 +289,12 @@ GDS
 Hand-off
    ``make handoff`` writes the abstract LEF, then, for each corner in a session of its own, the SPEF and a
    Liberty timing model. With several corners loaded, every model would take the slow corner's clock-to-output.
-   The final netlist and both SDCs are copied beside them. The models are written with a zero input transition
-   in place of the SDC's input driver (``buf_4``), which ``write_timing_model`` would count into every arc, so a
-   top that sets its own drivers does not see them twice.
+   The final netlist and both SDCs are copied beside them. The models are timed from a copy of the functional
+   SDC without its input driver (``set_driving_cell`` of ``buf_4``, left in ``build/handoff/model_CORNER.sdc``)
+   and with a zero input transition, because ``write_timing_model`` would count the driver into every arc and a
+   top that sets its own drivers would see them twice. A zero transition alone does not remove it: OpenSTA keeps
+   the drive cell beside the slew. Up to commit dfb67dd the models held it (40 to 80 ps in the arcs of the
+   tt_025C_1v80 model of run signoff-4).
 
 Floorplan
 ---------
