@@ -293,7 +293,7 @@ Hand-off
    SDC without its input driver (``set_driving_cell`` of ``buf_4``, left in ``build/handoff/model_CORNER.sdc``)
    and with a zero input transition, because ``write_timing_model`` would count the driver into every arc and a
    top that sets its own drivers would see them twice. A zero transition alone does not remove it: OpenSTA keeps
-   the drive cell beside the slew. Up to commit dfb67dd the models held it (40 to 80 ps in the arcs of the
+   the drive cell beside the slew. Before commit dfb67dd the models held it (40 to 80 ps in the arcs of the
    tt_025C_1v80 model of run signoff-4).
 
 Floorplan

@@ -11,7 +11,7 @@ a build folder of its own, with the routed database copied in as the ECO stage's
     signoff run signoff/beamdemod.toml --record --out build/signoff/full -j 6
 
 Final stage 35 s, GDS about 2 minutes, hand-off views about 7.5 minutes (abstract 21 s, then one session for each
-corner: 127, 129 and 147 s). The sign-off run took 4,921 s, most of it in the kit's DRC deck (about 80 minutes on
+corner: 127, 129 and 147 s). The sign-off run took 4,921 s, most of it in the kit's DRC deck (about 66 minutes on
 one thread). The command wrote its figures (``--record``) to ``runs/signoff.csv`` in the run's own worktree; that
 file's content is committed here.
 
