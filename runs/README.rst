@@ -277,3 +277,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 172,108 router markers after pass 1
      - 3,301,734
      - route-5.rst
+   * - place-8
+     - b194574 (floorplan), THREADS=6
+     - global route (study of the RAM pin-edge alignment)
+     - -2.853 (global route)
+     - -226.5 (global route)
+     - -0.722 (global route)
+     - 4,295 first, 3,897 after repair
+     - not run
+     - n/a
+     - place-8.rst
