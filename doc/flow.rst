@@ -200,13 +200,17 @@ Clock tree
    the clk_core and clk_smp pins, because the input driver of the constraints (``buf_4``) is too weak for the
    trunk to the gate.
 
-   The gated trees of clk_core and clk_smp are built by the script (``clock_regional_trees``). The sinks behind the
-   gate, RAM clock pins included, are split into regions of equal sink count, level by level (clk_core: one root,
-   then 2 x 2 regions, then 3 x 3 in each), and each region gets one ``buf_16`` at the centre of its sinks. Each
-   last region is cut into leaves of at most 40 sinks, each driven by a ``clkbuf_16``, so every gated sink sees
-   the same number of stages. ``clock_tree_synthesis`` builds the clk_dec and clk_ctl trees on met3 and met4, from
+   The gated trees of clk_core, clk_smp and clk_dec are built by the script (``clock_regional_trees``). The sinks
+   behind the gate, RAM clock pins included, are split into regions of equal sink count, level by level (clk_core:
+   one root, then 2 x 2 regions, then 3 x 3 in each; clk_smp: 1 x 2; clk_dec: none), and each region gets one
+   ``buf_16`` at the centre of its sinks. Each last region is cut into leaves, each driven by a ``clkbuf_16``, so
+   every gated sink sees the same number of stages: a group is halved at its median along the longer side of its
+   bounding box until it holds at most 40 sinks within a 150 um square (``clock_leaf_size``,
+   ``clock_leaf_span``). In the flow of runs route-4 and place-8 the leaves were cut by count into strips and spanned up to 814
+   um across RAMs; on the same placement the halving took clk_core's skew at global route from 4.02 to 1.78 ns at
+   ss_100C_1v60 (runs place-8 and cts-4). ``clock_tree_synthesis`` builds the clk_ctl tree on met3 and met4, from
    ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with a ``clkbuf_16`` root, in clusters of up to 20 sinks within
-   50 um, and it skips the two hand-built clocks from their pins on (``set_cts_config -skip_nets``).
+   50 um, and it skips the three hand-built clocks from their pins on (``set_cts_config -skip_nets``).
 
    The hand-built trees are then balanced by measured delay at ss_100C_1v60. Every leaf whose earliest sink
    arrives more than 0.45 ns before the latest sink of its clock gets one or more ``clkbuf_2`` before its input,

@@ -120,8 +120,11 @@ set clock_regional_trees {
 }
 set clock_trunk_buffer sky130_fd_sc_hd__buf_16
 set clock_region_split count
+# A leaf takes at most clock_leaf_size sinks within a square of side clock_leaf_span (um). At 1,000 um, leaves cut
+# by count spanned up to 814 um across RAMs; at 150 the clk_core skew at global route of run cts-4 was 1.78 ns at
+# ss_100C_1v60 against 4.02 on the same placement (run place-8)
 set clock_leaf_size 40
-set clock_leaf_span 1000.0
+set clock_leaf_span 150.0
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_ungated_span 400.0
 # latest less earliest sink that padding aims at, and the delay of one pad at ss_100C_1v60

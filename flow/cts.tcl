@@ -154,6 +154,24 @@ proc split_axis {sinks index parts by} {
   return $pieces
 }
 
+# Cut sinks into leaves of at most leaf_size sinks within a square of side leaf_span: halve a group at its median
+# along its longer side until both hold. Leaves cut by count into strips alone spanned up to 814 um on run route-4's
+# tree, across a RAM with sinks on both sides of it, and 5,075 clock pins missed the 150 ps slew limit at
+# tt_025C_1v80 on its detailed routes (run signoff-4).
+proc bisect_sinks {sinks} {
+  global clock_leaf_size clock_leaf_span
+  set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] < 2 || ([llength $sinks] <= $clock_leaf_size && max($width, $height) <= $clock_leaf_span)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]]] [bisect_sinks [lrange $sorted $half end]]]
+}
+
 # Drive the sinks on net through one buffer per region of each level and a last level of leaf buffers, each at the
 # centre of its sinks. Every sink sees the same number of stages. A leaf takes at most leaf_size sinks within a
 # square of side leaf_span. Returns the top buffers' inputs with their places.
@@ -166,10 +184,7 @@ proc build_regions {net prefix sinks levels} {
   if {[llength $levels]} {
     set groups [split_sinks $sinks {*}[lindex $levels 0] $clock_region_split]
   } else {
-    set count [expr {max(int(ceil([llength $sinks] / double($clock_leaf_size))),
-      int(ceil($width / $clock_leaf_span)) * int(ceil($height / $clock_leaf_span)))}]
-    set columns [expr {min($count, max(1, round(sqrt($count * $width / $height))))}]
-    set groups [split_sinks $sinks $columns [expr {int(ceil($count / double($columns)))}] count]
+    set groups [bisect_sinks $sinks]
   }
   set drivers {}
   set index 0
