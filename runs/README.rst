@@ -287,3 +287,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - n/a
      - place-8.rst
+   * - cts-4
+     - b194574 with the leaf halving of 8cad65f, THREADS=6, placement of place-8
+     - global route (study of the clock leaves)
+     - -1.125 (global route)
+     - -44.8 (global route)
+     - -0.007 (global route)
+     - 4,331 first, 3,951 after repair
+     - not run
+     - n/a
+     - cts-4.rst
