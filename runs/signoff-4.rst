@@ -133,3 +133,17 @@ What it shows
   clk_core skew of 2.90 ns at ss_100C_1v60 (run record Route 4).
 - The SCE slew misses are on the scan enable's buffer tree; scan_en is held by case analysis in both modes, but
   the limit applies to every net.
+
+Own checks on the final database
+--------------------------------
+
+- ``make reset-sim NETLIST=build/final/beamdemod.v``: PASS, 1,047 samples with no control output unknown after
+  reset, on the final netlist and on the RTL.
+- ``make scan-sim SCAN_DB=build/final/beamdemod.odb``: PASS, all eight chains shift (3,937 flops in each clk_core
+  chain, 708, 149 and 161), simulated in 1,979 s. The script reads the chain list that the placement stage
+  writes; this build folder had none, so route-4's ``build/place/reports/scan_chains.txt`` (the placement these
+  routes come from) was copied in.
+- ``make clock-report`` was not run again on the final database: it holds route-4's routes, on which the figures
+  of run record Route 4 were measured.
+- ``make latency`` and ``make pulse-width`` run on the RTL and do not depend on the layout; they were last run at
+  commit 76ed6ea.
