@@ -68,9 +68,12 @@ Overflow after the repair, from ``build/route/reports/congestion_repaired.rpt`` 
 At ``u_est``'s corner the change does what it was meant to: no global route runs through the macro, and the
 corner's overflow fell from 86 to 13. The solver's overflow doubled against route-4 and is almost all north-south
 in x 2,000 to 3,000 and y 500 to 1,000 um, where cells cover only 13 to 30% of each 100 um tile. The run differs
-from route-4 in its thread count as well as in the floorplan, and global placement gives a different result at
-another thread count, so this run does not tell which of the two moved the solver's congestion; run route-6 builds
-the same flow at ``THREADS=8``.
+from route-4 in its thread count as well as in the floorplan. Run route-6 then placed the same flow at
+``THREADS=8``: every instance has the same master and place as here (one MD5 over the sorted name, location and
+master of all 210,348 instances, equal for both databases), so the thread count does not change the placement
+and the 2 um move of the mirrored RAMs is what changed it. Per 100 um tile, the solver's cells left the area east
+of ``u_wgt`` (x 2,100 to 2,400, y 500 to 1,000 um: 23 to 46% of the area covered in route-4, 9 to 27% here) and
+crowded its north part; why global placement went that way was not traced.
 
 ``make clock-report`` on the tree database (placement estimates): clk_core 5.03 to 5.77 ns at ss_100C_1v60 with
 0.735 ns of skew, 2.75 to 3.19 ns with 0.44 ns at tt_025C_1v80 and 0.24 ns at ff_n40C_1v95; clk_smp 2.26 ns and
