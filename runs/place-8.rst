@@ -71,9 +71,11 @@ in x 2,000 to 3,000 and y 500 to 1,000 um, where cells cover only 13 to 30% of e
 from route-4 in its thread count as well as in the floorplan. Run route-6 then placed the same flow at
 ``THREADS=8``: every instance has the same master and place as here (one MD5 over the sorted name, location and
 master of all 210,348 instances, equal for both databases), so the thread count does not change the placement
-and the 2 um move of the mirrored RAMs is what changed it. Per 100 um tile, the solver's cells left the area east
-of ``u_wgt`` (x 2,100 to 2,400, y 500 to 1,000 um: 23 to 46% of the area covered in route-4, 9 to 27% here) and
-crowded its north part; why global placement went that way was not traced.
+and the 2 um move of the mirrored RAMs is what changed it. Per 100 um tile of the global-route databases (cells with the tree and
+repair buffers), the solver's cells left the area east of ``u_wgt`` (x 2,200 to 2,400, y 600 to 1,000 um: 15 to
+46% of the area covered in route-4, 9 to 26% in cts-4, which shares this placement) and crowded its north-east
+part (x 2,800 to 3,000, y 1,100 to 1,500 um: 22 to 42% in route-4, 39 to 52% in cts-4); why global placement went
+that way was not traced.
 
 ``make clock-report`` on the tree database (placement estimates): clk_core 5.03 to 5.77 ns at ss_100C_1v60 with
 0.735 ns of skew, 2.75 to 3.19 ns with 0.44 ns at tt_025C_1v80 and 0.24 ns at ff_n40C_1v95; clk_smp 2.26 ns and
