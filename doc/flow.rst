@@ -230,9 +230,10 @@ Clock report
    skew=0.3"``. A routed database is extracted, a placed one is estimated.
 
 Global route
-   Signals route on met1 to met4. The route stage reserves 30% of met1, 15% of met2, 10% of met3 and 5% of met4 for
-   pin access and detailed routing (run record Placement 5 compares 30% and 25% on met1 and met2 with 45% and 35%,
-   and run record Route 4 the smaller reserve on the vertical layers, judged at global route only). These adjustments are
+   Signals route on met1 to met4. The route stage reserves 30% of met1, 25% of met2 and 10% of met3 and met4 for
+   pin access and detailed routing (run record Placement 5 compares 30% and 25% on met1 and met2 with 45% and 35%).
+   Run route-5 kept 15% of met2 and 5% of met4: its global-route overflow fell from 1,966 to 225, but the detailed
+   router needed twice the work on its first two passes, so the larger reserve came back (run record Route 5). These adjustments are
    set only here, because the placer reads them too and would otherwise inflate the cells. Global routing runs ten
    congestion iterations and keeps the result even with overflow, so that the congestion report in
    ``build/route/reports/congestion.rpt`` can be read. Slew, load, setup and hold are then repaired on
