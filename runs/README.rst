@@ -297,3 +297,23 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - n/a
      - cts-4.rst
+   * - route-6
+     - 8cad65f, THREADS=8 (project build folder)
+     - global route (the route stage starts from here)
+     - -1.125 (global route)
+     - -44.8 (global route)
+     - -0.007 (global route)
+     - 4,331 first, 3,951 after repair
+     - not run
+     - n/a
+     - route-7.rst
+   * - route-7
+     - 3373422 (route stage), global routes of cts-4
+     - detailed route, stopped after its first pass; three one-pass variants of the antenna step
+     - -0.198 (global route, second repair)
+     - -0.437
+     - +0.101 (global route)
+     - incremental
+     - 239,336 router markers after pass 0
+     - n/a
+     - route-7.rst
