@@ -67,7 +67,7 @@ Detailed route
      - 3 h 52 min (2 h 31 min)
 
 The router had twice the markers and twice the processor time of route-4 on both passes; the sign-off run of
-signoff-4 and a placement in another build shared the machine during them (up to 14 threads in all), which accounts
+signoff-4 and a placement in another build ran beside them (up to 14 threads in all), which accounts
 for part of the wall time but not for the processor time. At that pace the detailed route would not have ended
 within the session, so it was stopped in its third pass. Which of the two changes caused the extra work was not
 separated: with less reserve the global router packs more wires into met2 and met4, where the detailed router
