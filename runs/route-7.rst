@@ -76,11 +76,17 @@ pass, the first point it reports.
      - 11,367 diodes
      - 310
      - 61,783
+   * - variant with a ratio margin of 0 (flow: 30), ``THREADS=8``
+     - 1,202 jumpers, 5,191 diodes
+     - 180
+     - 53,285
 
 The diodes double the router's work; the jumpers do not, but alone they leave 1,760 of the 2,569 nets broken.
 The 9,031 to 11,367 diodes (3.5 to 4.4 a net, with the flow's ``antenna_ratio_margin`` of 30) are legalized
 among the placed cells, and the router meets them as new pins in the solver's crowded rows. The variant without
 the step reached 50% of its first pass at 30,357 markers in 11.5 minutes; each variant was stopped once it had
-passed the 30% mark. The flow keeps the antenna step as it is until a strategy that costs the router less is
-measured: fewer diodes (a smaller ratio margin, or diodes only on the nets that jumpers leave broken) are the
-next things to try, on these global routes and against the same 30% mark.
+passed the 30% mark. A ratio margin of 0 leaves nearly as few antenna nets (180) with
+fewer than half the jumpers and diodes, but the router still meets 53,285 markers at the 30% mark: the count of
+diodes is not the whole cause. Whether it is the diodes' pins or the cells that legalization moves to make room
+for them was not traced. The flow keeps the antenna step as it is until a strategy that costs the router less is
+measured on these global routes against the same 30% mark.
