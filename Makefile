@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
 endef
 
-.PHONY: all views synth floorplan pdn place cts grt route eco final gds handoff power-sources clock-report check-floorplan check-drv \
+.PHONY: all views synth floorplan pdn place cts grt route eco final gds handoff power-sources clock-report check-floorplan check-drv eco-hold-test \
 	scan-sim bench early ci ci-bench ci-place signoff reset-sim latency pulse-width clean FORCE
 FORCE:
 
@@ -98,9 +98,23 @@ build/route/7_route.odb: build/route/inputs.sha
 
 eco: build/eco/8_eco.odb
 build/eco/inputs.sha: build/route/7_route.odb FORCE
-	$(call stamp,build/route/7_route.odb flow/eco.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,clock tree|routing|detailed route|eco))
+	$(call stamp,build/route/7_route.odb flow/eco.tcl flow/eco_hold.py flow/eco_route.tcl flow/eco_load.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,clock tree|routing|detailed route|eco))
+# Edit, hold the routed nets as special wiring, route the others, splice their wiring back and load the result
+TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 build/eco/8_eco.odb: build/eco/inputs.sha
+	rm -f $@ build/eco/edit.def
 	$(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee build/eco/eco.log
+	if [ -f build/eco/edit.def ]; then \
+	  python3 flow/eco_hold.py hold $(TECH_LEF) build/eco/edit.def build/eco/held.def build/eco/route_list.txt \
+	    | tee -a build/eco/eco.log && \
+	  python3 flow/eco_hold.py guides build/route/7_route.def build/eco/edit.def build/eco/route_list.txt \
+	    build/eco/edit.guide build/eco/route.guide | tee -a build/eco/eco.log && \
+	  $(OPENROAD) -no_init -exit flow/eco_route.tcl 2>&1 | tee build/eco/eco_route.log && \
+	  python3 flow/eco_hold.py splice build/eco/edit.def build/eco/routed.def build/eco/route_list.txt \
+	    build/eco/spliced.def | tee -a build/eco/eco.log && \
+	  $(OPENROAD) -no_init -exit flow/eco_load.tcl 2>&1 | tee build/eco/eco_load.log; \
+	fi
+	test -f $@
 
 final: build/final/beamdemod.odb
 build/final/inputs.sha: build/eco/8_eco.odb FORCE
@@ -177,7 +191,11 @@ ci:
 	$(MAKE) -j2 ci-bench ci-place
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j 6
-ci-place: check-floorplan check-drv early
+ci-place: check-floorplan check-drv early eco-hold-test
+
+# The ECO stage's DEF tool on a small case (tests/ecohold/run.py; --bad must fail)
+eco-hold-test:
+	python3 tests/ecohold/run.py
 
 # Everything from a clean checkout: the flow to GDS and hand-off views, the whole sign-off run, then every own check.
 # The own checks all run; the target fails at the end if any of them did.

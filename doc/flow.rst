@@ -243,34 +243,53 @@ Global route
    take part, because their run-time LEF gives each input a gate area. The repair at global route reroutes every
    net that it changes. On the placement of run place-7 its first iteration inserted 9,428 diodes and 2,278
    jumpers on 1,740 nets, and the reroute had not finished after 25 minutes, so ``antenna_at_global_route`` is 0
-   and antennas are repaired on the detailed routes (see Detailed route).
+   and antennas are repaired later (see Detailed route and ECO).
 
 Detailed route
    The stage first repairs slew, load, setup and hold once more on the saved global routes and reroutes only the
    nets that change (``global_route -start_incremental`` and ``-end_incremental``). The whole reroute at the end
    of the global-route stage lengthens some nets that its repair left alone, and on run route-4 one ``nand2_2``
    drove 0.52 pF and clk_core read -4.38 ns there. The second round touched 651 nets and left setup and hold met
-   on global-route parasitics (run record Route 4). Diodes then go on the global routes with one iteration of
-   ``repair_antennas`` (``antenna_global_iterations``), which on route-4's global routes took 2,459 antenna nets
-   to 154 in under 3 minutes, because a round of diodes on the detailed routes sent the router over the whole
-   design again. ``detailed_route`` then runs on the guides up to the pass ``route_end_iteration``, counted from 0 (12), and writes
-   its markers to ``build/route/reports/drc.rpt`` and, every ``route_drc_report_step`` passes, to a numbered copy. In
-   run route-3 the markers fell from 127,614 after the first pass to 380 after the thirteenth, and the fourteenth
-   took 27 minutes on one thread for 34 more, so the stage stops after thirteen. The routes are saved to
-   ``7_route_unrepaired.odb``. Up to ``antenna_rounds`` (2) rounds then check the antenna rules on the detailed
-   routes, put diodes on the nets that break them (``repair_antennas`` with a ratio margin of 30%) and route again
-   for ``antenna_route_end_iteration`` + 1 (3) passes, since every pass returns to the markers that are left. The database and DEF are written before
-   extraction, because extraction drops the router's patches. Each corner is then extracted with the kit's OpenRCX
-   rules, its SPEF is written to ``build/route/spef/``, and setup and hold are reported on it.
+   on global-route parasitics (run record Route 4). One iteration of ``repair_antennas`` then moves the wires of
+   nets that break an antenna rule to a higher layer near the gate (jumpers, ``antenna_global_jumper_only``), which
+   on route-6's global routes took 2,569 antenna nets to 1,760. Diodes are left to the ECO stage: on the same
+   global routes, the router met 57,395 markers at 30% of its first pass with jumpers and diodes, 33,163 with
+   jumpers only and 30,357 without the step (run record Route 7). ``detailed_route`` then runs on the guides up to
+   the pass ``route_end_iteration``, counted from 0 (12), and writes its markers to ``build/route/reports/drc.rpt``
+   and, every ``route_drc_report_step`` passes, to a numbered copy. In run route-3 the markers fell from 127,614
+   after the first pass to 380 after the thirteenth, and the fourteenth took 27 minutes on one thread for 34 more,
+   so the stage stops after thirteen. The database and DEF are written before extraction, because extraction drops
+   the router's patches. Each corner is then extracted with the kit's OpenRCX rules, its SPEF is written to
+   ``build/route/spef/``, and setup and hold are reported on it.
 
 ECO
-   The ECO stage reads the routed database with the SPEF of each corner and repairs what the settings name
-   (``eco_repairs``: ``design`` for slew, capacitance and fanout, ``hold``, ``setup``). With none named, the routed
-   database passes through unchanged. Unchanged cells are locked during
-   legalization, so that only new and resized cells move. Every net whose pins changed or moved loses its wires,
-   the global route is updated incrementally, and detailed routing completes those nets in up to five passes
-   (``eco_route_end_iteration``). If the new wires break an antenna rule, the diodes are repaired and the router
-   runs once more.
+   The router rips up and reroutes every routed net in its first three passes, so any change on the detailed
+   routes followed by ``detailed_route`` costs a whole detailed route: an antenna repair on route-4's routes that
+   left 146,195 of 149,433 nets wired met the same markers in the first pass as a route from nothing (28,235 at
+   30%). The ECO stage therefore routes only what it changed, in four steps that ``make eco`` runs:
+
+   1. ``flow/eco.tcl`` reads the routed database with the SPEF of each corner and repairs what ``eco_repairs``
+      names: ``antenna`` puts diodes on the nets that break an antenna rule on the detailed routes
+      (``repair_antennas`` with ``-allow_congestion``, in a session without global routes, so that it reads the
+      detailed wiring, keeps every other cell in place and takes the wiring off the nets that it changes);
+      ``design`` repairs slew, capacitance and fanout, ``setup`` and ``hold`` the timing. Unchanged cells are
+      locked during legalization. Every net whose pins changed or moved loses its wiring, the incremental global
+      route gives it guides, and the stage writes ``build/eco/edit.def`` and ``build/eco/edit.guide``. With no
+      repair named, the routed database passes through unchanged.
+   2. ``flow/eco_hold.py hold`` writes ``build/eco/held.def``, in which every routed net is a special net whose
+      wiring has the same metal (each point's wire extension made explicit, each patch a segment of its size),
+      and lists the nets to route. ``flow/eco_hold.py guides`` guides each of them over the global-route cells of
+      its old wiring in ``build/route/7_route.def``, whose tracks the held wiring leaves free, and from there to
+      any pin outside them; a new net keeps the incremental global route's guides. With those guides alone,
+      3,238 nets rerouted after an antenna repair on route-4's routes met 41,102 markers after four passes, as
+      they ran through cells that the held wiring fills.
+   3. ``flow/eco_route.tcl`` reads the held DEF and the guides in a session of its own and routes the listed nets
+      in up to ``eco_route_end_iteration`` + 1 passes; the router keeps the special wiring as it is.
+   4. ``flow/eco_hold.py splice`` puts their wiring back into the edited DEF, and ``flow/eco_load.tcl`` reads it
+      into a new database (with the supply connections of the power-grid stage, which DEF does not carry), counts
+      unrouted nets and antenna nets, writes ``8_eco.odb``, extracts each corner and reports setup and hold.
+
+   ``make eco-hold-test`` checks the DEF tool on a small case (``tests/ecohold/run.py``).
 
 Final
    Decap cells (``decap_3`` to ``decap_12``) fill every gap that takes one, and ``fill_1`` and ``fill_2`` the rest.

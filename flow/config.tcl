@@ -149,7 +149,6 @@ set antenna_at_global_route 0
 set antenna_global_iterations 1
 set antenna_iterations 3
 set antenna_ratio_margin 30
-set antenna_rounds 2
 
 # detailed route
 # last pass (counted from 0), and a marker report after every this many passes
@@ -157,8 +156,8 @@ set antenna_rounds 2
 # 1,568 to 380, and pass 13 took 27 minutes on one thread for 34 more.
 set route_end_iteration 12
 set route_drc_report_step 4
-# last pass of each antenna round's route
-set antenna_route_end_iteration 2
+# antenna step on the global routes before the detailed route: jumpers only (1) or jumpers and diodes (0)
+set antenna_global_jumper_only 1
 
 # final
 set fill_masters {
@@ -167,6 +166,8 @@ set fill_masters {
 }
 
 # eco
-set eco_repairs {design setup hold}
-# Route the touched nets in a few passes, because every pass also returns to the markers left in the solver
-set eco_route_end_iteration 4
+set eco_repairs {antenna design setup hold}
+# Last pass of the ECO's route of the touched nets (the held wiring stays as it is)
+set eco_route_end_iteration 8
+# last pass of the route after an antenna repair on the detailed routes
+set antenna_route_end_iteration 2

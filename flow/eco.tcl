@@ -24,6 +24,7 @@ report_slack "eco: before" build/eco/reports/before
 if {![llength $eco_repairs]} {
   puts "eco: no repairs set"
   file copy -force build/route/7_route.odb build/eco/8_eco.odb
+  file delete -force build/eco/edit.def
   stage_done eco
   exit
 }
@@ -47,8 +48,21 @@ proc snapshot {block} {
 }
 lassign [snapshot $block] cells_before nets_before
 
-# repair on the extracted parasitics
-global_route -start_incremental
+# Put diodes on the nets that break an antenna rule on the detailed routes. This comes first, in a session that has
+# no global routes, so that the repair reads the detailed wiring; it keeps every other cell in place, places each
+# diode in a free site next to its gate, and takes the wiring off the nets that it changes.
+if {"antenna" in $eco_repairs} {
+  set antenna_nets [check_antennas -report_file build/eco/reports/antenna_before.txt]
+  puts "eco: $antenna_nets antenna nets on the detailed routes"
+  if {$antenna_nets > 0} {
+    repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_ratio_margin -allow_congestion
+  }
+  stage_done "eco: antenna diodes"
+}
+
+# repair on the extracted parasitics; the incremental global route starts from every existing wire as usage, so
+# that the nets that the repairs change get guides around the detailed routes
+global_route -start_incremental -allow_congestion
 if {"design" in $eco_repairs} {
   puts "eco: repairing slew, capacitance and fanout"
   repair_design
@@ -112,31 +126,12 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [expr {[dict size $cells_after] - [dict size $cells_before]}] cells added,\
   [dict size $touched] nets touched, $unrouted wires removed"
-global_route -end_incremental
-stage_done "eco: global route"
-if {![dict size $touched]} {
-  puts "eco: nothing to route"
-  write_db build/eco/8_eco.odb
-  report_slack eco build/eco/reports
-  stage_done eco
-  exit
-}
 
-# Route the touched nets; repair antennas that the new wires break and route again
-detailed_route -output_drc build/eco/reports/drc.rpt -droute_end_iter $eco_route_end_iteration -verbose 1
-stage_done "eco: detailed route"
-puts "eco: [detailed_route_num_drvs] router violations"
-set antenna_nets [check_antennas -report_file build/eco/reports/antenna.txt]
-if {$antenna_nets ne "" && $antenna_nets > 0} {
-  puts "eco: $antenna_nets antenna nets after the reroute, repairing"
-  repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  detailed_route -output_drc build/eco/reports/drc.rpt -droute_end_iter $antenna_route_end_iteration -verbose 1
-  check_antennas -report_file build/eco/reports/antenna.txt
-}
-write_db build/eco/8_eco.odb
-stage_done "eco: saved"
-
-# time with extracted parasitics
-extract_corners build/eco/spef
-report_slack eco build/eco/reports
-stage_done eco
+# The router rips up every routed net in its first three passes, so routing the touched nets on this database
+# would cost a whole detailed route. The stage writes the edited design as DEF instead: flow/eco_hold.py holds
+# every routed net as special wiring, flow/eco_route.tcl routes the others, flow/eco_hold.py splices their wiring
+# back and flow/eco_load.tcl makes the database of the result.
+global_route -end_incremental -allow_congestion
+write_guides build/eco/edit.guide
+write_def build/eco/edit.def
+stage_done "eco: edits written"

@@ -30,11 +30,18 @@ estimate_parasitics -global_routing
 report_slack "route: repaired global routes" build/route/reports/grt_repaired
 stage_done "route: repair on global routes"
 
-# Put diodes on the global routes before detailed routing. In run route-4 the diodes of a round on the detailed
-# routes sent the router over the whole design again (222,522 markers after its first pass), while one iteration on
-# the global routes took 2,459 antenna nets to 154 with 9,143 diodes in under 3 minutes.
+# Protect long wires on the global routes before detailed routing. In run route-4 the diodes of a round on the
+# detailed routes sent the router over the whole design again (222,522 markers after its first pass). Diodes on the
+# global routes double the router's work as well (run record Route 7: 57,395 markers at 30% of its first pass with
+# jumpers and diodes, 33,163 with jumpers only, 30,357 without), so with antenna_global_jumper_only the step only
+# moves wires to a higher layer near the gate, and the ECO stage repairs what is left on the detailed routes.
+set antenna_flags {}
+if {$antenna_global_jumper_only} {
+  lappend antenna_flags -jumper_only
+}
 puts "route: [check_antennas] antenna nets on the global routes"
-repair_antennas $diode_master -iterations $antenna_global_iterations -ratio_margin $antenna_ratio_margin
+repair_antennas $diode_master -iterations $antenna_global_iterations -ratio_margin $antenna_ratio_margin \
+  {*}$antenna_flags
 check_placement -verbose -report_file_name build/route/reports/check_placement_antenna.txt
 puts "route: [check_antennas] antenna nets on the global routes after repair"
 stage_done "route: antennas on global routes"
@@ -44,22 +51,6 @@ puts "route: detailed routing"
 detailed_route -output_drc build/route/reports/drc.rpt -drc_report_iter_step $route_drc_report_step \
   -droute_end_iter $route_end_iteration -verbose 1
 stage_done "route: detailed route"
-
-# Keep the routes before antenna repair, so that a stopped repair loses nothing
-write_db build/route/7_route_unrepaired.odb
-stage_done "route: saved before antenna repair"
-
-# Repair antennas with diodes on the detailed routes and route the changed nets again. Each pass of the router
-# goes back to the markers that are left, and in run route-3 one pass over the solver's last markers took 27
-# minutes, so these routes stop after a few passes.
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  set antenna_nets [check_antennas]
-  puts "route: $antenna_nets antenna nets before repair round $round"
-  if {!$antenna_nets} break
-  repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  detailed_route -output_drc build/route/reports/drc.rpt -droute_end_iter $antenna_route_end_iteration -verbose 1
-  stage_done "route: antenna round $round"
-}
 
 # Save before extraction, which drops the router's patches
 write_db build/route/7_route.odb

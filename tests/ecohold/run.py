@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Check flow/eco_hold.py on the small DEF of tests/cases/ecohold.
+
+hold must turn net a's regular wiring into special wiring of the same metal (extensions made explicit, the patch
+as a segment of its size, vias kept), leave b and c as regular nets and list b alone to route (c has one pin);
+guides must cover b's old wiring and reach its new diode; splice must put the routed b back and leave a alone.
+With --bad, net a's first met2 point loses its extension of 0, so the held metal differs and the check must fail.
+Prints PASS or FAIL and exits with 1 on FAIL or when a step cannot run. Writes under build/ecohold only.
+"""
+
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+CASE = os.path.join(ROOT, "tests", "cases", "ecohold")
+OUT = os.path.join(ROOT, "build", "ecohold")
+TECH_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
+                        "sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef")
+
+HELD_A = """    - a ( u1 Y ) ( u2 A ) + USE SIGNAL
+      + ROUTED met1 140 ( 1930 4000 ) ( 21070 4000 )
+      NEW met2 140 ( 21000 4000 ) ( 21000 9070 )
+      NEW met1 0 ( 21000 4000 ) M1M2_PR
+      NEW li1 0 ( 2000 4000 ) L1M1_PR_MR
+      NEW met2 140 ( 21000 8800 ) ( 21000 9000 )
+      ;"""
+
+GUIDE_B = """b
+(
+0 13800 6900 20700 li1
+20700 13800 27600 20700 li1
+0 13800 6900 20700 met1
+6900 13800 13800 20700 met1
+13800 13800 20700 20700 met1
+20700 13800 27600 20700 met1
+6900 13800 13800 20700 met2
+6900 20700 13800 27600 met2
+13800 13800 20700 20700 met2
+20700 13800 27600 20700 met2
+)
+"""
+
+
+def run(args):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "eco_hold.py")] + args,
+                            capture_output=True, text=True)
+    if result.returncode:
+        print(result.stdout + result.stderr)
+        raise SystemExit(f"FAIL: eco_hold.py {args[0]} exited with {result.returncode}")
+    return result.stdout
+
+
+def main():
+    bad = "--bad" in sys.argv[1:]
+    out = os.path.join(OUT, "bad") if bad else OUT
+    os.makedirs(out, exist_ok=True)
+    if not os.path.exists(TECH_LEF):
+        raise SystemExit(f"FAIL: no technology LEF at {TECH_LEF}")
+    edit = os.path.join(CASE, "edit.def")
+    if bad:
+        with open(edit) as f:
+            text = f.read()
+        edit = os.path.join(out, "edit.def")
+        with open(edit, "w") as f:
+            f.write(text.replace("( 21000 4000 0 )", "( 21000 4000 )"))
+    held, listed = os.path.join(out, "held.def"), os.path.join(out, "route_list.txt")
+    guide, spliced = os.path.join(out, "route.guide"), os.path.join(out, "spliced.def")
+    run(["hold", TECH_LEF, edit, held, listed])
+    run(["guides", os.path.join(CASE, "original.def"), edit, listed, os.path.join(CASE, "edit.guide"), guide])
+    run(["splice", edit, os.path.join(CASE, "routed.def"), listed, spliced])
+
+    misses = []
+    with open(held) as f:
+        held_text = f.read()
+    if HELD_A not in held_text:
+        misses.append("net a is not held with the same metal")
+    for expected in ("SPECIALNETS 2 ;", "NETS 2 ;", "    - b ( u3 Y ) ( ANTENNA_1 DIODE ) + USE SIGNAL ;",
+                     "    - PLACEMENT + PARTIAL 50.000000 RECT"):
+        if expected not in held_text:
+            misses.append(f"held DEF lacks: {expected}")
+    with open(listed) as f:
+        if f.read().split() != ["b"]:
+            misses.append("the route list is not b alone")
+    with open(guide) as f:
+        if f.read() != GUIDE_B:
+            misses.append("b's guides differ")
+    with open(spliced) as f:
+        spliced_text = f.read()
+    for expected in ("      + ROUTED met1 ( 2000 17000 ) ( 22500 * )", "NETS 3 ;",
+                     "      NEW met2 ( 21000 9000 ) RECT ( -70 -200 70 0 ) ;"):
+        if expected not in spliced_text:
+            misses.append(f"spliced DEF lacks: {expected}")
+
+    for miss in misses:
+        print(f"ecohold: {miss}")
+    if misses:
+        print(f"FAIL: {len(misses)} expectations missed" + (" (broken input)" if bad else ""))
+        sys.exit(1)
+    print("PASS: held metal, route list, guides and splice as expected")
+
+
+if __name__ == "__main__":
+    main()
