@@ -166,7 +166,11 @@ set fill_masters {
 }
 
 # eco
-set eco_repairs {antenna design setup hold}
+# None by default: the ECO's route of the nets that it changes does not yet converge (run record Route 8: 4,725
+# nets after antenna, slew, setup and hold repairs on route-8's routes still met 9,220 markers after six passes,
+# most of them where their new pin access runs into held met1), so the routed database passes through unchanged.
+# Name any of antenna, design, setup and hold to run it.
+set eco_repairs {}
 # Last pass of the ECO's route of the touched nets (the held wiring stays as it is)
 set eco_route_end_iteration 8
 # last pass of the route after an antenna repair on the detailed routes

@@ -6,10 +6,12 @@ thousand nets costs a whole detailed route. To route only the nets that an ECO c
 database as DEF, and this script turns every other routed net into a special net whose wiring has the same shapes,
 which the router keeps as they are:
 
-    eco_hold.py hold TECH_LEF IN.def OUT.def ROUTE_LIST
+    eco_hold.py hold TECH_LEF IN.def OUT.def ROUTE_LIST [CELL_LEF ORIGINAL.def]
 
 writes OUT.def with every routed net of IN.def under SPECIALNETS and the names of the nets left to route (regular
-nets without wiring and with two or more pins) in ROUTE_LIST. After the router has routed them,
+nets without wiring and with two or more pins) in ROUTE_LIST. Given the cell LEF and the DEF from before the ECO,
+a net whose li1 or met1 metal lies on a cell that the ECO added, resized or moved is not held but routed again,
+since the router cannot reach that cell's pins through held wiring. After the router has routed them,
 
     eco_hold.py splice IN.def ROUTED.def ROUTE_LIST OUT.def
 
@@ -168,21 +170,103 @@ def held_statements(statement, widths):
     return out
 
 
-def hold(tech_lef, def_in, def_out, route_list):
+def cell_sizes(cell_lef):
+    sizes = {}
+    macro = None
+    with open(cell_lef) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[macro] = (int(round(float(words[1]) * 1000)), int(round(float(words[3].rstrip(";"))
+                                                                                    * 1000)))
+    return sizes
+
+
+def components(lines):
+    places = {}
+    for line in lines:
+        m = re.match(r"\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+        if m:
+            places[m.group(1)] = (m.group(2), int(m.group(3)), int(m.group(4)), m.group(5))
+    return places
+
+
+# A held net whose li1 or met1 metal comes this close to a new or moved cell is routed again, since the router
+# cannot move held wiring off a pin that it has to reach
+CELL_MARGIN = 300
+TILE = 6900
+
+
+def changed_cells(before_lines, def_original, cell_lef):
+    """Outline boxes of the cells that the ECO added, resized or moved, indexed by tile."""
+    sizes = cell_sizes(cell_lef)
+    with open(def_original) as f:
+        original = components(f.read().split("\n"))
+    tiles = {}
+    count = 0
+    for name, (master, x, y, orient) in components(before_lines).items():
+        if original.get(name) == (master, x, y, orient) or master not in sizes:
+            continue
+        w, h = sizes[master]
+        box = (x - CELL_MARGIN, y - CELL_MARGIN, x + w + CELL_MARGIN, y + h + CELL_MARGIN)
+        count += 1
+        for tx in range(box[0] // TILE, box[2] // TILE + 1):
+            for ty in range(box[1] // TILE, box[3] // TILE + 1):
+                tiles.setdefault((tx, ty), []).append(box)
+    return tiles, count
+
+
+def covers_changed_cell(wiring, tiles):
+    """Whether held wiring (special statements) puts li1 or met1 metal on a changed cell."""
+    for statement in wiring:
+        m = re.match(r"(\S+) (\d+) \( (-?\d+) (-?\d+) \)(?: \( (-?\d+) (-?\d+) \))?(?: (\S+))?$", statement)
+        if not m:
+            raise SystemExit(f"eco_hold: unparsed held statement: {statement}")
+        layer, width = m.group(1), int(m.group(2))
+        x1, y1 = int(m.group(3)), int(m.group(4))
+        via = m.group(7)
+        if m.group(5) is not None:
+            if layer not in ("li1", "met1"):
+                continue
+            x2, y2 = int(m.group(5)), int(m.group(6))
+            half = width // 2
+            box = (min(x1, x2) - (half if y1 == y2 else half), min(y1, y2) - half,
+                   max(x1, x2) + half, max(y1, y2) + half)
+        elif via and (layer in ("li1", "met1") or via.startswith(("L1M1", "M1M2"))):
+            box = (x1 - 200, y1 - 200, x1 + 200, y1 + 200)
+        else:
+            continue
+        for tx in range(box[0] // TILE, box[2] // TILE + 1):
+            for ty in range(box[1] // TILE, box[3] // TILE + 1):
+                for c in tiles.get((tx, ty), ()):
+                    if box[0] < c[2] and c[0] < box[2] and box[1] < c[3] and c[1] < box[3]:
+                        return True
+    return False
+
+
+def hold(tech_lef, def_in, def_out, route_list, cell_lef=None, def_original=None):
     widths = layer_widths(tech_lef)
     before, entries, after = sections(def_in)
+    tiles, changed = changed_cells(before, def_original, cell_lef) if cell_lef else ({}, 0)
     held, kept, to_route = [], [], []
+    freed = 0
     for entry in entries:
         header, statements = split_entry(entry)
         name = net_name(entry)
+        wiring = []
+        for statement in statements:
+            wiring.extend(held_statements(statement, widths))
+        if statements and tiles and covers_changed_cell(wiring, tiles):
+            statements = []
+            entry = [header.rstrip() + " ;"]
+            freed += 1
         if not statements:
             kept.append(entry)
             if pin_count(header) >= 2 and "+ USE POWER" not in header and "+ USE GROUND" not in header:
                 to_route.append(name)
             continue
-        wiring = []
-        for statement in statements:
-            wiring.extend(held_statements(statement, widths))
         lines = [header.rstrip()]
         lines.append("      + ROUTED " + wiring[0])
         lines.extend("      NEW " + w for w in wiring[1:])
@@ -213,8 +297,9 @@ def hold(tech_lef, def_in, def_out, route_list):
         f.write("\n".join(out))
     with open(route_list, "w") as f:
         f.write("\n".join(to_route) + "\n")
-    print(f"eco_hold: {len(held)} nets held, {len(to_route)} to route, {len(kept) - len(to_route)} without wiring "
-          "left alone")
+    print(f"eco_hold: {len(held)} nets held, {len(to_route)} to route ({freed} of them unwired here because their "
+          f"li1 or met1 metal lies on one of {changed} new, resized or moved cells), "
+          f"{len(kept) - len(to_route)} without wiring left alone")
 
 
 def splice(def_in, def_routed, route_list, def_out):
@@ -419,7 +504,7 @@ def guides(def_original, def_in, route_list, guide_in, guide_out):
 
 
 def main(argv):
-    if len(argv) == 6 and argv[1] == "hold":
+    if len(argv) in (6, 8) and argv[1] == "hold":
         hold(*argv[2:])
     elif len(argv) == 6 and argv[1] == "splice":
         splice(*argv[2:])

@@ -2,8 +2,9 @@
 """Check flow/eco_hold.py on the small DEF of tests/cases/ecohold.
 
 hold must turn net a's regular wiring into special wiring of the same metal (extensions made explicit, the patch
-as a segment of its size, vias kept), leave b and c as regular nets and list b alone to route (c has one pin);
-guides must cover b's old wiring and reach its new diode; splice must put the routed b back and leave a alone.
+as a segment of its size, vias kept), leave b and c as regular nets, take the wiring off d (its met1 crosses the
+new diode) and list b and d to route (c has one pin); guides must cover b's old wiring and reach its new diode,
+and reach d's pins from its old wiring; splice must put the routed b back and leave a alone.
 With --bad, net a's first met2 point loses its extension of 0, so the held metal differs and the check must fail.
 Prints PASS or FAIL and exits with 1 on FAIL or when a step cannot run. Writes under build/ecohold only.
 """
@@ -17,6 +18,7 @@ CASE = os.path.join(ROOT, "tests", "cases", "ecohold")
 OUT = os.path.join(ROOT, "build", "ecohold")
 TECH_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                         "sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef")
+CELL_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef")
 
 HELD_A = """    - a ( u1 Y ) ( u2 A ) + USE SIGNAL
       + ROUTED met1 140 ( 1930 4000 ) ( 21070 4000 )
@@ -25,6 +27,8 @@ HELD_A = """    - a ( u1 Y ) ( u2 A ) + USE SIGNAL
       NEW li1 0 ( 2000 4000 ) L1M1_PR_MR
       NEW met2 140 ( 21000 8800 ) ( 21000 9000 )
       ;"""
+
+GUIDE_D_HAS = ["13800 13800 20700 20700 met1", "0 0 6900 6900 met1", "20700 0 27600 6900 met2"]
 
 GUIDE_B = """b
 (
@@ -55,8 +59,9 @@ def main():
     bad = "--bad" in sys.argv[1:]
     out = os.path.join(OUT, "bad") if bad else OUT
     os.makedirs(out, exist_ok=True)
-    if not os.path.exists(TECH_LEF):
-        raise SystemExit(f"FAIL: no technology LEF at {TECH_LEF}")
+    for lef in (TECH_LEF, CELL_LEF):
+        if not os.path.exists(lef):
+            raise SystemExit(f"FAIL: no LEF at {lef}")
     edit = os.path.join(CASE, "edit.def")
     if bad:
         with open(edit) as f:
@@ -66,7 +71,7 @@ def main():
             f.write(text.replace("( 21000 4000 0 )", "( 21000 4000 )"))
     held, listed = os.path.join(out, "held.def"), os.path.join(out, "route_list.txt")
     guide, spliced = os.path.join(out, "route.guide"), os.path.join(out, "spliced.def")
-    run(["hold", TECH_LEF, edit, held, listed])
+    run(["hold", TECH_LEF, edit, held, listed, CELL_LEF, os.path.join(CASE, "original.def")])
     run(["guides", os.path.join(CASE, "original.def"), edit, listed, os.path.join(CASE, "edit.guide"), guide])
     run(["splice", edit, os.path.join(CASE, "routed.def"), listed, spliced])
 
@@ -75,19 +80,23 @@ def main():
         held_text = f.read()
     if HELD_A not in held_text:
         misses.append("net a is not held with the same metal")
-    for expected in ("SPECIALNETS 2 ;", "NETS 2 ;", "    - b ( u3 Y ) ( ANTENNA_1 DIODE ) + USE SIGNAL ;",
+    for expected in ("SPECIALNETS 2 ;", "NETS 3 ;", "    - d ( u1 A ) ( u2 Y ) + USE SIGNAL ;", "    - b ( u3 Y ) ( ANTENNA_1 DIODE ) + USE SIGNAL ;",
                      "    - PLACEMENT + PARTIAL 50.000000 RECT"):
         if expected not in held_text:
             misses.append(f"held DEF lacks: {expected}")
     with open(listed) as f:
-        if f.read().split() != ["b"]:
-            misses.append("the route list is not b alone")
+        if f.read().split() != ["b", "d"]:
+            misses.append("the route list is not b and d")
     with open(guide) as f:
-        if f.read() != GUIDE_B:
-            misses.append("b's guides differ")
+        guide_text = f.read()
+    if not guide_text.startswith(GUIDE_B):
+        misses.append("b's guides differ")
+    d_guide = guide_text[len(GUIDE_B):].split("\n")
+    if d_guide[:2] != ["d", "("] or any(box not in d_guide for box in GUIDE_D_HAS):
+        misses.append("d's guides do not cover its old wiring and pins")
     with open(spliced) as f:
         spliced_text = f.read()
-    for expected in ("      + ROUTED met1 ( 2000 17000 ) ( 22500 * )", "NETS 3 ;",
+    for expected in ("      + ROUTED met1 ( 2000 17000 ) ( 22500 * )", "NETS 4 ;",
                      "      NEW met2 ( 21000 9000 ) RECT ( -70 -200 70 0 ) ;"):
         if expected not in spliced_text:
             misses.append(f"spliced DEF lacks: {expected}")

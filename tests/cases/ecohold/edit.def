@@ -22,7 +22,7 @@ SPECIALNETS 1 ;
     - VGND ( * VGND ) + USE GROUND
       + ROUTED met1 480 + SHAPE FOLLOWPIN ( 0 2720 ) ( 27600 2720 ) ;
 END SPECIALNETS
-NETS 3 ;
+NETS 4 ;
     - a ( u1 Y ) ( u2 A ) + USE SIGNAL
       + ROUTED met1 ( 2000 4000 ) ( 21000 * )
       NEW met2 ( 21000 4000 0 ) ( * 9000 )
@@ -31,5 +31,7 @@ NETS 3 ;
       NEW met2 ( 21000 9000 ) RECT ( -70 -200 70 0 ) ;
     - b ( u3 Y ) ( ANTENNA_1 DIODE ) + USE SIGNAL ;
     - c ( u3 A ) + USE SIGNAL ;
+    - d ( u1 A ) ( u2 Y ) + USE SIGNAL
+      + ROUTED met1 ( 15000 17500 ) ( 25000 * ) ;
 END NETS
 END DESIGN
