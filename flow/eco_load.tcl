@@ -33,10 +33,11 @@ puts "eco_load: [check_antennas -report_file build/eco/reports/antenna.txt] ante
 write_db build/eco/8_eco.odb
 stage_done "eco_load: saved"
 
-# time with extracted parasitics
+# time with extracted parasitics, read before the SDC, which picks each port's reference register from the
+# propagated arrivals as it reads (flow/clocked.tcl)
 set_corner_rc
+extract_corners build/eco/spef
 set ::clock_tree_built 1
 read_constraints $sdc_func
-extract_corners build/eco/spef
 report_slack eco build/eco/reports
 stage_done eco

@@ -317,3 +317,23 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 239,336 router markers after pass 0
      - n/a
      - route-7.rst
+   * - route-8
+     - a590242 (route stage), global routes of route-6, THREADS=8 (project build folder)
+     - detailed route, thirteen passes, jumpers only on the global routes
+     - -1.421 (extracted, ss_100C_1v60)
+     - -110.7
+     - -0.086 (ff_n40C_1v95)
+     - n/a
+     - 493 router markers, 1,870 antenna nets
+     - n/a
+     - route-8.rst
+   * - eco-1
+     - a590242 (ECO stage with antenna, design, setup and hold), routes of route-8
+     - ECO that holds the routed nets and routes the 4,725 it changed; not taken further
+     - +1.690 (extracted after the ECO; see record)
+     - 0.000
+     - -0.324 (642 endpoints)
+     - n/a
+     - 7,095 router markers, 151 antenna nets
+     - n/a
+     - route-8.rst
