@@ -337,3 +337,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 7,095 router markers, 151 antenna nets
      - n/a
      - route-8.rst
+   * - signoff-5
+     - 6c59d6f (ECO pass-through, final, GDS, hand-off, sign-off); routes of route-8
+     - full sign-off run on route-8's detailed routes, no diodes and no ECO
+     - -1.421 (sign-off, ss_100C_1v60)
+     - -110.7
+     - -0.731 (ss_100C_1v60, scan_in[1] port path)
+     - n/a
+     - 495 router markers, 77 deck markers, 23 LVS shorts and 88 RAM-edge faults, 1,870 antenna nets
+     - 1,548,694 cells and 1,710,292 macros
+     - signoff-5.rst
