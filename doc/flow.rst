@@ -291,6 +291,12 @@ ECO
 
    ``make eco-hold-test`` checks the DEF tool on a small case (``tests/ecohold/run.py``).
 
+   ``eco_repairs`` is empty from commit 6c59d6f, so the stage passes the routed database through. On route-8's
+   routes (run eco-1) the held route of 4,725 nets left 7,095 router markers after nine passes, most of them
+   where a rerouted net's new pin access meets held met1, and its extracted timing moved some 2 ns from setup to
+   hold for reasons not traced (run record Route 8). ``flow/eco_hold.py hold`` now also frees held nets whose li1
+   or met1 lies on a cell that the ECO added, resized or moved; that has not been run on route-8's routes.
+
 Final
    Decap cells (``decap_3`` to ``decap_12``) fill every gap that takes one, and ``fill_1`` and ``fill_2`` the rest.
    This follows routing, which is safe here because the decap cells hold nothing but li1 and the met1 rails.
