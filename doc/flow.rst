@@ -294,7 +294,8 @@ ECO
    ``eco_repairs`` is empty from commit 6c59d6f, so the stage passes the routed database through. On route-8's
    routes (run eco-1) the held route of 4,725 nets left 7,095 router markers after nine passes, most of them
    where a rerouted net's new pin access meets held met1, and its extracted timing moved some 2 ns from setup to
-   hold for reasons not traced (run record Route 8). ``flow/eco_hold.py hold`` now also frees held nets whose li1
+   hold. Loading route-8's own DEF the same way, with no edit, moves it as much, so the DEF round trip of
+   ``flow/eco_load.tcl`` changes how the design times; the cause is not traced (run record Route 8). ``flow/eco_hold.py hold`` now also frees held nets whose li1
    or met1 lies on a cell that the ECO added, resized or moved; that has not been run on route-8's routes.
 
 Final

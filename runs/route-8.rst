@@ -145,7 +145,12 @@ router picks new access points on the pins of a rerouted net, and held met1 cove
 counted 151 antenna nets (from 1,870). On its extracted parasitics clk_core read +1.690 ns of setup slack and
 -0.324 ns of hold on 642 endpoints at ff_n40C_1v95 (clk_dec -0.097 ns on 2), against -0.397 ns of setup that the
 setup repair reported on route-8's parasitics and +0.100 ns that hold repair reached there. A shift of some 2 ns
-from setup to hold is more than the repairs explain; clock nets were among the rerouted ones (diodes on clock
-nets), but the cause was not traced. The first load read the SDC before the parasitics; reading them first (as the
+from setup to hold is more than the repairs explain. It comes from the DEF round trip itself: loading route-8's own
+``7_route.def`` through the same steps as ``flow/eco_load.tcl`` (a scratch copy, no edit at all) read clk_core
++1.688 ns of setup slack and -0.290 ns of hold on 637 endpoints, against -1.421 and -0.086 ns on route-8's database.
+The worst hold paths there end at ``u_wgt/u_macro``, timed as a falling-edge device. Why a design read from DEF
+times differently was not traced; one place to look is how the SDC's patterns and exceptions match the flat
+instance names of a DEF-loaded design. Until it is understood, a database made by the ECO's DEF path cannot be
+trusted for timing. The first load read the SDC before the parasitics; reading them first (as the
 other stages do, commit after 6c59d6f) gave the same figures. So the ECO does not converge as it stands, and commit
 6c59d6f leaves ``eco_repairs`` empty: the routed database of route-8 passes through to the final stage unchanged.
