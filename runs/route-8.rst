@@ -148,7 +148,8 @@ setup repair reported on route-8's parasitics and +0.100 ns that hold repair rea
 from setup to hold is more than the repairs explain. It comes from the DEF round trip itself: loading route-8's own
 ``7_route.def`` through the same steps as ``flow/eco_load.tcl`` (a scratch copy, no edit at all) read clk_core
 +1.688 ns of setup slack and -0.290 ns of hold on 637 endpoints, against -1.421 and -0.086 ns on route-8's database.
-The worst hold paths there end at ``u_wgt/u_macro``, timed as a falling-edge device. Why a design read from DEF
+There the worst setup path is no longer in the solver's lanes but a RAM read (``u_wgt/u_macro`` to
+``u_regs/weight_word_q[0]_reg``), and the worst hold paths end at ``u_wgt/u_macro``. Why a design read from DEF
 times differently was not traced; one place to look is how the SDC's patterns and exceptions match the flat
 instance names of a DEF-loaded design. Until it is understood, a database made by the ECO's DEF path cannot be
 trusted for timing. The first load read the SDC before the parasitics; reading them first (as the
