@@ -98,21 +98,22 @@ build/route/7_route.odb: build/route/inputs.sha
 
 eco: build/eco/8_eco.odb
 build/eco/inputs.sha: build/route/7_route.odb FORCE
-	$(call stamp,build/route/7_route.odb flow/eco.tcl flow/eco_hold.py flow/eco_route.tcl flow/eco_load.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,clock tree|routing|detailed route|eco))
-# Edit, hold the routed nets as special wiring, route the others, splice their wiring back and load the result
+	$(call stamp,build/route/7_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.py flow/eco_route.tcl flow/eco_load.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,clock tree|routing|detailed route|eco))
+# Edit, hold the routed nets as special wiring, route the others, and give their new wiring to the edited database
 TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 build/eco/8_eco.odb: build/eco/inputs.sha
-	rm -f $@ build/eco/edit.def
-	$(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee build/eco/eco.log
+	rm -f $@ build/eco/edit.def build/eco/edit.odb
+	$(OPENROAD) -no_init -exit flow/eco_extract.tcl 2>&1 | tee build/eco/eco.log
+	$(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee -a build/eco/eco.log
 	if [ -f build/eco/edit.def ]; then \
 	  python3 flow/eco_hold.py hold $(TECH_LEF) build/eco/edit.def build/eco/held.def build/eco/route_list.txt \
 	    $(CELL_LEF) build/route/7_route.def | tee -a build/eco/eco.log && \
 	  python3 flow/eco_hold.py guides build/route/7_route.def build/eco/edit.def build/eco/route_list.txt \
 	    build/eco/edit.guide build/eco/route.guide | tee -a build/eco/eco.log && \
 	  $(OPENROAD) -no_init -exit flow/eco_route.tcl 2>&1 | tee build/eco/eco_route.log && \
-	  python3 flow/eco_hold.py splice build/eco/edit.def build/eco/routed.def build/eco/route_list.txt \
-	    build/eco/spliced.def | tee -a build/eco/eco.log && \
+	  python3 flow/eco_hold.py wires build/eco/routed.def build/eco/route_list.txt build/eco/wires.txt \
+	    | tee -a build/eco/eco.log && \
 	  $(OPENROAD) -no_init -exit flow/eco_load.tcl 2>&1 | tee build/eco/eco_load.log; \
 	fi
 	test -f $@

@@ -2,32 +2,58 @@
 
 source flow/clocked.tcl
 
-keep_corners [list $setup_corner $hold_corner]
+# Every corner: sign-off times hold at each, and run signoff-5 found hold misses at ss_100C_1v60 and tt_025C_1v80
+# that the fast corner did not show (scan_in[1] into a flop's SCD by 0.73 ns at ss_100C_1v60). The functional SDC's
+# case analysis on scan_en leaves the paths into SCD timed, as each flop's checks there hold whatever the enable.
+file mkdir build/eco/reports
+
+# Pass the routed database on unchanged when no repair is asked for
+if {![llength $eco_repairs]} {
+  puts "eco: no repairs set"
+  file copy -force build/route/7_route.odb build/eco/8_eco.odb
+  file delete -force build/eco/edit.def build/eco/edit.odb
+  stage_done eco
+  exit
+}
+
 read_libraries
 read_db build/route/7_route.odb
+set block [ord::get_db_block]
+# parasitics of every corner, extracted by flow/eco_extract.tcl in a session of its own
 set_corner_rc
 foreach {corner rules role} $corners {
-  read_spef -corner $corner build/route/spef/$corner.spef
+  read_spef -corner $corner build/eco/spef_routed/$corner.spef
 }
 set ::clock_tree_built 1
+
 read_constraints $sdc_func
-set block [ord::get_db_block]
-file mkdir build/eco/reports
+
+# Worst hold slack at every corner
+proc report_hold {stage} {
+  global corners
+  foreach {corner rules role} $corners {
+    set worst {}
+    set where {}
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1] {
+      set slack [sta::time_sta_ui [$path slack]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set where [get_full_name [[$path vertex] pin]]
+      }
+    }
+    if {$worst eq ""} {
+      error "eco: no hold path at $corner"
+    }
+    puts "$stage: hold at $corner [format %.3f $worst] at $where"
+  }
+}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 report_slack "eco: before" build/eco/reports/before
-
-# Pass the routed database on unchanged when no repair is asked for
-if {![llength $eco_repairs]} {
-  puts "eco: no repairs set"
-  file copy -force build/route/7_route.odb build/eco/8_eco.odb
-  file delete -force build/eco/edit.def
-  stage_done eco
-  exit
-}
+report_hold "eco: before"
 
 # Note each cell's master and place and each net's pins, to find what the repairs touch
 proc snapshot {block} {
@@ -74,11 +100,13 @@ if {"setup" in $eco_repairs} {
 # Let hold repair use delay cells. The clk_core tree spreads by over 1 ns at ff_n40C_1v95 on routed parasitics,
 # and one clkbuf_2 adds about 0.07 ns there.
 if {"hold" in $eco_repairs} {
-  puts "eco: repairing hold at $hold_corner with $hold_margin ns margin"
+  puts "eco: repairing hold at every corner with $hold_margin ns margin"
   unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $dont_use
 }
+report_slack "eco: repaired" build/eco/reports/repaired
+report_hold "eco: repaired"
 stage_done "eco: repairs"
 
 # Lock the cells that the repairs left alone, so that legalization moves only new and resized ones
@@ -129,9 +157,10 @@ puts "eco: [expr {[dict size $cells_after] - [dict size $cells_before]}] cells a
 
 # The router rips up every routed net in its first three passes, so routing the touched nets on this database
 # would cost a whole detailed route. The stage writes the edited design as DEF instead: flow/eco_hold.py holds
-# every routed net as special wiring, flow/eco_route.tcl routes the others, flow/eco_hold.py splices their wiring
-# back and flow/eco_load.tcl makes the database of the result.
+# every routed net as special wiring, flow/eco_route.tcl routes the others, flow/eco_hold.py writes their wiring
+# out and flow/eco_load.tcl gives it to the edited database, saved here with its hierarchy.
 global_route -end_incremental -allow_congestion
 write_guides build/eco/edit.guide
 write_def build/eco/edit.def
+write_db build/eco/edit.odb
 stage_done "eco: edits written"

@@ -15,7 +15,12 @@ since the router cannot reach that cell's pins through held wiring. After the ro
 
     eco_hold.py splice IN.def ROUTED.def ROUTE_LIST OUT.def
 
-writes IN.def again with the wiring that ROUTED.def gives each net in ROUTE_LIST. And
+writes IN.def again with the wiring that ROUTED.def gives each net in ROUTE_LIST (a DEF of the result, which the
+flow does not read back: a design read from DEF is flat, and its extracted parasitics do not all reach its timing);
+
+    eco_hold.py wires ROUTED.def ROUTE_LIST OUT.txt
+
+writes that wiring as wire-encoder steps, which flow/eco_load.tcl gives the edited database; and
 
     eco_hold.py guides ORIGINAL.def IN.def ROUTE_LIST IN.guide OUT.guide
 
@@ -112,61 +117,94 @@ def pin_count(header):
     return len(re.findall(r"\(\s*\S+\s+\S+\s*\)", pins))
 
 
-def held_statements(statement, widths):
-    """Special wiring statements with the same shapes as one regular routing statement."""
+def expand(statement, defined):
+    """Split one regular routing statement into simple pieces (layer, points, tail), where points are (x, y, ext)
+    with ext None unless the point gives one, and tail is None, ("V", via) at the last point or ("R", dx1, dy1, dx2,
+    dy2) about it. A via inside a statement ends its piece, and the wire goes on from the via's point on the via's
+    other layer, as DEF has it."""
     words = statement.split(None, 1)
     layer, rest = words[0], words[1] if len(words) > 1 else ""
-    if layer not in widths:
-        raise SystemExit(f"eco_hold: no width for layer {layer} in: {statement}")
-    half = widths[layer] // 2
-    out = []
+    token = re.compile(r"\s*(?:\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+([-\d]+))?\s*\)"
+                       r"|RECT\s*\(\s*([-\d]+)\s+([-\d]+)\s+([-\d]+)\s+([-\d]+)\s*\)"
+                       r"|([A-Za-z_][\w]*))")
+    pieces = []
     points = []
     last_x = last_y = None
     pos = 0
-    for m in POINT.finditer(rest):
-        if rest[pos:m.start()].strip():
-            break
-        x = last_x if m.group(1) == "*" else int(m.group(1))
-        y = last_y if m.group(2) == "*" else int(m.group(2))
-        ext = half if m.group(3) is None else int(m.group(3))
-        points.append((x, y, ext))
-        last_x, last_y = x, y
-        pos = m.end()
-    tail = rest[pos:].strip()
-    if not points:
-        raise SystemExit(f"eco_hold: no point in: {statement}")
-    for (x1, y1, e1), (x2, y2, e2) in zip(points, points[1:]):
-        if y1 == y2 and x1 != x2:
-            (xa, ea), (xb, eb) = sorted([(x1, e1), (x2, e2)])
-            out.append(f"{layer} {widths[layer]} ( {xa - ea} {y1} ) ( {xb + eb} {y1} )")
-        elif x1 == x2 and y1 != y2:
-            (ya, ea), (yb, eb) = sorted([(y1, e1), (y2, e2)])
-            out.append(f"{layer} {widths[layer]} ( {x1} {ya - ea} ) ( {x1} {yb + eb} )")
-        elif x1 == x2 and y1 == y2:
-            e = max(e1, e2, half)
-            out.append(f"{layer} {widths[layer]} ( {x1 - e} {y1} ) ( {x1 + e} {y1} )")
-        else:
-            raise SystemExit(f"eco_hold: diagonal segment in: {statement}")
-    x, y, _ = points[-1]
-    if tail.startswith("RECT"):
-        m = re.fullmatch(r"RECT\s*\(\s*([-\d]+)\s+([-\d]+)\s+([-\d]+)\s+([-\d]+)\s*\)", tail)
-        if not m:
-            raise SystemExit(f"eco_hold: unparsed patch in: {statement}")
-        xl, yl, xh, yh = x + int(m.group(1)), y + int(m.group(2)), x + int(m.group(3)), y + int(m.group(4))
-        if xh - xl >= yh - yl:
-            width = yh - yl + (yh - yl) % 2
-            yc = (yl + yh) // 2
-            out.append(f"{layer} {width} ( {xl} {yc} ) ( {xh} {yc} )")
-        else:
-            width = xh - xl + (xh - xl) % 2
-            xc = (xl + xh) // 2
-            out.append(f"{layer} {width} ( {xc} {yl} ) ( {xc} {yh} )")
-    elif tail:
-        if len(tail.split()) != 1 or not re.fullmatch(r"[A-Za-z_][\w]*", tail):
+    end = len(rest.rstrip())
+    while pos < end:
+        m = token.match(rest, pos)
+        if not m or m.end() == pos:
             raise SystemExit(f"eco_hold: unparsed statement: {statement}")
-        out.append(f"{layer} 0 ( {x} {y} ) {tail}")
-    elif len(points) == 1:
-        raise SystemExit(f"eco_hold: a lone point in: {statement}")
+        pos = m.end()
+        if m.group(1) is not None:
+            if "*" in (m.group(1), m.group(2)) and last_x is None:
+                raise SystemExit(f"eco_hold: '*' at the first point of: {statement}")
+            x = last_x if m.group(1) == "*" else int(m.group(1))
+            y = last_y if m.group(2) == "*" else int(m.group(2))
+            points.append((x, y, None if m.group(3) is None else int(m.group(3))))
+            last_x, last_y = x, y
+            continue
+        if not points:
+            raise SystemExit(f"eco_hold: via or patch before any point in: {statement}")
+        if m.group(4) is not None:
+            pieces.append((layer, points, ("R",) + tuple(int(m.group(i)) for i in range(4, 8))))
+            points = [points[-1]]
+            continue
+        via = m.group(8)
+        pieces.append((layer, points, ("V", via)))
+        bottom, top = layers_of_via(via, layer, defined)
+        if layer == bottom:
+            layer = top
+        elif layer == top:
+            layer = bottom
+        else:
+            raise SystemExit(f"eco_hold: via {via} does not touch {layer} in: {statement}")
+        points = [(last_x, last_y, None)]
+    if not points and not pieces:
+        raise SystemExit(f"eco_hold: no point in: {statement}")
+    if len(points) > 1 or not pieces:
+        pieces.append((layer, points, None))
+    return pieces
+
+
+def held_statements(statement, widths, defined=None):
+    """Special wiring statements with the same shapes as one regular routing statement."""
+    out = []
+    for layer, points, tail in expand(statement, defined or {}):
+        if layer not in widths:
+            raise SystemExit(f"eco_hold: no width for layer {layer} in: {statement}")
+        half = widths[layer] // 2
+        points = [(x, y, half if e is None else e) for x, y, e in points]
+        for (x1, y1, e1), (x2, y2, e2) in zip(points, points[1:]):
+            if y1 == y2 and x1 != x2:
+                (xa, ea), (xb, eb) = sorted([(x1, e1), (x2, e2)])
+                out.append(f"{layer} {widths[layer]} ( {xa - ea} {y1} ) ( {xb + eb} {y1} )")
+            elif x1 == x2 and y1 != y2:
+                (ya, ea), (yb, eb) = sorted([(y1, e1), (y2, e2)])
+                out.append(f"{layer} {widths[layer]} ( {x1} {ya - ea} ) ( {x1} {yb + eb} )")
+            elif x1 == x2 and y1 == y2:
+                e = max(e1, e2, half)
+                out.append(f"{layer} {widths[layer]} ( {x1 - e} {y1} ) ( {x1 + e} {y1} )")
+            else:
+                raise SystemExit(f"eco_hold: diagonal segment in: {statement}")
+        x, y, _ = points[-1]
+        if tail is None:
+            if len(points) == 1:
+                raise SystemExit(f"eco_hold: a lone point in: {statement}")
+        elif tail[0] == "R":
+            xl, yl, xh, yh = x + tail[1], y + tail[2], x + tail[3], y + tail[4]
+            if xh - xl >= yh - yl:
+                width = yh - yl + (yh - yl) % 2
+                yc = (yl + yh) // 2
+                out.append(f"{layer} {width} ( {xl} {yc} ) ( {xh} {yc} )")
+            else:
+                width = xh - xl + (xh - xl) % 2
+                xc = (xl + xh) // 2
+                out.append(f"{layer} {width} ( {xc} {yl} ) ( {xc} {yh} )")
+        else:
+            # named on the via's bottom layer, so that a via reads the same whichever way the wire runs through it
+            out.append(f"{layers_of_via(tail[1], layer, defined or {})[0]} 0 ( {x} {y} ) {tail[1]}")
     return out
 
 
@@ -187,7 +225,9 @@ def cell_sizes(cell_lef):
 def components(lines):
     places = {}
     for line in lines:
-        m = re.match(r"\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+        # attributes such as "+ SOURCE TIMING" (cells that repairs added) may come before the placement
+        m = re.match(r"\s*- (\S+) (\S+) (?:\+ (?!PLACED|FIXED)\S+ \S+ )*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)",
+                     line)
         if m:
             places[m.group(1)] = (m.group(2), int(m.group(3)), int(m.group(4)), m.group(5))
     return places
@@ -249,6 +289,7 @@ def covers_changed_cell(wiring, tiles):
 def hold(tech_lef, def_in, def_out, route_list, cell_lef=None, def_original=None):
     widths = layer_widths(tech_lef)
     before, entries, after = sections(def_in)
+    defined = via_layers(before)
     tiles, changed = changed_cells(before, def_original, cell_lef) if cell_lef else ({}, 0)
     held, kept, to_route = [], [], []
     freed = 0
@@ -257,7 +298,7 @@ def hold(tech_lef, def_in, def_out, route_list, cell_lef=None, def_original=None
         name = net_name(entry)
         wiring = []
         for statement in statements:
-            wiring.extend(held_statements(statement, widths))
+            wiring.extend(held_statements(statement, widths, defined))
         if statements and tiles and covers_changed_cell(wiring, tiles):
             statements = []
             entry = [header.rstrip() + " ;"]
@@ -336,6 +377,78 @@ def splice(def_in, def_routed, route_list, def_out):
         print(f"eco_hold: warning: {unrouted} nets that were to be routed have no wiring")
 
 
+def wire_paths(statement):
+    """Encoder steps of one regular routing statement: its layer and a list of ('P', x, y[, ext]), ('V', via) and
+    ('R', dx1, dy1, dx2, dy2), in the order in which the DEF gives them."""
+    words = statement.split(None, 1)
+    layer, rest = words[0], words[1] if len(words) > 1 else ""
+    steps = []
+    last_x = last_y = None
+    pos = 0
+    token = re.compile(r"\s*(?:\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+([-\d]+))?\s*\)"
+                       r"|RECT\s*\(\s*([-\d]+)\s+([-\d]+)\s+([-\d]+)\s+([-\d]+)\s*\)"
+                       r"|([A-Za-z_][\w]*))")
+    while pos < len(rest.rstrip()):
+        m = token.match(rest, pos)
+        if not m or m.end() == pos:
+            raise SystemExit(f"eco_hold: unparsed routing statement: {statement}")
+        if m.group(1) is not None:
+            if "*" in (m.group(1), m.group(2)) and last_x is None:
+                raise SystemExit(f"eco_hold: '*' at the first point of: {statement}")
+            x = last_x if m.group(1) == "*" else int(m.group(1))
+            y = last_y if m.group(2) == "*" else int(m.group(2))
+            steps.append(("P", x, y) if m.group(3) is None else ("P", x, y, int(m.group(3))))
+            last_x, last_y = x, y
+        elif m.group(4) is not None:
+            if last_x is None:
+                raise SystemExit(f"eco_hold: patch before any point in: {statement}")
+            steps.append(("R", int(m.group(4)), int(m.group(5)), int(m.group(6)), int(m.group(7))))
+        else:
+            if last_x is None:
+                raise SystemExit(f"eco_hold: via before any point in: {statement}")
+            steps.append(("V", m.group(8)))
+        pos = m.end()
+    if not steps:
+        raise SystemExit(f"eco_hold: no point in: {statement}")
+    return layer, steps
+
+
+def wires(def_routed, route_list, out_path):
+    """Write the wiring that ROUTED.def gives each net in ROUTE_LIST as encoder steps for flow/eco_load.tcl:
+    'net NAME', then 'path LAYER' and one line a step ('P x y [ext]', 'V via', 'R dx1 dy1 dx2 dy2'), then 'end'."""
+    with open(route_list) as f:
+        names = [line.strip() for line in f if line.strip()]
+    wanted = set(names)
+    _, routed_entries, _ = sections(def_routed)
+    found = 0
+    unwired = []
+    with open(out_path, "w") as out:
+        out.write(f"# Generated by flow/eco_hold.py wires from {def_routed}: wiring of the nets in {route_list}\n")
+        for entry in routed_entries:
+            name = net_name(entry)
+            if name not in wanted:
+                continue
+            found += 1
+            header, statements = split_entry(entry)
+            if "+ SHIELD" in header or "+ NONDEFAULTRULE" in header or "+ VIRTUAL" in header:
+                raise SystemExit(f"eco_hold: net {name} has wiring that the splice does not copy")
+            if not statements:
+                unwired.append(name)
+                continue
+            out.write(f"net {name}\n")
+            for statement in statements:
+                layer, steps = wire_paths(statement)
+                out.write(f"path {layer}\n")
+                for step in steps:
+                    out.write(" ".join(str(v) for v in step) + "\n")
+            out.write("end\n")
+    missing = len(wanted) - found
+    print(f"eco_hold: wiring of {found - len(unwired)} nets written, {len(unwired)} without wiring, "
+          f"{missing} not in {def_routed}")
+    if missing or unwired:
+        print(f"eco_hold: warning: {missing + len(unwired)} of {len(wanted)} nets to route have no wiring")
+
+
 def gcell_grid(lines):
     grid = {}
     for line in lines:
@@ -374,31 +487,17 @@ def wiring_cells(statements, cell, defined):
     """(layer, column, row) of every global-route cell that a net's regular wiring touches."""
     cells = set()
     for statement in statements:
-        words = statement.split(None, 1)
-        layer, rest = words[0], words[1] if len(words) > 1 else ""
-        points = []
-        last_x = last_y = None
-        pos = 0
-        for m in POINT.finditer(rest):
-            if rest[pos:m.start()].strip():
-                break
-            x = last_x if m.group(1) == "*" else int(m.group(1))
-            y = last_y if m.group(2) == "*" else int(m.group(2))
-            points.append((x, y))
-            last_x, last_y = x, y
-            pos = m.end()
-        tail = rest[pos:].strip()
-        for (x1, y1), (x2, y2) in zip(points, points[1:]):
-            c1, r1 = cell(x1, y1)
-            c2, r2 = cell(x2, y2)
-            for c in range(min(c1, c2), max(c1, c2) + 1):
-                for r in range(min(r1, r2), max(r1, r2) + 1):
-                    cells.add((layer, c, r))
-        if points:
-            c, r = cell(*points[-1])
+        for layer, points, tail in expand(statement, defined):
+            for (x1, y1, _), (x2, y2, _) in zip(points, points[1:]):
+                c1, r1 = cell(x1, y1)
+                c2, r2 = cell(x2, y2)
+                for c in range(min(c1, c2), max(c1, c2) + 1):
+                    for r in range(min(r1, r2), max(r1, r2) + 1):
+                        cells.add((layer, c, r))
+            c, r = cell(*points[-1][:2])
             cells.add((layer, c, r))
-            if tail and not tail.startswith("RECT"):
-                for via_layer in layers_of_via(tail.split()[0], layer, defined):
+            if tail is not None and tail[0] == "V":
+                for via_layer in layers_of_via(tail[1], layer, defined):
                     cells.add((via_layer, c, r))
     return cells
 
@@ -439,7 +538,7 @@ def guides(def_original, def_in, route_list, guide_in, guide_out):
 
     places = {}
     for line in before:
-        m = re.match(r"\s*- (\S+) \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+        m = re.match(r"\s*- (\S+) \S+ (?:\+ (?!PLACED|FIXED)\S+ \S+ )*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
         if m:
             places[m.group(1)] = (int(m.group(2)), int(m.group(3)))
     pins = {}
@@ -508,6 +607,8 @@ def main(argv):
         hold(*argv[2:])
     elif len(argv) == 6 and argv[1] == "splice":
         splice(*argv[2:])
+    elif len(argv) == 5 and argv[1] == "wires":
+        wires(*argv[2:])
     elif len(argv) == 7 and argv[1] == "guides":
         guides(*argv[2:])
     else:

@@ -4,7 +4,8 @@
 hold must turn net a's regular wiring into special wiring of the same metal (extensions made explicit, the patch
 as a segment of its size, vias kept), leave b and c as regular nets, take the wiring off d (its met1 crosses the
 new diode) and list b and d to route (c has one pin); guides must cover b's old wiring and reach its new diode,
-and reach d's pins from its old wiring; splice must put the routed b back and leave a alone.
+and reach d's pins from its old wiring; splice must put the routed b back and leave a alone; wires must give b's new
+wiring as encoder steps, with the '*' of a point read as the point before.
 With --bad, net a's first met2 point loses its extension of 0, so the held metal differs and the check must fail.
 Prints PASS or FAIL and exits with 1 on FAIL or when a step cannot run. Writes under build/ecohold only.
 """
@@ -27,6 +28,19 @@ HELD_A = """    - a ( u1 Y ) ( u2 A ) + USE SIGNAL
       NEW li1 0 ( 2000 4000 ) L1M1_PR_MR
       NEW met2 140 ( 21000 8800 ) ( 21000 9000 )
       ;"""
+
+WIRES_B = """net b
+path met1
+P 2000 17000
+P 22500 17000
+path li1
+P 2000 17000
+V L1M1_PR_MR
+path li1
+P 22500 17000
+V L1M1_PR_MR
+end
+"""
 
 GUIDE_D_HAS = ["13800 13800 20700 20700 met1", "0 0 6900 6900 met1", "20700 0 27600 6900 met2"]
 
@@ -74,6 +88,8 @@ def main():
     run(["hold", TECH_LEF, edit, held, listed, CELL_LEF, os.path.join(CASE, "original.def")])
     run(["guides", os.path.join(CASE, "original.def"), edit, listed, os.path.join(CASE, "edit.guide"), guide])
     run(["splice", edit, os.path.join(CASE, "routed.def"), listed, spliced])
+    wires = os.path.join(out, "wires.txt")
+    run(["wires", os.path.join(CASE, "routed.def"), listed, wires])
 
     misses = []
     with open(held) as f:
@@ -101,12 +117,17 @@ def main():
         if expected not in spliced_text:
             misses.append(f"spliced DEF lacks: {expected}")
 
+    with open(wires) as f:
+        wires_text = f.read()
+    if wires_text.split("\n", 1)[1] != WIRES_B:
+        misses.append("b's encoder steps differ")
+
     for miss in misses:
         print(f"ecohold: {miss}")
     if misses:
         print(f"FAIL: {len(misses)} expectations missed" + (" (broken input)" if bad else ""))
         sys.exit(1)
-    print("PASS: held metal, route list, guides and splice as expected")
+    print("PASS: held metal, route list, guides, splice and encoder steps as expected")
 
 
 if __name__ == "__main__":

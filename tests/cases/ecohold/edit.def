@@ -13,7 +13,7 @@ COMPONENTS 4 ;
     - u1 sky130_fd_sc_hd__inv_1 + PLACED ( 1380 2720 ) N ;
     - u2 sky130_fd_sc_hd__inv_1 + PLACED ( 20700 2720 ) N ;
     - u3 sky130_fd_sc_hd__inv_1 + PLACED ( 1380 16320 ) N ;
-    - ANTENNA_1 sky130_fd_sc_hd__diode_2 + PLACED ( 22080 16320 ) N ;
+    - ANTENNA_1 sky130_fd_sc_hd__diode_2 + SOURCE TIMING + PLACED ( 22080 16320 ) N ;
 END COMPONENTS
 BLOCKAGES 1 ;
     - PLACEMENT + SOFT + PARTIAL 50.000000 RECT ( 0 0 ) ( 6900 6900 ) ;
