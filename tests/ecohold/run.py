@@ -2,7 +2,7 @@
 """Check flow/eco_hold.py on the small DEF of tests/cases/ecohold.
 
 hold must turn net a's regular wiring into special wiring of the same metal (extensions made explicit, the patch
-as a segment of its size, vias kept), leave b and c as regular nets, take the wiring off d (its met1 crosses the
+as a segment of its size, vias kept) and net e's too, whose statement goes on through its vias, leave b and c as regular nets, take the wiring off d (its met1 crosses the
 new diode) and list b and d to route (c has one pin); guides must cover b's old wiring and reach its new diode,
 and reach d's pins from its old wiring; splice must put the routed b back and leave a alone; wires must give b's new
 wiring as encoder steps, with the '*' of a point read as the point before.
@@ -27,6 +27,14 @@ HELD_A = """    - a ( u1 Y ) ( u2 A ) + USE SIGNAL
       NEW met1 0 ( 21000 4000 ) M1M2_PR
       NEW li1 0 ( 2000 4000 ) L1M1_PR_MR
       NEW met2 140 ( 21000 8800 ) ( 21000 9000 )
+      ;"""
+
+HELD_E = """    - e + USE SIGNAL
+      + ROUTED li1 0 ( 5000 8000 ) L1M1_PR_MR
+      NEW met1 140 ( 4930 8000 ) ( 9070 8000 )
+      NEW met1 0 ( 9000 8000 ) M1M2_PR
+      NEW met2 140 ( 9000 7930 ) ( 9000 12070 )
+      NEW met2 0 ( 9000 12000 ) M2M3_PR
       ;"""
 
 WIRES_B = """net b
@@ -96,7 +104,9 @@ def main():
         held_text = f.read()
     if HELD_A not in held_text:
         misses.append("net a is not held with the same metal")
-    for expected in ("SPECIALNETS 2 ;", "NETS 3 ;", "    - d ( u1 A ) ( u2 Y ) + USE SIGNAL ;", "    - b ( u3 Y ) ( ANTENNA_1 DIODE ) + USE SIGNAL ;",
+    if HELD_E not in held_text:
+        misses.append("net e is not held with the same metal")
+    for expected in ("SPECIALNETS 3 ;", "NETS 3 ;", "    - d ( u1 A ) ( u2 Y ) + USE SIGNAL ;", "    - b ( u3 Y ) ( ANTENNA_1 DIODE ) + USE SIGNAL ;",
                      "    - PLACEMENT + PARTIAL 50.000000 RECT"):
         if expected not in held_text:
             misses.append(f"held DEF lacks: {expected}")
@@ -112,7 +122,7 @@ def main():
         misses.append("d's guides do not cover its old wiring and pins")
     with open(spliced) as f:
         spliced_text = f.read()
-    for expected in ("      + ROUTED met1 ( 2000 17000 ) ( 22500 * )", "NETS 4 ;",
+    for expected in ("      + ROUTED met1 ( 2000 17000 ) ( 22500 * )", "NETS 5 ;",
                      "      NEW met2 ( 21000 9000 ) RECT ( -70 -200 70 0 ) ;"):
         if expected not in spliced_text:
             misses.append(f"spliced DEF lacks: {expected}")

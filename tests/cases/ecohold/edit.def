@@ -22,7 +22,7 @@ SPECIALNETS 1 ;
     - VGND ( * VGND ) + USE GROUND
       + ROUTED met1 480 + SHAPE FOLLOWPIN ( 0 2720 ) ( 27600 2720 ) ;
 END SPECIALNETS
-NETS 4 ;
+NETS 5 ;
     - a ( u1 Y ) ( u2 A ) + USE SIGNAL
       + ROUTED met1 ( 2000 4000 ) ( 21000 * )
       NEW met2 ( 21000 4000 0 ) ( * 9000 )
@@ -33,5 +33,7 @@ NETS 4 ;
     - c ( u3 A ) + USE SIGNAL ;
     - d ( u1 A ) ( u2 Y ) + USE SIGNAL
       + ROUTED met1 ( 15000 17500 ) ( 25000 * ) ;
+    - e + USE SIGNAL
+      + ROUTED li1 ( 5000 8000 ) L1M1_PR_MR ( 9000 * ) M1M2_PR ( * 12000 ) M2M3_PR ;
 END NETS
 END DESIGN
