@@ -9,6 +9,7 @@ foreach master $sram_masters {
   read_lef build/views/$master.lef
 }
 read_def build/eco/held.def
+file mkdir build/eco/reports
 set block [ord::get_db_block]
 set to_route 0
 foreach net [$block getNets] {
