@@ -98,8 +98,9 @@ build/route/7_route.odb: build/route/inputs.sha
 
 eco: build/eco/8_eco.odb
 build/eco/inputs.sha: build/route/7_route.odb FORCE
-	$(call stamp,build/route/7_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.py flow/eco_route.tcl flow/eco_load.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,clock tree|routing|detailed route|eco))
-# Edit, hold the routed nets as special wiring, route the others, and give their new wiring to the edited database
+	$(call stamp,build/route/7_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.py flow/eco_route.tcl flow/eco_load.tcl flow/eco_clean.tcl flow/eco_clean.sh flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,clock tree|routing|detailed route|eco))
+# Edit, hold the routed nets as special wiring, route the others, give their new wiring to the edited database, and
+# let the router clear the markers over the whole database
 TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 build/eco/8_eco.odb: build/eco/inputs.sha
@@ -114,7 +115,8 @@ build/eco/8_eco.odb: build/eco/inputs.sha
 	  $(OPENROAD) -no_init -exit flow/eco_route.tcl 2>&1 | tee build/eco/eco_route.log && \
 	  python3 flow/eco_hold.py wires build/eco/routed.def build/eco/route_list.txt build/eco/wires.txt \
 	    | tee -a build/eco/eco.log && \
-	  $(OPENROAD) -no_init -exit flow/eco_load.tcl 2>&1 | tee build/eco/eco_load.log; \
+	  $(OPENROAD) -no_init -exit flow/eco_load.tcl 2>&1 | tee build/eco/eco_load.log && \
+	  flow/eco_clean.sh $(OPENROAD); \
 	fi
 	test -f $@
 

@@ -166,12 +166,16 @@ set fill_masters {
 }
 
 # eco
-# None by default: the ECO's route of the nets that it changes does not yet converge (run record Route 8: 4,725
-# nets after antenna, slew, setup and hold repairs on route-8's routes still met 9,220 markers after six passes,
-# most of them where their new pin access runs into held met1), so the routed database passes through unchanged.
-# Name any of antenna, design, setup and hold to run it.
-set eco_repairs {}
-# Last pass of the ECO's route of the touched nets (the held wiring stays as it is)
-set eco_route_end_iteration 8
+# Antenna diodes on the detailed routes, then slew, setup and hold. On route-8's routes (run record ECO 3) they took
+# the antenna nets from 1,870 to 278 and hold to +0.100 ns or more at every corner; the held route and the router
+# passes after it leave more markers than route-8 had, and the rerouted nets' detours cost setup (-1.421 to
+# -2.765 ns at the worst endpoint, TNS -110.7 to -27.7 ns). An empty list passes the routed database through.
+set eco_repairs {antenna design setup hold}
+# Last pass of the ECO's route of the touched nets (the held wiring stays as it is); run eco-2 stopped after pass 8
+# at 7,095 markers, and passes 9 to 12 took run eco-3 from 7,993 to 4,248
+set eco_route_end_iteration 12
+# Router passes over the whole database after the held route, each as offset, DRC cost and fixed-shape cost; they
+# rip up only the nets at markers (flow/eco_clean.tcl)
+set eco_clean_passes {0 8 16 -1 8 16 -2 8 16 -3 8 16 -4 8 16 -5 8 16 -6 8 16 0 16 24 -1 16 24 -2 16 24 -3 16 24}
 # last pass of the route after an antenna repair on the detailed routes
 set antenna_route_end_iteration 2

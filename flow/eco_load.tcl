@@ -1,4 +1,4 @@
-# Routed ECO, last step: the edited database (build/eco/edit.odb, which keeps the design's hierarchy) with the
+# Routed ECO, fourth step: the edited database (build/eco/edit.odb, which keeps the design's hierarchy) with the
 # wiring that the ECO's route gave the nets in build/eco/route_list.txt. The wiring is copied step by step from
 # build/eco/wires.txt (flow/eco_hold.py wires) with the wire encoder, in the order in which the DEF gives it, which
 # makes the same wires as reading that DEF. A design read from DEF instead is flat, and the SPEF that extraction
@@ -120,15 +120,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_load: $unrouted nets with two or more pins and no wiring"
-puts "eco_load: [check_antennas -report_file build/eco/reports/antenna.txt] antenna nets"
-write_db build/eco/8_eco.odb
-stage_done "eco_load: saved"
-
-# time with extracted parasitics, read before the SDC, which picks each port's reference register from the
-# propagated arrivals as it reads (flow/clocked.tcl)
-set_corner_rc
-extract_corners build/eco/spef
-set ::clock_tree_built 1
-read_constraints $sdc_func
-report_slack eco build/eco/reports
-stage_done eco
+puts "eco_load: [check_antennas -report_file build/eco/reports/antenna_loaded.txt] antenna nets"
+write_db build/eco/loaded.odb
+stage_done eco_load
