@@ -266,37 +266,61 @@ ECO
    The router rips up and reroutes every routed net in its first three passes, so any change on the detailed
    routes followed by ``detailed_route`` costs a whole detailed route: an antenna repair on route-4's routes that
    left 146,195 of 149,433 nets wired met the same markers in the first pass as a route from nothing (28,235 at
-   30%). The ECO stage therefore routes only what it changed, in four steps that ``make eco`` runs:
+   30%). The ECO stage therefore routes only what it changed, in five steps that ``make eco`` runs:
 
-   1. ``flow/eco.tcl`` reads the routed database with the SPEF of each corner and repairs what ``eco_repairs``
-      names: ``antenna`` puts diodes on the nets that break an antenna rule on the detailed routes
-      (``repair_antennas`` with ``-allow_congestion``, in a session without global routes, so that it reads the
-      detailed wiring, keeps every other cell in place and takes the wiring off the nets that it changes);
+   1. ``flow/eco_extract.tcl`` extracts every corner of the routed database in a session of its own (extraction
+      orders each net's wiring anew in its session's database, so it stays out of the session that edits), and
+      ``flow/eco.tcl`` reads the routed database with that SPEF and repairs what ``eco_repairs`` names,
+      with all three corners loaded, since sign-off times hold at each (run signoff-5 found hold misses at
+      ss_100C_1v60 and tt_025C_1v80 that ff_n40C_1v95 did not show, among them ``scan_in[1]`` into a flop's SCD by
+      0.73 ns). ``antenna`` puts diodes on the nets that break an antenna rule on the detailed
+      routes (``repair_antennas`` with ``-allow_congestion``, in a session without global routes, so that it reads
+      the detailed wiring, keeps every other cell in place and takes the wiring off the nets that it changes);
       ``design`` repairs slew, capacitance and fanout, ``setup`` and ``hold`` the timing. Unchanged cells are
       locked during legalization. Every net whose pins changed or moved loses its wiring, the incremental global
-      route gives it guides, and the stage writes ``build/eco/edit.def`` and ``build/eco/edit.guide``. With no
-      repair named, the routed database passes through unchanged.
+      route gives it guides, and the stage writes ``build/eco/edit.def``, ``build/eco/edit.guide`` and the edited
+      database ``build/eco/edit.odb``. With no repair named, the routed database passes through unchanged.
    2. ``flow/eco_hold.py hold`` writes ``build/eco/held.def``, in which every routed net is a special net whose
       wiring has the same metal (each point's wire extension made explicit, each patch a segment of its size),
-      and lists the nets to route. ``flow/eco_hold.py guides`` guides each of them over the global-route cells of
-      its old wiring in ``build/route/7_route.def``, whose tracks the held wiring leaves free, and from there to
-      any pin outside them; a new net keeps the incremental global route's guides. With those guides alone,
-      3,238 nets rerouted after an antenna repair on route-4's routes met 41,102 markers after four passes, as
-      they ran through cells that the held wiring fills.
+      and lists the nets to route: those that lost their wiring, and those whose li1 or met1 lies on a cell that
+      the ECO added, resized or moved, since the router cannot reach that cell's pins through held wiring.
+      ``flow/eco_hold.py guides`` guides each of them over the global-route cells of its old wiring in
+      ``build/route/7_route.def``, whose tracks the held wiring leaves free, and from there to any pin outside
+      them; a new net keeps the incremental global route's guides. With those guides alone, 3,238 nets rerouted
+      after an antenna repair on route-4's routes met 41,102 markers after four passes, as they ran through
+      cells that the held wiring fills.
    3. ``flow/eco_route.tcl`` reads the held DEF and the guides in a session of its own and routes the listed nets
       in up to ``eco_route_end_iteration`` + 1 passes; the router keeps the special wiring as it is.
-   4. ``flow/eco_hold.py splice`` puts their wiring back into the edited DEF, and ``flow/eco_load.tcl`` reads it
-      into a new database (with the supply connections of the power-grid stage, which DEF does not carry), counts
-      unrouted nets and antenna nets, writes ``8_eco.odb``, extracts each corner and reports setup and hold.
+   4. ``flow/eco_hold.py wires`` writes the new wiring of the listed nets as wire-encoder steps, and
+      ``flow/eco_load.tcl`` gives it to the edited database: it takes the old wiring off every listed net and
+      builds the new one with ``dbWireEncoder`` in the order in which the DEF gives it, which makes the same wires
+      as reading that DEF (290 nets of route-8 rebuilt so and written out again gave the same DEF text). It then
+      counts unrouted nets and antenna nets and writes ``build/eco/loaded.odb``.
+   5. ``flow/eco_clean.tcl`` (run by ``flow/eco_clean.sh``) lets the router clear what the held route left, over
+      the whole database with every net regular again: one pass in the router's incremental mode rips up nothing
+      that is routed and finds the markers, and the passes of ``eco_clean_passes`` (``drt::step_dr`` after
+      ``detailed_route -single_step_dr``) rip up and reroute only the nets at markers, held ones among them. A pin
+      that the router finds without access point (DRT-1231) stops the command; the script then takes the wiring
+      off that pin's net and runs the step again, for up to four pins. The step counts antenna nets, writes
+      ``8_eco.odb``, extracts each corner and reports setup and hold.
 
    ``make eco-hold-test`` checks the DEF tool on a small case (``tests/ecohold/run.py``).
 
-   ``eco_repairs`` is empty from commit 6c59d6f, so the stage passes the routed database through. On route-8's
-   routes (run eco-1) the held route of 4,725 nets left 7,095 router markers after nine passes, most of them
-   where a rerouted net's new pin access meets held met1, and its extracted timing moved some 2 ns from setup to
-   hold. Loading route-8's own DEF the same way, with no edit, moves it as much, so the DEF round trip of
-   ``flow/eco_load.tcl`` changes how the design times; the cause is not traced (run record Route 8). ``flow/eco_hold.py hold`` now also frees held nets whose li1
-   or met1 lies on a cell that the ECO added, resized or moved; that has not been run on route-8's routes.
+   The edited database keeps the design's hierarchy. Up to commit 0b6e92c the stage read the spliced DEF into a
+   new database instead, which is flat: its net and instance names hold the hierarchy's ``/``, and the SPEF that
+   extraction writes for it names them so that the timing graph does not find them. With route-8's DEF read so
+   and its SPEF read back, ``report_parasitic_annotation`` found 163,355 drivers without parasitics; on route-8's
+   database with its own SPEF it found 14,062, all of them outputs that drive nothing (``Q_N``, the tree's dummy
+   loads). The design was thus timed almost without wires, which was the 2 ns move from setup to hold that run
+   eco-2 showed and that loading route-8's own DEF showed too (run record Route 8).
+
+   ``eco_repairs`` names antenna, design, setup and hold from commit 41d3cf0; with an empty list the stage passes
+   the routed database through. Runs eco-3 to eco-5 took it over route-8's routes (run record ECO 3): the repairs
+   reach what they aim at on route-8's parasitics (antenna nets 1,870 to 278 after the reroute; setup -1.421 to
+   -0.397 ns; hold +0.100 ns or more at every corner), but the held route leaves 3,487 to 4,248 router markers,
+   most where a rerouted net's new pin access meets held met1, and the rerouted nets' detours read setup -2.765
+   to -2.982 ns after the load. On eco-3's load the router's passes of step 5 found 2,093 markers and took them to
+   790 in eleven passes (run record ECO 3).
 
 Final
    Decap cells (``decap_3`` to ``decap_12``) fill every gap that takes one, and ``fill_1`` and ``fill_2`` the rest.

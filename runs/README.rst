@@ -327,7 +327,7 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 493 router markers, 1,870 antenna nets
      - n/a
      - route-8.rst
-   * - eco-1
+   * - eco-2
      - a590242 (ECO stage with antenna, design, setup and hold), routes of route-8
      - ECO that holds the routed nets and routes the 4,725 it changed; not taken further
      - +1.690 (extracted after the ECO; see record)
@@ -347,3 +347,43 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 495 router markers, 77 deck markers, 23 LVS shorts and 88 RAM-edge faults, 1,870 antenna nets
      - 1,548,694 cells and 1,710,292 macros
      - signoff-5.rst
+   * - eco-3
+     - 248eba3 to ce771e2 (``eco_repairs`` antenna, design, setup and hold), routes of route-8
+     - ECO with the held route and the hierarchical load; held nets over changed cells freed; not taken further
+     - -2.765 (extracted after the load; -0.397 after the repairs, before the reroute)
+     - -27.7
+     - +0.076 (ff_n40C_1v95 after the load; +0.100 or more at every corner after the repairs)
+     - n/a
+     - 4,248 router markers, 278 antenna nets
+     - n/a
+     - eco-3.rst
+   * - eco-4
+     - as eco-3, no held net freed
+     - held route of the same edit; stopped in its last pass
+     - not loaded
+     - n/a
+     - not loaded
+     - n/a
+     - 5,198 router markers after pass 11
+     - n/a
+     - eco-3.rst
+   * - eco-5
+     - as eco-3, ``eco_repairs`` design, setup and hold
+     - ECO of the timing repairs alone; not taken further
+     - -2.982 (extracted after the load; -0.367 after the repairs)
+     - -21.8
+     - +0.060 (ff_n40C_1v95 after the load)
+     - n/a
+     - 3,487 router markers, 1,892 antenna nets
+     - n/a
+     - eco-3.rst
+   * - signoff-6
+     - 41d3cf0 (final, GDS, hand-off, sign-off without the DRC deck); run eco-3's ECO of route-8's routes
+     - sign-off of every layout check but DRC on the ECO's layout
+     - -2.765 (sign-off, ss_100C_1v60)
+     - -27.8
+     - +0.076 (ff_n40C_1v95; met at every corner)
+     - n/a
+     - 729 router markers, 109 LVS shorts and 10 RAM-edge faults, 278 antenna nets; DRC deck not run
+     - 1,576,775 cells and 1,710,292 macros
+     - signoff-6.rst

@@ -74,8 +74,10 @@ moving any other cell and took the wiring off the 3,238 nets it changed; 146,195
 The router then met 28,235 markers at 30% of its first pass, where a route from nothing meets 28,033, and took
 the same time. In route-4's own antenna round the same happened (222,522 markers after the first pass).
 
-ECO that holds the other nets: run eco-1 and its studies
+ECO that holds the other nets: run eco-2 and its studies
 --------------------------------------------------------
+
+Run eco-2 was named eco-1 in the records up to commit 0b6e92c, which gave that name to two runs.
 
 Commit a590242 makes the ECO stage write its edits as DEF and route only the nets it changed: ``flow/eco_hold.py``
 holds every other routed net as special wiring with the same metal, which the router keeps, and
@@ -105,7 +107,7 @@ the antenna repair above (3,238 nets to route), the guides decide how much the r
 Freeing also every held net whose li1 or met1 lies on a new diode (13,304 nets to route) gave 88,629 and 43,502
 markers after the first two passes, and was stopped. These runs used scratch scripts that are not committed.
 
-Run eco-1 ran the ECO stage of commit a590242 (``eco_repairs`` antenna, design, setup and hold; old-wiring guides;
+Run eco-2 ran the ECO stage of commit a590242 (``eco_repairs`` antenna, design, setup and hold; old-wiring guides;
 no freeing over new cells) on route-8's routes with ``make -o build/route/6_grt.odb -o build/route/7_route.odb eco
 THREADS=8``. The edits took 343 s: 9,317 diodes on the 1,870 antenna nets; ``repair_design`` resized 266 cells and
 inserted 61 buffers; ``repair_timing -setup`` took clk_core from -1.246 to -0.397 ns (10 endpoints left) by resizing
@@ -126,7 +128,7 @@ ran its nine passes (``eco_route_end_iteration`` 8) in 1,912 s and left 7,095 ma
      - 6
      - 7
      - 8
-   * - eco-1 markers
+   * - eco-2 markers
      - 67,270
      - 35,239
      - 33,974
@@ -155,3 +157,23 @@ instance names of a DEF-loaded design. Until it is understood, a database made b
 trusted for timing. The first load read the SDC before the parasitics; reading them first (as the
 other stages do, commit after 6c59d6f) gave the same figures. So the ECO does not converge as it stands, and commit
 6c59d6f leaves ``eco_repairs`` empty: the routed database of route-8 passes through to the final stage unchanged.
+
+Traced later (commit 248eba3): a database read from DEF is flat, and the SPEF that extraction writes for it names
+its nets and pins so that its timing graph does not find them. With route-8's DEF read so and its SPEF read back,
+``report_parasitic_annotation`` counted 163,355 drivers without parasitics; on route-8's database with its own
+SPEF it counted 14,062, every one an output that drives nothing (``Q_N``, the tree's dummy loads). The DEF-loaded
+design was thus timed almost without wires. The ECO stage now keeps the hierarchical database and copies the
+routed wiring into it (run record ECO 3).
+
+Why solver nets run over ``u_wgt``
+----------------------------------
+
+Read from route-8's reports after the run. The repaired global route (``congestion_repaired.rpt`` of route-6's
+global routes) has 389 of its 3,476 congestion entries wholly inside ``u_wgt``'s outline, every one with a
+capacity of 0, from 11 solver nets, 376 of them in the macro's east part (the last 180 um). In the detailed routes
+five nets have wiring inside the outline, among them ``u_solver/net1703``, ``net2035`` and ``net574``: each joins a
+``wire`` buffer of the slew repair at y 1,030 to 1,045 um with gates at y 220 to 300 um, east of the macro, and
+runs north-south over its east part. The run-time LEF leaves no free track there (met1 and met2 are obstructions,
+met3 and met4 filled but for the supply pins), so the global router sends them through cells of no capacity
+because the solver's own cells beside the macro are full, and the detailed router leaves them shorted against the
+macro and its rings. The cause is the solver's congestion, not the macro's view. Not changed.
