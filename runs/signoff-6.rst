@@ -102,3 +102,7 @@ Own checks on this run's final database, in the same build folder:
 - ``flow/clock_report.tcl build/final/beamdemod.odb``: FAIL on clk_core alone: 6.739 to 9.630 ns with 2.891 ns
   skew at ss_100C_1v60, 3.643 to 5.185 ns with 1.542 ns at tt_025C_1v80, 0.827 ns skew at ff_n40C_1v95; clk_smp
   (2.357 ns, 0.325 ns), clk_dec (2.940 ns, 0.321 ns) and clk_ctl pass at every corner.
+
+A second run of the same build folder with ``--only drc --out build/signoff/so6drc -j 8`` was started after this
+run, at 01:42; it had not ended when this record was written (46 minutes in), so the DRC deck has no figure on
+this layout yet.
