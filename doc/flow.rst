@@ -475,7 +475,11 @@ The flops are swapped for scan flops at the floorplan, so that the core is sized
 The placement stage stitches them into eight chains right after global placement (``flow/scan_stitch.tcl``), so that
 ``repair_design`` buffers the links along with the rest of the design. ``scan_en``, which drives every scan flop, gets
 its buffer tree by location first (see Placement). ``repair_design`` runs with the case analysis on ``test_mode`` and
-``scan_en`` lifted, because it skips a constant net. The SRAMs are not on the chains.
+``scan_en`` lifted in every stage that calls it (placement, clock tree, global route, route and ECO), because it
+skips a constant net. Up to commit a44893f the last three left the case analysis on, and run signoff-6 found the
+131 SCE pins of one ``scan_en`` leaf (a ``buf_4`` over 280 by 480 um) at 4.1 ns against 1.5 ns at ss_100C_1v60;
+with the test ports freed, the ECO's ``repair_design`` on route-8's routes made that leaf a ``buf_12`` (run
+eco-6). The SRAMs are not on the chains.
 
 .. list-table::
    :header-rows: 1

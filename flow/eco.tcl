@@ -89,9 +89,15 @@ if {"antenna" in $eco_repairs} {
 # repair on the extracted parasitics; the incremental global route starts from every existing wire as usage, so
 # that the nets that the repairs change get guides around the detailed routes
 global_route -start_incremental -allow_congestion
+# Free the test ports for it, because repair_design leaves nets under case analysis alone: run signoff-6 found 131
+# SCE pins of one scan_en leaf at 4.1 ns against 1.5 ns at ss_100C_1v60.
 if {"design" in $eco_repairs} {
+  puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
   puts "eco: repairing slew, capacitance and fanout"
+  unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 if {"setup" in $eco_repairs} {
   puts "eco: repairing setup at $setup_corner"

@@ -23,9 +23,12 @@ stage_done "grt: global route"
 
 # Repair what the routes lengthened, then route again from scratch. Detours around the solver put up to 0.5 pF
 # on single gates and read -5.4 ns against -0.05 ns with placement estimates. An incremental reroute of the
-# repaired nets had not ended after 12 minutes, where a whole route takes under 3.
+# repaired nets had not ended after 12 minutes, where a whole route takes under 3. The test ports are freed for
+# repair_design, which leaves nets under case analysis alone.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_master -left 1 -right 1

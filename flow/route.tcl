@@ -14,10 +14,13 @@ foreach {layer adjustment} $route_layer_adjustment {
 
 # Repair again on the final global routes and reroute only the nets that change. The whole reroute at the end of
 # the global-route stage lengthens some nets that its repair had left alone, and in run route-4 it left 0.52 pF on
-# one nand2_2 and clk_core at -4.38 ns. This round touched 651 nets and took about 2.5 minutes there.
+# one nand2_2 and clk_core at -4.38 ns. This round touched 651 nets and took about 2.5 minutes there. The test
+# ports are freed for repair_design, as in the global-route stage.
 estimate_parasitics -global_routing
 global_route -start_incremental
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -378,12 +378,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - n/a
      - eco-3.rst
    * - signoff-6
-     - 41d3cf0 (final, GDS, hand-off, sign-off without the DRC deck); run eco-3's ECO of route-8's routes
-     - sign-off of every layout check but DRC on the ECO's layout
+     - 41d3cf0 (final, GDS, hand-off, sign-off); run eco-3's ECO of route-8's routes
+     - sign-off of every layout check on the ECO's layout, the DRC deck in a run of its own
      - -2.765 (sign-off, ss_100C_1v60)
      - -27.8
      - +0.076 (ff_n40C_1v95; met at every corner)
      - n/a
-     - 729 router markers, 109 LVS shorts and 10 RAM-edge faults, 278 antenna nets; DRC deck not run
+     - 113 DRC markers (deck run on its own), 729 router markers, 109 LVS shorts and 10 RAM-edge faults, 278
+       antenna nets
      - 1,576,775 cells and 1,710,292 macros
      - signoff-6.rst

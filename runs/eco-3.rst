@@ -131,6 +131,34 @@ On the cleaned database: 278 antenna nets (the passes changed none), clk_core se
 (TNS -27.8), hold +0.076 ns at ff_n40C_1v95 (ss_100C_1v60 and ff_n40C_1v95 extracted; the tail of
 ``flow/eco_clean.tcl`` run on the study's database). Run signoff-6 takes it through the final stage and sign-off.
 
+Routing the edit in the routed database
+---------------------------------------
+
+A later study (run eco-6, commit a44893f's scripts) tried to do without the held route: eco-3's edited database
+(``edit.odb``, whose unchanged nets keep their wiring) went straight into the router passes of step 5, with the
+pin ``u_scheduler/since_seen[8]_reg/RESET_B`` freed beforehand, on 5 threads each. Two variants ran side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Nets without wiring
+     - Guides
+     - Markers after the incremental pass
+   * - a
+     - 15,214 (the held route's list and the freed pin's net)
+     - the held route's, from the old wiring (``route.guide``)
+     - 146,087 (1,578 s)
+   * - b
+     - 4,731 (the edit's own and the freed pin's net)
+     - the incremental global route's, kept in the database
+     - 150,876 (1,760 s)
+
+In rip-up mode 3 the router lays the unwired nets without ripping up anything, so they cross routed metal
+wherever the area is full. The first pass that rips up nets at markers ran at about 10% in 4 minutes, some 40
+minutes a pass, and both runs were stopped there. With the held route the same edit left 4,248 markers after 13
+passes in 4,602 s and 2,093 at the incremental pass over the whole database, so the held route stays.
+
 Result
 ------
 

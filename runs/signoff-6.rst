@@ -1,5 +1,5 @@
-Sign-off 6: route-8's detailed routes after the ECO stage, sign-off without the DRC deck
-==========================================================================================
+Sign-off 6: route-8's detailed routes after the ECO stage
+==========================================================
 
 This run takes run eco-3's ECO of route-8's detailed routes (antenna diodes, slew, setup and hold repairs at every
 corner, the held route of 15,210 nets and eleven router passes over the whole database; run record ECO 3) through
@@ -103,6 +103,47 @@ Own checks on this run's final database, in the same build folder:
   skew at ss_100C_1v60, 3.643 to 5.185 ns with 1.542 ns at tt_025C_1v80, 0.827 ns skew at ff_n40C_1v95; clk_smp
   (2.357 ns, 0.325 ns), clk_dec (2.940 ns, 0.321 ns) and clk_ctl pass at every corner.
 
-A second run of the same build folder with ``--only drc --out build/signoff/so6drc -j 8`` was started after this
-run, at 01:42; it had not ended when this record was written (46 minutes in), so the DRC deck has no figure on
-this layout yet.
+DRC deck
+--------
+
+A second run of the same build folder with ``--only drc`` was started after this run; the session ended 46
+minutes into it, which stopped it. A third ran to the end in the next session (``signoff run signoff/beamdemod.toml
+--only drc -j 4 --out build/signoff/so6drc``, 3,525 s) and ended ``SIGNOFF PARTIAL`` with drc open, 3 of 9 items
+passed. The kit's deck finds 113 markers over 6 rules on the GDS of this layout, against 77 on route-8's layout
+without the ECO (run signoff-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - signoff-5
+     - signoff-6
+   * - m1.2 (met1 spacing)
+     - 50
+     - 65
+   * - m2.2 (met2 spacing)
+     - 15
+     - 39
+   * - m3.2 (met3 spacing)
+     - 0
+     - 3
+   * - ct.2 (mcon spacing)
+     - 1
+     - 3
+   * - m2.7 (met2 hole area)
+     - 0
+     - 2
+   * - m1.7 (met1 hole area)
+     - 5
+     - 1
+   * - m1.1 (met1 width)
+     - 4
+     - 0
+   * - m4.2 (met4 spacing)
+     - 2
+     - 0
+
+Read from the deck's report (``drc/main.lyrdb``, 114 items, of which sign-off counts 113), 107 markers lie in the
+solver's placement region (x 2,110 to 3,160 um), most of them at x 2,300 to 2,500 um and y 600 to 800 um, and 7 at
+u_wgt's east edge (x 1,961 to 2,004 um), where the router's leftover markers are. The deck treats the SRAMs as
+black boxes, and density was not checked by the command.
