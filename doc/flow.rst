@@ -322,6 +322,14 @@ ECO
    to -2.982 ns after the load. On eco-3's load the router's passes of step 5 found 2,093 markers and took them to
    790 in eleven passes (run record ECO 3).
 
+   Two other ways were tried and left out. Routing the edit straight in the routed database, without the held DEF
+   (steps 2 to 4), met about 150,000 markers in the router's first pass (run eco-6, run record ECO 3). A second
+   round of design, setup and hold repairs on the cleaned database read setup -0.951 ns after its edit and -4.178
+   ns once its nets were routed, through a buffer on the input net of one of the first round's clones, 880 um
+   from its driver (run eco-7, run record ECO 7). That clone is why the setup repair runs with
+   ``-skip_gate_cloning``: without cloning the edit read the same setup (run eco-8, -0.388 ns at 14 endpoints
+   against eco-3's -0.397 ns at 10).
+
 Final
    Decap cells (``decap_3`` to ``decap_12``) fill every gap that takes one, and ``fill_1`` and ``fill_2`` the rest.
    This follows routing, which is safe here because the decap cells hold nothing but li1 and the met1 rails.

@@ -100,8 +100,12 @@ if {"design" in $eco_repairs} {
   puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 if {"setup" in $eco_repairs} {
+  # Without gate cloning: a clone lands where the placer finds room, and its input net then spans the distance to
+  # the driver. Run eco-7 found the worst path after the reroute through one of eco-3's clones 880 um north of the
+  # other loads of its input net. Splitting loads with buffers read the same setup after the edit (run eco-8:
+  # -0.388 ns at 14 endpoints against eco-3's -0.397 ns at 10).
   puts "eco: repairing setup at $setup_corner"
-  repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
+  repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp -skip_gate_cloning
 }
 # Let hold repair use delay cells. The clk_core tree spreads by over 1 ns at ff_n40C_1v95 on routed parasitics,
 # and one clkbuf_2 adds about 0.07 ns there.

@@ -377,6 +377,37 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 3,487 router markers, 1,892 antenna nets
      - n/a
      - eco-3.rst
+   * - eco-6
+     - a44893f (study scripts); eco-3's edit, then b84117e's ECO edit step
+     - router passes straight on eco-3's edited database (stopped in the first rip-up pass); the edit step with
+       the test ports freed for ``repair_design``
+     - not reached
+     - n/a
+     - n/a
+     - n/a
+     - 146,087 and 150,876 router markers after the incremental pass
+     - n/a
+     - eco-3.rst
+   * - eco-7
+     - b84117e, ``eco_repairs`` design, setup and hold, setup repair without gate cloning
+     - second ECO round on signoff-6's ECO database, through the router passes; not taken further
+     - -4.178 (extracted, ss_100C_1v60; -0.951 after the repairs)
+     - -30.1
+     - +0.099 (ff_n40C_1v95)
+     - n/a
+     - 861 router markers, 290 antenna nets
+     - n/a
+     - eco-7.rst
+   * - eco-8
+     - b84117e with the setup repair's ``-skip_gate_cloning``
+     - ECO of route-8's routes; stopped in step 5 when its machine was replaced
+     - -0.388 after the repairs (route-8's parasitics); not reached after the reroute
+     - n/a
+     - +0.100 after the repairs
+     - n/a
+     - 4,242 after the held route, 1,125 at the stop; 292 antenna nets
+     - n/a
+     - eco-7.rst
    * - signoff-6
      - 41d3cf0 (final, GDS, hand-off, sign-off); run eco-3's ECO of route-8's routes
      - sign-off of every layout check on the ECO's layout, the DRC deck in a run of its own

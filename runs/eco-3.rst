@@ -159,6 +159,13 @@ wherever the area is full. The first pass that rips up nets at markers ran at ab
 minutes a pass, and both runs were stopped there. With the held route the same edit left 4,248 markers after 13
 passes in 4,602 s and 2,093 at the incremental pass over the whole database, so the held route stays.
 
+The same run repeated eco-3's edit step with commit b84117e's ``flow/eco.tcl``, which frees ``test_mode`` and
+``scan_en`` from their case analysis for ``repair_design`` (3 threads, 507 s). ``repair_design`` found 361 slew
+violations where eco-3's found 349, resized 273 cells and inserted 66 buffers in 425 nets (eco-3: 266, 61, 413),
+and made ``scan_en_fanout0_368``, the ``buf_4`` whose 32 SCE pins signoff-6 read at 4.1 ns, a ``buf_12``. The
+timer's counts over all corners on route-8's parasitics, diodes placed, went from 1,898 slew and 315 capacitance
+violations before the repair to 400 and 52 after it. The run was not routed further.
+
 Result
 ------
 
