@@ -106,7 +106,12 @@ CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 build/eco/8_eco.odb: build/eco/inputs.sha
 	rm -f $@ build/eco/edit.def build/eco/edit.odb
 	$(OPENROAD) -no_init -exit flow/eco_extract.tcl 2>&1 | tee build/eco/eco.log
-	$(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee -a build/eco/eco.log
+	# OpenROAD can stop with signal 11 in its exit after the edit step has written everything (run route-9's ECO:
+	# edit.def ends with END DESIGN). Go on only if the step's last line was printed and its database exists.
+	$(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee -a build/eco/eco.log || \
+	  { tail -n 30 build/eco/eco.log | grep -q '^eco: edits written: done' && tail -n 2 build/eco/edit.def | grep -q '^END DESIGN' && \
+	    [ -s build/eco/edit.odb ] && echo "eco: openroad stopped with an error after the edits were written; they are kept" | \
+	    tee -a build/eco/eco.log; }
 	if [ -f build/eco/edit.def ]; then \
 	  python3 flow/eco_hold.py hold $(TECH_LEF) build/eco/edit.def build/eco/held.def build/eco/route_list.txt \
 	    $(CELL_LEF) build/route/7_route.def | tee -a build/eco/eco.log && \

@@ -419,3 +419,23 @@ flow with the stage they reached. Figures come from the reports of the run named
        antenna nets
      - 1,576,775 cells and 1,710,292 macros
      - signoff-6.rst
+   * - route-9
+     - b84117e (stages up to routing), ``make signoff THREADS=14`` in an empty build folder
+     - detailed route, thirteen passes
+     - -1.667 (extracted, ss_100C_1v60)
+     - -151.3
+     - -0.114 (ff_n40C_1v95)
+     - 3,967 (global route)
+     - 337 router markers, 1,900 antenna nets
+     - 3,337,143 (design area at global route)
+     - route-9.rst
+   * - eco-9
+     - 918bccc (ECO without gate cloning), routes of route-9
+     - ECO edit written; OpenROAD stopped with signal 11 after it; second attempt started
+     - -0.414 after the repairs (route-9's parasitics)
+     - -0.724
+     - +0.100 after the repairs
+     - n/a
+     - n/a
+     - n/a
+     - route-9.rst
