@@ -72,3 +72,13 @@ signal 11 (its stack trace names ``grt::GlobalRouter::endIncremental`` and
 last line (``eco: edits written``) is in the log, the DEF ends with ``END DESIGN`` and the database exists; the
 guard was tried on this log (passes) and on the route stage's log (fails). The second attempt started from the
 extraction.
+
+Layout
+------
+
+.. image:: ../doc/images/route-9.png
+   :width: 480
+
+Route-9's detailed routes (``build/route/7_route.odb``; cells only, wires hidden), written by ``flow/image.tcl``
+with ``IMAGE_DB=build/route/7_route.odb`` outside the Makefile. The units sit where signoff-6's picture has them:
+the solver (magenta) fills the south-east quarter, the covariance (cyan) the south edge.
