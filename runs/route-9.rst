@@ -52,6 +52,15 @@ Route-8, at eight threads and from route-6's global routes, ended its passes at 
 and route stages free the test ports for ``repair_design``; the two runs differ in that and in the thread count,
 so the figures are not a comparison of settings.
 
+The route stage's setup report (``build/route/reports/max_clk_core.txt``, its five worst paths) starts every path
+at a ``u_solver/accumulate_init_code`` register and ends at ``init_re`` or ``init_im`` registers of the solver. On
+the worst one the register's net goes through a ``clkbuf_4`` that drives 0.328 pF with a 1.50 ns slew and a
+``buf_8`` that drives 0.533 pF, so the miss is the load of that control code's fan-out across the solver::
+
+    10    0.328    1.496    1.624   12.941 ^ u_solver/_32005_/X (sky130_fd_sc_hd__clkbuf_4)
+     7    0.533    1.299    1.405   14.346 ^ u_solver/_32122_/X (sky130_fd_sc_hd__buf_8)
+                                    -1.667   slack (VIOLATED)
+
 The ECO stage
 -------------
 
