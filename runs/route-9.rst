@@ -80,7 +80,11 @@ signal 11 (its stack trace names ``grt::GlobalRouter::endIncremental`` and
 ``odb::dbBlockCallBackObj::removeOwner``). The Makefile now goes on after that step's error only when the step's
 last line (``eco: edits written``) is in the log, the DEF ends with ``END DESIGN`` and the database exists; the
 guard was tried on this log (passes) and on the route stage's log (fails). The second attempt started from the
-extraction.
+extraction at 14:19 and did not crash. Its edit was close to the first but not the same at the same thread count:
+setup -0.402 ns at 4 endpoints (TNS -0.712), hold +0.115, +0.103 and +0.100 ns, 9,854 cells added, 4,991 nets
+touched, 1,851 wires removed (335 s); the repair steps are thus not exactly repeatable here, and the crash was seen
+once in two attempts. The held route lists 15,683 nets (10,688 of them unwired because their li1 or met1 lies on
+one of 10,429 new, resized or moved cells); 139,192 nets are held.
 
 Layout
 ------
