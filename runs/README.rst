@@ -431,11 +431,11 @@ flow with the stage they reached. Figures come from the reports of the run named
      - route-9.rst
    * - eco-9
      - 918bccc (ECO without gate cloning), routes of route-9
-     - ECO edit written; OpenROAD stopped with signal 11 after it; second attempt started
-     - -0.414 after the repairs (route-9's parasitics)
-     - -0.724
-     - +0.100 after the repairs
+     - ECO, router passes over the whole database (second attempt; the first stopped with signal 11 after its edit)
+     - -5.506 (extracted, ss_100C_1v60; -0.402 after the repairs)
+     - -105.0
+     - +0.081
      - n/a
-     - n/a
+     - 584 router markers, 314 antenna nets
      - n/a
      - route-9.rst

@@ -95,3 +95,51 @@ Layout
 Route-9's detailed routes (``build/route/7_route.odb``; cells only, wires hidden), written by ``flow/image.tcl``
 with ``IMAGE_DB=build/route/7_route.odb`` outside the Makefile. The units sit where signoff-6's picture has them:
 the solver (magenta) fills the south-east quarter, the covariance (cyan) the south edge.
+
+Run eco-9: the ECO of route-9
+-----------------------------
+
+The second attempt ran to the end (``build/eco/eco.log`` and the make log of this run). The held route of the
+15,683 nets took 3,979 s at fourteen threads and left 3,808 markers (passes 105,696 55,932 52,578 23,441 15,465
+11,812 9,885 8,708 7,694 6,626 4,661 ...). After the load 309 nets broke an antenna rule. The router's passes over
+the whole database took the markers from 1,812 (incremental pass) to 1,291 1,190 1,086 1,030 959 920 907 853 726
+642 584 (1,823 s). The stage took 2,067 s after the held route. On each corner's extraction of the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-9 (before the ECO)
+     - eco-9
+   * - Router markers
+     - 337
+     - 584
+   * - Antenna nets
+     - 1,900
+     - 314
+   * - clk_core setup, ss_100C_1v60
+     - -1.667 ns, 478 endpoints, TNS -151.3
+     - -5.506 ns, 144 endpoints, TNS -105.0
+   * - Hold
+     - -0.114 ns
+     - +0.081 ns (met at every corner)
+
+The worst path (``build/eco/reports/max_clk_core.txt``) starts at ``u_solver/accumulate_init_code[0][0]_reg`` as
+before the ECO, and now runs through two buffers that the setup repair put in to split loads, both of the
+smallest size, which drive routed loads with slews of 4.4 and 5.6 ns::
+
+     6    0.359    0.537    0.545   13.741 ^ u_solver/wire2610/X (sky130_fd_sc_hd__buf_16)
+     4    0.243    4.418    3.507   17.248 ^ split16201/X (sky130_fd_sc_hd__clkbuf_1)
+     8    0.309    5.591    4.876   22.124 ^ split16199/X (sky130_fd_sc_hd__buf_1)
+                   0.568    0.004   25.452 ^ u_solver/init_im[25]_reg/D (sky130_fd_sc_hd__sdfxtp_2)
+
+Six of the report's paths pass a ``split`` buffer. Eco-7's worst path had the same form (a ``clkbuf_2`` split
+buffer at 0.803 pF). The likely cause, not yet tested: the nets that the repair creates have no wire in the
+routed parasitics that the edit step times on, so the repair sizes their drivers for pin loads alone, and the
+reroute then adds the wire. Gate cloning off (commit 918bccc) trades eco-3's far clones for such buffers; route-9
+and route-8 differ in their routes, so eco-9 against eco-3 (-2.765 ns) is no test of that setting alone. Next
+step: estimate parasitics on the new nets from their placement before the setup repair, or keep ``buf_1`` and
+``clkbuf_1`` out of the ECO's repair, and judge it by the setup after the reroute.
+
+The make run went on into the final stage (21 s: 154,529 core cells, 9,563 diodes) and the GDS and hand-off
+views; its sign-off run had not ended when this record was written.
