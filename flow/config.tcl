@@ -171,6 +171,13 @@ set fill_masters {
 # passes after it leave more markers than route-8 had, and the rerouted nets' detours cost setup (-1.421 to
 # -2.765 ns at the worst endpoint, TNS -110.7 to -27.7 ns). An empty list passes the routed database through.
 set eco_repairs {antenna design setup hold}
+# Buffers that the ECO's slew and setup repairs may not use. Run eco-9's worst paths after the reroute passed two
+# load-splitting buffers of the smallest size (clkbuf_1 at 0.243 pF and 4.4 ns slew, buf_1 at 0.309 pF and 5.6 ns),
+# and eco-7's a clkbuf_2 at 0.803 pF: the repair sized them before their nets had routed wire. Hold repair keeps
+# its own cells.
+set eco_small_buffers {
+  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+}
 # Last pass of the ECO's route of the touched nets (the held wiring stays as it is); run eco-2 stopped after pass 8
 # at 7,095 markers, and passes 9 to 12 took run eco-3 from 7,993 to 4,248
 set eco_route_end_iteration 12

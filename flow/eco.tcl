@@ -91,6 +91,8 @@ if {"antenna" in $eco_repairs} {
 global_route -start_incremental -allow_congestion
 # Free the test ports for it, because repair_design leaves nets under case analysis alone: run signoff-6 found 131
 # SCE pins of one scan_en leaf at 4.1 ns against 1.5 ns at ss_100C_1v60.
+# Keep the smallest buffers out of the slew and setup repairs (flow/config.tcl, eco_small_buffers)
+set_dont_use $eco_small_buffers
 if {"design" in $eco_repairs} {
   puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
   puts "eco: repairing slew, capacitance and fanout"
@@ -107,6 +109,30 @@ if {"setup" in $eco_repairs} {
   puts "eco: repairing setup at $setup_corner"
   repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp -skip_gate_cloning
 }
+unset_dont_use $eco_small_buffers
+set_dont_use $dont_use
+# Each new buffer's output slew as the repairs timed it, to hold against the same pins after the reroute
+proc report_new_buffers {block cells_before file} {
+  set out [open $file w]
+  puts $out "# cell master fanout slew_ns (worst output slew as the edit session times it, before the reroute)"
+  set n 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]} continue
+    set master [[$inst getMaster] getName]
+    if {![string match *buf* $master]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+        puts $out "$name $master [expr {[llength [$net getITerms]] - 1}] [format %.3f [get_property $pin slew_max]]"
+        incr n
+      }
+    }
+  }
+  close $out
+  puts "eco: $n new buffers listed in $file"
+}
 # Let hold repair use delay cells. The clk_core tree spreads by over 1 ns at ff_n40C_1v95 on routed parasitics,
 # and one clkbuf_2 adds about 0.07 ns there.
 if {"hold" in $eco_repairs} {
@@ -115,6 +141,7 @@ if {"hold" in $eco_repairs} {
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $dont_use
 }
+report_new_buffers $block $cells_before build/eco/reports/new_buffers.txt
 report_slack "eco: repaired" build/eco/reports/repaired
 report_hold "eco: repaired"
 stage_done "eco: repairs"
