@@ -439,3 +439,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 584 router markers, 314 antenna nets
      - n/a
      - route-9.rst
+   * - route-10
+     - ee219ef (stages up to routing, as b84117e), ``make route THREADS=14`` in an empty build folder
+     - detailed route; the global-route stage gave other figures than route-9's from the same inputs
+     - -1.452 (extracted, ss_100C_1v60)
+     - -148.4
+     - -0.117 (ff_n40C_1v95)
+     - 4,137 (global route)
+     - 470 router markers, 1,880 antenna nets
+     - 3,337,241 (design area at global route)
+     - route-10.rst

@@ -1,0 +1,65 @@
+Route 10: the whole flow again from an empty build folder, and the ECO with larger buffers
+=========================================================================================
+
+Run route-10 is ``make route THREADS=14`` in an empty build folder on a new machine (the build cache of route-9 was
+gone with the old one), with the scripts of commit ee219ef for every stage up to routing, the same as route-9's
+(commit b84117e). A ``make signoff THREADS=14`` started when it ended, with the ECO stage of commit 6e98b0e (run
+eco-10, below). A ``signoff run --only lock,design,bench,coverage,mutants,size`` at one job (``-j 1``, out folder
+``build/signoff/rtl10``) ran beside the placement and clock-tree stages; apart from it the runs were the only load
+on the machine's fifteen cores.
+
+Stages
+------
+
+Figures from the stage logs of this run (``build/*/*.log``); timing is the flow's own report, over all corners,
+setup at ss_100C_1v60.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - clk_core setup WNS (ns), TNS (ns), endpoints
+     - Hold WNS (ns)
+     - Other
+   * - placement
+     - 1,520
+     - -0.036, -0.159, 8 (global-route estimate)
+     - not timed (ideal clocks)
+     - design area 3,261,855 um2, 49% utilization
+   * - clock tree
+     - 1,043
+     - -0.017, -0.017, 1
+     - +0.071
+     - 3,321,818 um2, 50%
+   * - global route
+     - 1,708
+     - -3.377, -77.112, 236 (after repair and reroute)
+     - -0.034
+     - overflow 4,137 (met1 48, met2 2,769, met3 128, met4 1,192); 13,812,585 um of wire; 3,337,241 um2
+   * - route
+     - 4,748
+     - -1.452, -148.436, 395 (extracted)
+     - -0.117 (89 endpoints, TNS -3.661)
+     - 470 router markers; 1,880 antenna nets; 3,340,875 um2
+
+Placement and clock tree gave route-9's figures to the last digit. The global-route stage did not: its repair and
+reroute ended at -3.377 ns on 236 endpoints and an overflow of 4,137, where route-9's ended at -3.667 ns on 478 and
+3,967, from the same database and thread count; the stage is not repeatable at fourteen threads here, and the
+stages after it differ from route-9's accordingly. The stage times are longer than route-9's by 100 to 250 s before
+the route, where the sign-off run at one job shared the machine.
+
+The route stage repaired timing on the global routes (clk_core -0.173 ns at 8 endpoints, hold +0.101 ns, 178 s),
+put jumpers on the antenna nets of the global routes (2,573 to 1,771) and took 4,545 s in the detailed route
+through its passes (route-9: 4,950 s); the last passes read 2,792 2,009 1,008 548 470 markers. Its setup report
+(``build/route/reports/max_clk_core.txt``) starts the worst paths at the solver's ``accumulate_init_code``
+registers as in route-9, and ends them at ``init_im`` registers; on the worst one a ``nor3_4`` rises with a 1.40 ns
+slew into 0.086 pF::
+
+     1    0.086    1.399    1.413   18.506 ^ u_solver/_40405_/Y (sky130_fd_sc_hd__nor3_4)
+     1    0.064    0.306    0.455   18.961 v u_solver/_40406_/Y (sky130_fd_sc_hd__nor2_8)
+                                    -1.452   slack (VIOLATED)
+
+The sign-off run beside the stages (commit ee219ef, RTL unchanged since the freeze): lock, design, bench (18 of
+18), coverage (lines 98.9%, branches 97.3% by the design's own bench) and mutants passed; size is open as in the
+pending list (137,370 synthesised cells, the signoff figure 1.3737e+05, against at most 117,000).
