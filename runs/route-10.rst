@@ -63,3 +63,58 @@ slew into 0.086 pF::
 The sign-off run beside the stages (commit ee219ef, RTL unchanged since the freeze): lock, design, bench (18 of
 18), coverage (lines 98.9%, branches 97.3% by the design's own bench) and mutants passed; size is open as in the
 pending list (137,370 synthesised cells, the signoff figure 1.3737e+05, against at most 117,000).
+
+Run eco-10: the ECO of route-10
+-------------------------------
+
+The ECO stage of commit 6e98b0e keeps ``buf_1``, ``buf_2``, ``clkbuf_1`` and ``clkbuf_2`` out of the slew and setup
+repairs (``eco_small_buffers`` in ``flow/config.tcl``), because eco-9's worst paths after the reroute ran through
+minimum-size load-splitting buffers. It extracted the three corners (154 s) and made its edit in 341 s:
+
+- 1,880 antenna nets on the detailed routes, diodes in 171 s;
+- ``repair_design``: 285 cells resized, 48 buffers on 414 nets; the timer's counts of slew and capacitance
+  violations over all corners 1,918 and 333 before, 426 and 60 after;
+- setup at ss_100C_1v60 -1.456 ns at 383 endpoints to -0.423 ns at 5 (TNS -1.378): 426 cells resized, 21 buffers
+  to split loads, 80 pin swaps;
+- hold from -0.725 ns (ss_100C_1v60, ``u_covariance/held[1][93]_reg/SCD``), -0.234 ns (tt_025C_1v80) and
+  -0.117 ns (ff_n40C_1v95) to +0.116, +0.108 and +0.101 ns;
+- 9,736 cells added, 5,166 nets touched, 1,993 wires removed; 15,916 nets to reroute, 138,842 held.
+
+The 69 new buffers (``build/eco/reports/new_buffers.txt``) are ``buf_4`` to ``buf_16`` and ``clkbuf_4``; the timer
+gave their outputs at most 0.162 ns of slew (mean 0.083 ns) in the edit session.
+
+Each of the three repairs printed ``EST-0027 no estimated parasitics. Using wire load models.``, and the setup
+repair printed ``RSZ-0075 makeBufferedNet failed`` 758 times. The edit session reads the routed SPEF and has no
+estimated parasitics: a net that a repair creates or changes loses its SPEF parasitics and gets no wire at all, and
+the rebuffering move has no Steiner tree to work on, so that only sizing, pin swaps and load splitting act. This
+is the cause that run record Route 9 supposed for eco-9's slow split buffers, now read from the log; keeping the
+smallest buffers out treats its effect, not its cause.
+
+Study: parasitics of the ECO's new nets
+---------------------------------------
+
+``runs/eco-10-study.tcl`` (one thread, beside the held route) loads route-10's database and the ECO's SPEF of each
+corner, and runs the setup repair of the stage (without the diodes and ``repair_design``), in three variants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Result
+   * - ``estimate_parasitics -placement`` before the SPEF, wiring intact
+     - setup before the repair -1.452 ns on 395 endpoints, as with the SPEF alone, so the SPEF still governs the
+       nets it names. ``repair_timing`` takes a wired design as routed and switches to global-route trees, and
+       stopped with ``RSZ-0074 Failed to build tree from global routes`` on ``u_solver/_08164_``
+   * - as above, with that net's wiring removed (as the antenna repair removes the wiring of the nets it changes,
+       so that the stage's database is no longer taken as routed)
+     - the repair works on placement estimates and stopped with ``GRT-0703 No segment was found in the routing
+       that connects to the pin position`` from the incremental global route
+   * - as above, without the incremental global route
+     - no EST-0027 and no RSZ-0075; -1.452 to -0.390 ns at 3 endpoints (TNS -0.610): 19 buffers removed, 191
+       cells resized, 45 buffers put in by rebuffering, 44 pin swaps. The new buffers' output slews as timed:
+       up to 0.545 ns, mean 0.243 ns (``buf_6`` to ``buf_16``), against eco-10's 0.162 and 0.083 ns: the new nets
+       now carry estimated wire
+
+Next step for the stage (not run): estimate placement parasitics before reading the SPEF, run the repairs
+without the incremental global route, and make guides for the nets that have no old wiring with a global route
+after the edits; judge it by the setup after the reroute.
