@@ -90,6 +90,48 @@ the rebuffering move has no Steiner tree to work on, so that only sizing, pin sw
 is the cause that run record Route 9 supposed for eco-9's slow split buffers, now read from the log; keeping the
 smallest buffers out treats its effect, not its cause.
 
+The reroute (``build/eco/eco_route.log``, the make log): the held route of the 15,916 nets (guides for 15,577 from
+their old wiring, 339 from the incremental global route) took 3,777 s and left 4,045 markers (passes 105,525
+55,243 52,033 22,940 14,871 11,388 9,486 8,623 7,673 6,572 5,129 4,461 4,045); after the load 319 nets broke an
+antenna rule; the router's passes over the whole database took the markers from 1,958 (incremental pass) to 1,365
+1,197 1,115 1,076 1,038 1,008 993 912 867 782 754 (1,974 s). The stage's own report on each corner's extraction of
+the result (``build/eco/reports/slack.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-10 (before the ECO)
+     - eco-10
+     - eco-9 (route-9's routes, commit 918bccc)
+   * - Router markers
+     - 470
+     - 754
+     - 584
+   * - Antenna nets
+     - 1,880
+     - 317
+     - 314
+   * - clk_core setup, ss_100C_1v60
+     - -1.452 ns, 395 endpoints, TNS -148.4
+     - -0.821 ns, 165 endpoints, TNS -24.7
+     - -5.506 ns, 144 endpoints, TNS -105.0
+   * - Hold
+     - -0.117 ns
+     - +0.055 ns (met at every corner)
+     - +0.081 ns
+
+No path of the report's five passes a new buffer. The worst path starts at ``u_solver/accumulate_init_code[0][0]_reg``
+and ends at ``u_solver/init_im[27]_reg`` as before the ECO; its largest step is the same ``nor3_4`` as in route-10,
+rising with a 1.40 ns slew into 0.087 pF, which the repair could not size up (it is the largest NOR3)::
+
+     1    0.087    1.404    1.339   17.902 ^ u_solver/_40405_/Y (sky130_fd_sc_hd__nor3_4)
+                                    -0.821   slack (VIOLATED)
+
+Route-10 and route-9 differ in their routes, so eco-10 against eco-9 is no test of the buffer setting alone; the
+setup after the reroute is the best of the ECO runs so far (signoff-6, after eco-3: -2.765 ns). The final stage
+(22 s) counted 154,412 core cells, 7 macros, 64,839 taps, 9,397 diodes, 267,350 decap and 92,493 fill cells.
+
 Study: parasitics of the ECO's new nets
 ---------------------------------------
 
