@@ -157,6 +157,28 @@ corner, and runs the setup repair of the stage (without the diodes and ``repair_
        up to 0.545 ns, mean 0.243 ns (``buf_6`` to ``buf_16``), against eco-10's 0.162 and 0.083 ns: the new nets
        now carry estimated wire
 
-Next step for the stage (not run): estimate placement parasitics before reading the SPEF, run the repairs
-without the incremental global route, and make guides for the nets that have no old wiring with a global route
-after the edits; judge it by the setup after the reroute.
+Run eco-11's edit (study)
+-------------------------
+
+``runs/eco-11-edit.patch`` changes ``flow/eco.tcl`` so: the SPEF is read at the start for the report before the
+edits; after the antenna repair the stage estimates placement parasitics and reads the SPEF again (estimated before
+the antenna repair, ``repair_design`` stopped with ``EST-0104 inconsistent parasitics state`` in a first try); no
+incremental global route runs during the repairs, and the stage stops if every net is still wired at that point;
+after the edits a global route of the whole design gives the guides, and the stage stops if it changed any wire.
+It ran once, as ``THREADS=1 openroad -no_init -exit -threads 1 flow/eco.tcl`` in a worktree of commit 76e9594 with
+the patch applied and route-10's ``build/route`` and the ECO's SPEF files linked in, beside the sign-off run:
+
+- no ``EST-0027`` and no ``RSZ-0075`` in its log;
+- ``repair_design``: 276 cells resized, 53 buffers on 411 nets (slew and capacitance counts 1,918 and 333 to 390
+  and 55);
+- setup -1.452 to -0.546 ns at 2 endpoints (TNS -0.580): 18 buffers removed, 169 cells resized, 44 buffers put in,
+  40 pin swaps; 281 hold buffers, hold +0.116, +0.101 and +0.101 ns;
+- 100 new buffers with output slews up to 0.552 ns as timed (eco-10's: 0.162 ns), 9,757 cells added, 4,832 nets
+  touched, 1,627 wires removed;
+- 149,947 nets kept their wiring through the global route for guides; the edit took 4,045 s on one thread, most of
+  it in that global route;
+- ``flow/eco_hold.py hold`` and ``guides`` on its output: 15,588 nets to route, 139,191 held, guides for 15,210
+  from their old wiring and 378 from the global route, none without.
+
+Its reroute was not run, so the change is not in the flow; the next run of the ECO stage should take it and judge
+it by the setup after the reroute.
