@@ -207,17 +207,18 @@ eco-hold-test:
 	python3 tests/ecohold/run.py
 
 # Everything from a clean checkout: the flow to GDS and hand-off views, the whole sign-off run, then every own check.
-# The own checks all run; the target fails at the end if any of them did.
+# The own checks run whatever the sign-off run's verdict (run signoff-7 ended in SIGNOFF FAIL and make stopped before
+# them); the target fails at the end if the command or any own check did.
 OWN_CHECKS := check-floorplan clock-report scan-sim reset-sim latency pulse-width
 signoff: gds handoff power-sources
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
-	@failed=""; for check in $(OWN_CHECKS); do \
+	@failed=""; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS) || failed=" signoff-run"; \
+	for check in $(OWN_CHECKS); do \
 	  echo "signoff: own check $$check"; \
 	  $(MAKE) --no-print-directory $$check CLOCK_DB=build/final/beamdemod.odb SCAN_DB=build/final/beamdemod.odb \
 	    || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: own checks failed:$$failed"; exit 1; fi; \
-	echo "signoff: every own check passed"
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off run and every own check passed"
 
 # own checks
 
