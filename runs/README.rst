@@ -449,3 +449,34 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 470 router markers, 1,880 antenna nets
      - 3,337,241 (design area at global route)
      - route-10.rst
+   * - eco-10
+     - 6e98b0e (ECO without ``buf_1``, ``buf_2``, ``clkbuf_1``, ``clkbuf_2`` in its slew and setup repairs), routes of
+       route-10
+     - ECO, router passes over the whole database
+     - -0.821 (extracted, ss_100C_1v60; -0.423 after the repairs)
+     - -24.7
+     - +0.055 (stage report; sign-off -0.028 at tt_025C_1v80)
+     - n/a
+     - 754 router markers, 317 antenna nets
+     - 3,370,107 (design area after the edit)
+     - route-10.rst
+   * - eco-11 (study)
+     - 76e9594 with ``runs/eco-11-edit.patch``, one thread, route-10's routes
+     - ECO edit step with placement estimates after the antenna repair, and the hold and guide steps; no reroute
+     - -0.546 after the repairs
+     - -0.580
+     - +0.101 after the repairs
+     - n/a
+     - n/a
+     - n/a
+     - route-10.rst
+   * - signoff-7
+     - 6e98b0e (final, GDS, hand-off, sign-off); route-10 and eco-10
+     - ``make signoff THREADS=14``: every check of the command; SIGNOFF FAIL (record), 21 passed, 8 open
+     - -0.821 (sign-off, ss_100C_1v60)
+     - -24.7
+     - -0.028 (tt_025C_1v80, one endpoint)
+     - n/a
+     - 122 DRC markers, 712 router markers, 101 LVS shorts and 302 RAM-edge faults, 317 antenna nets
+     - 1,578,700 cells and macros (sign-off's cell area)
+     - signoff-7.rst
