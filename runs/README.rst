@@ -478,5 +478,5 @@ flow with the stage they reached. Figures come from the reports of the run named
      - -0.028 (tt_025C_1v80, one endpoint)
      - n/a
      - 122 DRC markers, 712 router markers, 101 LVS shorts and 302 RAM-edge faults, 317 antenna nets
-     - 1,578,700 cells and macros (sign-off's cell area)
+     - 1,578,700 (sign-off's cell_area_um2)
      - signoff-7.rst

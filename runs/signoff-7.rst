@@ -104,5 +104,5 @@ The own checks that ``make signoff`` runs after the command (floorplan, clock re
 simulation, latency, pulse width) did not run in this ``make``; they were started by hand on the same build folder
 after it and had not all ended when this record was written.
 
-Main figures of the run (``figures:`` line): cell area 1,578,700 um2, wire 11,026,000 um, power 306.47 mW on the
+Main figures of the run (``figures:`` line): cell area (cell_area_um2) 1,578,700 um2, wire 11,026,000 um, power 306.47 mW on the
 workload at tt_025C_1v80, 109,210 timed endpoints, 65 exceptions over 1,854 endpoints, group rate 713.2 kgroups/s.
