@@ -100,9 +100,17 @@ stage on, and the ECO's ``repair_design`` leaves clock nets alone. The LVS edge 
 1,996 um) and the met3 markers there come from solver nets, such as ``u_solver/net1702``, that the global route
 sends through the macro's outline (run record Route 8).
 
-The own checks that ``make signoff`` runs after the command (floorplan, clock report, scan shift, reset
-simulation, latency, pulse width) did not run in this ``make``; they were started by hand on the same build folder
-after it and had not all ended when this record was written.
+The own checks that ``make signoff`` runs after the command did not run in this ``make``; they were started by
+hand on the same build folder after it, one after another, with the arguments that the target gives
+(``CLOCK_DB`` and ``SCAN_DB`` the final database):
+
+- ``make check-floorplan``: all passed (the scan chains' domains, ends and flop count among them);
+- ``make clock-report``: 5 limits missed, all clk_core: at ss_100C_1v60 6.744 to 9.733 ns with 2.989 ns skew, at
+  tt_025C_1v80 3.644 to 5.275 ns with 1.631 ns skew, at ff_n40C_1v95 0.879 ns skew; clk_smp (2.399 ns, 0.330 ns
+  skew at ss_100C_1v60), clk_dec (2.892 ns, 0.298 ns) and clk_ctl pass at every corner;
+- ``make reset-sim``: RESET PASS, 1,047 samples and none unknown on the synthesised netlist
+  (``build/synth/beamdemod.v``, the script's default) and on the RTL;
+- ``make latency``, ``make pulse-width`` and ``make scan-sim`` had not ended when this record was written.
 
 Main figures of the run (``figures:`` line): cell area (cell_area_um2) 1,578,700 um2, wire 11,026,000 um, power 306.47 mW on the
 workload at tt_025C_1v80, 109,210 timed endpoints, 65 exceptions over 1,854 endpoints, group rate 713.2 kgroups/s.
