@@ -14,8 +14,9 @@ Verdict
 
 The one failed check is ``record``: ``runs/signoff.csv`` still held signoff-5's figures, and setup and hold slack
 moved by more than 2% of the period (setup -0.821 ns against -1.421, hold -0.028 against -0.731). A run of the
-slack check with ``--record`` (out folder ``build/signoff/rec7``) renews those two figures in the file; the other
-figures lay within their bounds. ``make signoff`` stopped at the command's failure, before the own checks; the
+slack check with ``--record`` (``signoff run signoff/beamdemod.toml --only slack --record --out
+build/signoff/rec7 -j 14``, on the same build folder) gave the same slack figures (setup -0.82144 ns, hold
+-0.028018 ns) and wrote them with the period to the file; the other figures lay within their bounds. ``make signoff`` stopped at the command's failure, before the own checks; the
 Makefile now runs them whatever the verdict and fails at the end if anything did (tried with ``SIGNOFF=false``,
 which fails, and ``SIGNOFF=true``, which passes).
 
