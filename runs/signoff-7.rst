@@ -111,7 +111,10 @@ hand on the same build folder after it, one after another, with the arguments th
   skew at ss_100C_1v60), clk_dec (2.892 ns, 0.298 ns) and clk_ctl pass at every corner;
 - ``make reset-sim``: RESET PASS, 1,047 samples and none unknown on the synthesised netlist
   (``build/synth/beamdemod.v``, the script's default) and on the RTL;
-- ``make latency``, ``make pulse-width`` and ``make scan-sim`` had not ended when this record was written.
+- ``make latency`` (the RTL, unchanged since the freeze): FAIL as listed in the pending file, workload maximum
+  258.7 core cycles with 258 bursts over 200, lagspread 249.1 with 16 over; the bursts that are not queued reach
+  at most 184.0;
+- ``make pulse-width`` and ``make scan-sim`` had not ended when this record was written.
 
 Main figures of the run (``figures:`` line): cell area (cell_area_um2) 1,578,700 um2, wire 11,026,000 um, power 306.47 mW on the
 workload at tt_025C_1v80, 109,210 timed endpoints, 65 exceptions over 1,854 endpoints, group rate 713.2 kgroups/s.
