@@ -114,7 +114,9 @@ hand on the same build folder after it, one after another, with the arguments th
 - ``make latency`` (the RTL, unchanged since the freeze): FAIL as listed in the pending file, workload maximum
   258.7 core cycles with 258 bursts over 200, lagspread 249.1 with 16 over; the bursts that are not queued reach
   at most 184.0;
-- ``make pulse-width`` and ``make scan-sim`` had not ended when this record was written.
+- ``make pulse-width`` (RTL stop and restart runs): PASS, no gated root phase under 45% of its period (shortest
+  phases 50.0% for clk_smp, clk_core and clk_dec);
+- ``make scan-sim`` had not ended when this record was written.
 
 Main figures of the run (``figures:`` line): cell area (cell_area_um2) 1,578,700 um2, wire 11,026,000 um, power 306.47 mW on the
 workload at tt_025C_1v80, 109,210 timed endpoints, 65 exceptions over 1,854 endpoints, group rate 713.2 kgroups/s.
