@@ -21,9 +21,13 @@ read_db build/route/7_route.odb
 set block [ord::get_db_block]
 # parasitics of every corner, extracted by flow/eco_extract.tcl in a session of its own
 set_corner_rc
-foreach {corner rules role} $corners {
-  read_spef -corner $corner build/eco/spef_routed/$corner.spef
+proc read_routed_spef {} {
+  global corners
+  foreach {corner rules role} $corners {
+    read_spef -corner $corner build/eco/spef_routed/$corner.spef
+  }
 }
+read_routed_spef
 set ::clock_tree_built 1
 
 read_constraints $sdc_func
@@ -86,9 +90,20 @@ if {"antenna" in $eco_repairs} {
   stage_done "eco: antenna diodes"
 }
 
-# repair on the extracted parasitics; the incremental global route starts from every existing wire as usage, so
-# that the nets that the repairs change get guides around the detailed routes
-global_route -start_incremental -allow_congestion
+# Placement estimates, then the SPEF again, so that the repairs have a parasitics source: a net that a repair
+# creates or changes then gets an estimate of its wire. Without it each repair warned EST-0027 and timed such nets
+# with no wire, and the rebuffering move had no tree to work on (run eco-10). The SPEF replaces the estimates of
+# every net it names (route-10's setup read -1.452 ns either way, run record Route 10). This comes after the
+# antenna repair: estimated before it, repair_design stopped with EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
+read_routed_spef
+# Repair on the extracted parasitics, with placement estimates for the nets that the repairs change. No incremental
+# global route runs during the repairs: with one, the repair stopped with GRT-0703 in the study of run record
+# Route 10. repair_timing takes a design whose every net is wired as routed and then builds its trees from global
+# routes, which stopped it with RSZ-0074 in that study; the antenna repair above leaves the nets it changes unwired.
+if {[design_is_routed]} {
+  error "eco: every net is still wired before the timing repairs, which would then build trees from global routes"
+}
 # Free the test ports for it, because repair_design leaves nets under case analysis alone: run signoff-6 found 131
 # SCE pins of one scan_en leaf at 4.1 ns against 1.5 ns at ss_100C_1v60.
 # Keep the smallest buffers out of the slew and setup repairs (flow/config.tcl, eco_small_buffers)
@@ -196,7 +211,23 @@ puts "eco: [expr {[dict size $cells_after] - [dict size $cells_before]}] cells a
 # would cost a whole detailed route. The stage writes the edited design as DEF instead: flow/eco_hold.py holds
 # every routed net as special wiring, flow/eco_route.tcl routes the others, flow/eco_hold.py writes their wiring
 # out and flow/eco_load.tcl gives it to the edited database, saved here with its hierarchy.
-global_route -end_incremental -allow_congestion
+# Guides for the nets that have no old wiring (flow/eco_hold.py takes the others from their old wiring); the
+# global route must leave every wire as it is
+proc wired_nets {block} {
+  set n 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr n
+    }
+  }
+  return $n
+}
+set wired [wired_nets $block]
+global_route -allow_congestion
+if {[wired_nets $block] != $wired} {
+  error "eco: the global route for guides changed the wiring ($wired wired nets before, [wired_nets $block] after)"
+}
+puts "eco: $wired nets keep their wiring through the global route for guides"
 write_guides build/eco/edit.guide
 write_def build/eco/edit.def
 write_db build/eco/edit.odb
