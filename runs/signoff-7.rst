@@ -116,7 +116,9 @@ hand on the same build folder after it, one after another, with the arguments th
   at most 184.0;
 - ``make pulse-width`` (RTL stop and restart runs): PASS, no gated root phase under 45% of its period (shortest
   phases 50.0% for clk_smp, clk_core and clk_dec);
-- ``make scan-sim`` had not ended when this record was written.
+- ``make scan-sim`` (``SCAN_DB=build/final/beamdemod.odb``; started again in the next session on the same build
+  folder, because the end of the session had stopped the first start): SCAN PASS, each of the 8 chains shifts its
+  3,937, 3,937, 3,937, 3,937, 3,937, 708, 149 and 161 flops in exactly that many cycles, 1,318 s of simulation.
 
 Main figures of the run (``figures:`` line): cell area (cell_area_um2) 1,578,700 um2, wire 11,026,000 um, power 306.47 mW on the
 workload at tt_025C_1v80, 109,210 timed endpoints, 65 exceptions over 1,854 endpoints, group rate 713.2 kgroups/s.
