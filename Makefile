@@ -86,7 +86,7 @@ build/cts/5_cts.odb: build/cts/inputs.sha
 
 grt: build/route/6_grt.odb
 build/route/grt_inputs.sha: build/cts/5_cts.odb FORCE
-	$(call stamp,build/cts/5_cts.odb flow/grt.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,clock tree|routing))
+	$(call stamp,build/cts/5_cts.odb flow/grt.tcl flow/clock_balance.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,clock tree|routing))
 build/route/6_grt.odb: build/route/grt_inputs.sha
 	$(OPENROAD) -no_init -exit flow/grt.tcl 2>&1 | tee build/route/grt.log
 

@@ -114,7 +114,7 @@ set port_registers_at_pins {llr_*}
 # Trees that the script builds below the gate: regions per level as {columns rows}, split by count or size, then
 # leaf buffers of at most so many sinks within a square of so many um
 set clock_regional_trees {
-  clk_core {{1 1} {2 2} {3 3}}
+  clk_core {{1 1} {2 2} {2 2} {2 2}}
   clk_smp {{1 2}}
   clk_dec {}
 }
@@ -125,11 +125,19 @@ set clock_region_split count
 # ss_100C_1v60 against 4.02 on the same placement (run place-8)
 set clock_leaf_size 40
 set clock_leaf_span 150.0
+# Branch buffers between each region buffer and its leaves, in the trees named here: at most so many leaves within a
+# square of side clock_branch_span (um) behind each. The clk_smp and clk_dec trees have 32 and 9 leaves, and a
+# stage more would take them nearer their 3.0 ns insertion limit.
+set clock_branch_size {clk_core 12}
+set clock_branch_span 300.0
+set clock_branch_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_ungated_span 400.0
 # latest less earliest sink that padding aims at, and the delay of one pad at ss_100C_1v60
 set clock_leaf_window 0.45
 set clock_pad_delay 0.3
+# Pad the hand-built trees' leaves again on the global routes (flow/clock_balance.tcl)
+set clock_balance_at_global_route 1
 set hold_margin 0.1
 set setup_repair_tns 100
 set clock_insertion_limit {clk_core 3.5 clk_smp 3.0 clk_dec 3.0 clk_ctl 3.0}

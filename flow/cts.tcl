@@ -154,6 +154,22 @@ proc split_axis {sinks index parts by} {
   return $pieces
 }
 
+# Cut items, each {pin x y}, into groups of at most size items within a square of side span: halve a group at its
+# median along its longer side until both hold
+proc bisect_items {items size span} {
+  set xs [lsort -real [lmap item $items {lindex $item 1}]]
+  set ys [lsort -real [lmap item $items {lindex $item 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] < 2 || ([llength $items] <= $size && max($width, $height) <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_items [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [bisect_items [lrange $sorted $half end] $size $span]]
+}
+
 # Cut sinks into leaves of at most leaf_size sinks within a square of side leaf_span: halve a group at its median
 # along its longer side until both hold. Leaves cut by count into strips alone spanned up to 814 um on run route-4's
 # tree, across a RAM with sinks on both sides of it, and 5,075 clock pins missed the 150 ps slew limit at
@@ -172,10 +188,31 @@ proc bisect_sinks {sinks} {
   return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]]] [bisect_sinks [lrange $sorted $half end]]]
 }
 
+# Put a branch buffer between a region's buffer and its leaf buffers: at most size leaves within a square of side
+# clock_branch_span behind each. Every region gets the level, so every sink still sees the same number of stages.
+# Without it, one sparse solver region of run route-10 cut its 547 sinks into 64 leaves over 650 by 830 um, all on
+# one buf_16 net (3.05 ns slew at ss_100C_1v60, run signoff-7); its sinks were the latest, and 740 of the 804 leaves
+# were padded to meet them (7.10 ns latest sink at the clock-tree stage).
+proc build_branches {net prefix leaves size} {
+  global clock_branch_buffer clock_branch_span
+  set drivers {}
+  set index 0
+  foreach group [bisect_items $leaves $size $clock_branch_span] {
+    set x [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 2}]] / [llength $group]}]
+    set buffer [insert_buffer -net $net -load_pins [lmap leaf $group {lindex $leaf 0}] \
+      -buffer_cell $clock_branch_buffer -location [list $x $y] -buffer_name ${prefix}_b$index \
+      -net_name ${prefix}_b$index]
+    lappend drivers [list [get_pins [get_full_name $buffer]/A] $x $y]
+    incr index
+  }
+  return $drivers
+}
+
 # Drive the sinks on net through one buffer per region of each level and a last level of leaf buffers, each at the
 # centre of its sinks. Every sink sees the same number of stages. A leaf takes at most leaf_size sinks within a
 # square of side leaf_span. Returns the top buffers' inputs with their places.
-proc build_regions {net prefix sinks levels} {
+proc build_regions {net prefix sinks levels branch} {
   global clock_root_buffer clock_trunk_buffer clock_region_split clock_leaf_size clock_leaf_span
   set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
@@ -190,7 +227,7 @@ proc build_regions {net prefix sinks levels} {
   set index 0
   foreach group $groups {
     if {[llength $levels]} {
-      set loads [build_regions $net ${prefix}_$index $group [lrange $levels 1 end]]
+      set loads [build_regions $net ${prefix}_$index $group [lrange $levels 1 end] $branch]
     } else {
       set loads $group
     }
@@ -201,6 +238,9 @@ proc build_regions {net prefix sinks levels} {
       -buffer_cell $cell -location [list $x $y] -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
     lappend drivers [list [get_pins [get_full_name $buffer]/A] $x $y]
     incr index
+  }
+  if {![llength $levels] && $branch > 0} {
+    return [build_branches $net $prefix $drivers $branch]
   }
   return $drivers
 }
@@ -218,7 +258,8 @@ foreach {clock levels} $clock_regional_trees {
     lappend sinks [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
   dict set regional_sinks $clock [lmap sink $sinks {lindex $sink 0}]
-  set top [build_regions $net clktree_$clock $sinks $levels]
+  set branch [expr {[dict exists $clock_branch_size $clock] ? [dict get $clock_branch_size $clock] : 0}]
+  set top [build_regions $net clktree_$clock $sinks $levels $branch]
   puts "cts: $clock, [llength $sinks] gated sinks behind [llength $top] top buffers, regions $levels"
 }
 

@@ -1,6 +1,7 @@
 # Global route
 
 source flow/clocked.tcl
+source flow/clock_balance.tcl
 
 keep_corners [list $setup_corner $hold_corner]
 open_clocked build/cts/5_cts.odb
@@ -26,6 +27,15 @@ stage_done "grt: global route"
 # repaired nets had not ended after 12 minutes, where a whole route takes under 3. The test ports are freed for
 # repair_design, which leaves nets under case analysis alone.
 estimate_parasitics -global_routing
+# Balance the hand-built clock trees again on the global routes (flow/clock_balance.tcl)
+if {$clock_balance_at_global_route} {
+  # insert_buffer legalizes each new buffer and stopped with signal 8 (in dpl::Opendp::pointOffMacro) while the
+  # legalizer had not run in this session
+  set_placement_padding -masters $tie_master -left 1 -right 1
+  detailed_placement -max_displacement $max_displacement
+  balance_clock_trees
+  stage_done "grt: clock trees balanced"
+}
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
