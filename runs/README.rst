@@ -480,3 +480,53 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 122 DRC markers, 712 router markers, 101 LVS shorts and 302 RAM-edge faults, 317 antenna nets
      - 1,578,700 (sign-off's cell_area_um2)
      - signoff-7.rst
+   * - eco-11
+     - 6877920 (ECO with placement estimates during its repairs, guides from a full global route), routes of route-10
+     - ECO, router passes over the whole database
+     - -9.121 (extracted, ss_100C_1v60; -0.546 after the repairs)
+     - -108.4
+     - +0.081 (stage report)
+     - n/a
+     - 728 router markers, 303 antenna nets
+     - 3,370,090 (design area after the stage)
+     - eco-11.rst
+   * - cts-5a
+     - b84117e with branch buffers, one thread (tree) and two (global route), placement of route-10
+     - global route (study of the clock tree)
+     - -4.616 (global route)
+     - -212.2 (global route)
+     - -0.297 (global route)
+     - 4,014
+     - not run
+     - n/a
+     - cts-5.rst
+   * - cts-5b
+     - as cts-5a with the four-way clk_core trunk
+     - global route (study of the clock tree)
+     - -1.934 (global route)
+     - -77.9 (global route)
+     - -0.179 (global route)
+     - 4,053
+     - not run
+     - n/a
+     - cts-5.rst
+   * - cts-5c
+     - as cts-5b with leaves of at most 28 sinks
+     - clock tree (study)
+     - -0.204 (tree stage)
+     - -0.204 (tree stage)
+     - +0.092 (tree stage)
+     - n/a
+     - not run
+     - n/a
+     - cts-5.rst
+   * - cts-5d
+     - as cts-5b with the balancing at global route (the flow of 9f46852), two threads
+     - global route (study of the clock tree)
+     - -1.765 (global route)
+     - -90.1 (global route)
+     - -0.045 (global route)
+     - 4,109
+     - not run
+     - n/a
+     - cts-5.rst
