@@ -27,13 +27,15 @@ writes that wiring as wire-encoder steps, which flow/eco_load.tcl gives the edit
 writes route guides for the nets in ROUTE_LIST. A net that had wiring in ORIGINAL.def (the routed database before
 the ECO) is guided over the global-route cells that its old wiring used, which the held wiring leaves free, and
 from there to any of its pins that lie outside them (a new diode, say); a net that had none keeps the guides of
-the ECO's incremental global route (IN.guide), which run wherever the global router found room.
+the ECO's global route (IN.guide), which run wherever the global router found room, unless they leave the box of
+the net's cells by more than DETOUR_CELLS gcells: then the box, widened by one gcell, on met1 to met4.
 
 Regular wiring ends half a wire width past its end points unless a point gives its own extension; special wiring
 takes the extension that each point gives. Each held segment is therefore written with its extension made
 explicit, so that the router sees the same metal. A patch (RECT) becomes a special segment of the patch's size.
 """
 
+import os
 import re
 import sys
 
@@ -471,6 +473,9 @@ def via_layers(lines):
 
 
 STACK = ["li1", "met1", "met2", "met3", "met4", "met5"]
+# gcells by which a global-route guide may leave the box of its net's cells (guides); the environment's
+# ECO_DETOUR_CELLS replaces it (tests/ecohold/run.py, on a grid of 4 by 4 gcells)
+DETOUR_CELLS = int(os.environ.get("ECO_DETOUR_CELLS", "3"))
 
 
 def layers_of_via(name, layer, defined):
@@ -558,7 +563,7 @@ def guides(def_original, def_in, route_list, guide_in, guide_out):
                 old[name] = wiring_cells(statements, cell, defined)
     fallback = read_guides(guide_in, wanted)
     out = []
-    from_old = from_global = missing = 0
+    from_old = from_global = boxed = missing = 0
     for name in names:
         if name in old:
             cells = set(old[name])
@@ -587,6 +592,31 @@ def guides(def_original, def_in, route_list, guide_in, guide_out):
             out.append(")")
             from_old += 1
         elif name in fallback:
+            # A global-route guide that leaves the box of the net's cells by more than DETOUR_CELLS gcells gives way
+            # to that box, widened by one gcell, on met1 to met4: run eco-11's global route for guides sent a new
+            # net of 9 pins within 110 by 710 um round the solver's region (617 guide boxes, 1.479 pF routed)
+            spots = [cell(*places[inst]) for inst in pins.get(name, []) if inst in places]
+            boxes = [tuple(int(v) for v in b.split()[:4]) for b in fallback[name]]
+            if spots and boxes:
+                cl, ch = min(c for c, _ in spots), max(c for c, _ in spots)
+                rl, rh = min(r for _, r in spots), max(r for _, r in spots)
+                gl = min(cell(b[0], b[1])[0] for b in boxes)
+                gh = max(cell(b[2] - 1, b[3] - 1)[0] for b in boxes)
+                hl = min(cell(b[0], b[1])[1] for b in boxes)
+                hh = max(cell(b[2] - 1, b[3] - 1)[1] for b in boxes)
+                if max(cl - gl, gh - ch, rl - hl, hh - rh) > DETOUR_CELLS:
+                    out.append(name)
+                    out.append("(")
+                    for layer in ("li1", "met1", "met2", "met3", "met4"):
+                        for c in range(max(cl - 1, 0), min(ch + 1, nx - 1) + 1):
+                            for r in range(max(rl - 1, 0), min(rh + 1, ny - 1) + 1):
+                                if layer == "li1" and (c, r) not in spots:
+                                    continue
+                                xl, yl = x0 + c * step_x, y0 + r * step_y
+                                out.append(f"{xl} {yl} {xl + step_x} {yl + step_y} {layer}")
+                    out.append(")")
+                    boxed += 1
+                    continue
             out.append(name)
             out.append("(")
             out.extend(fallback[name])
@@ -597,6 +627,7 @@ def guides(def_original, def_in, route_list, guide_in, guide_out):
     with open(guide_out, "w") as f:
         f.write("\n".join(out) + "\n")
     print(f"eco_hold: guides for {from_old} nets from their old wiring, {from_global} from the global route, "
+          f"{boxed} from the box of their cells (global route more than {DETOUR_CELLS} gcells outside it), "
           f"{missing} without guides")
     if missing:
         print(f"eco_hold: warning: {missing} nets to route have no guides")

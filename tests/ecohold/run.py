@@ -4,7 +4,8 @@
 hold must turn net a's regular wiring into special wiring of the same metal (extensions made explicit, the patch
 as a segment of its size, vias kept) and net e's too, whose statement goes on through its vias, leave b and c as regular nets, take the wiring off d (its met1 crosses the
 new diode) and list b and d to route (c has one pin); guides must cover b's old wiring and reach its new diode,
-and reach d's pins from its old wiring; splice must put the routed b back and leave a alone; wires must give b's new
+and reach d's pins from its old wiring, and c (no old wiring) must keep a global-route guide near its cell and get
+the box of its cell for one that detours; splice must put the routed b back and leave a alone; wires must give b's new
 wiring as encoder steps, with the '*' of a point read as the point before.
 With --bad, net a's first met2 point loses its extension of 0, so the held metal differs and the check must fail.
 Prints PASS or FAIL and exits with 1 on FAIL or when a step cannot run. Writes under build/ecohold only.
@@ -68,9 +69,9 @@ GUIDE_B = """b
 """
 
 
-def run(args):
+def run(args, env=None):
     result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "eco_hold.py")] + args,
-                            capture_output=True, text=True)
+                            capture_output=True, text=True, env=env)
     if result.returncode:
         print(result.stdout + result.stderr)
         raise SystemExit(f"FAIL: eco_hold.py {args[0]} exited with {result.returncode}")
@@ -131,6 +132,29 @@ def main():
         wires_text = f.read()
     if wires_text.split("\n", 1)[1] != WIRES_B:
         misses.append("b's encoder steps differ")
+
+    # c has no old wiring: a global-route guide that leaves the box of its cell (u3, gcell 0, 2) by more than
+    # ECO_DETOUR_CELLS gcells gives way to that box widened by one gcell; one within it is kept
+    only_c = os.path.join(out, "route_list_c.txt")
+    with open(only_c, "w") as f:
+        f.write("c\n")
+    env = dict(os.environ, ECO_DETOUR_CELLS="1")
+    for case, expect_box in (("detour", True), ("near", False)):
+        guide_c = os.path.join(out, f"{case}_c.guide")
+        shown = run(["guides", os.path.join(CASE, "original.def"), edit, only_c,
+                     os.path.join(CASE, f"{case}.guide"), guide_c], env)
+        with open(guide_c) as f:
+            lines = f.read().split("\n")
+        with open(os.path.join(CASE, f"{case}.guide")) as f:
+            given = f.read().split("\n")
+        if expect_box:
+            box = ["c", "(", "0 13800 6900 20700 li1"] + [
+                f"{c * 6900} {r * 6900} {c * 6900 + 6900} {r * 6900 + 6900} {layer}"
+                for layer in ("met1", "met2", "met3", "met4") for c in (0, 1) for r in (1, 2, 3)] + [")", ""]
+            if lines != box or "1 from the box of their cells" not in shown:
+                misses.append("c's detouring guide is not replaced by the box of its cell")
+        elif lines != given or "1 from the global route" not in shown:
+            misses.append("c's guide within the box is not kept")
 
     for miss in misses:
         print(f"ecohold: {miss}")
