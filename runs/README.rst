@@ -530,3 +530,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - n/a
      - cts-5.rst
+   * - route-11
+     - 9f46852 (tree of run record Clock tree 5), THREADS=14, placement of route-10
+     - global route ended; detailed route running at the end of its session
+     - -1.765 (global route)
+     - -90.1 (global route)
+     - -0.045 (global route)
+     - 4,109
+     - not yet
+     - 3,334,920 (global route)
+     - route-11.rst
