@@ -532,11 +532,11 @@ flow with the stage they reached. Figures come from the reports of the run named
      - cts-5.rst
    * - route-11
      - 9f46852 (tree of run record Clock tree 5), THREADS=14, placement of route-10
-     - global route ended; detailed route running at the end of its session
-     - -1.765 (global route)
-     - -90.1 (global route)
-     - -0.045 (global route)
-     - 4,109
-     - not yet
+     - detailed route (no ECO yet)
+     - -1.578 (extracted, route stage)
+     - -78.1
+     - -0.035
+     - 4,109 (global route)
+     - 568 router markers
      - 3,334,920 (global route)
      - route-11.rst

@@ -16,5 +16,10 @@ changed, so the run started at the tree stage (the tree database is dated 02:24,
   repairs (route-10: 4,137); design area 3,334,920 um2. Since every figure repeats cts-5d's, its clock report at
   global route stands for this run too (clk_core skew 1.045 ns at ss_100C_1v60). Route-10's global-route stage read -3.377 ns, TNS -77.1 ns
   at 236 endpoints, hold -0.034 ns.
-- Detailed route: started at 03:52 with the overflow above, as every run since route-4 has (the overflow lies in
-  the solver's region and the router clears most of it; run record Route 8). Its figures follow when it ends.
+- Route stage: 5,847 s, started at 03:52 with the overflow above, as every run since route-4 has (the overflow
+  lies in the solver's region and the router clears most of it; run record Route 8). 1,755 antenna nets on the
+  global routes after repair (route-10: 1,880 on its detailed routes). The router's 13 passes went from 151,598
+  violations to 568 (route-10: 152,992 to 470). Extracted at the end of the stage: clk_core setup -1.578 ns,
+  TNS -78.1 ns at 253 endpoints, hold -0.035 ns at 14 endpoints (route-10: -1.452 ns, -148.4 ns at 395, hold
+  -0.117 ns).
+- Not yet run on these routes: the ECO stage (with the guide change of 26c11fb), the clock report and sign-off.
