@@ -540,3 +540,53 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 568 router markers
      - 3,334,920 (global route)
      - route-11.rst
+   * - eco-12
+     - de0dc00 (the ECO of 6877920 with the box guides of 26c11fb), routes of route-11
+     - ECO, router passes over the whole database
+     - -0.935 (extracted, ss_100C_1v60; -0.225 after the repairs)
+     - -32.4
+     - +0.091 (stage report)
+     - n/a
+     - 719 router markers, 299 antenna nets
+     - 3,365,998 (design area after the stage)
+     - eco-12.rst
+   * - signoff-8
+     - de0dc00, the layout of route-11 and eco-12, ``make signoff THREADS=14``
+     - sign-off command (SIGNOFF OPEN) and own checks
+     - -0.935 (ss_100C_1v60)
+     - -32.4
+     - +0.080 (met at every corner)
+     - n/a
+     - 287 DRC markers, 703 router markers, 64 LVS shorts and 590 RAM-edge faults, 299 antenna nets
+     - 1,574,600 (sign-off's cell_area_um2)
+     - signoff-8.rst
+   * - place-9a
+     - de0dc00 with the area ABC script on the solver's modules, THREADS=8 (study, one core)
+     - placement
+     - -3.011 (placement estimates)
+     - -78.6
+     - n/a
+     - n/a
+     - not run
+     - 3,229,404 (design area after the stage)
+     - place-9.rst
+   * - place-9b
+     - as place-9a, small buffers kept out of the setup repair
+     - placement
+     - -2.325 (placement estimates)
+     - -37.5
+     - n/a
+     - n/a
+     - not run
+     - 3,228,230
+     - place-9.rst
+   * - place-9c
+     - de0dc00 with ``map -D 6000`` for the whole design (study, one core)
+     - placement
+     - -0.352 (placement estimates)
+     - -3.1
+     - n/a
+     - n/a
+     - not run
+     - 3,195,490
+     - place-9.rst
