@@ -121,3 +121,8 @@ macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 8.0, sky130_sram_1kbyte_1rw1r_3
 [[goal]]
 figure = "bench_group_rate_kgps"
 min = 690
+
+# outline at 45% starting utilization of the frozen RTL's cells and macros
+[[goal]]
+figure = "die_area_um2"
+max = 6820000
