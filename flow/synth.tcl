@@ -34,7 +34,7 @@ yosys proc
 
 # keep duplicate registers apart until the flops are mapped
 # opt_merge folds registers with the same next state into one, and the other's name is lost. The rtl check then
-# finds no partner for it and fails what it feeds (Gray MSBs, left and right in u_covariance, previous_time_q).
+# finds no partner for it and fails what it feeds (Gray MSBs, previous_time_q).
 setattr -set keep 1 t:$*dff*
 
 # coarse steps of synth with Booth multipliers, up to its memory passes

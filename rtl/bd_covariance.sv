@@ -61,10 +61,10 @@ module bd_covariance (
   logic [3:0]        set_mark_next;
   logic [1:0]        set_number;
   logic [1:0]        set_number_next;
-  logic signed [9:0] left [16];
-  logic signed [9:0] right [16];
-  logic signed [9:0] left_next [16];
-  logic signed [9:0] right_next [16];
+  logic signed [9:0] left [12];
+  logic signed [9:0] right [12];
+  logic signed [9:0] left_next [12];
+  logic signed [9:0] right_next [12];
 
   logic signed [19:0] product [16];
   logic               product_valid;
@@ -216,9 +216,11 @@ module bd_covariance (
   end
 
   // Route the operands of each set a cycle ahead
-  // Multipliers 0 to 7 take the new sample time and 8 to 15 the old one, in the same pattern. The operands are
-  // registered so that the set decode and the routing do not sit in front of the multipliers. The diagonals go in
-  // sets 0 and 1, so they are final three cycles before the last set and the block exponent has cycles of its own.
+  // Multipliers 0 to 7 take the new sample time from registers 0 to 5, and 8 to 15 the old one from 6 to 11 in the
+  // same pattern. The first cross term of a set needs only I and Q of its two beams, so its four multipliers share
+  // two register pairs. The operands are registered so that the set decode and the routing do not sit in front of
+  // the multipliers. The diagonals go in sets 0 and 1, so they are final three cycles before the last set and the
+  // block exponent has cycles of its own.
   always_comb begin
     logic [1:0] a;
     logic [1:0] b;
@@ -255,50 +257,52 @@ module bd_covariance (
       end
     endcase
     for (int half = 0; half < 2; half++) begin
-      left_next[8 * half + 0] = half == 0 ? new_i_next[a] : old_i_next[a];
-      right_next[8 * half + 0] = half == 0 ? new_i_next[b] : old_i_next[b];
-      left_next[8 * half + 1] = half == 0 ? new_q_next[a] : old_q_next[a];
-      right_next[8 * half + 1] = half == 0 ? new_q_next[b] : old_q_next[b];
-      left_next[8 * half + 2] = half == 0 ? new_q_next[a] : old_q_next[a];
-      right_next[8 * half + 2] = half == 0 ? new_i_next[b] : old_i_next[b];
-      left_next[8 * half + 3] = half == 0 ? new_i_next[a] : old_i_next[a];
-      right_next[8 * half + 3] = half == 0 ? new_q_next[b] : old_q_next[b];
+      left_next[6 * half + 0] = half == 0 ? new_i_next[a] : old_i_next[a];
+      right_next[6 * half + 0] = half == 0 ? new_i_next[b] : old_i_next[b];
+      left_next[6 * half + 1] = half == 0 ? new_q_next[a] : old_q_next[a];
+      right_next[6 * half + 1] = half == 0 ? new_q_next[b] : old_q_next[b];
       if (set_number_next == 2'd0 || set_number_next == 2'd1) begin
         // two diagonals
-        left_next[8 * half + 4] = half == 0 ? new_i_next[c] : old_i_next[c];
-        right_next[8 * half + 4] = half == 0 ? new_i_next[c] : old_i_next[c];
-        left_next[8 * half + 5] = half == 0 ? new_q_next[c] : old_q_next[c];
-        right_next[8 * half + 5] = half == 0 ? new_q_next[c] : old_q_next[c];
-        left_next[8 * half + 6] = half == 0 ? new_i_next[d] : old_i_next[d];
-        right_next[8 * half + 6] = half == 0 ? new_i_next[d] : old_i_next[d];
-        left_next[8 * half + 7] = half == 0 ? new_q_next[d] : old_q_next[d];
-        right_next[8 * half + 7] = half == 0 ? new_q_next[d] : old_q_next[d];
+        left_next[6 * half + 2] = half == 0 ? new_i_next[c] : old_i_next[c];
+        right_next[6 * half + 2] = half == 0 ? new_i_next[c] : old_i_next[c];
+        left_next[6 * half + 3] = half == 0 ? new_q_next[c] : old_q_next[c];
+        right_next[6 * half + 3] = half == 0 ? new_q_next[c] : old_q_next[c];
+        left_next[6 * half + 4] = half == 0 ? new_i_next[d] : old_i_next[d];
+        right_next[6 * half + 4] = half == 0 ? new_i_next[d] : old_i_next[d];
+        left_next[6 * half + 5] = half == 0 ? new_q_next[d] : old_q_next[d];
+        right_next[6 * half + 5] = half == 0 ? new_q_next[d] : old_q_next[d];
       end else begin
         // a second cross term
-        left_next[8 * half + 4] = half == 0 ? new_i_next[c] : old_i_next[c];
-        right_next[8 * half + 4] = half == 0 ? new_i_next[d] : old_i_next[d];
-        left_next[8 * half + 5] = half == 0 ? new_q_next[c] : old_q_next[c];
-        right_next[8 * half + 5] = half == 0 ? new_q_next[d] : old_q_next[d];
-        left_next[8 * half + 6] = half == 0 ? new_q_next[c] : old_q_next[c];
-        right_next[8 * half + 6] = half == 0 ? new_i_next[d] : old_i_next[d];
-        left_next[8 * half + 7] = half == 0 ? new_i_next[c] : old_i_next[c];
-        right_next[8 * half + 7] = half == 0 ? new_q_next[d] : old_q_next[d];
+        left_next[6 * half + 2] = half == 0 ? new_i_next[c] : old_i_next[c];
+        right_next[6 * half + 2] = half == 0 ? new_i_next[d] : old_i_next[d];
+        left_next[6 * half + 3] = half == 0 ? new_q_next[c] : old_q_next[c];
+        right_next[6 * half + 3] = half == 0 ? new_q_next[d] : old_q_next[d];
+        left_next[6 * half + 4] = half == 0 ? new_q_next[c] : old_q_next[c];
+        right_next[6 * half + 4] = half == 0 ? new_i_next[d] : old_i_next[d];
+        left_next[6 * half + 5] = half == 0 ? new_i_next[c] : old_i_next[c];
+        right_next[6 * half + 5] = half == 0 ? new_q_next[d] : old_q_next[d];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 16; m++) begin
-      left[m] <= left_next[m];
-      right[m] <= right_next[m];
+    for (int r = 0; r < 12; r++) begin
+      left[r] <= left_next[r];
+      right[r] <= right_next[r];
     end
     set_number <= set_number_next;
   end
 
   // Multiply
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 16; m++) begin
-      product[m] <= left[m] * right[m];
+    for (int half = 0; half < 2; half++) begin
+      product[8 * half + 0] <= left[6 * half + 0] * right[6 * half + 0];
+      product[8 * half + 1] <= left[6 * half + 1] * right[6 * half + 1];
+      product[8 * half + 2] <= left[6 * half + 1] * right[6 * half + 0];
+      product[8 * half + 3] <= left[6 * half + 0] * right[6 * half + 1];
+      for (int m = 4; m < 8; m++) begin
+        product[8 * half + m] <= left[6 * half + m - 2] * right[6 * half + m - 2];
+      end
     end
     product_set <= set_number;
     product_write <= snap_write;

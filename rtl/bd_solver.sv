@@ -47,10 +47,9 @@ module bd_solver #(
   logic [5:0]       phase_step;
   logic [BANKS-1:0] live_restart;
   bank_t            pointer_restart;
-  logic [WORD-1:0]  rom_step;
+  logic             wrap_next;
+  logic [5:0]       program_phase;
   logic [WORD-1:0]  rom_following;
-  logic [WORD-1:0]  rom_restart;
-  logic [WORD-1:0]  rom_second;
   logic [WORD-1:0]  rom_word;
 
   // Program word for this cycle, gated by the records in flight
@@ -194,13 +193,14 @@ module bd_solver #(
 
   // Advance the phase; a record may start at the end of a period or when nothing is in flight
   // The phase holds at the end of a period while nothing is in flight, so that every start falls in a wrap cycle
-  // and solve_start selects neither the program word nor the banks.
+  // and solve_start selects neither the banks nor the program word of that cycle.
   always_comb begin
     phase_step = phase + 6'd1;
     accept = solve_start && solve_ready;
     live_restart = {live[BANKS-2:0], accept};
     pointer_restart = (pointer == bank_t'(BANKS - 1)) ? bank_t'(0) : pointer + bank_t'(1);
-    rom_word = wrap ? rom_restart : rom_step;
+    wrap_next = wrap ? live_restart == '0 : phase_step == 6'(PERIOD);
+    program_phase = wrap_next ? 6'd1 : wrap ? 6'd2 : phase + 6'd2;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -223,33 +223,20 @@ module bd_solver #(
     end
   end
 
-  // Look up the word of the next phase a cycle ahead
+  // Look up the word a cycle ahead
+  // Every wrap takes the period's first word, so that word is looked up in the cycle before each wrap. The word has
+  // no reset. The solver sits in a wrap with nothing in flight through its reset, so the clock edges under reset
+  // load the first word before a record can start.
   always_ff @(posedge clk) begin
-    rom_step <= wrap ? rom_second : rom_following;
+    rom_word <= rom_following;
   end
 
   bd_solver_program #(
     .N    (N),
     .WORD (WORD)
   ) u_program (
-    .phase (phase + 6'd2),
+    .phase (program_phase),
     .word  (rom_following)
-  );
-
-  bd_solver_program #(
-    .N    (N),
-    .WORD (WORD)
-  ) u_program_restart (
-    .phase (6'd1),
-    .word  (rom_restart)
-  );
-
-  bd_solver_program #(
-    .N    (N),
-    .WORD (WORD)
-  ) u_program_second (
-    .phase (6'd2),
-    .word  (rom_second)
   );
 
   // Register the program word with the bank of every unit
@@ -702,24 +689,14 @@ module bd_solver #(
 
   // Valid bit of one unit of the program word, for a record that is in flight
   function automatic logic unit_valid(input int position);
-    logic [2:0] step_age;
-    logic [2:0] restart_age;
-    logic       step_valid;
-    logic       restart_valid;
-    step_age = rom_step[position + 1 +: 3];
-    restart_age = rom_restart[position + 1 +: 3];
-    step_valid = rom_step[position] && (int'(step_age) < BANKS) && live[step_age[1:0]];
-    restart_valid = rom_restart[position] && (int'(restart_age) < BANKS) && live_restart[restart_age[1:0]];
-    return wrap ? restart_valid : step_valid;
+    logic [2:0] age;
+    age = rom_word[position + 1 +: 3];
+    return rom_word[position] && (int'(age) < BANKS) && (wrap ? live_restart[age[1:0]] : live[age[1:0]]);
   endfunction
 
   // Bank of one unit of the program word
   function automatic bank_t unit_bank(input int position);
-    bank_t step_bank;
-    bank_t restart_bank;
-    step_bank = bank_of(rom_step[position + 1 +: 3], pointer);
-    restart_bank = bank_of(rom_restart[position + 1 +: 3], pointer_restart);
-    return wrap ? restart_bank : step_bank;
+    return bank_of(rom_word[position + 1 +: 3], wrap ? pointer_restart : pointer);
   endfunction
 
   function automatic bank_t bank_of(input logic [2:0] age, input bank_t current);
@@ -739,17 +716,13 @@ module bd_solver #(
   // Operand select of one issue unit, one bit per bank and register code
   // The selects are decoded here so that the register file read is a plain AND-OR.
   function automatic logic [BANKS-1:0][31:0] operand_select(input int position, input int field);
-    logic [BANKS-1:0][31:0] step_select;
-    logic [BANKS-1:0][31:0] restart_select;
-    bank_t                  step_bank;
-    bank_t                  restart_bank;
-    step_bank = bank_of(rom_step[position + 1 +: 3], pointer);
-    restart_bank = bank_of(rom_restart[position + 1 +: 3], pointer_restart);
+    logic [BANKS-1:0][31:0] select;
+    bank_t                  bank_used;
+    bank_used = unit_bank(position);
     for (int bank = 0; bank < BANKS; bank++) begin
-      step_select[bank] = (step_bank == bank_t'(bank)) ? 32'd1 << rom_step[field +: 5] : '0;
-      restart_select[bank] = (restart_bank == bank_t'(bank)) ? 32'd1 << rom_restart[field +: 5] : '0;
+      select[bank] = (bank_used == bank_t'(bank)) ? 32'd1 << rom_word[field +: 5] : '0;
     end
-    return wrap ? restart_select : step_select;
+    return select;
   endfunction
 
   // Read a first operand as {re, im}: pivots, cross terms, reciprocals and responses

@@ -237,7 +237,9 @@ The diagonal is an exact 23-bit unsigned value and each cross part an exact 24-b
 Sixteen 10x10 multipliers serve the 64 real products of a sample time in four sets, eight for ``x(e)`` and eight in the
 same pattern for ``x(e - 16)``. The beam 3 word takes a snapshot of both sample times, and the sets run in the four
 cycles after it. The operands of each set are routed and registered one cycle ahead, from the value that the snapshot
-takes at that edge, so that only the multiplier lies between the operand and product registers.
+takes at that edge, so that only the multiplier lies between the operand and product registers. The four multipliers
+of a set's first cross term share the registers that hold I and Q of its two beams, so 24 operand registers feed
+the 16 multipliers.
 
 .. list-table:: Product sets
    :header-rows: 1
