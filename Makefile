@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
 endef
 
-.PHONY: all views synth floorplan pdn place cts grt route eco final gds handoff power-sources clock-report check-floorplan check-drv eco-hold-test \
+.PHONY: all views synth floorplan pdn gpl place cts grt route eco final gds handoff power-sources clock-report check-floorplan check-floorplan-bad check-drv eco-hold-test \
 	scan-sim bench early ci ci-bench ci-place signoff reset-sim latency pulse-width clean FORCE
 FORCE:
 
@@ -77,6 +77,13 @@ build/place/4_place.odb: build/place/inputs.sha
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$@ IMAGE_PNG=build/place/4_place.png \
 	  $(OPENROAD) -no_init -exit flow/image.tcl > build/place/image.log 2>&1
 	@tail -1 build/place/image.log
+
+# Global placement and scan chains alone, for CI; the whole stage writes the same database on its way
+gpl: build/place/4_gpl.odb
+build/place/gpl_inputs.sha: build/pdn/3_pdn.odb FORCE
+	$(call stamp,build/pdn/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,placement))
+build/place/4_gpl.odb: build/place/gpl_inputs.sha
+	PLACE_STOP=gpl $(OPENROAD) -no_init -exit flow/place.tcl 2>&1 | tee build/place/gpl.log
 
 cts: build/cts/5_cts.odb
 build/cts/inputs.sha: build/place/4_place.odb FORCE
@@ -173,6 +180,18 @@ clock-report: $(CLOCK_DB)
 check-floorplan: build/place/4_place.odb
 	$(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 | tee build/place/check_floorplan.log
 
+# The floorplan check on a broken copy of the globally placed design must fail on each break
+check-floorplan-bad: build/place/4_gpl.odb
+	SOURCE_DB=build/place/4_gpl.odb BAD_DB=build/place/bad_floorplan.odb \
+	  $(OPENROAD) -no_init -exit tests/floorplan/bad_floorplan.tcl 2>&1 | tee build/place/bad_floorplan.log
+	! PLACED_DB=build/place/bad_floorplan.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl \
+	  > build/place/check_floorplan_bad.log 2>&1
+	@for item in "FAIL  u_snap1 oriented MX" "FAIL  u_wgt against the north edge" "FAIL  logic rectangle" \
+	    "FAIL  clk_core pin"; do \
+	  grep -q "$$item" build/place/check_floorplan_bad.log || { echo "check-floorplan-bad: no '$$item'"; exit 1; }; \
+	  echo "check-floorplan-bad: caught '$$item'"; \
+	done
+
 # Slew and load with the test ports free, failing on a violation on the scan_en or test_mode nets
 check-drv: build/place/4_place.odb
 	$(OPENROAD) -no_init -exit flow/check_drv.tcl 2>&1 | tee build/place/check_drv.log
@@ -195,12 +214,15 @@ bench:
 early: build/place/4_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/place/4_place.odb --out build/signoff/early -j $(THREADS)
 
-# The test command of the README: the bench with its mutants and coverage beside the flow through placement
+# The test command of the README: the bench with its mutants and coverage beside the flow through global placement,
+# with the floorplan check and the early sign-off run on that database
 ci:
 	$(MAKE) -j2 ci-bench ci-place
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j 6
-ci-place: check-floorplan check-drv early eco-hold-test
+ci-place: build/place/4_gpl.odb check-floorplan-bad eco-hold-test
+	PLACED_DB=build/place/4_gpl.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 | tee build/place/check_floorplan_gpl.log
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/place/4_gpl.odb --out build/signoff/early -j $(THREADS)
 
 # The ECO stage's DEF tool on a small case (tests/ecohold/run.py; --bad must fail)
 eco-hold-test:

@@ -226,3 +226,116 @@ from ``tests/unit/<unit>/run.sh``. The Result column gives what has passed on th
        ``u_est`` read
      - the runs failed on the earlier ``bd_regs`` (THRESHOLD read back a ``u_est`` word after edge 13 or
        14) and pass with the fix
+
+Revised floorplan
+=================
+
+The revised floorplan (design plan, Floorplan, Clock structure and Power grid and IR drop) was reviewed against the
+requirements alone in the same way, with RAM pin positions from the macros' LEF and stage delays from OpenSTA on
+the cell Liberty. The plan now includes every fix below. F3 is not fixed, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 26 20 14
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - F1
+     - The clk_core estimate took every stage at a 0.1 to 0.3 ns input slew and left out the bar of each H.
+       Chained with propagated slews and the full wire (0.74, 0.39 and 0.21 pF on the first three levels),
+       the tree reads 4.85 ns at ss_100C_1v60 against 3.5 ns, and 4.34 ns without the branch level.
+     - serious
+     - Each region whose children are regions drives each child through its own buffer, so no net carries
+       more than about 0.23 pF, and the branch level is dropped (seven stages from the pin). Chained the same
+       way this reads 3.31 ns at ss and 1.90 ns at tt. A miss at ss stays possible and is reported with its
+       stage breakdown.
+     - clock report at the clock-tree stage and at sign-off (``flow/clock_report.tcl``)
+     - not run yet
+   * - F2
+     - The write ports of ``u_snap0`` and ``u_snap3`` face the outer channels about 1 mm from the capture
+       stage, and neither the 20 um west channel nor the write channel has room for their 47 wires each.
+     - serious
+     - Their buses run from the write logic along the logic rectangle's west edge on met2 and met4 and enter
+       the outer channels from the east. The plan states the route.
+     - global route congestion map of the first run on this floorplan
+     - not run yet
+   * - F3
+     - The requirements ask for about 39,000 cells, and the die is sized from about 116,000.
+     - serious
+     - None in the design. The first estimate was low by about three times, N = 2 is already the smallest
+       solver, and nothing may be cut; the count is held under the specification's size bar of 117,000 with
+       delay-bounded area recovery and the removal of repeated arithmetic.
+     - sign-off size check
+     - not run yet on this floorplan
+   * - F4
+     - The ungated clk_core registers (synchronizers, FIFO reset handshakes) were left out of the insertion
+       estimate. Left on a short branch they would arrive about 3 ns before the gated sinks.
+     - medium
+     - The flow moves them beside the gate and delays each group to the mean arrival of the gated sinks; the
+       plan states it, and the skew limit is judged over every sink of the domain.
+     - clock report
+     - not run yet
+   * - F5
+     - The pin table put the clk_core pin at the logic rectangle's middle (x = 1,936 um) and the clock
+       section at 1,599 um. Region centres of a symmetric tree would fall on ``u_snap2`` and ``u_snap3``.
+     - medium
+     - The pin stands at the middle of the clk_core sinks' span (x = 1,599 um) in both, and the floorplan
+       check holds it within 20 um. Tree buffers that would land on a macro or its halo are moved to its
+       nearest side.
+     - floorplan check, clock-tree stage log
+     - floorplan check passes (run place-10)
+   * - F6
+     - The plan took the whole 3% IR limit as the block's own and left the chip's share on top, although the
+       drops of the levels add.
+     - medium
+     - The block's grid is sized for a drop under 2% (predicted 0.78%), which leaves the chip at least 1% of
+       the 3%.
+     - sign-off ir check
+     - not run yet on this grid
+   * - F7
+     - The channel slack of 40 um could be less than the four RAMs' alignment moves of up to 15 um each.
+     - low
+     - The floorplan script stops if less than 40 um is left above ``u_snap3``; the moves took 22.5 um in run
+       place-10.
+     - floorplan stage
+     - 57.3 um left (run place-10)
+   * - F8
+     - The pin descriptions were wrong: seven of the snapshot RAM's nine read address bits lie on the write
+       side, and seven of each north RAM's eight read address bits face north.
+     - low
+     - The plan describes the pins as the LEF gives them and counts the read address wires in the gaps.
+     - review of the text against the LEF
+     - done
+   * - F9
+     - The gap derivation counted 53 wires and left out the port 0 read data and the read address bits.
+     - low
+     - Recounted: 91 wires (31 um) between ``u_est`` and ``u_wgt``, 177 with the register pins (60 um)
+       between ``u_wgt`` and ``u_plan``, both within the 90 um minimum and the 321 um built.
+     - global route congestion map
+     - not run yet
+   * - F10
+     - The argument that the lower grid levels add at most the 0.21 mV of local variation did not hold, since
+       the met5 parabola alone varies by 1.7 mV over 120 um near the feed edges.
+     - low
+     - Replaced by the direct calculation: 0.07 mV on the met1 rails over a 108.56 um pitch at twice the
+       mean current density, 0.002 mV on the met4 straps.
+     - sign-off ir check
+     - not run yet on this grid
+   * - F11
+     - Raising the core for the column gave 1.491:1 against 1.5:1.
+     - low
+     - The core is widened with it (3,145.9 x 2,097.1 um, 1.500:1).
+     - floorplan check
+     - passes (run place-10)
+   * - F12
+     - Arithmetic: 64 and 80 wires need 48.4 and 60.4 um of met3, and 150 um of wire plus a flop pin exceeds
+       the 27.6 fF RAM output limit.
+     - low
+     - Corrected, and the plan asks for the read capture registers within 125 um of the pins. The flow does
+       not place them by rule; the capacitance on the RAM outputs is judged at sign-off.
+     - sign-off electrical check (capacitance)
+     - not run yet

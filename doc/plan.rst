@@ -408,92 +408,125 @@ stall of the LLR port, for about 22 us, can lap a burst that is waiting or runni
 Floorplan
 *********
 
+Every macro stands against a die edge, and the standard cells form one rectangle with no logic enclosed
+between macros. The first floorplan put the snapshot cluster, ``u_est`` and ``u_wgt`` in a band across the
+middle of the die. That band cut the logic into strips, so the clk_core trunks ran 2.1 to 2.4 times their
+bounding box round the macros and clk_core insertion reached 7.3 to 9.0 ns at ss_100C_1v60 (run record
+Sign-off 8), and the solver, pressed against ``u_wgt``, overflowed at global route. The arrangement below
+replaces it.
+
+.. figure:: images/place-10.png
+   :width: 100%
+
+   Run place-10: macros and the placed units (picture made by flow/image.tcl)
+
 Die size
 ========
 
-The core area holds the standard cells and the macros at 45% utilization. The die is a 1.5:1 rectangle,
-long edges north and south, and the core sits 10 um inside it on every side. The macros cover
-4 x 683.1 x 416.54 um plus 3 x 479.78 x 397.5 um, which is 1,710,292 um2. The cell area is taken from
-the estimate now and from the measured area as the flow provides it.
+The core holds the standard cells and the macros at 45% utilization, 1.5:1 with the long edges north and
+south, and the core sits 10.88 um (y) and 16.1 um (x) inside the die. The macros cover 4 x 683.1 x 416.54 um
+plus 3 x 479.78 x 397.5 um, which is 1,710,292 um2. The floorplan script reads the cell area of the
+synthesized netlist and adds the scan flops, so the die follows the synthesis. If the area gives a core
+lower than the snapshot column needs, the core is raised to the column's height and widened to keep 1.5:1,
+which leaves the floorplan at 45.7% utilization.
 
-================== ================ ============= ================ ====================== ==================
-Basis              Cell area (um2)  Macros (um2)  Core area (mm2)  Die W x H (um)         Core W x H (um)
-================== ================ ============= ================ ====================== ==================
-estimate           510,900          1,710,292     4.936            2,746.0 x 1,830.7      2,726.0 x 1,810.7
-first synthesis    1,026,618        1,710,292     6.390            3,127.5 x 2,086.2      3,095.3 x 2,064.5
-run place-2        1,175,451        1,710,292     6.420            3,134.0 x 2,091.7      3,101.8 x 2,069.9
-================== ================ ============= ================ ====================== ==================
+========================= ==================== =======================================
+Quantity                  Value                Source
+========================= ==================== =======================================
+cell area, synthesized    1,056,735 um2        run place-10 (``map -D 6000``)
+cell area with scan flops 1,222,294 um2        run place-10
+core at 45%               6,516,856 um2        (cells + macros) / 0.45
+core width at 1.5:1       3,126.6 um           whole sites of 0.46 um
+core width after raising  3,145.9 um           1.5 x the core height
+column height needed      2,096.2 um           4 x 416.54 + 2 x 40 + 2 x 95 + 120 + 40
+core height               2,097.1 um           raised from 2,086.2 for the column
+die                       3,178.1 x 2,118.9 um 6,734,113 um2 (goal 6,820,000 um2)
+========================= ==================== =======================================
 
-The estimate takes 39,000 cells at 13.1 um2 on average. The floorplan script reads the cell area of the
-synthesized netlist and adds the scan flops, so the die follows the synthesis. The first synthesis
-(142,222 cells of the first RTL, without scan flops) is recorded in the run record Synthesis 1; run
-place-2 (94,552 cells, 1,018,688 um2 before and 1,175,451 um2 with scan flops) is the one placed now. The core is rounded up to whole rows (2.72 um) and sites (0.46 um).
-
-Macro placement
+Snapshot column
 ===============
 
-The RAM pins lie on the same sides in both macro sizes. In the unrotated orientation (R0), port 1 read
-data runs along the top edge, with its clock, select and one or two address bits at the top right, and
-the rest of its address on the right edge near the bottom. Port 0 data runs along the bottom edge, and
-its clock, select, write enable and most of its address sit at the bottom left corner, mostly on the
-left edge. The placement follows from these sides.
+The four snapshot RAMs stand in one column 20 um inside the west core edge, alternately upright (R0) and
+mirrored (MX) from the south. In R0 the read port's data (``dout1``), two of its address bits and its clock run
+along the top edge. The write port's data, mask and two address bits run along the bottom edge, with the write
+port's other seven address bits, select, write enable and clock on the west edge within 185 um of the bottom.
+Seven of the read port's nine address bits lie on the write side: two on the bottom edge at its east end and five
+on the east edge within 100 um of the bottom. So the read ports of ``u_snap0`` and ``u_snap1`` face each other across the first
+read channel, those of ``u_snap2`` and ``u_snap3`` across the second, and the write ports of ``u_snap1`` and
+``u_snap2`` share the middle channel, where the capture stage and the west pins are. The write ports of
+``u_snap0`` and ``u_snap3`` face the core edge across a routed channel. Their buses (about 47 wires each with
+select and write enable) leave the write logic in the logic rectangle, run along its west edge on met2 and met4,
+and turn west into the outer channels. The read address of each RAM enters at the east end of its write-side
+channel, next to the logic rectangle.
 
-The four snapshot RAMs form a 2x2 cluster in the west half. The bottom pair is R0 and the top pair is
-mirrored about the x axis (MX), so all four read data buses face one horizontal channel between the
-rows. The combiner's capture registers sit under each read bus, within about 150 um of its pins, to keep
-the load under the pins' 27.6 fF limit. The multiplier array sits in the middle of the channel, which is
-280 um tall so that each captured bus reaches the array in one cycle (the limit is about 300 um). The
-read address pins lie on the far side of each macro, so the address route runs round the outer corner.
-Port 0 of each row faces the outer edge of the die, where capture writes. The two macros of a row stand
-60 um apart, because that gap alone reaches the left-edge port 0 pins of one macro and the right-edge read
-address pins of the other. The gap gets a soft placement blockage and never a routing blockage. The west
-column stands 50 um off the west core edge, which leaves a routed channel with taps for the left-edge
-pins.
+Each channel is sized from the wires that it carries along its length, on met3 at 0.68 um pitch with the
+10% that global route holds back, and from the rows that its cells need. A row under 14 um gets no tap, so a
+routed channel is either wider than 34 um (two 10 um halos and 14 um of rows) or carries no rows.
 
-East of the cluster the three 256x32 RAMs follow the data flow. ``u_est`` (R0) and ``u_wgt`` (MX) stand
-side by side along the south edge, so that the read port of ``u_est`` and the write port of ``u_wgt``
-both face the solver above them, and the 60 um gap between them holds the pins that the solver drives.
-The record writes reach ``u_est`` port 0 from the front end in the south-west, and the combiner's load
-registers for ``u_wgt`` sit beside its read pins at the south edge, with a full cycle to the combiner.
-``u_plan`` (MX) stands at the north edge, its port 0 facing ``bd_regs`` and the north pins and its read
-port facing south. Interpolation, derotation and demapping run east along the band at the height of the
-combiner channel. The solver fills the east edge at that height, and ``bd_llr_out`` lands between the solver
-and ``u_plan``, so the LLR pins sit on the east edge just below ``u_plan``.
+============= ====== ===================================================================================
+Channel       Height Derivation
+============= ====== ===================================================================================
+west          20 um  The 10 west-edge pins of each RAM turn onto met2 (0.46 um pitch, 4.6 um for 10
+                     wires) and run to the nearest horizontal channel, beside the 10 um halo. No rows.
+south, north  40 um  Outer write port: 32 data, 4 mask, 4 address and the 10 pins that come round the
+(outer)              corner from the west channel, 50 wires, 37.8 um of met3. Rows under a soft blockage.
+read (two)    95 um  Two read buses of 32 bits face each other. The combiner's 64 half-cycle capture
+                     registers sit within 125 um of the pins (27.6 fF pin limit at 0.2 fF/um), and the
+                     64 captured bits run east on met3 (48.4 um of track) over 75 um of rows.
+write         120 um Two write ports (80 wires, 60.4 um of met3), the 26 west pins and the capture stage
+(minimum)            (``bd_capture`` and the write side of its FIFO, about 2,800 cells) in rows below them.
+slack         40 um  Each RAM's pin edge is aligned 0.8 to 1.5 um beyond a 6.9 um global-route line, which
+                     moves it up by up to 15 um. The four moves took 22.5 um in run place-10, and the
+                     script stops if less than 40 um is left above ``u_snap3``.
+============= ====== ===================================================================================
 
-============= =========== ===================== ======================================================
-Macro         Orientation Lower-left corner     Placement rule
-                          (um, core origin)
-============= =========== ===================== ======================================================
-``u_snap0``   R0          (50.0, 348.8)         bottom row, west
-``u_snap1``   R0          (793.1, 348.8)        bottom row, 60 um east of ``u_snap0``
-``u_snap2``   MX          (50.0, 1,045.3)       top row, 280 um channel above the bottom row
-``u_snap3``   MX          (793.1, 1,045.3)      top row, east
-``u_est``     R0          (1,536.2, 50.0)       south edge, 60 um east of the cluster
-``u_wgt``     MX          (2,076.0, 50.0)       south edge, 60 um east of ``u_est``
-``u_plan``    MX          (1,536.2, 1,363.2)    north edge, 50 um below the core edge
-============= =========== ===================== ======================================================
+North RAMs
+==========
 
-The corners are those of the estimate. The cluster is centred vertically in the core, and the script
-derives every corner from the core size, so they move with the measured area. Each macro has a 10 um
-halo. Every row beside a macro is either removed or at least 14 um tall, so that it gets taps. Port 0 of
-every macro that faces a core edge keeps a routed channel of at least 50 um to it.
+``u_est``, ``u_wgt`` and ``u_plan`` stand along the north edge east of the column, mirrored so that their read
+ports (``dout1``) face the logic, with ``u_plan`` at the east end nearest the register pins. The solver
+reads ``u_est`` and writes ``u_wgt`` from the rows below them. Port 0 of each faces the core edge across a
+routed channel of 40 um. Seven of each read port's eight address bits lie on the north edge and the east edge
+near it, so they reach the logic through the gap east of the RAM. ``u_plan``'s port 0 carries 74 wires (32 data in, 32 data out, 4 mask, 5 address and
+its clock), which split east and west along the channel to the gaps beside it, 37 wires or 27.9 um of met3
+each way.
 
-Pins
-====
+The gaps between the north RAMs share the band's width equally, with 40 um east of ``u_plan``. A gap carries
+half of each neighbour's port 0 bus (37 wires each way), the west-edge port 0 pins (9) of one RAM and the read
+address and select (8) of the other, 91 vertical wires or about 31 um on met2 and met4. The gap between
+``u_wgt`` and ``u_plan`` also takes the 86 register pins, 177 wires or about 60 um. The least gap is therefore
+90 um with two 10 um halos, and the band leaves each gap about 321 um, which carries a soft blockage, so only
+repair buffers go there.
 
-===== ======================================================================= ======
-Edge  Pins                                                                    Count
-===== ======================================================================= ======
-west  ``clk_smp``, ``rst_smp_n``, ``smp_*``, placed at the height of the       26
-      combiner channel so that the capture registers sit at the pins
-east  ``clk_dec``, ``rst_dec_n``, ``llr_*``, below ``u_plan``, next to       37
-      ``bd_llr_out``
-north ``clk_ctl``, ``rst_ctl_n``, ``reg_*``, above ``bd_regs``                  86
-south ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in``,   20
-      ``scan_out``
-===== ======================================================================= ======
+Logic rectangle and pins
+========================
 
-That is 169 signal pins. Signals route on met1 to met4, and met5 carries only power.
+The logic rectangle spans the core east of the column's halo and south of the north RAMs' halo, 2,432.8 x
+1,648.0 um (4.01 mm2). With 1.22 mm2 of cells it starts at 31% utilization, and the read and write channels
+add 0.18 mm2 of rows. Interpolation, derotation and demapping run east to the LLR pins, and the clk_dec domain
+stays at the east edge.
+
+===== ============================================================================ =====
+Edge  Pins                                                                         Count
+===== ============================================================================ =====
+west  ``clk_smp``, ``rst_smp_n``, ``smp_*``, beside the write channel, so that the 26
+      capture registers sit at the pins
+east  ``clk_dec``, ``rst_dec_n``, ``llr_*``, within 100 um of the logic            37
+      rectangle's middle height
+north ``clk_ctl``, ``rst_ctl_n``, ``reg_*``, in the gap between ``u_wgt`` and      86
+      ``u_plan``
+south ``clk_core`` within 5 um of the middle of its sinks' span (x = 1,599 um),    20
+      with ``rst_core_n``, ``test_mode``, ``scan_en`` and ``scan_in`` up to 150 um
+      west of it and ``scan_out`` up to 150 um east
+===== ============================================================================ =====
+
+That is 169 signal pins. Signals route on met1 to met4, and met5 carries only power. The floorplan check
+(``flow/check_floorplan.tcl``) tests the orientations, the column's order and channels, the north RAMs' edge
+channel and gaps, that the logic rectangle holds no macro and no logic lies outside it and the column
+channels, the soft blockages over the routed channels, the pin sides and groups, and the layers. Its bad input
+(``make check-floorplan-bad``) moves ``u_wgt`` into the logic, turns ``u_snap1`` upright and moves the clk_core
+pin east, and the check must fail on each.
+
 
 ***************
 Clock structure
@@ -507,34 +540,66 @@ branch of each domain holds only the reset synchronizer, the stop request synchr
 stopped flops, the restart marker (clk_smp) and the reset handshake flops of the asynchronous FIFOs.
 clk_ctl has no gate.
 
-======== ======================= ================ =============== ===============================
-Clock    Root gate location      Insertion limit  Skew limit      Tree target
-======== ======================= ================ =============== ===============================
-clk_core centre of the gated    3.5 ns           0.6 ns          balanced over cells and RAM pins
-         sinks
-clk_smp  west pins               3.0 ns           0.6 ns          short, west edge only
-clk_dec  east pins               3.0 ns           0.6 ns          about 1 ns, for the east budget
-clk_ctl  none                    3.0 ns (flow)    0.6 ns (flow)   north half
-======== ======================= ================ =============== ===============================
+======== ========================= =============== ============= =====================================
+Clock    Root gate location        Insertion limit Skew limit    Tree target
+======== ========================= =============== ============= =====================================
+clk_core centre of its gated sinks 3.5 ns          0.6 ns        balanced over cells and RAM pins
+clk_smp  centre of its gated sinks 3.0 ns          0.6 ns        short, capture stage at the west pins
+clk_dec  at its east pin           3.0 ns          0.6 ns        about 1 ns, for the east budget
+clk_ctl  none                      3.0 ns (flow)   0.6 ns (flow) register port at the north pins
+======== ========================= =============== ============= =====================================
 
 The clk_ctl targets are the flow's own, since the customer sets none for that clock.
 
-The clk_core pin sits on the south edge below the gap between the cluster and ``u_est``, and the trunk
-runs north through that gap to the root gate at the east end of the combiner channel, about 0.9 mm. From
-the gate, the farthest sinks (the core logic in the south-west and north-west corners) are about 2.3 mm
-away, so the longest path is about 3.2 mm. At an estimated 0.8 to 0.95 ns per mm of buffered route at ss,
-plus the gate, this is 2.7 to 3.3 ns against the 3.5 ns limit. If the tree misses, placement regions
-keep core logic out of the far corners before the limit is touched. The clock tree script measures
-insertion and skew per domain, RAM clock pins included, and the gated-root pulse width.
+The clk_core sinks span the whole core: the snapshot RAMs' port 0 clock pins lie on the west edge of the
+column (x = 36 um), and the logic rectangle reaches the east edge (x = 3,162 um). The clk_core pin therefore
+sits on the south edge under the middle of that span (x = 1,599 um), and the flow places the root gate at the
+centre of its gated sinks, about 1,000 um north of the pin. The trunk from the pin to the gate and every
+branch of the tree below it run inside the logic rectangle or along a column channel, so no trunk crosses a
+macro. The longest path runs from the pin to the port 0 clock of ``u_snap3`` (36, 2,009 um), 1,563 um west
+and 2,009 um north, about 3.6 mm.
 
-The first trees did not bear this estimate out. The tree builder moves the clk_core gate to the centre of
-its gated sinks, so the flow now places it there, with a clkbuf_16 at the pin. Its H-tree runs about the
-width plus the height of the sink region to every sink, and at ss_100C_1v60 the first routed pass reads
-4.73 to 5.68 ns with 0.95 ns of skew (run records Clock tree 2 and Route 1); the typical and fast corners
-meet both limits. With trees built by the flow below the clk_core and clk_smp gates, balanced by measured delay,
-clk_core reads 4.65 to 5.17 ns with 0.52 ns of skew and clk_smp at most 2.86 ns with 0.49 ns of skew at
-ss_100C_1v60 on the placed database (run record Clock tree 3). Every stage of a tree across this core costs 0.4 to
-0.8 ns at that corner, so clk_core stays about 1.7 ns over its insertion limit.
+The tree below the gate has four region levels (the whole sink set, then three splits into 2 x 2 by sink
+count) and a leaf level. A region whose children are regions drives each child through a buffer of its own at
+the region's centre, so the wire to the four quadrants (3,550 um with the bar of the H, 0.74 pF) is cut into four
+nets of about 0.19 pF. A region whose children are leaves drives its leaves through one buffer: at the fourth
+level a region holds about 320 sinks in 16 leaves within about 300 x 200 um, 0.22 pF. The branch level between
+region and leaf buffers of the first floorplan is dropped, since it only added a stage there. A buffer that would
+land on a macro or its halo is moved to the nearest side of it.
+
+The estimate below chains the stages in OpenSTA with the sky130_fd_sc_hd Liberty of each corner, each net a lumped
+load of 0.2 fF/um of wire and its pins, and slews propagated from a 0.1 ns edge at the pin. The wire's own RC adds
+under 20 ps on the longest net (1.3 mm of met4 at 0.19 pF).
+
+=================== ======================================== ======= ============= =============
+Stage               Load                                     pF      ss (ns)       tt (ns)
+=================== ======================================== ======= ============= =============
+pin buffer          trunk to the gate, 1,000 um              0.20    0.44          0.28
+root gate           four region-1 buffers beside it          0.06    0.59          0.31
+region 1            one quadrant's wire, about 900 um        0.20    0.47          0.27
+region 2            one sub-quadrant's wire, about 450 um    0.12    0.39          0.22
+region 3            four region-4 buffers, about 900 um      0.22    0.46          0.27
+region 4            16 leaves, about 900 um                  0.23    0.51          0.29
+leaf                20 sinks within 100 um                   0.10    0.45          0.26
+total                                                                3.31          1.90
+=================== ======================================== ======= ============= =============
+
+The estimate leaves 0.2 ns at ss_100C_1v60 for the padding that balances early leaves and for wire beyond the
+lumped loads, so clk_core may still miss 3.5 ns at that corner, and the typical and fast corners have room. With
+one buffer a region (the first floorplan's tree without its branch level) the same chain gives 4.34 ns at ss and
+2.47 ns at tt, because the first region buffer drives 0.75 pF with a 1.14 ns slew.
+
+The ungated clk_core registers (reset and stop synchronizers, the FIFO reset handshakes) are moved beside the gate,
+and each group of them gets a chain of small buffers that delays it to the mean arrival of the gated sinks, so the
+skew limit of 0.6 ns holds over gated and ungated sinks together. The clock report (``flow/clock_report.tcl``)
+measures insertion and skew over every sink of each domain, RAM clock pins included.
+
+Clock-pin slew at tt_025C_1v80 must stay within 150 ps. A clkbuf_16 gives about 1 ns of output slew per pF at
+that corner, almost regardless of its input slew (0.117 ns at 0.1 pF with a 0.1 ns input, 0.128 ns with a 0.8 ns
+input). A leaf of 40 sinks within 150 um carries about 80 fF of pins and 660 um of wire (0.13 pF), 0.21 pF in
+all, which is why signoff-8 found 6,131 clock pins over the limit. A leaf therefore takes at most 20 sinks
+within 100 um (40 fF of pins and about 310 um of wire, 0.10 pF, 0.11 ns). Branch nets stay under 0.2 pF, so
+that no leaf buffer's input exceeds 0.25 ns at tt.
 
 ************
 Port budgets
@@ -564,13 +629,44 @@ Power grid and IR drop
 **********************
 
 The grid has met1 rails, met4 straps and met5 straps. Each RAM joins it through its met4 supply pins
-with met5 straps over the macro. The block is fed over its met5 straps, as it will be in the chip. Static
-IR drop must stay within 3% on each rail (VPWR and VGND), with every RAM at 8 mW (56 mW for seven) and the
-cells at the activity of the workload run.
+with met5 straps over the macro. The block is fed over its met5 straps at their west and east ends, as it will
+be in the chip (``flow/power_sources.tcl``). Static IR drop must stay within 3% on each rail (VPWR and VGND),
+with every RAM at 8 mW (56 mW for seven) and the cells at the activity of the workload run.
 
-The 3% is this block's own share, from its met5 straps to any cell or macro pin. When the block sits in
-a hierarchy, the drop of every level above it adds to its own, so the chip's budget must be divided
-between the levels and the chip grid down to these straps holds its share separately.
+The drops of the levels of a hierarchy add, so the 3% is shared between this block's grid, from its met5
+straps to any cell or macro pin, and the chip's grid down to those straps. The block's grid is sized for a
+predicted drop under 2% (36 mV of 1.8 V, 32 mV of the 1.60 V slow corner), which leaves the chip at least 1%.
+
+Strap pitch
+===========
+
+Each level of the grid carries its current over a span set by the level above it, so its drop grows with the
+square of that span. With J the current per unit area and a strap of width w and sheet resistance R fed from both
+ends over a span L, the drop at its middle is J p (R / w) L^2 / 8, where p is the strap pitch.
+
+=========== ================= ================================================= ==============
+Level       Span              Drop with the first build's grid                  Share of 1.8 V
+=========== ================= ================================================= ==============
+met5 straps die width, 3.2 mm 1.6 um wide at 27.2 um, 0.0285 ohm/sq             0.77%
+met4 straps met5 pitch, 27 um 1.6 um wide at 27.14 um, 0.047 ohm/sq             under 0.01%
+met1 rails  met4 pitch        0.48 um wide, 0.125 ohm/sq, 2.72 um of cells each under 0.01%
+=========== ================= ================================================= ==============
+
+The met5 row is measured: signoff-8 read 13.89 mV (0.77%) on VPWR, and its map rises as a parabola from 2.7 mV at
+the west and east edges to 13.9 mV in the middle of the die. The lower levels follow from the formula. The cells
+draw 250 mW of the 306 mW that signoff-8 reported over about 4 mm2, 35 nA/um2 at 1.8 V, and twice that is taken
+for the densest logic. A met1 rail then carries 0.19 uA/um, and over a met4 pitch of 108.56 um it drops
+0.19 uA/um x 0.26 ohm/um x 108.56^2 / 8 = 0.07 mV. A met4 strap at that pitch drops 0.002 mV between met5 straps.
+The predicted drop is therefore 13.9 + 0.1 = 14 mV (0.78%), and the met4 pitch could grow much further before
+the lower levels mattered.
+
+The met4 straps are laid at 108.56 um (four times 27.14 um), 1.6 um wide, in VPWR and VGND pairs. That gives
+back three quarters of the grid's met4 tracks and still puts six strap pairs across each 683 um column channel.
+The met5 straps stay at 27.2 um, because met5 carries no signals and the drop is theirs. The met1 rails then
+carry at most 108.56 x 2.72 um of cells to a via stack, 0.01 mA at twice the mean current density, against the
+0.29 mA of one via1 cut and the 1.3 mA that a 0.48 um rail may carry (technology LEF). A pair of straps takes about
+six met4 tracks, so the met4 grid now takes 6 of 118 vertical tracks in each 108.56 um (5%) where it took 6 of
+29.5 (20%).
 
 ****
 Scan

@@ -48,7 +48,7 @@ judge [expr {abs($ratio / $aspect_ratio - 1) <= 0.01}] \
     [microns $block [$die dx]] [microns $block [$die dy]] $ratio $aspect_ratio]
 
 # macros: orientation, inside the die, on the grid, apart, with a halo
-set expected {u_snap0 MX u_snap1 MX u_snap2 R0 u_snap3 R0 u_est MX u_wgt R0 u_plan MX}
+set expected {u_snap0 R0 u_snap1 MX u_snap2 R0 u_snap3 MX u_est MX u_wgt MX u_plan MX}
 set boxes {}
 dict for {name orient} $expected {
   if {[catch {find_macro $block $name} inst]} {
@@ -59,8 +59,8 @@ dict for {name orient} $expected {
   dict set boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   judge [expr {[$inst getOrient] eq $orient}] "$name oriented $orient (is [$inst getOrient])"
   judge [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed ([$inst getPlacementStatus])"
-  judge [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] \
-    && [$box yMax] <= [$die yMax]}] "$name inside the die"
+  judge [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] \
+    && [$box yMax] <= [$core yMax]}] "$name inside the core"
   lassign [$inst getOrigin] x y
   judge [expr {$x % 5 == 0 && $y % 5 == 0}] "$name on the manufacturing grid"
   set halo [$inst getHalo]
@@ -77,34 +77,104 @@ for {set i 0} {$i < [llength $names]} {incr i} {
   }
 }
 
-# snapshot cluster
+# Snapshot column against the west edge, in order from the south, with its channels
+set tolerance 1.0
 if {[llength $names] == 7} {
-  lassign [dict get $boxes u_snap0] top_west_x0 top_y0 top_west_x1 top_y1
-  lassign [dict get $boxes u_snap1] top_east_x0 - - -
-  lassign [dict get $boxes u_snap2] bottom_west_x0 bottom_y0 bottom_west_x1 bottom_y1
-  lassign [dict get $boxes u_snap3] bottom_east_x0 - bottom_east_x1 -
-  set channel [microns $block [expr {$top_y0 - $bottom_y1}]]
-  judge [expr {$channel > 0 && $channel <= 300}] [format "channel between the snapshot rows %.1f um (at most 300)" $channel]
-  set gap [microns $block [expr {min($top_east_x0 - $top_west_x1, $bottom_east_x0 - $bottom_west_x1)}]]
-  judge [expr {$gap >= 60}] [format "gap between the macros of a row %.1f um (at least 60)" $gap]
-  set outer [microns $block [expr {min([$core yMax] - $top_y1, $bottom_y0 - [$core yMin])}]]
-  judge [expr {$outer >= 50}] [format "port 0 channel to the core edge %.1f um (at least 50)" $outer]
-  set west [microns $block [expr {min($top_west_x0, $bottom_west_x0) - [$core xMin]}]]
-  judge [expr {$west >= 50}] [format "west column off the core edge by %.1f um (at least 50)" $west]
-  judge [expr {$bottom_east_x1 <= [$die xMax] / 2 + [$die dx] / 10}] "snapshot cluster in the west half"
-  lassign [dict get $boxes u_est] est_x0 - - -
-  lassign [dict get $boxes u_wgt] wgt_x0 - - -
-  judge [expr {$est_x0 >= $bottom_east_x1 && $wgt_x0 >= $est_x0}] "u_est, then u_wgt, east of the cluster"
-  lassign [dict get $boxes u_plan] - - - plan_y1
-  judge [expr {[$core yMax] - $plan_y1 <= [$core dy] / 10}] "u_plan near the north edge"
-  set soft 0
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$blockage isSoft] && [$box xMin] >= $top_west_x1 && [$box xMax] <= $top_east_x0 && [$box yMin] >= $top_y0} {
-      incr soft
+  set previous ""
+  foreach name {u_snap0 u_snap1 u_snap2 u_snap3} {
+    lassign [dict get $boxes $name] x0 y0 x1 y1
+    set west [microns $block [expr {$x0 - [$core xMin]}]]
+    judge [expr {$west >= $west_channel - $tolerance && $west <= $west_channel + $tolerance}] \
+      [format "$name against the west edge, %.1f um routed channel (%.1f)" $west $west_channel]
+    if {$previous ne ""} {
+      lassign [dict get $boxes $previous] - - - below_top
+      set channel [microns $block [expr {$y0 - $below_top}]]
+      set minimum [expr {$name eq "u_snap2" ? $write_channel_min : $read_channel}]
+      set kind [expr {$name eq "u_snap2" ? "write" : "read"}]
+      judge [expr {$channel >= $minimum - $tolerance}] \
+        [format "$kind channel under $name %.1f um (at least %.1f)" $channel $minimum]
+    }
+    set previous $name
+  }
+  lassign [dict get $boxes u_snap0] - column_bottom column_right -
+  lassign [dict get $boxes u_snap3] - - - column_top
+  set south [microns $block [expr {$column_bottom - [$core yMin]}]]
+  set north [microns $block [expr {[$core yMax] - $column_top}]]
+  judge [expr {$south >= $outer_channel - $tolerance && $north >= $outer_channel - $tolerance}] \
+    [format "write port channels to the core edge %.1f um south, %.1f um north (at least %.1f)" \
+      $south $north $outer_channel]
+
+  # north RAMs east of the column, in order, with gaps and a routed channel to the core edge
+  set previous_right $column_right
+  set logic_top [$core yMin]
+  foreach name {u_est u_wgt u_plan} {
+    lassign [dict get $boxes $name] x0 y0 x1 y1
+    set top [microns $block [expr {[$core yMax] - $y1}]]
+    judge [expr {$top >= $outer_channel - $tolerance && $top <= $outer_channel + $sram_grid_pitch + $tolerance}] \
+      [format "$name against the north edge, %.1f um routed channel (%.1f)" $top $outer_channel]
+    set gap [microns $block [expr {$x0 - $previous_right}]]
+    judge [expr {$gap >= $table_gap_min}] [format "$name %.1f um east of its west neighbour (at least %.1f)" $gap $table_gap_min]
+    set previous_right $x1
+    set logic_top [expr {max($logic_top, $y0)}]
+  }
+  set east [microns $block [expr {[$core xMax] - $previous_right}]]
+  judge [expr {$east >= $east_channel - $tolerance}] [format "u_plan %.1f um off the east edge (at least %.1f)" $east $east_channel]
+
+  # One logic rectangle east of the column and south of the north RAMs holds no macro, and every cell outside it
+  # lies in the column's read and write channels
+  set halo_dbu [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  set logic [list [expr {$column_right + $halo_dbu}] [$core yMin] [$core xMax] [expr {$logic_top - $halo_dbu}]]
+  lassign $logic lx0 ly0 lx1 ly1
+  set inside 0
+  foreach name $names {
+    lassign [dict get $boxes $name] x0 y0 x1 y1
+    if {$x1 > $lx0 && $x0 < $lx1 && $y1 > $ly0 && $y0 < $ly1} {
+      incr inside
     }
   }
-  judge [expr {$soft > 0}] "soft placement blockage in the gap of the top snapshot row"
+  judge [expr {$inside == 0 && $lx1 > $lx0 && $ly1 > $ly0}] [format "logic rectangle %.1f x %.1f um holds no macro" \
+    [microns $block [expr {$lx1 - $lx0}]] [microns $block [expr {$ly1 - $ly0}]]]
+  set channels {}
+  foreach {low high} {u_snap0 u_snap1 u_snap1 u_snap2 u_snap2 u_snap3} {
+    lassign [dict get $boxes $low] - - - y0
+    lassign [dict get $boxes $high] - y1 - -
+    lappend channels [list [$core xMin] $y0 $lx0 $y1]
+  }
+  set outside {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getPlacementStatus] eq "NONE"} continue
+    lassign [$inst getLocation] x y
+    set x [expr {$x + [$master getWidth] / 2}]
+    set y [expr {$y + [$master getHeight] / 2}]
+    if {$x >= $lx0 && $x <= $lx1 && $y >= $ly0 && $y <= $ly1} continue
+    set in_channel 0
+    foreach channel $channels {
+      lassign $channel cx0 cy0 cx1 cy1
+      if {$x >= $cx0 && $x <= $cx1 && $y >= $cy0 && $y <= $cy1} {
+        set in_channel 1
+      }
+    }
+    if {$in_channel} continue
+    lappend outside [$inst getName]
+  }
+  set routed [list [list [$core xMin] [$core yMin] $lx0 $column_bottom] [list [$core xMin] $column_top $lx0 [$core yMax]] \
+    [list $lx0 [expr {$ly1 + $halo_dbu}] [$core xMax] [$core yMax]]]
+  set covered 0
+  foreach channel $routed {
+    lassign $channel cx0 cy0 cx1 cy1
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {![$blockage isSoft] && [$box xMin] <= $cx0 + $halo_dbu && [$box yMin] <= $cy0 + $halo_dbu \
+          && [$box xMax] >= $cx1 - $halo_dbu && [$box yMax] >= $cy1 - $halo_dbu} {
+        incr covered
+        break
+      }
+    }
+  }
+  judge [expr {$covered == 3}] "placement blockages over the $covered of 3 routed channels (south and north of the column, north band)"
+  judge [expr {![llength $outside]}] \
+    "no cell outside the rectangle and the column channels ([llength $outside] cells [lrange $outside 0 3])"
 }
 
 # Rows beside a macro are absent or at least 14 um tall, so that they hold taps
@@ -164,6 +234,45 @@ foreach bterm [$block getBTerms] {
   }
 }
 judge [expr {![llength $misplaced]}] "$counted signal pins on their edges [lrange $misplaced 0 5]"
+
+# Pins at the logic they serve: samples at the write channel, registers between u_wgt and u_plan, clk_core under
+# the middle of the span from the column's west edge to the east edge
+proc pin_centre {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[info exists logic] && [llength $names] == 7} {
+  lassign [dict get $boxes u_snap1] - - - write_low
+  lassign [dict get $boxes u_snap2] - write_high - -
+  set stray {}
+  foreach bterm [$block getBTerms] {
+    if {![string match smp_* [$bterm getName]] && [$bterm getName] ni {clk_smp rst_smp_n}} continue
+    lassign [pin_centre $block [$bterm getName]] x y
+    if {$y < $write_low || $y > $write_high} {
+      lappend stray [$bterm getName]
+    }
+  }
+  judge [expr {![llength $stray]}] "west pins beside the write channel [lrange $stray 0 3]"
+  lassign [dict get $boxes u_wgt] - - wgt_right -
+  lassign [dict get $boxes u_plan] plan_left - - -
+  set stray {}
+  foreach bterm [$block getBTerms] {
+    if {![string match reg_* [$bterm getName]] && [$bterm getName] ni {clk_ctl rst_ctl_n}} continue
+    lassign [pin_centre $block [$bterm getName]] x y
+    if {$x < $wgt_right || $x > $plan_left} {
+      lappend stray [$bterm getName]
+    }
+  }
+  judge [expr {![llength $stray]}] "north pins between u_wgt and u_plan [lrange $stray 0 3]"
+  lassign [dict get $boxes u_snap0] column_left - - -
+  lassign [pin_centre $block clk_core] x y
+  set offset [microns $block [expr {abs($x - ($column_left + [$core xMax]) / 2)}]]
+  judge [expr {$offset <= 20}] [format "clk_core pin %.1f um from the middle of its sinks' span (at most 20)" $offset]
+}
 
 # routing layers
 judge [expr {$signal_layers eq "met1-met4"}] "flow routes signals on $signal_layers"

@@ -46,10 +46,17 @@ set aspect_ratio 1.5
 set die_margin_y 10.88
 set die_margin_x 16.1
 set macro_halo 10.0
-set edge_channel 60.0
-set snap_channel 250.0
-set snap_column_gap 90.0
-set macro_spacing 80.0
+# Channels (um) derived in the design plan (Floorplan): a routed channel west of the snapshot column for the
+# port 0 pins on its west edges, routed channels from the outer write ports and the north RAMs' write ports to the
+# core edge, two read channels and the write channel of the column, the gaps between the north RAMs, and a routed
+# channel east of u_plan. The slack takes up the RAMs' alignment to the 6.9 um global-route grid.
+set west_channel 20.0
+set outer_channel 40.0
+set read_channel 95.0
+set write_channel_min 120.0
+set channel_slack 40.0
+set table_gap_min 90.0
+set east_channel 40.0
 set sram_grid_pitch 6.9
 # the pin edge of an SRAM lies this far beyond a multiple of sram_grid_pitch, outwards (um)
 set sram_edge_offset {0.8 1.5}
@@ -62,7 +69,9 @@ set clock_layers met3-met4
 
 # power grid
 set rail_width 0.48
-set met4_strap {1.6 27.14 13.57}
+# Straps as width, pitch and offset (um). The met4 pitch is four times the first build's 27.14 um, which the design
+# plan (Power grid and IR drop) derives from the IR limit.
+set met4_strap {1.6 108.56 13.57}
 set met5_strap {1.6 27.2 13.6}
 
 # placement
@@ -72,21 +81,10 @@ set unit_padding_sites 1
 set place_timing_driven 0
 set place_timing_overflows {30}
 set place_routability_driven 1
-# Partial blockages: corners in um and the percentage of their sites that global placement may fill (u_wgt's
-# south-east corner is at 2,092 and 542 um)
-set place_partial_blockages {
-  1900 250 2350 532 50
-  2102 532 2350 800 50
-  2200 0 2900 500 70
-}
-# Regions that hold a unit's cells during global placement (um): the solver east of the RAMs, the covariance under
-# them. A solver region up to 900 um packed the solver to 25,000 of global-route overflow, and a region for
-# bd_llr_out between the solver and u_plan (2450 to 3160 by 1455 to 1650 um, 48% filled) made global placement
-# diverge (GPL-0305).
-set unit_regions {
-  u_solver 2110 10 3160 1450
-  u_covariance 10 10 2100 515
-}
+# Soft partial blockages as corners in um and the share of their sites that global placement may fill
+set place_partial_blockages {}
+# Regions that hold a unit's cells during global placement, as corners in um
+set unit_regions {}
 set max_displacement {500 100}
 # Buffer trees: net, sinks per leaf buffer, pins per upper buffer and on the driver, buffer
 set fanout_trees {
@@ -120,16 +118,18 @@ set clock_regional_trees {
 }
 set clock_trunk_buffer sky130_fd_sc_hd__buf_16
 set clock_region_split count
-# A leaf takes at most clock_leaf_size sinks within a square of side clock_leaf_span (um). At 1,000 um, leaves cut
-# by count spanned up to 814 um across RAMs; at 150 the clk_core skew at global route of run cts-4 was 1.78 ns at
-# ss_100C_1v60 against 4.02 on the same placement (run place-8)
-set clock_leaf_size 40
-set clock_leaf_span 150.0
+# A leaf takes at most clock_leaf_size sinks within a square of side clock_leaf_span (um). Leaves of 40 sinks within
+# 150 um carried about 0.21 pF, and a clkbuf_16 gives about 1 ns of slew per pF at tt_025C_1v80, so 6,131 clock
+# pins of run signoff-8 missed the 150 ps limit there. Twenty sinks within 100 um carry about 0.10 pF (design plan,
+# Clock structure).
+set clock_leaf_size 20
+set clock_leaf_span 100.0
 # Branch buffers between each region buffer and its leaves, in the trees named here: at most so many leaves within a
-# square of side clock_branch_span (um) behind each. The clk_smp and clk_dec trees have 32 and 9 leaves, and a
-# stage more would take them nearer their 3.0 ns insertion limit.
-set clock_branch_size {clk_core 12}
-set clock_branch_span 300.0
+# square of side clock_branch_span (um) behind each. None now: on this floorplan a region of the clk_core tree holds
+# about 16 leaves within about 300 by 200 um, which its buffer drives directly (about 0.22 pF), and the stage cost
+# 0.45 ns at ss_100C_1v60 (design plan, Clock structure).
+set clock_branch_size {}
+set clock_branch_span 250.0
 set clock_branch_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_ungated_span 400.0
@@ -164,8 +164,13 @@ set antenna_ratio_margin 30
 # 1,568 to 380, and pass 13 took 27 minutes on one thread for 34 more.
 set route_end_iteration 12
 set route_drc_report_step 4
-# antenna step on the global routes before the detailed route: jumpers only (1) or jumpers and diodes (0)
-set antenna_global_jumper_only 1
+# Antenna step on the global routes before the detailed route: jumpers only (1) or jumpers and diodes (0), and its
+# iterations. Run record Route 7 found that diodes there doubled the router's first pass on the first floorplan;
+# the revised floorplan leaves the solver room, so the route stage now repairs with diodes, and rounds of diodes on
+# the detailed routes follow until no antenna net is left or the rounds run out.
+set antenna_global_jumper_only 0
+set antenna_route_iterations 3
+set antenna_route_rounds 2
 
 # final
 set fill_masters {

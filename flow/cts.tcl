@@ -209,15 +209,47 @@ proc build_branches {net prefix leaves size} {
   return $drivers
 }
 
-# Drive the sinks on net through one buffer per region of each level and a last level of leaf buffers, each at the
-# centre of its sinks. Every sink sees the same number of stages. A leaf takes at most leaf_size sinks within a
-# square of side leaf_span. Returns the top buffers' inputs with their places.
+# Move a point that falls on a macro or its halo to the nearest side of it, so that no tree buffer is left for the
+# legalizer to push across a RAM
+proc clear_of_macros {x y} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu) - $macro_halo - 2}]
+    set y0 [expr {[$box yMin] / double($dbu) - $macro_halo - 2}]
+    set x1 [expr {[$box xMax] / double($dbu) + $macro_halo + 2}]
+    set y1 [expr {[$box yMax] / double($dbu) + $macro_halo + 2}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    set core [$block getCoreArea]
+    set best {}
+    foreach move [lsort -real -index 0 $moves] {
+      lassign $move - u v
+      if {$u > [$core xMin] / double($dbu) && $u < [$core xMax] / double($dbu) \
+          && $v > [$core yMin] / double($dbu) && $v < [$core yMax] / double($dbu)} {
+        set best [list $u $v]
+        break
+      }
+    }
+    if {[llength $best]} {
+      lassign $best x y
+    }
+  }
+  return [list $x $y]
+}
+
+# Drive the sinks on net through the regions of each level and a last level of leaf buffers, each at the centre of
+# its sinks. Every sink sees the same number of stages. A leaf takes at most leaf_size sinks within a square of
+# side leaf_span. A region whose children are regions drives each child through a buffer of its own at the
+# region's centre, so that no single buffer drives the wire to all four (0.75 pF and 1.1 ns of slew at
+# ss_100C_1v60 on the first level of this core); a region whose children are leaves drives them through one
+# buffer. Returns the inputs of the region's buffers with their places.
 proc build_regions {net prefix sinks levels branch} {
   global clock_root_buffer clock_trunk_buffer clock_region_split clock_leaf_size clock_leaf_span
-  set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
-  set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
-  set width [expr {max([lindex $xs end] - [lindex $xs 0], 1.0)}]
-  set height [expr {max([lindex $ys end] - [lindex $ys 0], 1.0)}]
   if {[llength $levels]} {
     set groups [split_sinks $sinks {*}[lindex $levels 0] $clock_region_split]
   } else {
@@ -226,17 +258,33 @@ proc build_regions {net prefix sinks levels branch} {
   set drivers {}
   set index 0
   foreach group $groups {
-    if {[llength $levels]} {
-      set loads [build_regions $net ${prefix}_$index $group [lrange $levels 1 end] $branch]
-    } else {
-      set loads $group
-    }
     set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
-    set cell [expr {[llength $levels] ? $clock_trunk_buffer : $clock_root_buffer}]
-    set buffer [insert_buffer -net $net -load_pins [lmap load $loads {lindex $load 0}] \
-      -buffer_cell $cell -location [list $x $y] -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
-    lappend drivers [list [get_pins [get_full_name $buffer]/A] $x $y]
+    lassign [clear_of_macros $x $y] x y
+    if {[llength $levels] > 1} {
+      set children [build_regions $net ${prefix}_$index $group [lrange $levels 1 end] $branch]
+      set parts {}
+      foreach child $children {
+        dict lappend parts [lrange $child 1 2] [lindex $child 0]
+      }
+      set part 0
+      dict for {place pins} $parts {
+        set buffer [insert_buffer -net $net -load_pins $pins -buffer_cell $clock_trunk_buffer \
+          -location [list $x $y] -buffer_name ${prefix}_${index}_$part -net_name ${prefix}_${index}_$part]
+        lappend drivers [list [get_pins [get_full_name $buffer]/A] $x $y]
+        incr part
+      }
+    } else {
+      if {[llength $levels]} {
+        set loads [build_regions $net ${prefix}_$index $group {} $branch]
+      } else {
+        set loads $group
+      }
+      set cell [expr {[llength $levels] ? $clock_trunk_buffer : $clock_root_buffer}]
+      set buffer [insert_buffer -net $net -load_pins [lmap load $loads {lindex $load 0}] \
+        -buffer_cell $cell -location [list $x $y] -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
+      lappend drivers [list [get_pins [get_full_name $buffer]/A] $x $y]
+    }
     incr index
   }
   if {![llength $levels] && $branch > 0} {

@@ -38,6 +38,18 @@ lassign [design_area $block] cell_area macro_area
 puts [format "floorplan: cells %.0f um2 synthesized, %.0f um2 with scan flops (+%.1f%%)" \
   $synth_cell_area $cell_area [expr {100.0 * ($cell_area / $synth_cell_area - 1)}]]
 
+# find the macros
+proc macro {name} {
+  return [find_macro [ord::get_db_block] $name]
+}
+proc macro_size {name} {
+  set master [[macro $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+lassign [macro_size u_snap0] snap_width snap_height
+lassign [macro_size u_est] table_width table_height
+
 # size the core at the target utilization and aspect ratio
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site]
@@ -49,6 +61,15 @@ foreach lib [[ord::get_db] getLibs] {
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+
+# Make the core tall enough for the snapshot column and its channels
+set column_height [expr {4 * $snap_height + 2 * $outer_channel + 2 * $read_channel + $write_channel_min + $channel_slack}]
+if {$core_height < $column_height} {
+  set core_height [expr {ceil($column_height / $row_height) * $row_height}]
+  set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
+  puts [format "floorplan: core raised to %.2f um for the snapshot column and widened to %.2f um" \
+    $core_height $core_width]
+}
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
 puts [format "floorplan: core = (%.0f cells + %.0f macros) / %.2f = %.0f um2" \
@@ -65,17 +86,6 @@ initialize_floorplan -site $site \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 make_tracks
 
-# find the macros
-proc macro {name} {
-  return [find_macro [ord::get_db_block] $name]
-}
-proc macro_size {name} {
-  set master [[macro $name] getMaster]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
-}
-lassign [macro_size u_snap0] snap_width snap_height
-lassign [macro_size u_est] table_width table_height
 
 # Place an SRAM with its pin edge 0.8 to 1.5 um beyond a multiple of 6.9 um (the global-route cell), so that the
 # cell row that holds its pins is nearly free, and with every met3 pin on a met3 track; x goes on the site grid.
@@ -142,29 +152,43 @@ proc place_sram {name x y orient direction} {
     $name $orient [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] $beyond $on_track [llength $pin_centres]]
 }
 
-# Place the snapshot RAMs as a 2x2 cluster in the west half. The top pair is mirrored so that all four read buses
-# face the channel between the rows, and each port 0 faces the outer edge.
-set channel_middle [expr {$core_bottom + $core_height / 2}]
-set west_column [expr {$core_left + $edge_channel}]
-set east_column [expr {$west_column + $snap_width + $snap_column_gap}]
-set top_row [expr {$channel_middle + $snap_channel / 2}]
-set bottom_row [expr {$channel_middle - $snap_channel / 2 - $snap_height}]
-place_sram u_snap0 $west_column $top_row MX up
-place_sram u_snap1 $east_column $top_row MX up
-place_sram u_snap2 $west_column $bottom_row R0 down
-place_sram u_snap3 $east_column $bottom_row R0 down
-
-# Continue the channel east: u_est over it for the solver to read, then u_wgt under it for the combiner
-set table_column [expr {$east_column + $snap_width + $macro_spacing}]
-place_sram u_est $table_column $top_row MX up
-place_sram u_wgt $table_column [expr {$bottom_row + $snap_height - $table_height}] R0 down
-
-# Put the plan RAM in the north-east corner under the register pins, port 0 facing them
-set plan_column [expr {$core_right - $edge_channel - $table_width}]
-if {$plan_column < $table_column + $table_width + 2 * $macro_halo + $row_min_width} {
-  error "floorplan: no room for u_plan east of u_est (core too narrow)"
+# Stand the snapshot RAMs in one column against the west edge, alternately upright and mirrored from the south.
+# The read ports of u_snap0 and u_snap1 face each other across one channel, those of u_snap2 and u_snap3 across
+# another, and the write ports of u_snap1 and u_snap2 share the middle channel with the capture stage. The write
+# ports of u_snap0 and u_snap3 face the core edge across a routed channel.
+set column_left [expr {$core_left + $west_channel}]
+set column_right [expr {$column_left + $snap_width}]
+set write_channel [expr {$core_height - 4 * $snap_height - 2 * $outer_channel - 2 * $read_channel - $channel_slack}]
+puts [format "floorplan: column channels %.1f outer, %.1f read, %.1f write (um)" \
+  $outer_channel $read_channel $write_channel]
+set snap_y $core_bottom
+set snap_y [expr {$snap_y + $outer_channel}]
+place_sram u_snap0 $column_left $snap_y R0 up
+set snap_y [expr {[[[macro u_snap0] getBBox] yMax] / double($dbu) + $read_channel}]
+place_sram u_snap1 $column_left $snap_y MX up
+set snap_y [expr {[[[macro u_snap1] getBBox] yMax] / double($dbu) + $write_channel}]
+place_sram u_snap2 $column_left $snap_y R0 up
+set snap_y [expr {[[[macro u_snap2] getBBox] yMax] / double($dbu) + $read_channel}]
+place_sram u_snap3 $column_left $snap_y MX up
+set column_top [expr {[[[macro u_snap3] getBBox] yMax] / double($dbu)}]
+if {$core_top - $column_top < $outer_channel - 0.5} {
+  error [format "floorplan: %.1f um above u_snap3, %.1f needed" [expr {$core_top - $column_top}] $outer_channel]
 }
-place_sram u_plan $plan_column [expr {$core_top - $edge_channel - $table_height}] MX down
+
+# Stand u_est, u_wgt and u_plan along the north edge east of the column, mirrored so that their read ports face
+# the logic, with equal gaps between them and a routed channel east of u_plan
+set table_bottom [expr {$core_top - $outer_channel - $table_height}]
+set band_width [expr {$core_right - $column_right}]
+set gap [expr {($band_width - 3 * $table_width - $east_channel) / 3.0}]
+if {$gap < $table_gap_min} {
+  error [format "floorplan: gaps of %.1f um between the north RAMs, %.1f needed" $gap $table_gap_min]
+}
+set table_x [expr {$column_right + $gap}]
+foreach name {u_est u_wgt u_plan} {
+  place_sram $name $table_x $table_bottom MX down
+  set table_x [expr {$table_x + $table_width + $gap}]
+}
+puts [format "floorplan: north RAMs %.1f um apart, %.1f um from the column" $gap $gap]
 
 # keep logic off each macro's edge
 set halo [expr {round($macro_halo * $dbu)}]
@@ -178,57 +202,40 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 tapcell -distance $tap_distance -tapcell_master $tap_master
 
-# Put soft blockages over every narrow channel between a macro and a neighbour or the core edge, because the placer
-# fills them and global routing then overflows at their mouths; repair buffers may still go there
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+# Keep cells out of the routed channels (south of the column, above u_snap3 and the north RAMs, and the gaps
+# between the north RAMs), so that the logic stays in one rectangle south of the north RAMs and east of the column.
+# Soft blockages let the legalizer and repair put 470 cells there in run place-10, register-port flops among them.
+proc channel_blockage {x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$x1 <= $x0 || $y1 <= $y0} return
+  odb::dbBlockage_create [ord::get_db_block] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  puts [format "floorplan: placement blockage %.1f %.1f %.1f %.1f" $x0 $y0 $x1 $y1]
 }
-set limit [expr {round(100 * $dbu)}]
-set core [$block getCoreArea]
-set blocked {}
-foreach box $macro_boxes {
-  lassign $box x0 y0 x1 y1
-  # nearest neighbour to the east and to the north, over the span that the two share
-  set east [list [$core xMax] $y0 $y1]
-  set north [list [$core yMax] $x0 $x1]
-  foreach other $macro_boxes {
-    lassign $other u0 v0 u1 v1
-    if {$u0 >= $x1 && $v0 < $y1 && $v1 > $y0 && $u0 < [lindex $east 0]} {
-      set east [list $u0 [expr {max($y0, $v0)}] [expr {min($y1, $v1)}]]
-    }
-    if {$v0 >= $y1 && $u0 < $x1 && $u1 > $x0 && $v0 < [lindex $north 0]} {
-      set north [list $v0 [expr {max($x0, $u0)}] [expr {min($x1, $u1)}]]
-    }
-  }
-  lassign $east edge low high
-  if {$edge - $x1 <= $limit} { lappend blocked [list $x1 $low $edge $high] }
-  lassign $north edge low high
-  if {$edge - $y1 <= $limit} { lappend blocked [list $low $y1 $high $edge] }
-  # west and south only to the core edge; a neighbour there is covered from its own side
-  if {$x0 - [$core xMin] <= $limit} { lappend blocked [list [$core xMin] $y0 $x0 $y1] }
-  if {$y0 - [$core yMin] <= $limit} { lappend blocked [list $x0 [$core yMin] $x1 $y0] }
+proc macro_box {name} {
+  set box [[macro $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
-foreach box $blocked {
-  lassign $box x0 y0 x1 y1
-  if {$x1 > $x0 && $y1 > $y0} {
-    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-    $blockage setSoft
-    puts [format "floorplan: soft blockage %.1f %.1f %.1f %.1f" \
-      [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
-  }
-}
+lassign [macro_box u_snap0] - snap0_bottom - -
+channel_blockage $core_left $core_bottom [expr {$column_right + $macro_halo}] $snap0_bottom
+channel_blockage $core_left $column_top [expr {$column_right + $macro_halo}] $core_top
+set logic_top [expr {[lindex [macro_box u_est] 1] - $macro_halo}]
+channel_blockage [expr {$column_right + $macro_halo}] $logic_top $core_right $core_top
+puts [format "floorplan: logic rectangle %.1f %.1f %.1f %.1f" [expr {$column_right + $macro_halo}] $core_bottom \
+  $core_right $logic_top]
 
-# Pins: west sample bus at the channel mouth, east LLR stream just below u_plan, north register port over u_plan,
-# south the rest. The solver fills the east edge at the channel's height and bd_llr_out lands below u_plan, so its
-# pins follow it there, to keep the clk_dec tree and the output routes short.
-set channel_low [expr {[[[macro u_snap2] getBBox] yMax] / double($dbu)}]
-set channel_high [expr {[[[macro u_snap0] getBBox] yMin] / double($dbu)}]
-set plan_box [[macro u_plan] getBBox]
-set core_middle [expr {$core_left + $core_width / 2}]
+# Pins: west sample bus at the middle channel, east LLR stream at the middle of the logic rectangle, north register
+# port over the gap west of u_plan, south the clock, reset and test ports under the middle of the clk_core sinks,
+# which reach from the snapshot RAMs' port 0 clocks on the column's west edge to the east edge
+lassign [macro_box u_snap1] - - - write_low
+lassign [macro_box u_snap2] - write_high - -
+lassign [macro_box u_wgt] - - wgt_right -
+lassign [macro_box u_plan] plan_left - - -
+set logic_middle_x [expr {($column_right + $macro_halo + $core_right) / 2}]
+set clocked_middle_x [expr {($column_left + $core_right) / 2}]
+set logic_middle_y [expr {($core_bottom + $logic_top) / 2}]
 proc port_names {pattern} {
   set names {}
   foreach port [get_ports $pattern] {
@@ -241,15 +248,21 @@ set west_pins [list {*}[port_names smp_i*] smp_valid smp_slot clk_smp rst_smp_n 
 set east_pins [list {*}[port_names llr_data*] llr_valid llr_ready llr_last clk_dec rst_dec_n {*}[port_names llr_tag*]]
 set north_pins [list {*}[port_names reg_addr*] reg_req reg_we clk_ctl rst_ctl_n reg_ack reg_err \
   {*}[port_names reg_wdata*] {*}[port_names reg_rdata*]]
-set south_pins [list {*}[port_names scan_in*] scan_en test_mode clk_core rst_core_n {*}[port_names scan_out*]]
-set_io_pin_constraint -region left:[format %.2f-%.2f $channel_low $channel_high] -pin_names $west_pins
-set_io_pin_constraint -region right:[format %.2f-%.2f [expr {[$plan_box yMin] / double($dbu) - 190}] \
-  [expr {[$plan_box yMin] / double($dbu) - 20}]] -pin_names $east_pins
-set_io_pin_constraint -region top:[format %.2f-%.2f [expr {[$plan_box xMin] / double($dbu) - 200}] \
-  [expr {[$plan_box xMax] / double($dbu)}]] -pin_names $north_pins
-set_io_pin_constraint -region bottom:[format %.2f-%.2f [expr {$core_middle - 150}] [expr {$core_middle + 150}]] \
+set south_pins [list {*}[port_names scan_in*] scan_en test_mode rst_core_n]
+set south_east_pins [port_names scan_out*]
+set_io_pin_constraint -region left:[format %.2f-%.2f [expr {$write_low + $macro_halo}] [expr {$write_high - $macro_halo}]] \
+  -pin_names $west_pins
+set_io_pin_constraint -region right:[format %.2f-%.2f [expr {$logic_middle_y - 100}] [expr {$logic_middle_y + 100}]] \
+  -pin_names $east_pins
+set_io_pin_constraint -region top:[format %.2f-%.2f [expr {$wgt_right + $macro_halo}] [expr {$plan_left - $macro_halo}]] \
+  -pin_names $north_pins
+set_io_pin_constraint -region bottom:[format %.2f-%.2f [expr {$clocked_middle_x - 150}] [expr {$clocked_middle_x - 10}]] \
   -pin_names $south_pins
-foreach group [list $west_pins $east_pins $north_pins $south_pins] {
+set_io_pin_constraint -region bottom:[format %.2f-%.2f [expr {$clocked_middle_x + 10}] [expr {$clocked_middle_x + 150}]] \
+  -pin_names $south_east_pins
+set_io_pin_constraint -region bottom:[format %.2f-%.2f [expr {$clocked_middle_x - 5}] [expr {$clocked_middle_x + 5}]] \
+  -pin_names clk_core
+foreach group [list $west_pins $east_pins $north_pins $south_pins $south_east_pins] {
   set_io_pin_constraint -group -order -pin_names $group
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical

@@ -97,6 +97,13 @@ source flow/scan_stitch.tcl
 stitch_scan_chains build/place/reports/scan_chains.txt
 stage_done "place: scan chains"
 
+# Save the globally placed design with its chains, where CI stops
+write_db build/place/4_gpl.odb
+if {[info exists env(PLACE_STOP)] && $env(PLACE_STOP) eq "gpl"} {
+  stage_done place
+  exit
+}
+
 # Drive the largest nets through buffer trees by location. repair_design buffered the 20,514 SCE pins of scan_en
 # one buffer at a time and re-estimated the whole net after each, which took 37 minutes of the stage, and it
 # drove the 1,419 loads of sample_valid through a chain of 14 buffers.

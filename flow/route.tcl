@@ -43,7 +43,7 @@ if {$antenna_global_jumper_only} {
   lappend antenna_flags -jumper_only
 }
 puts "route: [check_antennas] antenna nets on the global routes"
-repair_antennas $diode_master -iterations $antenna_global_iterations -ratio_margin $antenna_ratio_margin \
+repair_antennas $diode_master -iterations $antenna_route_iterations -ratio_margin $antenna_ratio_margin \
   {*}$antenna_flags
 check_placement -verbose -report_file_name build/route/reports/check_placement_antenna.txt
 puts "route: [check_antennas] antenna nets on the global routes after repair"
@@ -54,6 +54,17 @@ puts "route: detailed routing"
 detailed_route -output_drc build/route/reports/drc.rpt -drc_report_iter_step $route_drc_report_step \
   -droute_end_iter $route_end_iteration -verbose 1
 stage_done "route: detailed route"
+
+# Repair the antennas left on the detailed routes with diodes and route the changed nets again
+for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
+  set left [check_antennas]
+  puts "route: $left antenna nets on the detailed routes before round $round"
+  if {$left == 0} break
+  repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_ratio_margin
+  check_placement -verbose -report_file_name build/route/reports/check_placement_antenna_$round.txt
+  detailed_route -output_drc build/route/reports/drc_antenna_$round.rpt -droute_end_iter $route_end_iteration -verbose 1
+  stage_done "route: antenna round $round"
+}
 
 # Save before extraction, which drops the router's patches
 write_db build/route/7_route.odb
