@@ -102,7 +102,7 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_sink_cluster {20 50}
 set clock_root_gates {
   clk_core u_clkctl/u_core_gate/u_cell centre
-  clk_smp u_clkctl/u_smp_gate/u_cell centre
+  clk_smp u_clkctl/u_smp_gate/u_cell pin
   clk_dec u_clkctl/u_dec_gate/u_cell pin
 }
 set clock_gate_pin_offset 20.0
@@ -110,10 +110,12 @@ set clock_free_registers_at_gate {clk_core}
 set clock_pin_buffers {clk_core clk_smp clk_dec}
 set port_registers_at_pins {llr_*}
 # Trees that the script builds below the gate: regions per level as {columns rows}, split by count or size, then
-# leaf buffers of at most so many sinks within a square of so many um
+# leaf buffers of at most so many sinks within a square of so many um. On run cts-6 the clk_smp gate at the centre of
+# its sinks, 900 um from its pin, left the pin buffer 0.45 pF (0.68 ns slew) and two region buffers 0.47 pF each,
+# 3.09 ns at ss_100C_1v60 against 3.0; the gate now stands at the pin and drives four regions.
 set clock_regional_trees {
   clk_core {{1 1} {2 2} {2 2} {2 2}}
-  clk_smp {{1 2}}
+  clk_smp {{1 1} {2 2}}
   clk_dec {}
 }
 set clock_trunk_buffer sky130_fd_sc_hd__buf_16
