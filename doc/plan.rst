@@ -298,9 +298,13 @@ The customer's limit is 200 core cycles from the last UW sample of a burst at th
 burst's first combined sample, without contention. The count starts at the clk_smp edge that registers
 the word of the burst's own beam at UW sample t + 15, and ends at the core edge that loads the burst's
 first combined sample (sample time t - 1) into the combiner's output register. "Without contention"
-means that the solver and the combiner are idle when the burst's record starts and ``llr_ready`` is
-high. A burst whose record queues behind the records of other bursts, of its own group or of an earlier
-one, is in contention for the solver, and its latency is reported but not bound.
+means that the solver and the combiner are idle when the burst's record starts (the cycle of its first write
+into ``u_est``) and ``llr_ready`` is high. A burst whose record queues behind the records of other bursts, of its
+own group or of an earlier one, is in contention for the solver, and its latency is reported but not bound. A
+queued burst must still be read from the snapshots before capture overwrites its samples, and no burst may be
+lost in the sustained workload. The latency script (``make latency``) binds the limit to the uncontended bursts,
+reports the queued ones apart, checks every snapshot read against the words counted at the west pins, and checks
+that the workload run loses no burst.
 
 The longest uncontended case is a lone burst at lag -8: its last UW sample is N + 7, but its group closes
 only after the beam 3 word of N + 22, 15 sample times later plus the words of the remaining beams. The
@@ -469,7 +473,7 @@ Channel       Height Derivation
 west          20 um  The 10 west-edge pins of each RAM turn onto met2 (0.46 um pitch, 4.6 um for 10
                      wires) and run to the nearest horizontal channel, beside the 10 um halo. No rows.
 south, north  40 um  Outer write port: 32 data, 4 mask, 4 address and the 10 pins that come round the
-(outer)              corner from the west channel, 50 wires, 37.8 um of met3. Rows under a soft blockage.
+(outer)              corner from the west channel, 50 wires, 37.8 um of met3. No cells.
 read (two)    95 um  Two read buses of 32 bits face each other. The combiner's 64 half-cycle capture
                      registers sit within 125 um of the pins (27.6 fF pin limit at 0.2 fF/um), and the
                      64 captured bits run east on met3 (48.4 um of track) over 75 um of rows.
@@ -495,8 +499,9 @@ The gaps between the north RAMs share the band's width equally, with 40 um east 
 half of each neighbour's port 0 bus (37 wires each way), the west-edge port 0 pins (9) of one RAM and the read
 address and select (8) of the other, 91 vertical wires or about 31 um on met2 and met4. The gap between
 ``u_wgt`` and ``u_plan`` also takes the 86 register pins, 177 wires or about 60 um. The least gap is therefore
-90 um with two 10 um halos, and the band leaves each gap about 321 um, which carries a soft blockage, so only
-repair buffers go there.
+90 um with two 10 um halos, and the band leaves each gap about 321 um. The gaps and the channel above the
+RAMs carry a placement blockage, so no cell goes there (run record Placement 10 found 470 cells in them under
+soft blockages).
 
 Logic rectangle and pins
 ========================
@@ -523,7 +528,8 @@ south ``clk_core`` within 5 um of the middle of its sinks' span (x = 1,599 um), 
 That is 169 signal pins. Signals route on met1 to met4, and met5 carries only power. The floorplan check
 (``flow/check_floorplan.tcl``) tests the orientations, the column's order and channels, the north RAMs' edge
 channel and gaps, that the logic rectangle holds no macro and no logic lies outside it and the column
-channels, the soft blockages over the routed channels, the pin sides and groups, and the layers. Its bad input
+channels, the placement blockages over the routed channels, the pin sides, the west and north pin windows, the
+clk_core pin position, and the layers. Its bad input
 (``make check-floorplan-bad``) moves ``u_wgt`` into the logic, turns ``u_snap1`` upright and moves the clk_core
 pin east, and the check must fail on each.
 
@@ -544,7 +550,7 @@ clk_ctl has no gate.
 Clock    Root gate location        Insertion limit Skew limit    Tree target
 ======== ========================= =============== ============= =====================================
 clk_core centre of its gated sinks 3.5 ns          0.6 ns        balanced over cells and RAM pins
-clk_smp  centre of its gated sinks 3.0 ns          0.6 ns        short, capture stage at the west pins
+clk_smp  at its west pin           3.0 ns          0.6 ns        short, capture stage at the west pins
 clk_dec  at its east pin           3.0 ns          0.6 ns        about 1 ns, for the east budget
 clk_ctl  none                      3.0 ns (flow)   0.6 ns (flow) register port at the north pins
 ======== ========================= =============== ============= =====================================

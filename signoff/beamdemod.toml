@@ -72,11 +72,11 @@ scheme = "qualified"
 from = ["u_llr_out.u_fifo.memory_q[*][*]_reg", "u_capture.u_fifo.memory_q[*][*]_reg"]
 reason = "FIFO words read only after the write pointer has passed the read side's synchronizer"
 
-# SRAM pin rules over the collision runs and a clk_ctl reset that cuts a plan read
+# SRAM pin rules over the collision runs, a clk_ctl reset that cuts a plan read, and plan writes at the fetch
 [[extra_bench]]
 top = "ram_watch_tb"
 files = ["tb/beamdemod_tb.sv", "tests/mutants/ram_watch_tb.sv"]
-plusargs = ["+test=collisions", "+test=collisions +seed=4", "+test=collisions +seed=6", "+test=resets +cut_plan_read"]
+plusargs = ["+test=collisions", "+test=collisions +seed=4", "+test=collisions +seed=6", "+test=resets", "+test=stalls"]
 
 # restart marker at the shortest open gate, clk_smp at 400 ns
 [[extra_bench]]

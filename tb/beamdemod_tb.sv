@@ -77,6 +77,10 @@ module beamdemod_tb;
   // occupancy without a last beat
   localparam int OCCUPANCY_CYCLES = 1500;
 
+  // Raise the odd plan write's reg_req 40 ns before the slot word reaches the pins, which places its grant in the
+  // few core cycles before the fetch for that slot word.
+  localparam real FETCH_AIM_NS = -40.0;
+
   // ports
   logic clk_core = 1'b0;
   logic clk_smp = 1'b0;
@@ -1552,7 +1556,9 @@ module beamdemod_tb;
     reg_read(ADDRESS_THRESHOLD, value);
     check(value == threshold_value, $sformatf("THRESHOLD reads %08h after clk_ctl reset, expected it kept", value));
     clock_control = 32'd0;
-    reset_ctl_in_core_access();
+    reset_ctl_in_core_access(ADDRESS_THRESHOLD);
+    reset_ctl_in_core_access(ADDRESS_PLAN + 16'd1);
+    note("clk_ctl reset during a THRESHOLD read and a plan read");
     for (int attempt = 0; attempt < 4 && !finished; attempt++) reset_ctl_in_estimate_read(15.0);
     note("clk_ctl reset during four u_est reads before the core took them");
     for (int attempt = 0; attempt < 2 && !finished; attempt++) reset_ctl_in_estimate_read(40.0);
@@ -1561,8 +1567,8 @@ module beamdemod_tb;
 
   // The control side raises the core request at edge 2 of a core access. A reset 15 ns later falls after the first
   // clk_core edge that can take the request and before the core acts on it, whatever the phase of clk_core.
-  // With +cut_plan_read the access is a plan read, which the core would serve on the plan RAM's own port.
-  task automatic reset_ctl_in_core_access();
+  // A cut plan read must not reach the plan RAM's port 0, which ram_watch_tb judges at the macro's pins.
+  task automatic reset_ctl_in_core_access(input logic [15:0] address);
     logic [31:0] value;
     logic error;
     int edges;
@@ -1570,7 +1576,7 @@ module beamdemod_tb;
     reg_busy = 1'b1;
     @(negedge clk_ctl);
     reg_we = 1'b0;
-    reg_addr = $test$plusargs("cut_plan_read") ? ADDRESS_PLAN + 16'd1 : ADDRESS_THRESHOLD;
+    reg_addr = address;
     reg_req = 1'b1;
     repeat (3) @(posedge clk_ctl);
     #15.0;
@@ -2044,20 +2050,25 @@ module beamdemod_tb;
     ready_percent = 60;
     start_up();
     begin_ns = $realtime;
+    fork
+      rewrite_plan_at_fetch();
+      begin
 
-    // Hold llr_ready low past 25.6 us with a burst open, so that capture laps it.
-    #(begin_ns + (stream_ns() - (begin_ns - sample_ns[0])) * 0.25 - $realtime);
-    for (int tries = 0; tries < 400 && open_count() == 0; tries++) #(dec_period);
-    note($sformatf("llr_ready low for 27.5 us with %0d bursts on the port", open_count()));
-    window = open_window("long llr_ready low", LAPPING, $realtime);
-    ready_force_low = 1'b1;
-    #(27500.0);
-    ready_force_low = 1'b0;
+        // Hold llr_ready low past 25.6 us with a burst open, so that capture laps it.
+        #(begin_ns + (stream_ns() - (begin_ns - sample_ns[0])) * 0.25 - $realtime);
+        for (int tries = 0; tries < 400 && open_count() == 0; tries++) #(dec_period);
+        note($sformatf("llr_ready low for 27.5 us with %0d bursts on the port", open_count()));
+        window = open_window("long llr_ready low", LAPPING, $realtime);
+        ready_force_low = 1'b1;
+        #(27500.0);
+        ready_force_low = 1'b0;
 
-    // Give the backlog the longest stay of a burst, 1,500 core cycles, to clear.
-    close_window(window, $realtime + OCCUPANCY_CYCLES * core_period);
-    note($sformatf("llr_ready back, %0d bursts delivered so far", delivered_bursts));
-    drain();
+        // Give the backlog the longest stay of a burst, 1,500 core cycles, to clear.
+        close_window(window, $realtime + OCCUPANCY_CYCLES * core_period);
+        note($sformatf("llr_ready back, %0d bursts delivered so far", delivered_bursts));
+        drain();
+      end
+    join
 
     // check the counters
     judge_bursts_quietly(dropped);
@@ -2068,6 +2079,31 @@ module beamdemod_tb;
     check(missed == meta_expected_missed, $sformatf("BURSTS_MISSED is %0d, expected %0d", missed, meta_expected_missed));
     check(zero_beats_now() + dropped > 0, "the long llr_ready low lapped nothing: no erased beat and no dropped burst");
     note($sformatf("long low: %0d bursts dropped, %0d beats erased", dropped, zero_beats_now()));
+  endtask
+
+  // Write each coming descriptor again with its own words, the odd write timed so that its grant falls next to the
+  // fetch for the slot word. The fetch must then wait out the write, which ram_watch_tb judges at the plan RAM's
+  // pins. The plan does not change, so every burst stays as expected.
+  task automatic rewrite_plan_at_fetch();
+    logic [15:0] address;
+    real slot_word_ns;
+    real request_ns;
+    int written;
+    written = 0;
+    for (int slot = slots_driven + 1; slot < slot_total && !west_done && !finished; slot++) begin
+      address = ADDRESS_PLAN + 16'(2 * (slot % 128));
+      reg_write(address, written_value(address, 1'b0));
+
+      // Raise reg_req at the clk_ctl falling edge nearest the aim, moved by up to 16 ns from slot to slot.
+      wait (pin_time >= slot_time[slot] - 4 || west_done);
+      if (west_done) break;
+      slot_word_ns = sample_ns[pin_time] + (slot_time[slot] - pin_time) * 4.0 * smp_period;
+      request_ns = slot_word_ns + FETCH_AIM_NS + 8.0 * (slot % 5 - 2) - ctl_period / 2.0;
+      if (request_ns > $realtime) #(request_ns - $realtime);
+      reg_write(address + 16'd1, written_value(address + 16'd1, 1'b0));
+      written++;
+    end
+    note($sformatf("%0d descriptors written again at their fetch", written));
   endtask
 
   function automatic void judge_bursts_quietly(output int dropped);

@@ -5,16 +5,27 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/latency}
 limit=200
+lap_limit=508
 runs=${LATENCY_RUNS:-"workload lagspread"}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 cd "$root" || exit 1
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || {
   echo "FAIL latency: design.json not read"; exit 1; }
 
-# With --bad, build a copy of the top whose combiner learns of every finished solve 30 cycles late
+# Pick the bad input, late by default
+bad=""
 if [ "${1:-}" = "--bad" ]; then
-  build=$build/bad
+  bad=${2:-late}
+  case $bad in
+    late) build=$build/bad ;;
+    ring) build=$build/bad/ring ;;
+    *) echo "FAIL latency: unknown bad input $bad (late or ring)"; exit 1 ;;
+  esac
   mkdir -p "$build"
+fi
+
+# With --bad late, build a copy of the top whose combiner learns of every finished solve 30 cycles late
+if [ "$bad" = late ]; then
   echo "bad input: $build/beamdemod.sv, solve_done and done_entry 30 cycles late into the combiner"
   python3 - rtl/beamdemod.sv "$build/beamdemod.sv" <<'SCRIPT' || { echo "FAIL latency: bad input not made"; exit 1; }
 import re, sys
@@ -48,6 +59,21 @@ open(sys.argv[2], "w").write(text[:start] + delay + block + text[end:])
 SCRIPT
   files=$(echo "$files" | sed "s#rtl/beamdemod.sv#$build/beamdemod.sv#")
 fi
+
+# With --bad ring, build a copy of the top whose snapshots wrap every 64 sample times
+if [ "$bad" = ring ]; then
+  echo "bad input: $build/beamdemod.sv, snapshot address bits 8 to 6 tied low on both ports"
+  python3 - rtl/beamdemod.sv "$build/beamdemod.sv" <<'SCRIPT' || { echo "FAIL latency: bad input not made"; exit 1; }
+import re, sys
+text = open(sys.argv[1]).read()
+text, writes = re.subn(r"\.addr0\s+\(snap_addr0\)", ".addr0 ({3'd0, snap_addr0[5:0]})", text)
+text, reads = re.subn(r"\.addr1\s+\(snap_addr1\)", ".addr1 ({3'd0, snap_addr1[5:0]})", text)
+if writes != 4 or reads != 4:
+    sys.exit("snapshot ports addr0 and addr1 not found on four RAMs")
+open(sys.argv[2], "w").write(text)
+SCRIPT
+  files=$(echo "$files" | sed "s#rtl/beamdemod.sv#$build/beamdemod.sv#")
+fi
 mkdir -p "$build"
 
 # Copy the kit's model of every cell that the RTL instantiates
@@ -71,58 +97,6 @@ if ! verilator --binary --timing -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-sty
   exit 1
 fi
 
-# Judge one run's monitor lines
-judge() {
-  python3 - "$1" "$limit" <<'EOF'
-import re, sys
-log, limit = sys.argv[1], float(sys.argv[2])
-lines = open(log).read().splitlines()
-bursts, errors, summary, bench = [], [], None, None
-for line in lines:
-    if line.startswith("LATENCY burst "):
-        fields = line.split()
-        values = dict(zip(fields[1::2], fields[2::2]))
-        bursts.append(values)
-    elif line.startswith("LATENCY SUMMARY "):
-        fields = line.split()
-        summary = dict(zip(fields[2::2], fields[3::2]))
-    elif line.startswith("LATENCY"):
-        errors.append(line)
-    elif line.startswith("BENCH PASS") or line.startswith("BENCH FAIL"):
-        bench = line
-for line in errors:
-    print("  " + line)
-problems = []
-if bench != "BENCH PASS":
-    problems.append("the testbench did not pass (%s)" % (bench or "no verdict line"))
-if summary is None:
-    problems.append("no monitor summary")
-else:
-    for key in ("words_mismatched", "unmatched", "stale", "not_combined", "unsolved", "combining"):
-        if int(summary[key]) != 0:
-            problems.append("%s %s" % (key, summary[key]))
-    if int(summary["measured"]) != len(bursts) or not bursts:
-        problems.append("%d burst lines against %s measured" % (len(bursts), summary["measured"]))
-    print("  clk_core %s ns, %s words checked against the pins, %s decisions, %s records" % (
-        summary["period_ns"], summary["words_compared"], summary["decisions"], summary["records"]))
-print("  %5s %4s %4s %6s %7s %9s %15s" % ("burst", "tag", "beam", "t", "queued", "cycles", "after decision"))
-for burst in bursts:
-    mark = "  over" if float(burst["cycles"]) > limit else ""
-    print("  %5s %4s %4s %6s %7s %9s %15s%s" % (burst["burst"], burst["tag"], burst["beam"], burst["t"],
-          "yes" if burst["queued"] == "1" else "no", burst["cycles"], burst["after_decision"], mark))
-worst = lambda group: max((float(b["cycles"]) for b in group), default=float("nan"))
-over = lambda group: sum(float(b["cycles"]) > limit for b in group)
-alone = [b for b in bursts if b["queued"] == "0"]
-queued = [b for b in bursts if b["queued"] == "1"]
-print("  not queued: %d bursts, maximum %.1f cycles, %d over %g" % (len(alone), worst(alone), over(alone), limit))
-print("  queued:     %d bursts, maximum %.1f cycles, %d over %g" % (len(queued), worst(queued), over(queued), limit))
-print("  all:        %d bursts, maximum %.1f cycles, %d over %g" % (len(bursts), worst(bursts), over(bursts), limit))
-for problem in problems:
-    print("  ERROR " + problem)
-print("RESULT %.1f %d %d" % (worst(bursts), over(bursts), len(problems)))
-EOF
-}
-
 # Run each case and judge it
 status=0
 summary=""
@@ -132,19 +106,27 @@ for run in $runs; do
   code=$?
   grep -E '^\[.*\] [a-z]+: (seed|case|[0-9]+ of)' "$build/$run.log" | head -4 | sed 's/^/  /'
   [ $code -eq 0 ] || echo "  ERROR bench exit code $code"
-  result=$(judge "$build/$run.log" | tee "$build/$run.judge" | grep '^RESULT') || true
+
+  # Judge losses in the workload run only, whose case plans none
+  meta=""
+  [ "$run" = workload ] && meta=tests/cases/workload/meta.txt
+  result=$(python3 tests/latency/judge.py "$build/$run.log" --limit $limit --lap-limit $lap_limit --meta "$meta" |
+    tee "$build/$run.judge" | grep '^RESULT') || true
   grep -v '^RESULT' "$build/$run.judge"
-  read -r _ worst over problems <<< "${result:-RESULT nan 0 1}"
-  summary="$summary $run $worst/$over"
-  if [ $code -ne 0 ] || [ "$problems" != 0 ] || [ "$over" != 0 ]; then
+  read -r _ alone over queued oldest problems <<< "${result:-RESULT nan 0 nan nan 1}"
+  summary="$summary $run $alone/$queued/$oldest"
+  if [ $code -ne 0 ] || [ "$problems" != 0 ]; then
     status=1
   fi
-  echo "  $run: maximum $worst core cycles, $over bursts over $limit"
+  echo "  $run: uncontended maximum $alone core cycles, $over over $limit, queued maximum $queued (not bound)," \
+    "oldest sample read $oldest sample times behind"
 done
 
 if [ $status -eq 0 ]; then
-  echo "PASS latency: every burst within $limit core cycles (maximum/over:$summary)"
+  echo "PASS latency: uncontended bursts within $limit core cycles, every read within $lap_limit sample times," \
+    "none lost in workload (uncontended/queued/oldest:$summary)"
 else
-  echo "FAIL latency: limit $limit core cycles (maximum/over:$summary)"
+  echo "FAIL latency: $limit core cycles uncontended, $lap_limit sample times at a read" \
+    "(uncontended/queued/oldest:$summary)"
 fi
 exit $status
