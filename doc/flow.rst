@@ -9,8 +9,9 @@ Running the flow
 ----------------
 
 Run ``make`` from the root of the repository. It builds every stage through placement and then checks the placed
-design against the floorplan targets. ``make THREADS=4`` sets the OpenROAD thread count (8 by default). A run with
-the same inputs at the same thread count gives the same result.
+design against the floorplan targets. ``make THREADS=4`` sets the OpenROAD thread count (8 by default). Through
+placement, a run with the same inputs at the same thread count gives the same result. The global-route stage and
+the ECO's repairs have not repeated exactly from the same inputs (run records Route 9 and Route 10).
 
 .. list-table::
    :header-rows: 1
@@ -30,12 +31,18 @@ the same inputs at the same thread count gives the same result.
    * - ``pdn``
      - ``flow/pdn.tcl``
      - ``build/pdn/3_pdn.odb``
+   * - ``gpl``
+     - ``flow/place.tcl`` with ``PLACE_STOP=gpl``
+     - ``build/place/4_gpl.odb``, globally placed with its scan chains
    * - ``place``
      - ``flow/place.tcl``, ``flow/scan_stitch.tcl``, ``flow/image.tcl``
      - ``build/place/4_place.odb``, ``build/place/4_place.png``, reports in ``build/place/reports/``
    * - ``check-floorplan``
      - ``flow/check_floorplan.tcl``
      - pass or fail of each floorplan target and of the scan chains
+   * - ``check-floorplan-bad``
+     - ``tests/floorplan/bad_floorplan.tcl``, ``flow/check_floorplan.tcl``
+     - pass when the floorplan check fails on each break of a broken copy of ``build/place/4_gpl.odb``
    * - ``check-drv``
      - ``flow/check_drv.tcl``
      - slew and capacitance violations, and pass or fail of the ``scan_en`` and ``test_mode`` nets
@@ -49,7 +56,7 @@ the same inputs at the same thread count gives the same result.
      - ``flow/clock_report.tcl``
      - insertion and skew per clock and corner in ``build/cts/reports/clocks/table.txt``
    * - ``grt``
-     - ``flow/grt.tcl``
+     - ``flow/grt.tcl``, ``flow/clock_balance.tcl``
      - ``build/route/6_grt.odb``, congestion and antenna reports in ``build/route/reports/``
    * - ``route``
      - ``flow/route.tcl``
@@ -57,6 +64,9 @@ the same inputs at the same thread count gives the same result.
    * - ``eco``
      - ``flow/eco.tcl``
      - ``build/eco/8_eco.odb``
+   * - ``eco-hold-test``
+     - ``tests/ecohold/run.py``
+     - pass or fail of the ECO stage's DEF tool on a small case
    * - ``final``
      - ``flow/final.tcl``, ``flow/image.tcl``
      - ``build/final/beamdemod.odb``, its DEF, the netlist ``build/final/beamdemod.v`` and
@@ -75,10 +85,24 @@ to date, and a changed setting rebuilds only the stages from its own onwards. Ea
 ``build/STAGE/STAGE.log`` and prints its progress as it runs. Settings are in ``flow/config.tcl``, grouped by
 stage, and the common set-up (libraries, corners, wire RC, reading constraints) is in ``flow/common.tcl``. The
 stages after the clock tree add ``flow/clocked.tcl`` (corner selection, extraction and the slack summary).
+``make gpl`` has a stamp of its own (``build/place/gpl_inputs.sha``).
 
 Note that the thread count is part of every stamp from the floorplan onwards. To run the later stages at another
 thread count on a placed database from elsewhere, hold the placed database with make's ``-o`` option, for example
 ``make -o build/place/4_place.odb cts THREADS=6``.
+
+``make ci`` is the test command. It runs two halves side by side:
+
+- ``ci-bench`` runs the sign-off command on its lock, design, bench, mutant and coverage checks, with results in
+  ``build/signoff/bench/``.
+- ``ci-place`` builds the flow through global placement (``build/place/4_gpl.odb``) and runs ``make
+  check-floorplan-bad`` and ``make eco-hold-test``. It then runs the floorplan check on the globally placed
+  database (log in ``build/place/check_floorplan_gpl.log``) and the sign-off command with ``--early`` on the same
+  database, with results in ``build/signoff/early/``.
+
+CI therefore stops before the buffer trees, repairs and detailed placement of the placement stage, and it does not
+run ``make check-drv`` or ``make scan-sim``. ``make early`` runs the same early checks on the whole placement
+stage's database.
 
 Stages
 ------
@@ -96,10 +120,13 @@ Synthesis
    Yosys reads the RTL with ``read_slang`` in the order of ``design.json`` and keeps every module, so that the units
    keep their names in timing reports and placement. OpenROAD flattens the netlist on reading, with ``/`` between
    the levels. Multipliers are Booth encoded, carry chains are mapped to Han-Carlson prefix adders, and ABC maps
-   at the slow corner with the project's script ``flow/abc_map.abc``, which maps for delay and recovers area only
-   where delay allows. ABC's default script with a delay target recovered area until every path of a unit was as
-   long as its longest one (run record Synthesis 2). ``flow/unit_sta.sh MODULE`` synthesizes one unit alone with
-   the same script and times it at ss_100C_1v60 with no wires, which is the quick check while pipelining. Every flop bit is named after its
+   at the slow corner with the project's script ``flow/abc_map.abc``. The script maps with a delay bound
+   (``map -D 6000``, in ABC's units), which recovers area on every path that stays within the bound, and then
+   buffers and sizes. On the RTL of run signoff-8 this gave 116,203 logic cells against 132,141 with the former
+   ``map -B 0.9`` (run record Placement 9). The script keeps ``dch`` and the sizing steps, because Yosys's default
+   ABC script with a delay target recovered area until every path of a unit was as long as its longest one (run
+   record Synthesis 2). ``flow/unit_sta.sh MODULE`` synthesizes one unit alone with the same script and times it
+   at ss_100C_1v60 with no wires, which is the quick check while pipelining. Every flop bit is named after its
    register (``stage1_q[3]_reg``), so that constraints and equivalence checks can find it. Tie cells replace
    constants.
 
@@ -107,51 +134,56 @@ Synthesis
    name. Arrays that become flops therefore go through the memory passes without trimming or widening their words
    and without flops merged into their read ports, since a widened word of ``u_covariance.latched`` took the name
    of an RTL word that it did not hold. Registers with the same next state are kept apart until the flops are
-   mapped, so that each RTL register has its own flop. This adds 191 flops and 0.6% to the cell area of the frozen
-   RTL's netlist.
+   mapped, so that each RTL register has its own flop. Without this, 191 flop bits of the netlist of run rtl-1
+   had no partner in the RTL (run record RTL check 1).
 
 Floorplan
    The netlist is read, every flop is replaced by its scan flop, and the core is sized from the resulting cell area
-   and the macro area. The macros, halos, rows, taps, soft blockages and pins are then placed as described below.
-   Signals are limited to met1 to met4, and met5 carries power only.
+   and the macro area, then raised and widened where the snapshot column needs it. The macros, halos, rows, taps,
+   placement blockages and pins are then placed as described under Floorplan below. Signals are limited to met1 to
+   met4 and clocks to met3 and met4, and met5 carries power only. The stage fails if less than the outer channel is
+   left above ``u_snap3`` or if the gaps between the north RAMs fall below ``table_gap_min``.
 
 Power grid
-   The grid has met1 rails, met4 straps at 27.14 um and met5 straps at 27.2 um. Each SRAM joins the grid through its
-   met4 supply rings (vccd1 and vssd1), which the met5 straps cross. The block is fed over its met5 straps. The stage
-   fails unless ``check_power_grid`` passes on VPWR and VGND.
+   The grid has met1 rails, met4 straps 1.6 um wide at a pitch of 108.56 um and met5 straps 1.6 um wide at 27.2 um
+   (``met4_strap``, ``met5_strap``). The BeamDemod specification, section Power grid and IR drop, derives the met4
+   pitch from the IR limit. Each SRAM joins the grid through its met4 supply rings (vccd1 and vssd1), which the met5
+   straps cross. The block is fed over its met5 straps. The stage fails unless ``check_power_grid`` passes on VPWR
+   and VGND.
 
 Placement
    Global placement runs at a target density of 0.5 in routability mode, with one site of padding on each side
-   of every solver cell, because the solver's operand crossbars held almost all of the global-route overflow
-   (run record Placement 5). Soft partial blockages (``place_partial_blockages``) hold it to half of the sites
-   south and east of the south-east corner of ``u_wgt`` and to 70% of the sites in the south-east of the solver,
-   where global routing overflowed most and ran wires over the RAM (run record Placement 6). Legalization and
-   repair buffers may use every site there. Placement regions (``unit_regions``) hold the solver east of the RAMs
-   and the covariance under the RAM rows during global placement and are then removed, because the detailed placer
-   keeps every other cell out of a region. A third region for ``bd_llr_out`` next to the LLR pins made global
-   placement diverge, so the pins are placed where that unit lands, below ``u_plan``. Without them the synthesis of run rtl-1 moved both units and global
-   routing overflowed by up to 40,000 (run record Placement 7). Timing-driven placement is a
-   setting (``place_timing_driven``). It is off while the RTL is well above its planned size, because each of its
-   net reweightings repairs the whole design once, which at the present size takes longer than the rest of the
-   stage. Global placement is followed by scan stitching (see Scan), the buffer trees below, a ``buf_4`` between
-   every port but the clocks and its logic (``buffer_ports``, with the test ports freed from their case analysis,
-   which it would skip), ``repair_design``, one
-   pass of ``repair_timing`` for setup at the slow corner, detailed placement and ``check_placement``. The stage
-   loads the setup corner alone, because ``repair_design`` with all three corners loaded is many times slower, so
-   hold is judged after the clock tree. Setup is reported at ss_100C_1v60 with placement parasitics and ideal
-   clocks, for each clock and for the recovery checks (group ``asynchronous``) and the crossings (group ``path
-   delay``). The stage fails on an unconstrained endpoint, a crossing without a bound, a constraint that matches
-   nothing, an illegal macro or an unconnected supply. It also writes a picture of the placed design, with each unit
-   in its own colour, to ``build/place/4_place.png``.
+   of every solver cell (``padded_units``), because the solver's operand crossbars held almost all of the
+   global-route overflow (run record Placement 5). Tie cells are padded by one site too, because a ``conb_1``
+   beside some cells breaks npc.2. Two settings that the first floorplan needed are empty on the present one. Soft
+   partial blockages (``place_partial_blockages``) limit global placement to a share of the sites in a box, and
+   unit regions (``unit_regions``) hold a unit's cells during global placement and are removed before
+   legalization, because the detailed placer keeps every other cell out of a region. The script still applies
+   either setting when it is given. Run records Placement 6 and Placement 7 explain why they were set, and History
+   of the first floorplan (``runs/history.rst``) lists what they gained there. Timing-driven placement is a setting
+   (``place_timing_driven``). It is off, because each of its net reweightings runs one repair of the whole design.
+
+   Global placement is followed by scan stitching (see Scan), after which the stage writes the checkpoint
+   ``build/place/4_gpl.odb``. With ``PLACE_STOP=gpl`` set, as ``make gpl`` sets it, the stage ends there. The whole
+   stage writes the same checkpoint on its way and goes on with the buffer trees below, a ``buf_4`` between every
+   port but the clocks and its logic (``buffer_ports``, with the test ports freed from their case analysis, which
+   it would skip), ``repair_design``, one pass of ``repair_timing`` for setup at the slow corner, detailed
+   placement and ``check_placement``. The stage loads the setup corner alone, because ``repair_design`` with all
+   three corners loaded is many times slower, so hold is judged after the clock tree. Setup is reported at
+   ss_100C_1v60 with placement parasitics and ideal clocks, for each clock and for the recovery checks (group
+   ``asynchronous``) and the crossings (group ``path delay``). The stage fails on an unconstrained endpoint, a
+   crossing without a bound, a constraint that matches nothing, an illegal macro or an unconnected supply. The
+   make target also writes a picture of the placed design, with each unit in its own colour, to
+   ``build/place/4_place.png``.
 
    The nets in ``fanout_trees`` (``scan_en`` and ``sample_valid``) are driven through buffer trees that
    ``flow/fanout_tree.tcl`` builds by location before ``repair_design``. The sinks are split in halves across the
    longer side of their bounding box until each group has at most the leaf size, and each group gets a buffer at
    its centre. The buffers are grouped the same way, level by level, until the driver has at most the branch size
-   of loads. ``repair_design`` then sees no net of more than 32 loads on these trees and fixes only slew and
-   load on them. Left to itself, it buffered the 20,514 ``SCE`` pins of ``scan_en`` one buffer at a time and
-   re-estimated the whole net after each (37 minutes of a 51-minute stage), and it drove the 1,419 loads of
-   ``sample_valid`` through a chain of 14 buffers.
+   of loads. ``repair_design`` then sees no net of more than 32 loads on these trees and fixes only slew and load
+   on them. Left to itself, it took 2,762 s of the 3,057 s placement stage of run route-1, buffering the 20,514
+   ``SCE`` pins of ``scan_en`` one buffer at a time, and it drove the 1,419 loads of ``sample_valid`` through a
+   chain of 14 buffers (run record Placement 6).
 
 .. list-table::
    :header-rows: 1
@@ -192,34 +224,64 @@ The placement reports are these.
      - the slew and capacitance violators that ``make check-drv`` found
 
 Clock tree
-   The stage loads the setup and hold corners only. It first places the root gates (``sky130_fd_sc_hd__sdlclkp_4``
-   in ``u_clkctl``). The clk_core and clk_smp gates go to the centre of the bounding box of their gated nets, and the
-   clk_dec gate stands 20 um inside its pin. The ungated clk_core registers (enable, stopped and request flops of
-   ``u_clkctl`` and the reset handshake flops of both FIFOs) are moved next to the gate. The reset synchronizer
-   stays by the ``rst_core_n`` pin, because its input comes straight from the port. A ``clkbuf_16`` is inserted at
-   the clk_core and clk_smp pins, because the input driver of the constraints (``buf_4``) is too weak for the
-   trunk to the gate.
+   The stage loads the setup and hold corners only. It first places the root gates
+   (``sky130_fd_sc_hd__sdlclkp_4`` in ``u_clkctl``) where ``clock_root_gates`` puts them. The clk_core gate goes to
+   the centre of the bounding box of its gated net. The clk_smp and clk_dec gates stand at their pins, at least
+   20 um inside the core edge (``clock_gate_pin_offset``). The ungated clk_core registers (enable, stopped and
+   request flops of ``u_clkctl`` and the reset handshake flops of both FIFOs) are moved next to the gate. The reset
+   synchronizer stays by the ``rst_core_n`` pin, because its input comes straight from the port. The registers
+   that drive the ``llr_*`` outputs are moved next to their pins with the buffers between
+   (``port_registers_at_pins``), every tied pin gets a tie cell of its own, and the cells are legalized. A ``clkbuf_16`` is then inserted at the
+   clk_core, clk_smp and clk_dec pins (``clock_pin_buffers``), because the input driver of the constraints
+   (``buf_4``) is too weak for the trunk to the gate.
 
    The gated trees of clk_core, clk_smp and clk_dec are built by the script (``clock_regional_trees``). The sinks
-   behind the gate, RAM clock pins included, are split into regions of equal sink count, level by level (clk_core:
-   one root, then 2 x 2 regions, then 3 x 3 in each; clk_smp: 1 x 2; clk_dec: none), and each region gets one
-   ``buf_16`` at the centre of its sinks. Each last region is cut into leaves, each driven by a ``clkbuf_16``, so
-   every gated sink sees the same number of stages: a group is halved at its median along the longer side of its
-   bounding box until it holds at most 40 sinks within a 150 um square (``clock_leaf_size``,
-   ``clock_leaf_span``). In the flow of runs route-4 and place-8 the leaves were cut by count into strips and spanned up to 814
-   um across RAMs; on the same placement the halving took clk_core's skew at global route from 4.02 to 1.78 ns at
-   ss_100C_1v60 (runs place-8 and cts-4). ``clock_tree_synthesis`` builds the clk_ctl tree on met3 and met4, from
-   ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with a ``clkbuf_16`` root, in clusters of up to 20 sinks within
-   50 um, and it skips the three hand-built clocks from their pins on (``set_cts_config -skip_nets``).
+   behind each gate, RAM clock pins included, are split level by level into regions of equal sink count, first
+   into columns and then into rows. Every buffer of a region stands at the centre of the region's sinks. At a level
+   whose regions are split again, a region drives each of its child regions through a ``buf_16`` of its own, so
+   that no single buffer drives the wire to all of them. A region of the last level drives its leaves through one
+   ``buf_16``. Each leaf is a ``clkbuf_16`` at the centre of its sinks. A group of sinks is halved at its median
+   along the longer side of its bounding box until it holds at most 20 sinks within a 100 um square
+   (``clock_leaf_size``, ``clock_leaf_span``). Every gated sink of a tree thus sees the same number of stages. A
+   region or leaf buffer whose place falls on a macro or its halo is moved to the nearest side of it inside the
+   core, so that the legalizer is not left to push it across a RAM. The BeamDemod specification, section Clock
+   structure, derives the levels and the leaf size.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Clock
+        - Root gate
+        - Regions per level (columns x rows)
+      * - clk_core
+        - centre of its gated net's bounding box
+        - 1 x 1, 2 x 2, 2 x 2, 2 x 2
+      * - clk_smp
+        - at its pin
+        - 1 x 1, 2 x 2
+      * - clk_dec
+        - at its pin
+        - none, the leaves hang on the gate
+
+   The branch level that the first floorplan's trees had between a region's buffer and its leaves is not built,
+   because ``clock_branch_size`` names no clock. In run cts-6 the clk_smp gate stood at the centre of its sinks,
+   900 um from its pin, so the pin buffer drove 0.447 pF and each of two region buffers 0.47 pF, and clk_smp
+   reached 3.09 ns at ss_100C_1v60 against its 3.0 ns limit (run record Placement 10 and Clock tree 6). The gate
+   therefore stands at its pin, and the split first level gives the four clk_smp regions a buffer each.
+
+   ``clock_tree_synthesis`` builds the clk_ctl tree on met3 and met4, from ``clkbuf_4``, ``clkbuf_8`` and
+   ``clkbuf_16`` with a ``clkbuf_16`` root, in clusters of up to 20 sinks within 50 um, and it skips the three
+   hand-built clocks from their pins on (``set_cts_config -skip_nets``).
 
    The hand-built trees are then balanced by measured delay at ss_100C_1v60. Every leaf whose earliest sink
-   arrives more than 0.45 ns before the latest sink of its clock gets one or more ``clkbuf_2`` before its input,
-   two passes at most. The ungated registers of each of the two clocks are grouped by 400 um squares, and each
-   group gets a ``clkbuf_16`` behind a chain of ``clkbuf_2``, lengthened after each legalization until the group
-   arrives within one stage of the mean of the gated sinks. Once the trees stand, ``::clock_tree_built`` is set
-   and the SDC is read again, so the clocks are propagated and each tree's insertion counts against the port budgets,
-   which start at the clock pin. Setup is then repaired at ss_100C_1v60 and hold at ff_n40C_1v95 with a margin of 0.1 ns,
-   and the cells are legalized.
+   arrives more than 0.45 ns (``clock_leaf_window``) before the latest sink of its clock gets one or more
+   ``clkbuf_2`` before its input, in two passes at most. The ungated registers of each hand-built clock are grouped
+   by 400 um squares, and each group gets a ``clkbuf_16`` behind a chain of ``clkbuf_2``, lengthened after each
+   legalization until the group arrives within one pad of the mean of the gated sinks. Once the trees stand,
+   ``::clock_tree_built`` is set and the SDC is read again, so the clocks are propagated and each tree's insertion
+   counts against the port budgets, which start at the clock pin. Slew and load are repaired with the test ports
+   freed, setup is repaired at ss_100C_1v60 and hold at ff_n40C_1v95 with a margin of 0.1 ns, and the cells are
+   legalized. The global-route stage balances the trees again on its own parasitics (see Global route).
 
 Clock report
    ``make clock-report`` measures the late arrival of the rising edge at every register and RAM clock pin of each
@@ -230,105 +292,98 @@ Clock report
    skew=0.3"``. A routed database is extracted, a placed one is estimated.
 
 Global route
-   Signals route on met1 to met4. The route stage reserves 30% of met1, 25% of met2 and 10% of met3 and met4 for
-   pin access and detailed routing (run record Placement 5 compares 30% and 25% on met1 and met2 with 45% and 35%).
-   Run route-5 kept 15% of met2 and 5% of met4: its global-route overflow fell from 1,966 to 225, but the detailed
-   router needed twice the work on its first two passes, so the larger reserve came back (run record Route 5). These adjustments are
-   set only here, because the placer reads them too and would otherwise inflate the cells. Global routing runs ten
-   congestion iterations and keeps the result even with overflow, so that the congestion report in
-   ``build/route/reports/congestion.rpt`` can be read. Slew, load, setup and hold are then repaired on
-   global-route parasitics, the cells are legalized and the design is routed again from scratch, because detours
-   around the solver lengthen nets that placement estimated as short (run record Route 1).
-   ``repair_antennas`` with ``sky130_fd_sc_hd__diode_2`` is a setting (``antenna_iterations``). The SRAM inputs
-   take part, because their run-time LEF gives each input a gate area. The repair at global route reroutes every
-   net that it changes. On the placement of run place-7 its first iteration inserted 9,428 diodes and 2,278
-   jumpers on 1,740 nets, and the reroute had not finished after 25 minutes, so ``antenna_at_global_route`` is 0
-   and antennas are repaired later (see Detailed route and ECO).
+   Signals route on met1 to met4. The stage reserves 30% of met1, 25% of met2 and 10% of met3 and met4 for pin
+   access and detailed routing (``route_layer_adjustment``). Run route-5 kept 15% of met2 and 5% of met4, which cut
+   the global-route overflow but doubled the detailed router's work on its first two passes, so the larger reserve
+   stays (run record Route 5). The adjustments are set only in the routing stages, because the placer reads them
+   too and would otherwise inflate the cells. Global routing runs ten congestion iterations and keeps the result
+   even with overflow, so that the congestion report in ``build/route/reports/congestion.rpt`` can be read.
+
+   On the global-route parasitics the hand-built clock trees are balanced again (``clock_balance_at_global_route``,
+   ``flow/clock_balance.tcl``), because the routes lengthen the trunk nets unevenly and the pads of the tree stage
+   no longer balance them (run cts-5). Each leaf's pads are taken back to the count that the tree stage's rule gives
+   on these parasitics, and each delay chain before the ungated registers to the length that brings their mean
+   arrival to that of the gated sinks. Slew, load, setup and hold are then repaired, the cells are legalized and
+   the design is routed again from scratch, because detours lengthen nets that placement estimated as short (run
+   record Route 1). The antenna repair of this stage is a setting (``antenna_at_global_route``) and is off, because
+   it reroutes every net that it changes and had not finished after 25 minutes (run record Route 3). The stage
+   writes the antennas that are left to ``build/route/reports/antenna_grt.txt``.
 
 Detailed route
    The stage first repairs slew, load, setup and hold once more on the saved global routes and reroutes only the
    nets that change (``global_route -start_incremental`` and ``-end_incremental``). The whole reroute at the end
-   of the global-route stage lengthens some nets that its repair left alone, and on run route-4 one ``nand2_2``
-   drove 0.52 pF and clk_core read -4.38 ns there. The second round touched 651 nets and left setup and hold met
-   on global-route parasitics (run record Route 4). One iteration of ``repair_antennas`` then moves the wires of
-   nets that break an antenna rule to a higher layer near the gate (jumpers, ``antenna_global_jumper_only``), which
-   on route-6's global routes took 2,569 antenna nets to 1,760. Diodes are left to the ECO stage: on the same
-   global routes, the router met 57,395 markers at 30% of its first pass with jumpers and diodes, 33,163 with
-   jumpers only and 30,357 without the step (run record Route 7). ``detailed_route`` then runs on the guides up to
-   the pass ``route_end_iteration``, counted from 0 (12), and writes its markers to ``build/route/reports/drc.rpt``
-   and, every ``route_drc_report_step`` passes, to a numbered copy. In run route-3 the markers fell from 127,614
-   after the first pass to 380 after the thirteenth, and the fourteenth took 27 minutes on one thread for 34 more,
-   so the stage stops after thirteen. The database and DEF are written before extraction, because extraction drops
-   the router's patches. Each corner is then extracted with the kit's OpenRCX rules, its SPEF is written to
-   ``build/route/spef/``, and setup and hold are reported on it.
+   of the global-route stage lengthens some nets that its repair left alone, and in run route-4 one ``nand2_2``
+   drove 0.52 pF and clk_core read -4.38 ns there (run record Route 4).
+
+   ``repair_antennas`` with ``sky130_fd_sc_hd__diode_2`` then runs on the global routes for
+   ``antenna_route_iterations`` iterations. With ``antenna_global_jumper_only`` at 0 it inserts diodes as well as
+   jumpers (wires moved to a higher layer near the gate). The first floorplan's flow set it to 1, because diodes
+   on the global routes had nearly doubled the markers of the router's first pass (run record Route 7). The SRAM
+   inputs take part, because their run-time LEF gives each input a gate area. ``detailed_route`` then runs on the
+   guides up to the pass ``route_end_iteration``, counted from 0 (12), and writes its markers to
+   ``build/route/reports/drc.rpt`` and, every ``route_drc_report_step`` passes, to a numbered copy. The route stops
+   after thirteen passes, because in run route-3 the fourteenth took about 27 minutes, mostly on one thread, to go
+   from 380 to 342 markers (run record Route 3).
+
+   Up to ``antenna_route_rounds`` rounds (2) then repair the antennas left on the detailed routes. A round counts
+   the antenna nets and ends the loop when there are none. Otherwise it puts diodes on them (``repair_antennas``
+   with one iteration), checks the placement and runs ``detailed_route`` again up to the same pass, with its
+   markers in ``build/route/reports/drc_antenna_N.rpt``. The database and DEF are written before extraction,
+   because extraction drops the router's patches. The stage prints the router's own count of violations and
+   writes the antenna report ``build/route/reports/antenna.txt``. Each loaded corner (setup and hold) is then
+   extracted with the kit's OpenRCX rules, its SPEF is written to ``build/route/spef/``, and setup and hold are
+   reported on it.
 
 ECO
    The router rips up and reroutes every routed net in its first three passes, so any change on the detailed
-   routes followed by ``detailed_route`` costs a whole detailed route: an antenna repair on route-4's routes that
-   left 146,195 of 149,433 nets wired met the same markers in the first pass as a route from nothing (28,235 at
-   30%). The ECO stage therefore routes only what it changed, in five steps that ``make eco`` runs:
+   routes followed by ``detailed_route`` costs a whole detailed route (run record Route 8). The ECO stage therefore
+   routes only what it changed, in five steps that ``make eco`` runs:
 
-   1. ``flow/eco_extract.tcl`` extracts every corner of the routed database in a session of its own (extraction
-      orders each net's wiring anew in its session's database, so it stays out of the session that edits), and
-      ``flow/eco.tcl`` reads the routed database with that SPEF and repairs what ``eco_repairs`` names,
-      with all three corners loaded, since sign-off times hold at each (run signoff-5 found hold misses at
-      ss_100C_1v60 and tt_025C_1v80 that ff_n40C_1v95 did not show, among them ``scan_in[1]`` into a flop's SCD by
-      0.73 ns). ``antenna`` puts diodes on the nets that break an antenna rule on the detailed
-      routes (``repair_antennas`` with ``-allow_congestion``, in a session without global routes, so that it reads
-      the detailed wiring, keeps every other cell in place and takes the wiring off the nets that it changes);
-      ``design`` repairs slew, capacitance and fanout, ``setup`` and ``hold`` the timing. Unchanged cells are
-      locked during legalization. Every net whose pins changed or moved loses its wiring, the incremental global
-      route gives it guides, and the stage writes ``build/eco/edit.def``, ``build/eco/edit.guide`` and the edited
-      database ``build/eco/edit.odb``. With no repair named, the routed database passes through unchanged.
+   1. ``flow/eco_extract.tcl`` extracts every corner of the routed database in a session of its own, because
+      extraction orders each net's wiring anew in its session's database. ``flow/eco.tcl`` reads the routed
+      database with that SPEF and repairs what ``eco_repairs`` names, with all three corners loaded, since sign-off
+      times hold at each (run signoff-5 found hold misses at ss_100C_1v60 and tt_025C_1v80 that ff_n40C_1v95 did
+      not show). ``antenna`` puts diodes on the nets that break an antenna rule on the detailed routes
+      (``repair_antennas`` with ``-allow_congestion``, before any global route, so that it reads the detailed
+      wiring). It keeps every other cell in place and takes the wiring off the nets that it changes. ``design``
+      repairs slew, capacitance and fanout with the test ports freed, and ``setup`` and ``hold`` repair the timing.
+      The repairs time on the extracted SPEF, with placement estimates for the nets that they create or change.
+      The buffers in ``eco_small_buffers`` are kept out of the slew and setup repairs. The setup repair runs with
+      ``-skip_gate_cloning``, because a clone lands where the placer finds room, and in run eco-7 the worst path
+      after the reroute ran through a clone 880 um from the other loads of its input net (run record ECO 7).
+      Unchanged cells are locked during legalization. Every net whose pins changed or moved loses its wiring, a
+      global route that leaves every wire as it is gives the guides, and the stage writes ``build/eco/edit.def``,
+      ``build/eco/edit.guide`` and the edited database ``build/eco/edit.odb``. With ``eco_repairs`` empty, the
+      routed database passes through unchanged.
    2. ``flow/eco_hold.py hold`` writes ``build/eco/held.def``, in which every routed net is a special net whose
       wiring has the same metal (each point's wire extension made explicit, each patch a segment of its size),
       and lists the nets to route: those that lost their wiring, and those whose li1 or met1 lies on a cell that
       the ECO added, resized or moved, since the router cannot reach that cell's pins through held wiring.
-      ``flow/eco_hold.py guides`` guides each of them over the global-route cells of its old wiring in
+      ``flow/eco_hold.py guides`` guides each net that had wiring over the global-route cells of its old wiring in
       ``build/route/7_route.def``, whose tracks the held wiring leaves free, and from there to any pin outside
-      them; a new net keeps the incremental global route's guides. With those guides alone, 3,238 nets rerouted
-      after an antenna repair on route-4's routes met 41,102 markers after four passes, as they ran through
-      cells that the held wiring fills.
+      them. The global-route guides alone sent such nets through cells that the held wiring fills (run record
+      Route 8). A new net keeps the guides of the ECO's global route, unless they leave the box of its cells by
+      more than three gcells. It is then guided over that box, widened by one gcell, on met1 to met4, because in
+      run eco-11 one new net was sent round the solver's region and routed to 1.479 pF.
    3. ``flow/eco_route.tcl`` reads the held DEF and the guides in a session of its own and routes the listed nets
-      in up to ``eco_route_end_iteration`` + 1 passes; the router keeps the special wiring as it is.
+      in up to ``eco_route_end_iteration`` + 1 passes. The router keeps the special wiring as it is.
    4. ``flow/eco_hold.py wires`` writes the new wiring of the listed nets as wire-encoder steps, and
-      ``flow/eco_load.tcl`` gives it to the edited database: it takes the old wiring off every listed net and
+      ``flow/eco_load.tcl`` gives it to the edited database. It takes the old wiring off every listed net and
       builds the new one with ``dbWireEncoder`` in the order in which the DEF gives it, which makes the same wires
       as reading that DEF (290 nets of route-8 rebuilt so and written out again gave the same DEF text). It then
       counts unrouted nets and antenna nets and writes ``build/eco/loaded.odb``.
    5. ``flow/eco_clean.tcl`` (run by ``flow/eco_clean.sh``) lets the router clear what the held route left, over
-      the whole database with every net regular again: one pass in the router's incremental mode rips up nothing
+      the whole database with every net regular again. One pass in the router's incremental mode rips up nothing
       that is routed and finds the markers, and the passes of ``eco_clean_passes`` (``drt::step_dr`` after
       ``detailed_route -single_step_dr``) rip up and reroute only the nets at markers, held ones among them. A pin
-      that the router finds without access point (DRT-1231) stops the command; the script then takes the wiring
+      that the router finds without access point (DRT-1231) stops the command. The script then takes the wiring
       off that pin's net and runs the step again, for up to four pins. The step counts antenna nets, writes
       ``8_eco.odb``, extracts each corner and reports setup and hold.
 
-   ``make eco-hold-test`` checks the DEF tool on a small case (``tests/ecohold/run.py``).
-
-   The edited database keeps the design's hierarchy. Up to commit 0b6e92c the stage read the spliced DEF into a
-   new database instead, which is flat: its net and instance names hold the hierarchy's ``/``, and the SPEF that
-   extraction writes for it names them so that the timing graph does not find them. With route-8's DEF read so
-   and its SPEF read back, ``report_parasitic_annotation`` found 163,355 drivers without parasitics; on route-8's
-   database with its own SPEF it found 14,062, all of them outputs that drive nothing (``Q_N``, the tree's dummy
-   loads). The design was thus timed almost without wires, which was the 2 ns move from setup to hold that run
-   eco-2 showed and that loading route-8's own DEF showed too (run record Route 8).
-
-   ``eco_repairs`` names antenna, design, setup and hold from commit 41d3cf0; with an empty list the stage passes
-   the routed database through. Runs eco-3 to eco-5 took it over route-8's routes (run record ECO 3): the repairs
-   reach what they aim at on route-8's parasitics (antenna nets 1,870 to 278 after the reroute; setup -1.421 to
-   -0.397 ns; hold +0.100 ns or more at every corner), but the held route leaves 3,487 to 4,248 router markers,
-   most where a rerouted net's new pin access meets held met1, and the rerouted nets' detours read setup -2.765
-   to -2.982 ns after the load. On eco-3's load the router's passes of step 5 found 2,093 markers and took them to
-   790 in eleven passes (run record ECO 3).
-
-   Two other ways were tried and left out. Routing the edit straight in the routed database, without the held DEF
-   (steps 2 to 4), met about 150,000 markers in the router's first pass (run eco-6, run record ECO 3). A second
-   round of design, setup and hold repairs on the cleaned database read setup -0.951 ns after its edit and -4.178
-   ns once its nets were routed, through a buffer on the input net of one of the first round's clones, 880 um
-   from its driver (run eco-7, run record ECO 7). That clone is why the setup repair runs with
-   ``-skip_gate_cloning``: without cloning the edit read the same setup (run eco-8, -0.388 ns at 14 endpoints
-   against eco-3's -0.397 ns at 10).
+   The edited database keeps the design's hierarchy. A flat database read from the spliced DEF names its nets so
+   that the timing graph does not find their parasitics, and the design is then timed almost without wires (run
+   record Route 8). Run record ECO 3 and History of the first floorplan give what the stage did on the first
+   floorplan's routes.
 
 Final
    Decap cells (``decap_3`` to ``decap_12``) fill every gap that takes one, and ``fill_1`` and ``fill_2`` the rest.
@@ -362,65 +417,79 @@ Hand-off
 Floorplan
 ---------
 
-The die is sized for 45% utilization of standard cells and macros in a 1.5:1 rectangle with the long edges north and
-south. The cell area is taken after the scan flops are swapped in, and the core is rounded up to whole rows and
-sites. The die adds 16.1 um at the east and west edges and 10.88 um at the north and south edges, which keeps its
-aspect ratio at 1.5:1.
+Every macro stands against a die edge, and the standard cells fill one logic rectangle east of the snapshot column
+and south of the north RAMs. The BeamDemod specification, section Floorplan, gives the sizes of the present
+synthesis and the derivation of each channel, and section Logic rectangle and pins gives the pin counts. The
+first floorplan, a 2x2 snapshot cluster with ``u_est`` and ``u_wgt`` east of it, is described in History of the
+first floorplan (``runs/history.rst``).
+
+The core is sized for 45% utilization of standard cells and macros in a 1.5:1 rectangle with the long edges north
+and south. The cell area is taken after the scan flops are swapped in, and the core is rounded up to whole sites
+and rows. If that core is lower than the snapshot column, it is raised to the column's height and widened to keep
+1.5:1. The die adds 16.1 um at the east and west edges and 10.88 um at the north and south edges. The floorplan
+script prints each step.
 
 .. math::
 
    A_{core} = \frac{A_{cells} + A_{macros}}{0.45}, \qquad
-   W_{core} = \sqrt{1.5\,A_{core}}, \qquad H_{core} = W_{core} / 1.5
+   W_{core} = \sqrt{1.5\,A_{core}}, \qquad H_{core} = \max\left(\frac{W_{core}}{1.5},\ H_{column}\right)
 
-The floorplan script prints the derivation. On the first synthesis of the complete RTL (about 142,000 cells) it reads
-as follows. The RTL is still larger than planned, so these sizes will shrink when it settles.
+.. math::
+
+   H_{column} = 4\,H_{snap} + 2\,C_{outer} + 2\,C_{read} + C_{write,min} + C_{slack}
+
+Where the column sets the height, the width becomes :math:`1.5\,H_{core}`. The channel heights are settings in
+the floorplan section of ``flow/config.tcl``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Quantity
-     - Value
-   * - standard cells, with scan flops
-     - 1,163,288 um² (1,026,618 um² before the scan flops)
-   * - seven SRAMs
-     - 1,710,292 um²
-   * - core
-     - 3,095.34 x 2,064.48 um (6,385,733 um²)
-   * - die
-     - 3,127.54 x 2,086.24 um, 1.499:1
-   * - utilization at the floorplan (taps included)
-     - 46.2%
+   * - Setting
+     - Channel
+   * - ``west_channel``
+     - between the west core edge and the snapshot column, routed
+   * - ``outer_channel``
+     - south of ``u_snap0``, north of ``u_snap3`` and north of the north RAMs, routed
+   * - ``read_channel``
+     - between ``u_snap0`` and ``u_snap1``, and between ``u_snap2`` and ``u_snap3``
+   * - ``write_channel_min``
+     - least height between ``u_snap1`` and ``u_snap2``, which takes whatever height the core leaves
+   * - ``channel_slack``
+     - height kept in the column for the alignment of the RAMs to the global-route grid
+   * - ``table_gap_min``
+     - least gap between neighbours in the north band, from the column to ``u_plan``
+   * - ``east_channel``
+     - between ``u_plan`` and the east core edge, routed
 
-The RAM pins decide the macro placement. Unrotated, each RAM has its port 1 read data along the top edge and its
-port 0 data along the bottom edge, with the port 0 controls at the bottom left and the port 1 address at the right.
+The macros are placed as follows.
 
-- The four snapshot RAMs form a 2x2 cluster in the west half. The top pair is mirrored (MX) and the bottom pair is
-  unrotated (R0), so that all four read buses face one horizontal channel between the rows. The channel is 250 um
-  tall (253 um after the grid alignment below) so that the combiner's capture registers sit under each bus and reach the multiplier array in the middle of
-  the channel in one cycle.
-- Port 0 of each row faces the outer core edge, with the rest of the core height between them (about 490 um on the
-  first synthesis) for the capture logic.
-- The two macros of a row stand 90 um apart, because that gap alone reaches the port 0 controls of one macro and
-  the read address of the other. The west column stands 60 um off the west core edge, since its port 0 controls face
-  that way.
-- ``u_est`` (mirrored) and ``u_wgt`` (unrotated) stand in one column east of the cluster, over and under the
-  channel, which continues east to the LLR pins. The solver reads ``u_est`` from the channel, and the combiner
-  reads ``u_wgt`` from it.
-- ``u_plan`` (mirrored) stands in the north-east corner, 60 um from both core edges, with port 0 facing the register
-  pins.
-- Each RAM is placed with the edge that holds its read port's pins 0.8 to 1.5 um beyond a multiple of 6.9 um
-  (the global-route cell), so that the cell row holding those pins is nearly free: the top edge of an unrotated
-  RAM lies that far above such a line, the bottom edge of a mirrored one that far below it. Every met3 pin is on a
-  met3 track, and the x position is on the placement site grid. Up to run route-5 the flow aligned the top edge of
-  every RAM, which put ``u_est``'s pin edge 3.93 um above a line, with the cell row of its 34 pins 57% covered;
-  global route overflowed at that edge's east corner, and run route-4 left 244 of its 375 router markers there.
+- The four snapshot RAMs stand in one column ``west_channel`` inside the west core edge, from the south
+  ``u_snap0`` (R0), ``u_snap1`` (MX), ``u_snap2`` (R0) and ``u_snap3`` (MX). The read ports of ``u_snap0`` and
+  ``u_snap1`` face each other across one read channel, and those of ``u_snap2`` and ``u_snap3`` across the other.
+  The write ports of ``u_snap1`` and ``u_snap2`` share the write channel in the middle of the column, where the
+  capture stage and the west pins are. The write ports of ``u_snap0`` and ``u_snap3`` face the core edge across
+  the outer channels.
+- ``u_est``, ``u_wgt`` and ``u_plan`` stand in that order along the north edge east of the column, all mirrored
+  (MX) so that their read ports face the logic, with ``outer_channel`` between them and the north core edge. After
+  ``east_channel`` is kept east of ``u_plan``, the rest of the band's width is shared equally between the three
+  gaps west of each RAM.
+- Each RAM is placed with the edge that holds its read port's pins 0.8 to 1.5 um beyond a multiple of 6.9 um (the
+  global-route cell), so that the cell row holding those pins is nearly free. That is the top edge of an upright
+  RAM, which the column moves up, and the bottom edge of a mirrored one, which the north RAMs move down. Every met3
+  pin is on a met3 track where the offset allows, and the x position is on the placement site grid. Aligning the
+  top edge of every RAM instead put ``u_est``'s pin edge 3.93 um above a line in run route-4, and that run left
+  244 of its 375 router markers at one corner of that edge (run records Route 4 and Place 8).
 - Each macro has a 10 um halo. Rows are cut under the macros and halos, and every stack of rows beside a macro is
   either absent or at least 14 um tall, so that it holds taps. Tap cells stand every 14 um.
-- A soft placement blockage covers every channel of 100 um or less between a macro and a neighbour or the core
-  edge, because the placer otherwise fills those channels and global routing overflows at their mouths. Repair
-  buffers may still go there, and routing is never blocked.
+- Hard placement blockages cover the routed channels: south of the column, north of the column, and the whole
+  band of the north RAMs from the column's halo to the east core edge and from the halo under the RAMs to the north
+  core edge, which takes in the gaps between them. No cell, repair buffers included, is placed there. The read and
+  write channels of the column carry no blockage, since the capture registers and the capture stage sit in them.
+  With soft blockages instead, legalization and repair put 470 cells into the routed channels in run place-10,
+  register-port flops among them (run record Placement 10 and Clock tree 6).
 
-The pins are placed on their edges in groups, in bit order.
+The pins are placed on their edges in groups, in the order that the script lists them, on met3 on the west and east
+edges and on met2 on the north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -430,22 +499,50 @@ The pins are placed on their edges in groups, in bit order.
      - Where
    * - west
      - ``smp_*``, ``clk_smp``, ``rst_smp_n``
-     - mouth of the snapshot channel
+     - beside the write channel between ``u_snap1`` and ``u_snap2``, clear of their halos
    * - east
      - ``llr_*``, ``clk_dec``, ``rst_dec_n``
-     - east end of the channel
+     - within 100 um of the middle height of the logic rectangle
    * - north
      - ``reg_*``, ``clk_ctl``, ``rst_ctl_n``
-     - over ``u_plan``
+     - in the gap between ``u_wgt`` and ``u_plan``, clear of their halos
    * - south
-     - ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``
-     - middle of the south edge
+     - ``clk_core``
+     - within 5 um of the middle of the clk_core sinks' span, from the column's west edge to the east core edge
+   * - south
+     - ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in*``
+     - 10 to 150 um west of that middle
+   * - south
+     - ``scan_out*``
+     - 10 to 150 um east of that middle
 
-``make check-floorplan`` holds the floorplan and the placed design to these targets: utilization at the floorplan
-within 2 points of 45%, die aspect within 1% of 1.5:1 with the long edges north and south, the orientation of every
-RAM, macros fixed, inside the die, on the 5 nm grid and apart, a halo on every macro, the channel and gap sizes
-above, rows beside macros absent or at least 14 um tall, taps present, every pin on its edge, and signals on met1 to
-met4. It also checks the scan chains, as described under Scan.
+``make check-floorplan`` holds the floorplan and the placed design (``build/place/4_place.odb``, or
+``PLACED_DB``) to these targets:
+
+- utilization at the floorplan within 2 points of 45%, taps and scan flops included
+- die aspect within 1% of 1.5:1 with the long edges north and south
+- the orientation of every RAM, and every macro fixed, inside the core, on the 5 nm grid, apart from the others
+  and with a halo of at least 10 um
+- the snapshot column against the west edge in order from the south, with its read channels, write channel and
+  outer channels at least as high as their settings (within 1 um)
+- ``u_est``, ``u_wgt`` and ``u_plan`` against the north edge in that order, each at least ``table_gap_min`` east
+  of its west neighbour, and ``u_plan`` at least ``east_channel`` off the east edge
+- a logic rectangle that holds no macro, and no placed cell outside it other than in the column's read and write
+  channels
+- hard placement blockages over the three routed channels (south and north of the column, and the north band)
+- rows beside macros absent or at least 14 um tall, and taps present
+- every signal pin on its edge, the west pins beside the write channel, the north pins between ``u_wgt`` and
+  ``u_plan``, and ``clk_core`` within 20 um of the middle of its sinks' span
+- signals on met1 to met4 in the settings and the database, and no signal pin above met4
+
+It also checks the scan chains, as described under Scan.
+
+``make check-floorplan-bad`` proves that the check catches a broken floorplan. ``tests/floorplan/bad_floorplan.tcl``
+takes a copy of ``build/place/4_gpl.odb``, moves ``u_wgt`` into the middle of the core, turns ``u_snap1`` to R0 and
+moves the ``clk_core`` pin to the east end of the south edge, and writes ``build/place/bad_floorplan.odb``. The
+floorplan check must then fail on that database, and its log (``build/place/check_floorplan_bad.log``) must hold a
+failure for the orientation of ``u_snap1``, for ``u_wgt`` against the north edge, for the logic rectangle and for
+the ``clk_core`` pin.
 
 ``make check-drv`` times the placed database (or ``DRV_DB``) at ss_100C_1v60 with placement parasitics and with the
 case analysis on ``test_mode`` and ``scan_en`` lifted. It counts the slew and capacitance violations of the whole
@@ -484,17 +581,15 @@ The placement stage stitches them into eight chains right after global placement
 ``repair_design`` buffers the links along with the rest of the design. ``scan_en``, which drives every scan flop, gets
 its buffer tree by location first (see Placement). ``repair_design`` runs with the case analysis on ``test_mode`` and
 ``scan_en`` lifted in every stage that calls it (placement, clock tree, global route, route and ECO), because it
-skips a constant net. Up to commit a44893f the last three left the case analysis on, and run signoff-6 found the
-131 SCE pins of one ``scan_en`` leaf (a ``buf_4`` over 280 by 480 um) at 4.1 ns against 1.5 ns at ss_100C_1v60;
-with the test ports freed, the ECO's ``repair_design`` on route-8's routes made that leaf a ``buf_12`` (run
-eco-6). The SRAMs are not on the chains.
+skips a constant net. With the case analysis left on after placement, run signoff-6 read the SCE pins of one
+``scan_en`` leaf at 4.1 ns against 1.5 ns at ss_100C_1v60 (run record ECO 3). The SRAMs are not on the chains. The chain lengths below are those of run scan-1.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flops
+     - Flops (run scan-1)
    * - 0 to 4
      - ``clk_core``
      - 3,668, 3,668, 3,668, 3,668 and 3,667

@@ -19,6 +19,14 @@ clk_dec     13.33 ns  decoder cluster, east edge                    ``u_clkctl/u
 clk_ctl     40 ns     always on, north edge                         not gated
 =========== ========= ============================================= ===============================
 
+The pins of each domain stand together on its edge. ``clk_smp``, ``rst_smp_n`` and the sample pins lie on the
+west edge beside the middle write channel of the snapshot column, between ``u_snap1`` and ``u_snap2``.
+``clk_dec``, ``rst_dec_n`` and the LLR pins lie on the east edge within 100 um of the middle height of the logic
+rectangle. ``clk_ctl``, ``rst_ctl_n`` and the register pins lie on the north edge in the gap between ``u_wgt`` and
+``u_plan``. On the south edge ``clk_core`` lies under the middle of the span of the clk_core sinks, with
+``rst_core_n``, ``test_mode``, ``scan_en`` and the ``scan_in`` pins west of it and the ``scan_out`` pins east of
+it. Implementation flow, section Floorplan, gives the exact windows.
+
 Each reset is active low and asynchronous, and releases through the block's own synchronizer on the
 ungated clock of its domain. Hold a reset low for at least two cycles of its own pin clock. The ungated
 clocks must keep running while a domain is stopped through CLOCK_CONTROL, because the FIFO reset

@@ -199,5 +199,3 @@ set eco_route_end_iteration 12
 # Router passes over the whole database after the held route, each as offset, DRC cost and fixed-shape cost; they
 # rip up only the nets at markers (flow/eco_clean.tcl)
 set eco_clean_passes {0 8 16 -1 8 16 -2 8 16 -3 8 16 -4 8 16 -5 8 16 -6 8 16 0 16 24 -1 16 24 -2 16 24 -3 16 24}
-# last pass of the route after an antenna repair on the detailed routes
-set antenna_route_end_iteration 2

@@ -33,11 +33,9 @@ estimate_parasitics -global_routing
 report_slack "route: repaired global routes" build/route/reports/grt_repaired
 stage_done "route: repair on global routes"
 
-# Protect long wires on the global routes before detailed routing. In run route-4 the diodes of a round on the
-# detailed routes sent the router over the whole design again (222,522 markers after its first pass). Diodes on the
-# global routes double the router's work as well (run record Route 7: 57,395 markers at 30% of its first pass with
-# jumpers and diodes, 33,163 with jumpers only, 30,357 without), so with antenna_global_jumper_only the step only
-# moves wires to a higher layer near the gate, and the ECO stage repairs what is left on the detailed routes.
+# Protect long wires on the global routes before detailed routing, with diodes and jumpers, or with jumpers alone
+# where antenna_global_jumper_only is set. On the first floorplan diodes here doubled the router's work (run record
+# Route 7), so only jumpers went in and the ECO stage repaired the rest; the revised floorplan leaves room for them.
 set antenna_flags {}
 if {$antenna_global_jumper_only} {
   lappend antenna_flags -jumper_only
