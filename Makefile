@@ -184,7 +184,7 @@ check-floorplan: build/place/4_place.odb
 check-floorplan-bad: build/place/4_gpl.odb
 	SOURCE_DB=build/place/4_gpl.odb BAD_DB=build/place/bad_floorplan.odb \
 	  $(OPENROAD) -no_init -exit tests/floorplan/bad_floorplan.tcl 2>&1 | tee build/place/bad_floorplan.log
-	! PLACED_DB=build/place/bad_floorplan.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl \
+	! PLACED_DB=build/place/bad_floorplan.odb PLACED_STAGE=gpl $(OPENROAD) -no_init -exit flow/check_floorplan.tcl \
 	  > build/place/check_floorplan_bad.log 2>&1
 	@for item in "FAIL  u_snap1 oriented MX" "FAIL  u_wgt against the north edge" "FAIL  logic rectangle" \
 	    "FAIL  clk_core pin"; do \
@@ -221,7 +221,8 @@ ci:
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j 6
 ci-place: build/place/4_gpl.odb check-floorplan-bad eco-hold-test
-	PLACED_DB=build/place/4_gpl.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 | tee build/place/check_floorplan_gpl.log
+	PLACED_DB=build/place/4_gpl.odb PLACED_STAGE=gpl $(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 \
+	  | tee build/place/check_floorplan_gpl.log
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/place/4_gpl.odb --out build/signoff/early -j $(THREADS)
 
 # The ECO stage's DEF tool on a small case (tests/ecohold/run.py; --bad must fail)

@@ -173,8 +173,13 @@ if {[llength $names] == 7} {
     }
   }
   judge [expr {$covered == 3}] "placement blockages over the $covered of 3 routed channels (south and north of the column, north band)"
-  judge [expr {![llength $outside]}] \
-    "no cell outside the rectangle and the column channels ([llength $outside] cells [lrange $outside 0 3])"
+  # Global placement leaves tie cells and small pin drivers over the blockages until legalization moves them
+  if {[info exists ::env(PLACED_STAGE)] && $::env(PLACED_STAGE) eq "gpl"} {
+    puts "check-floorplan: skip  cells outside the rectangle not judged before legalization ([llength $outside] now)"
+  } else {
+    judge [expr {![llength $outside]}] \
+      "no cell outside the rectangle and the column channels ([llength $outside] cells [lrange $outside 0 3])"
+  }
 }
 
 # Rows beside a macro are absent or at least 14 um tall, so that they hold taps

@@ -590,3 +590,33 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - 3,195,490
      - place-9.rst
+   * - synth-3
+     - 101bb20
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 114,233 logic cells
+     - synth-3.rst
+   * - place-10
+     - 58bc768 (soft channel blockages, RTL of 9dbed22), THREADS=8
+     - placement
+     - -0.162 (placement estimates)
+     - -1.8
+     - n/a
+     - n/a
+     - not run
+     - die 6,734,113
+     - place-10.rst
+   * - cts-6
+     - as place-10
+     - clock tree
+     - -0.286 (placement estimates)
+     - -0.8
+     - met (placement estimates)
+     - n/a
+     - not run
+     - die 6,734,113
+     - place-10.rst
