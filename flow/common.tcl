@@ -97,3 +97,63 @@ proc stage_done {stage} {
   puts "$stage: done in [expr {([clock milliseconds] - $::stage_start) / 1000}] s"
 }
 set stage_start [clock milliseconds]
+
+# Move every movable cell whose centre lies on a placement blockage to the nearest point of the logic rectangle,
+# east of the snapshot column and south of the north RAMs. Global placement and repair leave tie cells, pin drivers
+# and buffers over the blocked channels, and the legalizer, which moves a cell at most max_displacement, then stops
+# (DPL-0036 in run grt-A's placement).
+proc pull_into_logic {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set core [$block getCoreArea]
+  set left [$core xMin]
+  set top [$core yMax]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  foreach box $macros {
+    if {[$box xMin] - [$core xMin] < $halo * 4} {
+      set left [expr {max($left, [$box xMax] + $halo)}]
+    }
+  }
+  foreach box $macros {
+    if {[$core yMax] - [$box yMax] < $halo * 8 && [$box xMin] >= $left} {
+      set top [expr {min($top, [$box yMin] - $halo)}]
+    }
+  }
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend blocked [$blockage getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    set cx [expr {$x + [$master getWidth] / 2}]
+    set cy [expr {$y + [$master getHeight] / 2}]
+    foreach box $blocked {
+      if {$cx < [$box xMin] || $cx > [$box xMax] || $cy < [$box yMin] || $cy > [$box yMax]} continue
+      set nx [expr {min(max($x, $left), [$core xMax] - [$master getWidth])}]
+      set ny [expr {min(max($y, [$core yMin]), $top - [$master getHeight])}]
+      $inst setLocation $nx $ny
+      incr moved
+      break
+    }
+  }
+  puts "legalize: $moved cells moved off the blocked channels"
+}
+
+# Legalize with the cells on blocked channels moved into the logic first
+proc legalize {} {
+  global max_displacement
+  pull_into_logic
+  detailed_placement -max_displacement $max_displacement
+}

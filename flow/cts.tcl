@@ -104,7 +104,7 @@ foreach pattern $port_registers_at_pins {
 repair_tie_fanout $tie_master/HI
 repair_tie_fanout $tie_master/LO
 set_placement_padding -masters $tie_master -left 1 -right 1
-detailed_placement -max_displacement $max_displacement
+legalize
 
 # Buffer each named clock at its pin. The SDC's buf_4 otherwise drives the whole trunk to the first buffer (0.2 pF,
 # 0.9 ns slew at ss_100C_1v60).
@@ -412,7 +412,7 @@ foreach {clock levels} $clock_regional_trees {
 }
 for {set pass 1} {$pass <= 4} {incr pass} {
   set_placement_padding -masters $tie_master -left 1 -right 1
-  detailed_placement -max_displacement $max_displacement
+  legalize
   estimate_parasitics -placement
   set short 0
   set next {}
@@ -460,7 +460,7 @@ stage_done "cts: hold repair"
 
 # legalize
 set_placement_padding -masters $tie_master -left 1 -right 1
-detailed_placement -max_displacement $max_displacement
+legalize
 optimize_mirroring
 check_placement -verbose -report_file_name build/cts/reports/check_placement.txt
 write_db build/cts/5_cts.odb

@@ -172,7 +172,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -masters $tie_master -left 1 -right 1
-detailed_placement -max_displacement $max_displacement
+legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -32,7 +32,7 @@ if {$clock_balance_at_global_route} {
   # insert_buffer legalizes each new buffer and stopped with signal 8 (in dpl::Opendp::pointOffMacro) while the
   # legalizer had not run in this session
   set_placement_padding -masters $tie_master -left 1 -right 1
-  detailed_placement -max_displacement $max_displacement
+  legalize
   balance_clock_trees
   stage_done "grt: clock trees balanced"
 }
@@ -42,7 +42,7 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_master -left 1 -right 1
-detailed_placement -max_displacement $max_displacement
+legalize
 stage_done "grt: repair"
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file build/route/reports/congestion_repaired.rpt -verbose

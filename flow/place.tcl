@@ -135,7 +135,7 @@ global_connect
 stage_done "place: repair_timing"
 
 # legalize
-detailed_placement -max_displacement $max_displacement
+legalize
 optimize_mirroring
 check_placement -verbose -report_file_name build/place/reports/check_placement.txt
 write_db build/place/4_place.odb

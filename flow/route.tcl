@@ -26,7 +26,7 @@ unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
 set_placement_padding -masters $tie_master -left 1 -right 1
-detailed_placement -max_displacement $max_displacement
+legalize
 global_route -end_incremental
 check_placement -verbose -report_file_name build/route/reports/check_placement_route.txt
 estimate_parasitics -global_routing
