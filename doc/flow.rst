@@ -486,7 +486,10 @@ The macros are placed as follows.
   core edge, which takes in the gaps between them. No cell, repair buffers included, is placed there. The read and
   write channels of the column carry no blockage, since the capture registers and the capture stage sit in them.
   With soft blockages instead, legalization and repair put 470 cells into the routed channels in run place-10,
-  register-port flops among them (run record Placement 10 and Clock tree 6).
+  register-port flops among them (run record Placement 10 and Clock tree 6). Global placement still leaves a few
+  tie cells and RAM pin drivers over the north band (15 in run grt-A), which the legalizer cannot move that far, so
+  every stage legalizes through ``legalize`` (``flow/common.tcl``), which first moves each movable cell whose
+  centre lies on a blockage to the nearest point of the logic rectangle.
 
 The pins are placed on their edges in groups, in the order that the script lists them, on met3 on the west and east
 edges and on met2 on the north and south edges.
