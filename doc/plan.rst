@@ -672,7 +672,9 @@ The met5 straps stay at 27.2 um, because met5 carries no signals and the drop is
 carry at most 108.56 x 2.72 um of cells to a via stack, 0.01 mA at twice the mean current density, against the
 0.29 mA of one via1 cut and the 1.3 mA that a 0.48 um rail may carry (technology LEF). A pair of straps takes about
 six met4 tracks, so the met4 grid now takes 6 of 118 vertical tracks in each 108.56 um (5%) where it took 6 of
-29.5 (20%).
+29.5 (20%). Measured on the power grid databases (``runs/pdn-tracks.tcl``), the 1,522 met4 tracks across the
+solver's region under ``u_est`` and ``u_wgt`` (1,000 to 2,400 um by 900 to 1,650 um) lose 78 to the straps (5.1%),
+where the first build's grid took 283 of them (18.6%), so 205 vertical tracks come back there.
 
 ****
 Scan
