@@ -254,7 +254,8 @@ the cell Liberty. The plan now includes every fix below. F3 is not fixed, for th
        way this reads 3.31 ns at ss and 1.90 ns at tt. A miss at ss stays possible and is reported with its
        stage breakdown.
      - clock report at the clock-tree stage and at sign-off (``flow/clock_report.tcl``)
-     - not run yet
+     - run cts-6 on placement parasitics: 3.64 to 4.27 ns at ss_100C_1v60 (not met), 1.99 to 2.40 ns at
+       tt_025C_1v80 and 1.32 to 1.57 ns at ff_n40C_1v95 (met); the gate took 0.79 ns against 0.59 estimated
    * - F2
      - The write ports of ``u_snap0`` and ``u_snap3`` face the outer channels about 1 mm from the capture
        stage, and neither the 20 um west channel nor the write channel has room for their 47 wires each.
@@ -278,7 +279,8 @@ the cell Liberty. The plan now includes every fix below. F3 is not fixed, for th
      - The flow moves them beside the gate and delays each group to the mean arrival of the gated sinks; the
        plan states it, and the skew limit is judged over every sink of the domain.
      - clock report
-     - not run yet
+     - run cts-6: the earliest clk_core sink is an ungated FIFO handshake register at 3.64 ns, within the
+       domain's 0.63 ns spread at ss_100C_1v60 (0.41 ns at tt_025C_1v80)
    * - F5
      - The pin table put the clk_core pin at the logic rectangle's middle (x = 1,936 um) and the clock
        section at 1,599 um. Region centres of a symmetric tree would fall on ``u_snap2`` and ``u_snap3``.
