@@ -136,19 +136,49 @@ proc pull_into_logic {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set width [$master getWidth]
+    set height [$master getHeight]
     lassign [$inst getLocation] x y
-    set cx [expr {$x + [$master getWidth] / 2}]
-    set cy [expr {$y + [$master getHeight] / 2}]
+
+    # into the core, then off any macro and its halo to the nearest side
+    set nx [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set ny [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    foreach box $macros {
+      set cx [expr {$nx + $width / 2}]
+      set cy [expr {$ny + $height / 2}]
+      set x0 [expr {[$box xMin] - $halo}]
+      set x1 [expr {[$box xMax] + $halo}]
+      set y0 [expr {[$box yMin] - $halo}]
+      set y1 [expr {[$box yMax] + $halo}]
+      if {$cx < $x0 || $cx > $x1 || $cy < $y0 || $cy > $y1} continue
+      set sides [lsort -integer -index 0 [list [list [expr {$cx - $x0}] [expr {$x0 - $width}] $ny] \
+        [list [expr {$x1 - $cx}] $x1 $ny] [list [expr {$cy - $y0}] $nx [expr {$y0 - $height}]] \
+        [list [expr {$y1 - $cy}] $nx $y1]]]
+      foreach side $sides {
+        lassign $side - sx sy
+        if {$sx >= [$core xMin] && $sx + $width <= [$core xMax] && $sy >= [$core yMin] && $sy + $height <= [$core yMax]} {
+          set nx $sx
+          set ny $sy
+          break
+        }
+      }
+    }
+
+    # off the blocked channels into the logic rectangle
+    set cx [expr {$nx + $width / 2}]
+    set cy [expr {$ny + $height / 2}]
     foreach box $blocked {
       if {$cx < [$box xMin] || $cx > [$box xMax] || $cy < [$box yMin] || $cy > [$box yMax]} continue
-      set nx [expr {min(max($x, $left), [$core xMax] - [$master getWidth])}]
-      set ny [expr {min(max($y, [$core yMin]), $top - [$master getHeight])}]
-      $inst setLocation $nx $ny
-      incr moved
+      set nx [expr {min(max($nx, $left), [$core xMax] - $width)}]
+      set ny [expr {min(max($ny, [$core yMin]), $top - $height)}]
       break
     }
+    if {$nx != $x || $ny != $y} {
+      $inst setLocation $nx $ny
+      incr moved
+    }
   }
-  puts "legalize: $moved cells moved off the blocked channels"
+  puts "legalize: $moved cells moved into the core, off the macros and off the blocked channels"
 }
 
 # Legalize with the cells on blocked channels moved into the logic first
