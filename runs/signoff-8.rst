@@ -136,3 +136,13 @@ own check fails; this is the first ``make signoff`` seen to run through every ow
 Main figures of the run (``figures:`` line): cell area (cell_area_um2) 1,574,600 um2, wire 11,006,000 um, power
 306.25 mW on the workload at tt_025C_1v80, 109,208 timed endpoints, 65 exceptions over 1,854 endpoints, group rate 713.2
 kgroups/s.
+
+Cause of the supply short
+-------------------------
+
+The LVS report of this run names the VPWR-to-VGND short by a ``conb_1`` of ``u_capture/u_fifo`` at
+(159.39, 1,818.32) um, which signoff-7 named as well. Read group by group, the short also holds a solver signal
+net (``u_solver/_19181_``), which the router's leftover shorts in the solver's region join to both rails. The tie
+cell only lends the group its label, and no shape at the cell's own place was found among the short's markers.
+The short therefore has the cause of the other LVS shorts, the solver's leftover router markers, and goes with
+them. The report was read in the build folder of this run, which no longer exists.
