@@ -139,8 +139,9 @@ Synthesis
 
 Floorplan
    The netlist is read, every flop is replaced by its scan flop, and the core is sized from the resulting cell area
-   and the macro area, then raised and widened where the snapshot column needs it. The macros, halos, rows, taps,
-   placement blockages and pins are then placed as described under Floorplan below. Signals are limited to met1 to
+   and the macro area, then raised and widened where the snapshot column needs it. The macros, halos, placement
+   blockages, rows, taps and pins are then placed as described under Floorplan below. Rows are cut at the macros'
+   halos and at the blockages, so that no row and no tap lies under a blockage. Signals are limited to met1 to
    met4 and clocks to met3 and met4, and met5 carries power only. The stage fails if less than the outer channel is
    left above ``u_snap3`` or if the gaps between the north RAMs fall below ``table_gap_min``.
 

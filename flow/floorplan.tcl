@@ -198,13 +198,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# cut rows under macros and halos, then add taps
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
-tapcell -distance $tap_distance -tapcell_master $tap_master
-
 # Keep cells out of the routed channels (south of the column, above u_snap3 and the north RAMs, and the gaps
 # between the north RAMs), so that the logic stays in one rectangle south of the north RAMs and east of the column.
 # Soft blockages let the legalizer and repair put 470 cells there in run place-10, register-port flops among them.
+# The blockages are made before the rows are cut, so that no row and no tap lies under them.
 proc channel_blockage {x0 y0 x1 y1} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   if {$x1 <= $x0 || $y1 <= $y0} return
@@ -225,6 +222,66 @@ set logic_top [expr {[lindex [macro_box u_est] 1] - $macro_halo}]
 channel_blockage [expr {$column_right + $macro_halo}] $logic_top $core_right $core_top
 puts [format "floorplan: logic rectangle %.1f %.1f %.1f %.1f" [expr {$column_right + $macro_halo}] $core_bottom \
   $core_right $logic_top]
+
+# Cut rows under macros and halos and under the channel blockages, then add taps. Rows left under a hard blockage
+# got taps there, which the legalizer's row check then failed (7,060 taps, DPL-0004, run grt-A2's placement).
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+proc clip_rows {row_min_width} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set min_width [expr {round($row_min_width * $dbu)}]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set removed 0
+  set added 0
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    set spans [list [list [$rbox xMin] [$rbox xMax]]]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$y1 <= [$rbox yMin] || $y0 >= [$rbox yMax]} continue
+      set kept {}
+      foreach span $spans {
+        lassign $span a b
+        if {$x1 <= $a || $x0 >= $b} {
+          lappend kept $span
+          continue
+        }
+        if {$x0 > $a} {lappend kept [list $a $x0]}
+        if {$x1 < $b} {lappend kept [list $x1 $b]}
+      }
+      set spans $kept
+    }
+    if {[llength $spans] == 1 && [lindex $spans 0] eq [list [$rbox xMin] [$rbox xMax]]} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$rbox yMin]
+    set origin [$rbox xMin]
+    odb::dbRow_destroy $row
+    incr removed
+    set part 0
+    foreach span $spans {
+      lassign $span a b
+      # whole sites from the row's own origin
+      set a [expr {$origin + int(ceil(($a - $origin) / double($site_width))) * $site_width}]
+      set count [expr {int(($b - $a) / $site_width)}]
+      if {$count * $site_width < $min_width} continue
+      odb::dbRow_create $block ${name}_$part $site $a $y $orient HORIZONTAL $count $site_width
+      incr part
+      incr added
+    }
+  }
+  puts "floorplan: $removed rows clipped to the channel blockages, $added parts kept"
+}
+clip_rows $row_min_width
+tapcell -distance $tap_distance -tapcell_master $tap_master
 
 # Pins: west sample bus at the middle channel, east LLR stream at the middle of the logic rectangle, north register
 # port over the gap west of u_plan, south the clock, reset and test ports under the middle of the clk_core sinks,
