@@ -370,72 +370,247 @@ alignment, since the slot count reaches the core from the clk_smp side.
 Firmware sequences
 ==================
 
-Poll a status bit by reading the register until the bit has the value given. Each bit polled below
-takes its new value within 16 clk_ctl cycles of the write or pin edge that it follows, with the pin
-clocks running. The clk_dec stop also waits for the decoder.
+The sequences below bring the block up, stop and restart one clock domain, and reset one domain. You make
+their steps in the order given. Each step is a register access, a poll or an action at a reset pin, and it
+states how long it takes and what the stopped or resetting domain does at its ports meanwhile. Every write
+of CLOCK_CONTROL in these sequences keeps the other stop bits as they are.
+
+Polls
+-----
+
+To poll a bit, you read its register until the bit has the value given. A read returns the bit as it stood
+at edge 1 of the read. Every poll has a bound. When a read whose edge 0 lies at or after the bound still
+shows the old value, you stop polling and take the action that the step gives. The table gives the path of
+each bit in the RTL and the bound, which leaves a wide margin at the nominal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Poll
+     - Path in the RTL
+     - Bound
+   * - CLOCK_STATUS bit 0, 1 or 2 after a stop or restart write
+     - The stop bit changes at edge 1 of the write. It crosses into the domain in two edges of the
+       domain's pin clock, the enable flop follows at the third edge and the stopped flop at the fourth,
+       and the flag crosses back in two clk_ctl edges. At the nominal clocks a read whose edge 0 is 4
+       clk_ctl cycles after edge 0 of the write shows the new value.
+     - 16 clk_ctl cycles after edge 0 of the write
+   * - CLOCK_STATUS bit 2 after a stop write
+     - As above, except that ``dec_drain`` takes one more clk_dec edge, and the enable flop falls only at
+       a clk_dec edge at which the LLR port is idle, with ``llr_valid`` at 0 and the output stage empty.
+     - 16 clk_ctl cycles after the later of edge 0 of the write and the last transfer at the LLR port
+   * - CLOCK_STATUS bit 4, 5 or 6 after the reset pin falls
+     - The domain's reset synchronizer clears at once, and the flag crosses in two clk_ctl edges.
+     - 16 clk_ctl cycles after the falling edge
+   * - CLOCK_STATUS bit 4, 5 or 6 after the reset pin rises
+     - The synchronizer releases at the second edge of the pin clock, and the flag crosses in two clk_ctl
+       edges.
+     - 16 clk_ctl cycles after the rising edge
+   * - GAPS after a clk_smp restart or a ``rst_smp_n`` release
+     - The restart word passes the three capture stages on clk_smp, the capture FIFO and two core stages,
+       and the count follows in the next core cycle.
+     - 48 clk_ctl cycles after edge 0 of the restart write, or after the rising edge of ``rst_smp_n``
+   * - STATUS bit 0 after a SLOT_LOAD write
+     - The slot word takes the path of a restart word, and the scheduler sets the bit in the next core
+       cycle.
+     - 16 clk_ctl cycles after the slot word reaches the pins
+
+Slot loads
+----------
+
+The slot number that SLOT_LOAD gives is that of the next slot word n. You make the write after the
+previous slot word has reached the pins, while slot word n is still more than 16 sample times (800 ns, 20
+clk_ctl cycles) away. The write is answered by edge 12, so slot word n reaches the pins after ``reg_ack``.
+If slot word n is closer, you let it pass and load the number of the one after it. While the sample bus is
+idle, n is the number of the first slot word that it will carry.
+
+After the write you poll STATUS until bit 0 is 1, and you stop no clock and pull no reset pin before it is.
+The load applies to the first slot word that reaches the core, and a slot word that a clk_core stop drops
+at the full capture FIFO never does. The load then numbers the slot word after it, and every later slot
+and group is one number late until the next load.
 
 Start-up
 --------
 
-#. Hold all four reset pins low with all four clocks running, for at least two cycles of the slowest
-   clock.
+#. Hold all four reset pins low with all four clocks running, for at least two cycles of the slowest clock
+   (80 ns of clk_ctl). Meanwhile ``reg_ack`` and ``llr_valid`` stay 0, and words at the west pins are
+   ignored.
 #. Release the four reset pins in any order.
-#. Poll CLOCK_STATUS until bits 4 to 6 are 0.
-#. Read ID and check 0x4244_0001.
+#. Poll CLOCK_STATUS until bits 4 to 6 are 0, with the bound 16 clk_ctl cycles after the last release. The
+   pin register takes requests from the third clk_ctl edge after ``rst_ctl_n`` rises, so a request that you
+   raise earlier has its edge 0 there. A bit that stays at 1 shows a domain whose pin clock does not
+   run, because its reset synchronizer needs two edges of it. Start that clock and poll again.
+#. Read ID and check 0x4244_0001. If it differs, the register port does not work and you go no further. A
+   register test belongs here, because steps 5 to 8 write every core register that operation needs.
 #. Write THRESHOLD and NOISE. Keep NOISE above 0, because a beam without signal and NOISE at 0 make a
    burst's covariance singular, and the burst's weights are then meaningless.
 #. Write the plan, for each descriptor the even address first and then the odd one.
-#. Write SLOT_LOAD with the number of the next slot word.
-#. Write CORE_CONTROL with bit 0 = 1.
-#. Poll STATUS until bit 0 is 1. The first group opens at that slot word.
+#. Write SLOT_LOAD with the number n of the next slot word, as section Slot loads gives.
+#. Write CORE_CONTROL with bit 0 = 1. Slot words that reach the core before this write takes effect open
+   no group and count in SLOTS_SKIPPED. This includes slot word n, which then aligns the core without a
+   group.
+#. Poll STATUS until bit 0 is 1, with the bound 16 clk_ctl cycles after slot word n reaches the pins. The
+   core aligns on slot word n, and the first group opens there. If the bound passes, slot word n reached
+   the pins during the write of step 7 or the bus carries no slot words, and you go back to step 7.
 
 Stop and restart of clk_smp
 ---------------------------
 
-#. Write CLOCK_CONTROL bit 0 = 1. The window opens.
-#. Poll CLOCK_STATUS until bit 0 is 1. The domain is stopped.
-#. Write CLOCK_CONTROL bit 0 = 0. The first word is captured within 48 clk_ctl cycles of this write.
-#. Poll CLOCK_STATUS until bit 0 is 0.
-#. Write SLOT_LOAD with the number of the next slot word. The window closes at that slot word.
+#. Write CLOCK_CONTROL with bit 0 = 1. The stopped window opens at edge 0 of this write. The west pins
+   take words up to the third clk_smp edge after edge 1 and ignore them from the fourth edge on. The words
+   in the three capture stages stay there until the restart. The core, the LLR port and the registers carry
+   on as before.
+#. Poll CLOCK_STATUS until bit 0 is 1, with the bound 16 clk_ctl cycles after edge 0 of step 1. If the
+   bound passes, clk_smp does not run at its pin. Write bit 0 = 0 again and restore the clock.
+#. Keep the domain stopped as long as you need, and read GAPS before you restart it. Words at the west pins
+   are ignored all this time.
+#. Write CLOCK_CONTROL with bit 0 = 0. The pin register takes its first word at the fourth clk_smp edge
+   after edge 1. The words held since the stop enter the capture FIFO first, and the first word taken at
+   the pins becomes the restart word, which clears alignment in the core.
+#. Poll CLOCK_STATUS until bit 0 is 0, with the bound 16 clk_ctl cycles after edge 0 of step 4. If the
+   bound passes, clk_smp does not run at its pin.
+#. Poll GAPS until it exceeds the value of step 3, with the bound 48 clk_ctl cycles after edge 0 of step
+   4. The restart word has then reached the core. If the bound passes, the bus carries no words. The block
+   takes the first word whenever it comes, and you go on when it has.
+#. Write SLOT_LOAD with the number of the next slot word, as section Slot loads gives. The core aligns
+   on that slot word, and the window closes there.
+#. Poll STATUS until bit 0 is 1, with the bound 16 clk_ctl cycles after that slot word reaches the pins. If
+   the bound passes, go back to step 7.
 
 Stop and restart of clk_core
 ----------------------------
 
-#. Write CLOCK_CONTROL bit 1 = 1. The window opens. From now on core accesses end with ``reg_err``.
-#. Poll CLOCK_STATUS until bit 1 is 1.
-#. Write CLOCK_CONTROL bit 1 = 0. The core takes its first word from the capture FIFO within 48 clk_ctl
-   cycles of this write, and the window closes 48 clk_ctl cycles after it.
-#. Poll CLOCK_STATUS until bit 1 is 0 before any core access.
+#. Write CLOCK_CONTROL with bit 1 = 1. The stopped window opens at edge 0 of this write. From the answer
+   of this write until step 5 ends, every core access ends with ``reg_err`` after edge 1 and has no effect.
+   The clk_core gate closes after the third clk_core edge after edge 1. The west pins keep taking words into
+   the capture FIFO, which holds 16 words (four sample times). Later words are dropped, and the first word
+   that enters after the restart is a gap word. The LLR port offers the beats that are already in its FIFO
+   and output stage, and then holds ``llr_valid`` at 0.
+#. Poll CLOCK_STATUS until bit 1 is 1, with the bound 16 clk_ctl cycles after edge 0 of step 1. If the
+   bound passes, clk_core does not run at its pin. Write bit 1 = 0 again and restore the clock.
+#. Keep the domain stopped as long as you need.
+#. Write CLOCK_CONTROL with bit 1 = 0. The gate opens for the fourth clk_core edge after edge 1. The core
+   takes its first word from the capture FIFO within 48 clk_ctl cycles of edge 0 of this write, and the
+   window closes 48 clk_ctl cycles after it.
+#. Poll CLOCK_STATUS until bit 1 is 0, with the bound 16 clk_ctl cycles after edge 0 of step 4, before
+   any core access. If the bound passes, clk_core does not run at its pin.
+
+The core keeps its alignment, because the slot count reaches it from the clk_smp side.
 
 Stop and restart of clk_dec
 ---------------------------
 
-#. Write CLOCK_CONTROL bit 2 = 1. The window opens. The port finishes the beats in its output stage (at
-   most three), which needs ``llr_ready`` = 1, and then stops. The poll below waits for that.
-#. Poll CLOCK_STATUS until bit 2 is 1.
-#. Write CLOCK_CONTROL bit 2 = 0. A waiting beat is offered within 48 clk_ctl cycles of this write, and
-   the window closes 48 clk_ctl cycles after it.
-#. Poll CLOCK_STATUS until bit 2 is 0.
+#. Write CLOCK_CONTROL with bit 2 = 1. The stopped window opens at edge 0 of this write. The LLR port
+   takes beats from its FIFO up to the third clk_dec edge after edge 1. It then offers the beats of its
+   output stage (at most three) under the usual handshake, which needs ``llr_ready`` = 1, and the gate
+   closes after the first clk_dec edge at which ``llr_valid`` is 0 and the output stage is empty. From then
+   on ``llr_valid`` stays 0. The core fills the LLR FIFO (32 beats) and then waits, so no beat is lost,
+   but a stop longer than about 20 us loses bursts by lapping. The west pins and the registers carry on.
+#. Poll CLOCK_STATUS until bit 2 is 1, with the bound 16 clk_ctl cycles after the later of edge 0 of step
+   1 and the last transfer at the LLR port. If the bound passes with a beat still offered, the decoder holds
+   ``llr_ready`` low. Poll on while it may still take the beat, or write bit 2 = 0 to give up the stop, after
+   which the port carries on as before.
+#. Keep the domain stopped as long as you need.
+#. Write CLOCK_CONTROL with bit 2 = 0. The gate opens for the fourth clk_dec edge after edge 1, and a
+   waiting beat is offered within 48 clk_ctl cycles of edge 0 of this write. The window closes 48 clk_ctl
+   cycles after edge 0.
+#. Poll CLOCK_STATUS until bit 2 is 0, with the bound 16 clk_ctl cycles after edge 0 of step 4. If the
+   bound passes, clk_dec does not run at its pin.
 
 Reset of one domain
 -------------------
 
-#. Pull the domain's reset pin low for at least two cycles of its pin clock, with all pin clocks running.
-#. Release it and poll CLOCK_STATUS until the domain's in-reset bit is 0.
-#. After ``rst_smp_n``, write SLOT_LOAD with the number of the next slot word.
-#. After ``rst_core_n``, write THRESHOLD, NOISE, SLOT_LOAD and CORE_CONTROL bit 0 = 1, in this order.
-   The plan is still in ``u_plan``.
-#. After ``rst_dec_n`` nothing further is needed.
-#. After ``rst_ctl_n``, write CLOCK_CONTROL again if a domain should stay stopped.
+You pull a reset pin only while all four pin clocks run, because the reset handshakes of the FIFOs use the
+clocks of both sides. The sequence of each reset pin is given below. Core accesses in these steps follow
+the rules of section Register port.
+
+``rst_smp_n``
+~~~~~~~~~~~~~
+
+#. Read GAPS and keep the value.
+#. Pull ``rst_smp_n`` low and hold it for at least two clk_smp cycles (25 ns). From the falling edge the
+   west pins ignore words, and the words in the capture FIFO are lost. The core, the LLR port and the
+   registers carry on.
+#. Release ``rst_smp_n``. The domain leaves reset at the second clk_smp edge after the release.
+#. Poll CLOCK_STATUS until bit 4 is 0, with the bound 16 clk_ctl cycles after the release. If the bound
+   passes, clk_smp does not run at its pin.
+#. Poll GAPS until it exceeds the value of step 1, with the bound 48 clk_ctl cycles after the release.
+   Words at the pins before the first transfer are ignored, and the first word taken is the restart word.
+   If the bound passes, the bus carries no words, and you go on when it does.
+#. Write SLOT_LOAD with the number of the next slot word, as section Slot loads gives. The core aligns on
+   that slot word, and the window closes there.
+#. Poll STATUS until bit 0 is 1, with the bound 16 clk_ctl cycles after that slot word reaches the pins. If
+   the bound passes, go back to step 6.
+
+``rst_core_n``
+~~~~~~~~~~~~~~
+
+#. Pull ``rst_core_n`` low and hold it for at least two clk_core cycles (23 ns). From the falling edge the
+   words at the west pins are lost, and so are the beats in the LLR FIFO. The LLR port offers at
+   most the three beats of its output stage and then holds ``llr_valid`` at 0. CLOCK_STATUS bit 5 reads 1
+   within the bound of the Polls table, and from then on core accesses end with ``reg_err`` after edge 1.
+   An access that was in flight at the falling edge ends with ``reg_err`` after edge 65 at the latest.
+#. Release ``rst_core_n``. The core leaves reset at the second clk_core edge after the release. Core
+   accesses still end with ``reg_err`` after edge 1 until bit 5 reads 0, also one made in the first clk_ctl
+   cycle after the release.
+#. Poll CLOCK_STATUS until bit 5 is 0, with the bound 16 clk_ctl cycles after the release. If the bound
+   passes, clk_core does not run at its pin.
+#. Write THRESHOLD, NOISE, SLOT_LOAD and CORE_CONTROL with bit 0 = 1, in this order, and SLOT_LOAD as
+   section Slot loads gives. The plan is still in ``u_plan``. The core aligns on the slot word loaded, and
+   the window closes there.
+#. Poll STATUS until bit 0 is 1, with the bound 16 clk_ctl cycles after that slot word reaches the pins. If
+   the bound passes, write SLOT_LOAD again and repeat this step.
+
+``rst_dec_n``
+~~~~~~~~~~~~~
+
+#. Pull ``rst_dec_n`` low and hold it for at least two clk_dec cycles (27 ns). ``llr_valid`` falls at once,
+   and the beats in the output stage and the LLR FIFO are lost. The combiner waits for room. The west pins
+   and the registers carry on.
+#. Release ``rst_dec_n``. The domain leaves reset at the second clk_dec edge after the release.
+#. Poll CLOCK_STATUS until bit 6 is 0, with the bound 16 clk_ctl cycles after the release. If the bound
+   passes, clk_dec does not run at its pin.
+#. Nothing further is needed. If the core has beats waiting, the first is offered within 48 clk_ctl cycles
+   of the release, and the window closes 48 clk_ctl cycles after the release.
+
+``rst_ctl_n``
+~~~~~~~~~~~~~
+
+#. Pull ``rst_ctl_n`` low. An access in flight ends without ``reg_ack``, and you lower its ``reg_req``
+   before step 3. While the pin is low, ``reg_ack`` stays 0 and requests are ignored. CLOCK_CONTROL is
+   cleared at the falling edge, so a stopped domain restarts, and the core registers are kept.
+#. Hold ``rst_ctl_n`` low for at least two clk_ctl cycles (80 ns).
+#. Release ``rst_ctl_n``. The pin register takes requests from the third clk_ctl edge after the release, so
+   a request that you raise before then has its edge 0 there.
+#. Read ID and check 0x4244_0001, and read CLOCK_CONTROL, which is 0.
+#. Repeat a write that step 1 cut, because it may or may not have taken effect. Write CLOCK_CONTROL again if
+   a domain should stay stopped.
 
 Reset during a stop of another domain
 -------------------------------------
 
 A reset may come while another domain is stopped. The asynchronous FIFO between them is cleared on both
 sides, the stopped side through a flop on its ungated clock, so no stale word or beat comes out when the
-stopped domain restarts. Follow the reset sequence above while the stop continues, then the restart
-steps of the stopped domain. A clk_core reset during a clk_smp stop needs only one SLOT_LOAD, written
-after the restart. The windows of the stop and the reset both apply.
+stopped domain restarts. The windows of the stop and the reset both apply.
+
+#. Stop the domain with steps 1 and 2 of its stop sequence.
+#. Reset the other domain with its sequence. While clk_core is stopped, leave out the core accesses of that
+   sequence (the reads and polls of GAPS and the core register writes), which would end with ``reg_err``.
+   During a clk_smp stop, leave out the SLOT_LOAD write of a ``rst_core_n``.
+#. Restart the stopped domain with the steps of its sequence from step 3 on. A clk_smp restart ends with
+   its own SLOT_LOAD write and STATUS poll.
+#. Make the writes that step 2 left out, in their order, with SLOT_LOAD as section Slot loads gives. Only
+   one SLOT_LOAD is needed in all, and its STATUS poll follows it.
+
+A ``rst_ctl_n`` clears CLOCK_CONTROL and restarts the stopped domain as if the restart were written at
+the falling edge of ``rst_ctl_n``. If the domain should restart, you follow its sequence from the
+CLOCK_STATUS poll of the restart on, and for clk_smp you read GAPS before you pull the pin. Otherwise you
+write the stop bit again in step 5 of the ``rst_ctl_n`` sequence.
 
 A reset of the stopped domain itself leaves it stopped after the release, because CLOCK_CONTROL still
-holds its stop bit.
+holds its stop bit. The domain runs during its own reset, so its stopped bit reads 0 until after the
+release. In step 2 you therefore end the reset sequence with its in-reset poll, and then poll CLOCK_STATUS
+until the stopped bit is 1 again, with the bound 16 clk_ctl cycles after the release. At the nominal clocks
+the stopped bit follows the in-reset bit within 2 clk_ctl cycles. The restart of step 3 and the writes of
+step 4 then complete the reset.

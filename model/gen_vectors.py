@@ -256,7 +256,7 @@ def case_stopwork():
     case = Case("stopwork", 1404, 24.0,
                 "A long steady workload for the stop, restart and reset runs. The testbench decides which "
                 "bursts fall in stopped windows from the times in bursts.hex.")
-    for index in range(100):
+    for index in range(128):
         beams = range(4) if index % 5 else sorted(case.rng.choice(4, size=3, replace=False).tolist())
         payload = int(case.rng.integers(6, 9))
         case.add_slot(40, 8, payload, case.random_modulations(beams), lags=(-2, 2))

@@ -74,6 +74,9 @@ module beamdemod_tb;
   localparam int FIRST_TRANSFER_CYCLES = 48;
   localparam int STATUS_CYCLES = 16;
 
+  // SLOT_LOAD margin in sample times
+  localparam int SLOT_LOAD_MARGIN = 16;
+
   // occupancy without a last beat
   localparam int OCCUPANCY_CYCLES = 1500;
 
@@ -991,24 +994,36 @@ module beamdemod_tb;
     repeat (cycles) @(negedge clk_ctl);
   endtask
 
-  // poll CLOCK_STATUS
+  // status polls
+  int status_polls = 0;
+  real longest_poll = 0.0;
+  int poll_reads = 0;
+
+  // Poll CLOCK_STATUS as the section Polls of Firmware sequences gives. A read whose edge 0 lies at or after the
+  // bound and still shows the old value ends the poll with an error. For a clk_dec stop the bound runs from the
+  // later of the write and the last transfer, and a beat still offered keeps the poll going, as the step allows.
   task automatic poll_status(input logic [31:0] mask, input logic [31:0] value, input real since_ns,
-                             input int limit, input string what);
+                             input int bound, input string what, input logic follow_port = 1'b0);
     logic [31:0] status;
+    real start_ns;
     real taken;
+    start_ns = $realtime;
+    poll_reads = 0;
     while (1) begin
       reg_read(ADDRESS_CLOCK_STATUS, status);
+      poll_reads++;
       if ((status & mask) == value) break;
-      if ($realtime - since_ns > 400.0 * ctl_period) begin
-        fail($sformatf("%s: CLOCK_STATUS still %08h after 400 clk_ctl cycles", what, status));
+      if (follow_port && last_beat_ns > since_ns) since_ns = last_beat_ns;
+      if (edge0_ns >= since_ns + bound * ctl_period) begin
+        if (follow_port && llr_valid && $realtime - start_ns < 400.0 * ctl_period) continue;
+        fail($sformatf("%s: CLOCK_STATUS still %08h at a read %.1f clk_ctl cycles after the edge, bound %0d", what,
+                       status, (edge0_ns - since_ns) / ctl_period, bound));
         return;
       end
     end
-
-    // allow one poll of slack
     taken = (edge0_ns - since_ns) / ctl_period;
-    if (limit > 0) check(taken <= limit + 6, $sformatf("%s: CLOCK_STATUS showed %08h %.1f clk_ctl cycles after the edge, limit %0d",
-                                                      what, value, taken, limit));
+    status_polls++;
+    if (taken > longest_poll) longest_poll = taken;
   endtask
 
   // firmware state
@@ -1018,17 +1033,7 @@ module beamdemod_tb;
   logic [31:0] core_control_value = 32'd0;
   int aligned_slot = 0;
 
-  task automatic configure();
-    note($sformatf("writing %0d configuration registers", config_count));
-    for (int index = 0; index < config_count; index++) begin
-      reg_write(config_lines[index][47:32], config_lines[index][31:0]);
-    end
-    threshold_value = written_value(ADDRESS_THRESHOLD, 1'b0);
-    noise_value = written_value(ADDRESS_NOISE, 1'b0);
-    core_control_value = written_value(ADDRESS_CORE_CONTROL, 1'b0);
-  endtask
-
-  // Load the number of a coming slot word when no slot word can reach the pins during the write.
+  // Load the number of the next slot word while it is more than 16 sample times away, or while the bus is idle.
   task automatic load_slot_number(input string why);
     int next_slot;
     int seen;
@@ -1039,7 +1044,7 @@ module beamdemod_tb;
         aligned_slot = slot_total;
         return;
       end
-      if (slot_time[next_slot] - pin_time > 16) break;
+      if (!west_start || slot_time[next_slot] - pin_time > SLOT_LOAD_MARGIN) break;
       wait (slots_driven > next_slot || west_done);
       wait_ctl(2);
     end
@@ -1065,7 +1070,7 @@ module beamdemod_tb;
     while (1) begin
       read_gaps(gaps);
       if (gaps > gaps_before) break;
-      if (edge0_ns > since_ns + FIRST_TRANSFER_CYCLES * ctl_period) begin
+      if (edge0_ns >= since_ns + FIRST_TRANSFER_CYCLES * ctl_period) begin
         fail($sformatf("%s: no restart word counted in GAPS 48 clk_ctl cycles after edge 0", what));
         break;
       end
@@ -1079,26 +1084,84 @@ module beamdemod_tb;
     gaps = int'(value[15:0]);
   endtask
 
-  // start-up
-  task automatic start_up();
+  // Firmware sequences, Start-up
+  task automatic start_up(input logic register_test = 1'b0);
     logic [31:0] value;
+    logic [15:0] address;
+    real release_ns;
+    note("following Firmware sequences, Start-up");
 
-    // release the resets
-    start_up_resets();
+    // hold the resets
+    repeat (4) @(posedge clk_ctl);
+
+    // release in a staggered order
+    #(draw_ns(1.0, 30.0));
+    rst_ctl_n = 1'b1;
+    #(draw_ns(1.0, 30.0));
+    rst_smp_n = 1'b1;
+    #(draw_ns(1.0, 30.0));
+    rst_core_n = 1'b1;
+    #(draw_ns(1.0, 30.0));
+    rst_dec_n = 1'b1;
+    release_ns = $realtime;
+    reg_armed = 1'b1;
+    east_armed = 1'b1;
+
+    // poll the in-reset bits
+    poll_status(32'h0000_0070, 32'd0, release_ns, STATUS_CYCLES, "start-up");
+
+    // check ID
     reg_read(ADDRESS_ID, value);
     check(value == ID_VALUE, $sformatf("ID reads %08h, expected %08h", value, ID_VALUE));
     reg_read(ADDRESS_CLOCK_CONTROL, value);
     check(value == 32'd0, $sformatf("CLOCK_CONTROL reads %08h after reset", value));
+    if (register_test) test_registers();
 
-    // configure and align
-    configure();
+    // thresholds
+    note($sformatf("writing %0d configuration registers", config_count));
+    for (int index = 0; index < config_count; index++) begin
+      address = config_lines[index][47:32];
+      if (address == ADDRESS_THRESHOLD || address == ADDRESS_NOISE) reg_write(address, config_lines[index][31:0]);
+      else if (address < ADDRESS_PLAN && address != ADDRESS_SLOT_LOAD && address != ADDRESS_CORE_CONTROL)
+        fail($sformatf("config.hex line %0d writes %04h, which the start-up does not write", index, address));
+    end
+    threshold_value = written_value(ADDRESS_THRESHOLD, 1'b0);
+    noise_value = written_value(ADDRESS_NOISE, 1'b0);
+    core_control_value = written_value(ADDRESS_CORE_CONTROL, 1'b0);
+
+    // plan
+    for (int index = 0; index < config_count; index++) begin
+      if (config_lines[index][47:32] >= ADDRESS_PLAN) reg_write(config_lines[index][47:32], config_lines[index][31:0]);
+    end
+
+    // slot number and run
+    load_slot_number("start-up");
+    check(written_value(ADDRESS_SLOT_LOAD, 1'b0) == 32'(aligned_slot % 256),
+          $sformatf("config.hex loads slot number %0d, the first slot word is %0d", written_value(ADDRESS_SLOT_LOAD,
+                    1'b0), aligned_slot));
+    reg_write(ADDRESS_CORE_CONTROL, core_control_value);
     note("configured, starting the west bus");
     west_start = 1'b1;
+
+    // poll alignment
+    wait_aligned("start-up");
+  endtask
+
+  // Poll STATUS until the loaded slot word has aligned the core. No stop or reset may come before, because a slot
+  // word lost in it would hand the armed load to the next slot word, one number late.
+  task automatic wait_aligned(input string why);
+    logic [31:0] value;
+    if (aligned_slot >= slot_total) return;
     while (1) begin
       reg_read(ADDRESS_STATUS, value);
       if (value[0]) break;
-      if (slots_driven > 1 || west_done) begin
-        fail($sformatf("STATUS %08h: not aligned after the first slot word", value));
+      if (slots_driven > aligned_slot && edge0_ns >= slot_ns[aligned_slot] + STATUS_CYCLES * ctl_period) begin
+        fail($sformatf("%s: STATUS %08h, not aligned 16 clk_ctl cycles after slot word %0d reached the pins", why,
+                       value, aligned_slot));
+        break;
+      end
+      if (slots_driven > aligned_slot + 1 || west_done) begin
+        fail($sformatf("%s: STATUS %08h, not aligned after slot word %0d", why, value, aligned_slot));
         break;
       end
     end
@@ -1345,6 +1408,8 @@ module beamdemod_tb;
     if (test_name == "collisions") judge_rewritten_slots();
     note($sformatf("%0d of %0d bursts delivered, %0d not delivered inside windows, %0d cut, %0d erased beats",
                    delivered_bursts, expected_bursts, excused_bursts, cut_bursts, zero_beats));
+    note($sformatf("%0d CLOCK_STATUS polls, the longest answered %.1f clk_ctl cycles after its edge", status_polls,
+                   longest_poll));
     note($sformatf("%0d beats, the last at %.3f us, %0d register accesses, %0d checks, %0d errors", beats_taken,
                    last_beat_ns / 1000.0, access_count, checks, failures));
     if (failures == 0 && checks > 0) $display("BENCH PASS");
@@ -1365,9 +1430,12 @@ module beamdemod_tb;
     endcase
   endfunction
 
-  // stop a domain
+  // Firmware sequences, Stop and restart, steps 1 and 2
   task automatic stop_domain(input int domain, output int window, input logic strict);
     real write_ns;
+    note({"following Firmware sequences, Stop and restart of ", domain_name(domain)});
+
+    // write the stop bit
     clock_control[domain] = 1'b1;
     reg_write(ADDRESS_CLOCK_CONTROL, clock_control);
     write_ns = edge0_ns;
@@ -1375,12 +1443,14 @@ module beamdemod_tb;
     // A short clk_dec stop cannot lap, so a strict run gives it no window.
     if (domain == DEC && strict) window = -1;
     else window = open_window({domain_name(domain), " stop"}, STOPPED, write_ns);
-    poll_status(32'(1 << domain), 32'(1 << domain), write_ns, domain == DEC ? 0 : STATUS_CYCLES,
-                {domain_name(domain), " stop"});
+
+    // poll the stopped bit
+    poll_status(32'(1 << domain), 32'(1 << domain), write_ns, STATUS_CYCLES, {domain_name(domain), " stop"},
+                domain == DEC);
     if (domain == DEC) dec_stopped = 1'b1;
   endtask
 
-  // restart a domain
+  // Firmware sequences, Stop and restart, from the end of step 3, which reads GAPS for clk_smp
   task automatic restart_domain(input int domain, input int window, input logic backlog = 1'b0);
     real write_ns;
     real earliest_ns;
@@ -1390,8 +1460,10 @@ module beamdemod_tb;
     name = domain_name(domain);
     waiting = open_count() > 0 || backlog;
 
-    // count the gaps before
+    // read GAPS
     if (domain == SMP) read_gaps(gaps_before);
+
+    // clear the stop bit
     clock_control[domain] = 1'b0;
     if (domain == DEC) begin
       dec_stopped = 1'b0;
@@ -1401,11 +1473,13 @@ module beamdemod_tb;
     reg_write(ADDRESS_CLOCK_CONTROL, clock_control);
     write_ns = edge0_ns;
 
+    // poll, then wait for the first word and align
     if (domain == SMP) begin
       poll_status(32'h0000_0001, 32'd0, write_ns, STATUS_CYCLES, {name, " restart"});
       expect_first_word(gaps_before, write_ns, {name, " restart"});
       load_slot_number({name, " restart"});
       close_window_at_slot(window, aligned_slot);
+      wait_aligned({name, " restart"});
     end
 
     if (domain == CORE) begin
@@ -1526,36 +1600,56 @@ module beamdemod_tb;
     check_counters(1'b0, 0);
   endtask
 
-  // resets
-  task automatic reset_ctl();
+  // reset runs
+  localparam int ALONE = 0;
+  localparam int IN_CORE_STOP = 1;
+  localparam int IN_OWN_STOP = 2;
+
+  // Firmware sequences, Reset of one domain, rst_ctl_n. A request raised during the reset must stay unanswered.
+  task automatic reset_ctl(output real fall_ns);
     logic [31:0] value;
     logic error;
     int edges;
+    note("following Firmware sequences, Reset of one domain, rst_ctl_n");
 
-    // try an access inside the reset
+    // pull the pin with no access in flight
     while (reg_busy) @(negedge clk_ctl);
     reg_busy = 1'b1;
     #(draw_ns(0.0, 39.0));
     rst_ctl_n = 1'b0;
+    fall_ns = $realtime;
+    clock_control = 32'd0;
     @(negedge clk_ctl);
     reg_addr = ADDRESS_ID;
     reg_we = 1'b0;
     reg_req = 1'b1;
     repeat (3) @(negedge clk_ctl);
     reg_req = 1'b0;
+
+    // hold
     repeat (draw_range(1, 3)) @(negedge clk_ctl);
     #(draw_ns(0.0, 19.0));
+
+    // release
     rst_ctl_n = 1'b1;
     reg_busy = 1'b0;
 
-    // access in the first cycle
+    // ID in the first cycle, then CLOCK_CONTROL
     access(1'b0, ADDRESS_ID, 32'd0, value, error, edges);
     check(!error && value == ID_VALUE, $sformatf("first access after clk_ctl reset: ID %08h, reg_err %0d", value, error));
     reg_read(ADDRESS_CLOCK_CONTROL, value);
     check(value == 32'd0, $sformatf("CLOCK_CONTROL reads %08h after clk_ctl reset", value));
+  endtask
+
+  // clk_ctl resets of the resets run
+  task automatic reset_ctl_tests();
+    logic [31:0] value;
+    real fall_ns;
+    reset_ctl(fall_ns);
     reg_read(ADDRESS_THRESHOLD, value);
     check(value == threshold_value, $sformatf("THRESHOLD reads %08h after clk_ctl reset, expected it kept", value));
-    clock_control = 32'd0;
+
+    // Resets at chosen points of core accesses test the register port and follow no firmware sequence.
     reset_ctl_in_core_access(ADDRESS_THRESHOLD);
     reset_ctl_in_core_access(ADDRESS_PLAN + 16'd1);
     note("clk_ctl reset during a THRESHOLD read and a plan read");
@@ -1664,37 +1758,52 @@ module beamdemod_tb;
                                                     edges));
   endtask
 
+  // Firmware sequences, Reset of one domain, rst_core_n. Between the steps the bench checks the refusals that the
+  // steps state.
   task automatic reset_core(input logic dec_is_stopped);
     int window;
     real fall_ns;
     real rise_ns;
+    note("following Firmware sequences, Reset of one domain, rst_core_n");
 
-    // assert and cut
+    // pull and cut
     #(draw_ns(0.0, 11.0));
     rst_core_n = 1'b0;
     fall_ns = $realtime;
     window = open_window("clk_core reset", RESET_CUT, fall_ns);
     cut_open_bursts(dec_is_stopped ? CUT_NONE : CUT_STAGE);
+
+    // hold, with the in-reset bit and a refusal
     poll_status(32'h0000_0020, 32'h0000_0020, fall_ns, STATUS_CYCLES, "clk_core reset");
     expect_refusal(1'b0, ADDRESS_THRESHOLD, "core in reset");
     wait_ctl(draw_range(0, 3));
 
-    // release and access
+    // release, with a refusal in the first cycle
     #(draw_ns(0.0, 39.0));
     rst_core_n = 1'b1;
     rise_ns = $realtime;
     expect_refusal(1'b0, ADDRESS_THRESHOLD, "first cycle after the clk_core reset");
+
+    // poll the in-reset bit
     poll_status(32'h0000_0020, 32'd0, rise_ns, STATUS_CYCLES, "clk_core reset release");
+
+    // restore and align
     restore_core("clk_core reset", 1'b1);
     close_window_at_slot(window, aligned_slot);
+    wait_aligned("clk_core reset");
   endtask
 
-  task automatic reset_smp();
-    logic [31:0] value;
+  // Firmware sequences, Reset of one domain, rst_smp_n. In a clk_core stop the GAPS reads and the SLOT_LOAD write
+  // wait for the restart, which the caller makes.
+  task automatic reset_smp(input int mode, output int window);
     int gaps_before;
-    int window;
     real rise_ns;
-    read_gaps(gaps_before);
+    note("following Firmware sequences, Reset of one domain, rst_smp_n");
+
+    // read GAPS
+    if (mode == ALONE) read_gaps(gaps_before);
+
+    // pull and hold
     #(draw_ns(0.0, 12.0));
     rst_smp_n = 1'b0;
     window = open_window("clk_smp reset", STOPPED, $realtime);
@@ -1704,35 +1813,62 @@ module beamdemod_tb;
     if (!smp_valid) fail("the west bus was idle when rst_smp_n rose");
     rst_smp_n = 1'b1;
     rise_ns = $realtime;
-    reg_read(ADDRESS_CLOCK_STATUS, value);
-    poll_status(32'h0000_0010, 32'd0, rise_ns, STATUS_CYCLES, "clk_smp reset release");
 
-    // check the restart word
+    // poll the in-reset bit
+    poll_status(32'h0000_0010, 32'd0, rise_ns, STATUS_CYCLES, "clk_smp reset release");
+    if (mode != ALONE) return;
+
+    // wait for the restart word and align
     expect_first_word(gaps_before, rise_ns, "clk_smp reset");
     load_slot_number("clk_smp reset");
     close_window_at_slot(window, aligned_slot);
+    wait_aligned("clk_smp reset");
   endtask
 
-  // Hold llr_ready low first, so that the core has beats waiting at the release.
-  task automatic reset_dec();
-    logic [31:0] value;
-    int window;
+  // Firmware sequences, Reset of one domain, rst_dec_n. Run alone, llr_ready is held low first, so that the core has
+  // beats waiting at the release.
+  task automatic reset_dec(input int mode, output int window);
+    int reads;
     real rise_ns;
-    ready_force_low = 1'b1;
-    #(draw_ns(3000.0, 4000.0));
+    real clear_ns;
+    note("following Firmware sequences, Reset of one domain, rst_dec_n");
+    if (mode == ALONE) begin
+      ready_force_low = 1'b1;
+      #(draw_ns(3000.0, 4000.0));
+    end
+
+    // pull and hold
     rst_dec_n = 1'b0;
     window = open_window("clk_dec reset", RESET_CUT, $realtime);
     cut_open_bursts(CUT_TAIL);
     #(draw_range(4, 12) * dec_period + draw_ns(0.0, 13.0));
 
     // release with llr_ready high
-    ready_force_low = 1'b0;
-    ready_force_high = 1'b1;
-    offer_watch = 1'b1;
+    if (mode == ALONE) begin
+      ready_force_low = 1'b0;
+      ready_force_high = 1'b1;
+      offer_watch = 1'b1;
+    end
     rst_dec_n = 1'b1;
     rise_ns = $realtime;
-    reg_read(ADDRESS_CLOCK_STATUS, value);
+
+    // poll the in-reset bit
     poll_status(32'h0000_0040, 32'd0, rise_ns, STATUS_CYCLES, "clk_dec reset release");
+    if (mode != IN_OWN_STOP) close_window(window, rise_ns + FIRST_TRANSFER_CYCLES * ctl_period);
+
+    // In its own stop the domain stops again, and the first read after the in-reset poll must show it.
+    if (mode == IN_OWN_STOP) begin
+      clear_ns = edge0_ns;
+      poll_status(32'h0000_0004, 32'h0000_0004, rise_ns, STATUS_CYCLES, "clk_dec stop after its reset");
+      reads = poll_reads;
+      check(reads == 1, $sformatf("clk_dec left its stop at its reset release, CLOCK_STATUS bit 2 took %0d reads",
+                                  reads));
+      note($sformatf("clk_dec stopped again %.1f clk_ctl cycles after the in-reset bit read 0", (edge0_ns - clear_ns)
+                     / ctl_period));
+    end
+    if (mode != ALONE) return;
+
+    // first beat
     while (offer_watch && $realtime < rise_ns + FIRST_TRANSFER_CYCLES * ctl_period) #(dec_period);
     first_transfer_checks++;
     if (offer_watch || offer_ns > rise_ns + FIRST_TRANSFER_CYCLES * ctl_period) begin
@@ -1741,13 +1877,13 @@ module beamdemod_tb;
                         (offer_ns - rise_ns) / ctl_period));
     offer_watch = 1'b0;
     ready_force_high = 1'b0;
-    close_window(window, rise_ns + FIRST_TRANSFER_CYCLES * ctl_period);
   endtask
 
   task automatic run_resets();
     int order [4];
     int kept;
     int other;
+    int window;
     real begin_ns;
     real at_ns;
     ready_percent = 90;
@@ -1765,18 +1901,17 @@ module beamdemod_tb;
       if ($realtime < at_ns) #(at_ns - $realtime);
       note($sformatf("%s reset", domain_name(order[index])));
       case (order[index])
-        SMP: reset_smp();
+        SMP: reset_smp(ALONE, window);
         CORE: reset_core(1'b0);
-        DEC: reset_dec();
-        default: reset_ctl();
+        DEC: reset_dec(ALONE, window);
+        default: reset_ctl_tests();
       endcase
     end
     drain();
   endtask
 
-  // reset during stop run
+  // Firmware sequences, Reset during a stop of another domain
   task automatic run_resetstop();
-    logic [31:0] status;
     real begin_ns;
     real length_ns;
     real fall_ns;
@@ -1790,7 +1925,7 @@ module beamdemod_tb;
     // clk_core reset in a clk_dec stop
     #(begin_ns + length_ns * 0.08 - $realtime);
     for (int tries = 0; tries < 200 && open_count() == 0; tries++) #(dec_period);
-    note("clk_core reset during a clk_dec stop");
+    note("following Firmware sequences, Reset during a stop of another domain: clk_core reset during a clk_dec stop");
     stop_domain(DEC, stop_window, 1'b0);
     reset_core(1'b1);
     restart_domain(DEC, stop_window);
@@ -1798,56 +1933,34 @@ module beamdemod_tb;
     // clk_dec reset in a clk_core stop
     #(begin_ns + length_ns * 0.3 - $realtime);
     for (int tries = 0; tries < 200 && open_count() == 0; tries++) #(dec_period);
-    note("clk_dec reset during a clk_core stop");
+    note("following Firmware sequences, Reset during a stop of another domain: clk_dec reset during a clk_core stop");
     stop_domain(CORE, stop_window, 1'b0);
-    rst_dec_n = 1'b0;
-    reset_window = open_window("clk_dec reset", RESET_CUT, $realtime);
-    cut_open_bursts(CUT_TAIL);
-    #(draw_range(4, 12) * dec_period);
-    rst_dec_n = 1'b1;
-    poll_status(32'h0000_0040, 32'd0, $realtime, STATUS_CYCLES, "clk_dec reset in clk_core stop");
-    close_window(reset_window, $realtime + FIRST_TRANSFER_CYCLES * ctl_period);
+    reset_dec(IN_CORE_STOP, reset_window);
     restart_domain(CORE, stop_window);
 
-    // clk_smp reset in a clk_core stop
+    // clk_smp reset in a clk_core stop, aligned after the restart
     #(begin_ns + length_ns * 0.5 - $realtime);
-    note("clk_smp reset during a clk_core stop");
+    note("following Firmware sequences, Reset during a stop of another domain: clk_smp reset during a clk_core stop");
     stop_domain(CORE, stop_window, 1'b0);
-    rst_smp_n = 1'b0;
-    reset_window = open_window("clk_smp reset", STOPPED, $realtime);
-    #(draw_range(4, 12) * smp_period);
-    rst_smp_n = 1'b1;
-    poll_status(32'h0000_0010, 32'd0, $realtime, STATUS_CYCLES, "clk_smp reset in clk_core stop");
+    reset_smp(IN_CORE_STOP, reset_window);
     restart_domain(CORE, stop_window);
     load_slot_number("clk_smp reset in clk_core stop");
     close_window_at_slot(reset_window, aligned_slot);
+    wait_aligned("clk_smp reset in clk_core stop");
 
-    // clk_ctl reset in a clk_core stop
+    // clk_ctl reset in a clk_core stop, which restarts clk_core
     #(begin_ns + length_ns * 0.7 - $realtime);
-    note("clk_ctl reset during a clk_core stop");
+    note("following Firmware sequences, Reset during a stop of another domain: clk_ctl reset during a clk_core stop");
     stop_domain(CORE, stop_window, 1'b0);
-    while (reg_busy) @(negedge clk_ctl);
-    #(draw_ns(0.0, 39.0));
-    rst_ctl_n = 1'b0;
-    fall_ns = $realtime;
-    clock_control = 32'd0;
+    reset_ctl(fall_ns);
     close_window(stop_window, fall_ns + FIRST_TRANSFER_CYCLES * ctl_period);
-    wait_ctl(draw_range(2, 4));
-    rst_ctl_n = 1'b1;
-    poll_status(32'h0000_0002, 32'd0, $realtime, STATUS_CYCLES, "clk_core restart by clk_ctl reset");
+    poll_status(32'h0000_0002, 32'd0, fall_ns, STATUS_CYCLES, "clk_core restart by clk_ctl reset");
 
     // clk_dec reset in its own stop
     #(begin_ns + length_ns * 0.85 - $realtime);
-    note("clk_dec reset during its own stop");
+    note("following Firmware sequences, Reset during a stop of another domain: clk_dec reset during its own stop");
     stop_domain(DEC, stop_window, 1'b0);
-    rst_dec_n = 1'b0;
-    reset_window = open_window("clk_dec reset", RESET_CUT, $realtime);
-    cut_open_bursts(CUT_TAIL);
-    #(draw_range(4, 12) * dec_period);
-    rst_dec_n = 1'b1;
-    poll_status(32'h0000_0040, 32'd0, $realtime, STATUS_CYCLES, "clk_dec reset in its own stop");
-    reg_read(ADDRESS_CLOCK_STATUS, status);
-    check(status[2], $sformatf("clk_dec left its stop at its reset release, CLOCK_STATUS %08h", status));
+    reset_dec(IN_OWN_STOP, reset_window);
     wait_ctl(8);
     restart_domain(DEC, stop_window);
     close_window(reset_window, $realtime);
@@ -1870,9 +1983,8 @@ module beamdemod_tb;
     real fall_ns;
     ready_percent = 90;
 
-    // check register fields
-    start_up_registers();
-    start_up();
+    // check register fields at start-up
+    start_up(1'b1);
 
     // Rewrite each descriptor at a moment swept across its slot word, reading u_est and u_wgt meanwhile.
     if (meta_rewrite_slot < 0 || rewrite_count == 0) fail("collisions needs rewrite.hex and rewrite_slot in meta.txt");
@@ -1977,12 +2089,11 @@ module beamdemod_tb;
   endfunction
 
   // register fields and refusals
-  task automatic start_up_registers();
+  task automatic test_registers();
     logic [31:0] value;
     logic [15:0] unmapped [8] = '{16'h0003, 16'h00FF, 16'h0105, 16'h0107, 16'h010D, 16'h01FF, 16'h0500, 16'hFFFF};
 
-    // release the resets
-    start_up_resets();
+    // reset values
     reg_read(ADDRESS_STATUS, value);
     check(value == 32'd0, $sformatf("STATUS reads %08h after reset", value));
     reg_read(ADDRESS_BURSTS_DONE, value);
@@ -2013,28 +2124,6 @@ module beamdemod_tb;
     foreach (unmapped[index]) expect_refusal(1'b0, unmapped[index], "unmapped address");
     reg_read(ADDRESS_ID, value);
     check(value == ID_VALUE, $sformatf("ID reads %08h after a refused write", value));
-  endtask
-
-  logic resets_released = 1'b0;
-
-  // release the resets
-  task automatic start_up_resets();
-    real release_ns;
-    if (resets_released) return;
-    repeat (4) @(posedge clk_ctl);
-    #(draw_ns(1.0, 30.0));
-    rst_ctl_n = 1'b1;
-    #(draw_ns(1.0, 30.0));
-    rst_smp_n = 1'b1;
-    #(draw_ns(1.0, 30.0));
-    rst_core_n = 1'b1;
-    #(draw_ns(1.0, 30.0));
-    rst_dec_n = 1'b1;
-    release_ns = $realtime;
-    reg_armed = 1'b1;
-    east_armed = 1'b1;
-    resets_released = 1'b1;
-    poll_status(32'h0000_0070, 32'd0, release_ns, STATUS_CYCLES, "start-up");
   endtask
 
   // stall run
