@@ -43,6 +43,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   reg [DATA_WIDTH-1:0] din0_reg;
   reg                  csb1_reg;
   reg [ADDR_WIDTH-1:0] addr1_reg;
+  reg                  collide1_reg;
 
   // Register inputs, then drop the read data a little after the edge
   always @(posedge clk0) begin
@@ -54,9 +55,12 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     dout0 <= #(T_HOLD) {DATA_WIDTH{1'bx}};
   end
 
+  // The macro gives undefined read data when port 1 reads the word that port 0 writes in the same cycle, so such a
+  // read returns X here.
   always @(posedge clk1) begin
     csb1_reg <= csb1;
     addr1_reg <= addr1;
+    collide1_reg <= !csb1 && !csb0 && !web0 && (addr0 == addr1);
     dout1 <= #(T_HOLD) {DATA_WIDTH{1'bx}};
   end
 
@@ -75,7 +79,9 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
 
   // Read port 1 on the falling edge
   always @(negedge clk1) begin
-    if (!csb1_reg) begin
+    if (!csb1_reg && collide1_reg) begin
+      dout1 <= #(DELAY) {DATA_WIDTH{1'bx}};
+    end else if (!csb1_reg) begin
       dout1 <= #(DELAY) mem[addr1_reg];
     end
   end
