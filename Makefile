@@ -36,7 +36,8 @@ define stamp
 endef
 
 .PHONY: all views synth floorplan pdn gpl place cts grt route eco final gds handoff power-sources clock-report check-floorplan check-floorplan-bad check-drv eco-hold-test \
-	scan-sim bench early ci ci-bench ci-place signoff reset-sim latency pulse-width clean FORCE
+	scan-sim bench early ci ci-bench ci-place signoff reset-sim latency pulse-width clean FORCE \
+	check-handoff check-handoff-bad
 FORCE:
 
 all: place check-floorplan check-drv
@@ -201,6 +202,19 @@ SCAN_DB ?= build/place/4_place.odb
 scan-sim: $(SCAN_DB)
 	SCAN_DB=$(SCAN_DB) tests/scan/run.sh
 
+# checks on the hand-off views
+
+# LEF, GDS and each corner's Liberty against the final database
+check-handoff: build/handoff/handoff.done build/final/beamdemod.gds
+	@mkdir -p build/check_handoff
+	OPENROAD=$(OPENROAD) SIGNOFF=$(SIGNOFF) python3 flow/check_handoff.py 2>&1 | tee build/check_handoff/check_handoff.log
+
+# The hand-off check on broken copies of the views must fail on each break and on nothing else
+check-handoff-bad: build/handoff/handoff.done build/final/beamdemod.gds
+	@mkdir -p build/check_handoff
+	OPENROAD=$(OPENROAD) SIGNOFF=$(SIGNOFF) python3 tests/handoff/bad_handoff.py 2>&1 \
+	  | tee build/check_handoff/bad_handoff.log
+
 # bench and sign-off
 
 SIGNOFF ?= signoff
@@ -259,4 +273,4 @@ pulse-width:
 
 clean:
 	rm -rf build/views build/synth build/floorplan build/pdn build/place build/scan build/cts build/route build/eco \
-	  build/final build/handoff
+	  build/final build/handoff build/check_handoff
