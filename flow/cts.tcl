@@ -250,6 +250,7 @@ proc clear_of_macros {x y} {
 # buffer. Returns the inputs of the region's buffers with their places.
 proc build_regions {net prefix sinks levels branch} {
   global clock_root_buffer clock_trunk_buffer clock_region_split clock_leaf_size clock_leaf_span
+  global clock_region_leaves
   if {[llength $levels]} {
     set groups [split_sinks $sinks {*}[lindex $levels 0] $clock_region_split]
   } else {
@@ -281,9 +282,30 @@ proc build_regions {net prefix sinks levels branch} {
         set loads $group
       }
       set cell [expr {[llength $levels] ? $clock_trunk_buffer : $clock_root_buffer}]
-      set buffer [insert_buffer -net $net -load_pins [lmap load $loads {lindex $load 0}] \
-        -buffer_cell $cell -location [list $x $y] -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
-      lappend drivers [list [get_pins [get_full_name $buffer]/A] $x $y]
+
+      # Split a last region with many small leaves among buffers at the centres of their leaves, each driven from
+      # the level above. One sparse region of run grt-A3 drove 44 leaves from one buf_16 (0.80 pF, 1.19 ns slew
+      # at ss_100C_1v60), and its sinks were the latest of clk_core.
+      if {[llength $levels] && [llength $loads] > $clock_region_leaves} {
+        set parts [bisect_items $loads $clock_region_leaves 1e9]
+      } else {
+        set parts [list $loads]
+      }
+      set part 0
+      foreach loads $parts {
+        if {[llength $parts] > 1} {
+          set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+          set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+          lassign [clear_of_macros $x $y] x y
+          set name ${prefix}_${index}_p$part
+        } else {
+          set name ${prefix}_$index
+        }
+        set buffer [insert_buffer -net $net -load_pins [lmap load $loads {lindex $load 0}] \
+          -buffer_cell $cell -location [list $x $y] -buffer_name $name -net_name $name]
+        lappend drivers [list [get_pins [get_full_name $buffer]/A] $x $y]
+        incr part
+      }
     }
     incr index
   }
