@@ -128,6 +128,8 @@ set clock_leaf_size 20
 set clock_leaf_span 100.0
 # A last region drives at most so many leaves from one buffer. Forty-four leaves on one buf_16 carried 0.80 pF.
 set clock_region_leaves 24
+# Clocks whose gate drives its tree and whose ungated groups are fed through buffers beside the gate
+set clock_gate_buffers {clk_smp}
 # Branch buffers between each region buffer and its leaves, in the trees named here: at most so many leaves within a
 # square of side clock_branch_span (um) behind each. None now: on this floorplan a region of the clk_core tree holds
 # about 16 leaves within about 300 by 200 um, which its buffer drives directly (about 0.22 pF), and the stage cost

@@ -331,6 +331,16 @@ foreach {clock levels} $clock_regional_trees {
   set branch [expr {[dict exists $clock_branch_size $clock] ? [dict get $clock_branch_size $clock] : 0}]
   set top [build_regions $net clktree_$clock $sinks $levels $branch]
   puts "cts: $clock, [llength $sinks] gated sinks behind [llength $top] top buffers, regions $levels"
+
+  # Drive the trunk from a buffer beside the gate. On run grt-C3 the clk_smp gate drove the wire to the centre of
+  # its sinks itself (0.21 pF, 0.96 ns slew, 1.19 ns at ss_100C_1v60).
+  if {$clock in $clock_gate_buffers} {
+    set box [$gate getBBox]
+    set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -net $net -buffer_cell $clock_root_buffer -location $place -buffer_name clkbuf_gate_$clock \
+      -net_name clk_gate_$clock
+    puts [format "cts: %s, gate output buffered at (%.1f, %.1f)" $clock {*}$place]
+  }
 }
 
 # Build the other trees without non-default rules, which have stopped repair after the tree (ODB-0445) and global
@@ -426,6 +436,24 @@ foreach {clock levels} $clock_regional_trees {
       -buffer_name clkbuf_ungated_$clock -net_name clk_ungated_$clock]
     lappend chains [list $clock [get_pins [get_full_name $buffer]/A] [lmap sink $group {lindex $sink 0}] $place 0]
   }
+}
+
+# Feed the ungated groups from a buffer of their own beside the gate, so that their wire leaves the gate's clock
+# input alone. On run grt-C3 the clk_smp pin buffer beside the gate drove 1,600 um of wire to four groups (0.37 pF),
+# and the gate's clock input slew was 0.57 ns at ss_100C_1v60.
+foreach {clock levels} $clock_regional_trees {
+  if {$clock ni $clock_gate_buffers} continue
+  set gate [$block findInst [dict get $gate_names $clock]]
+  set clock_pin [get_pins [$gate getName]/CLK]
+  set net [get_nets [[[$gate findITerm CLK] getNet] getName]]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  set loads [lsearch -all -inline -not -exact $loads $clock_pin]
+  if {![llength $loads]} continue
+  set box [$gate getBBox]
+  set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -net $net -load_pins $loads -buffer_cell $clock_root_buffer -location $place \
+    -buffer_name clkbuf_feed_$clock -net_name clk_feed_$clock
+  puts "cts: $clock, [llength $loads] ungated groups fed apart from the gate"
 }
 estimate_parasitics -placement
 set targets [dict create]
