@@ -620,3 +620,53 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - die 6,734,113
      - place-10.rst
+   * - grt-A2
+     - f4fc02e, THREADS=7
+     - stopped at placement (DPL-0033, taps under the channel blockages)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - grt-A3.rst
+   * - grt-A3
+     - 5cb50d2, THREADS=7
+     - global route
+     - -1.099 (global routes)
+     - -29.2
+     - +0.066
+     - 22 after repair (4 gcells)
+     - not run
+     - die 6,734,113
+     - grt-A3.rst
+   * - grt-B3
+     - as grt-A3, solver in a region
+     - stopped in repair_design after 50 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - grt-A3.rst
+   * - grt-C3
+     - 43247b7, THREADS=7, grt-A3's placement
+     - global route
+     - -0.669 (global routes)
+     - -14.7
+     - +0.080
+     - 0
+     - not run
+     - die 6,734,113
+     - grt-A3.rst
+   * - cts-E3
+     - c63ea2c, THREADS=7, grt-A3's placement
+     - clock tree
+     - -0.346 (placement estimates)
+     - -1.4
+     - +0.093
+     - n/a
+     - not run
+     - die 6,734,113
+     - grt-A3.rst

@@ -1,0 +1,110 @@
+Runs grt-A3, grt-B3, grt-C3 and cts-E3: the revised floorplan at global route
+==============================================================================
+
+The first runs of the revised floorplan through global route, each ``make floorplan pdn place cts grt
+THREADS=7`` in a worktree of its own with a build folder of its own. Synthesis ran once (95 s, 119,302 cells
+in all, 1,047,837 um2) and its folder was copied to each.
+
+- grt-A3: commit 5cb50d2, free placement.
+- grt-B3: as grt-A3 with ``unit_regions`` holding ``u_solver`` in 1000 900 2400 1650 (39,203 cells).
+- grt-C3: commit 43247b7 (region buffers split at 24 leaves), from grt-A3's placement, so only its tree and
+  global-route stages ran.
+- cts-E3: commit c63ea2c (the clk_smp gate and ungated groups buffered apart), from grt-A3's placement.
+
+The attempt before them, grt-A2 from commit f4fc02e, stopped in its placement stage with DPL-0033: the
+legalizer's row check failed on 7,060 tap cells that stood under the hard channel blockages. The floorplan now
+cuts the rows at the blockages before the taps go in (commit 5cb50d2).
+
+Placement
+---------
+
+grt-A3's placement stage took 936 s (global placement 157 s, repair_design 694 s). The floorplan reads::
+
+    floorplan: core 3145.94 x 2097.12 um at 1.500:1, die 3178.14 x 2118.88 um at 1.500:1
+    floorplan: 647 rows clipped to the channel blockages, 16 parts kept
+    place: clk_core           -0.2     -2.805         41          -
+
+grt-B3's global placement took 527 s with the region, and its repair_design had printed no progress after 50
+minutes (grt-A3's took under 12). It was stopped there. Its purpose was to relieve the solver's congestion, and
+grt-A3's global route below shows almost none, so the region was not tried again.
+
+Clock trees
+-----------
+
+At the tree stage, with placement parasitics (``flow/clock_report.tcl`` on each tree database):
+
+======================== ================= ================= ===================== =====================
+Clock at ss_100C_1v60     grt-A3             grt-C3            limit                 pads on clk_core
+======================== ================= ================= ===================== =====================
+clk_core insertion        3.851 to 4.566     3.449 to 4.058    3.5 ns, skew 0.6 ns   3,520 (A3), 614 (C3)
+clk_core skew             0.715              0.609
+clk_smp insertion         3.094 to 3.541     3.094 to 3.541    3.0 ns
+======================== ================= ================= ===================== =====================
+
+Every clock meets its insertion and skew limits at tt_025C_1v80 and ff_n40C_1v95 in both runs (clk_core 1.888 to
+2.272 ns at tt in grt-C3). ``runs/cts-6-breakdown.tcl`` on grt-A3's tree traced the latest clk_core sinks to one
+region buffer on 44 leaves::
+
+    0.113    0.521    0.807    1.327 ^ u_clkctl/u_core_gate/u_cell/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+    0.801    1.190    0.943   14.815 ^ clktree_clk_core_0_2_1_27905/X (sky130_fd_sc_hd__buf_16)
+
+Commit 43247b7 splits such a region among buffers of at most 24 leaves at the same level, which grt-C3 shows.
+
+The clk_smp path was pin buffer 0.598 ns (0.373 pF), gate 1.193 ns (0.212 pF, 0.955 ns slew), first region
+buffer 0.530 ns, region buffer 0.612 ns (0.395 pF) and leaf 0.515 ns. The pin buffer stood beside the gate at
+the west pin and also drove 1,600 um of wire to four ungated groups near ``u_clkctl``, and the gate drove the
+wire to the centre of its sinks. Commit c63ea2c gives each of them a buffer beside the gate. Run cts-E3 reads
+clk_smp 2.026 to 2.586 ns with 0.559 ns skew at ss_100C_1v60, within both limits, and leaves clk_core as in
+grt-C3.
+
+Global route
+------------
+
+grt-A3's stage took 2,239 s (clock balancing 643 s, repairs 1,377 s). Overflow, from the global router's
+summary::
+
+    first route      Total  3672212  1286747  35.04%   1 / 2 / 12
+    after repair     Total  3673159  1310389  35.67%   2 / 2 / 22
+
+The 22 left lie in four gcells: two in the solver at (1814.7, 655.5) and (1814.7, 752.1), each one track over
+its capacity, and two on the read bus of ``u_snap3`` at (234.6, 1531.8) and (248.4, 1531.8), where its
+``dout1`` pins meet the column's west channel. The first floorplan had 4,407 after its first route and 4,109
+after repair (run route-11).
+
+Timing on global-route parasitics at the end of the stage, against the repair's own figure:
+
+========================================= ============ ========== ========== ===========
+grt-A3                                    setup WNS    TNS        failing    hold WNS
+========================================= ============ ========== ========== ===========
+after the repair, on the first routes     -0.804       -12.9      73         +0.101
+after the whole route again (stage end)   -1.099       -29.2      238        +0.066
+========================================= ============ ========== ========== ===========
+
+The stage's last route is made from scratch and sends some nets that the repair left alone along longer paths.
+The worst path ends in an ``o21ai_0`` driving 0.044 pF with a 2.36 ns slew, and 586 pins exceed a slew or load
+limit. The route stage repairs once more on these final routes before it routes in detail. That step alone on
+grt-A3's database (``runs/grt-repair-study.tcl``, 1,067 s at seven threads) routed the placement again
+(-0.540 ns, TNS -27.0 at 233, so the global route does not repeat the stage's last one exactly), repaired, and
+reached -0.445 ns, TNS -12.6 at 64 endpoints, hold +0.100 ns. The worst path then runs from
+``u_correlator/corr_beam[0]_reg`` to ``u_correlator/metric[1][6]_reg``, about 9 ns of logic, with 0.49 ns more
+insertion at its launch than at its capture.
+
+grt-C3's stage took 1,905 s (clock balancing 177 s). Its global route has no overflow, after the first route
+and after the repair::
+
+    first route      Total  3672219  1280437  34.87%   0 / 0 / 0
+    after repair     Total  3673167  1304129  35.50%   0 / 0 / 0
+
+============================ ============ ========== ========== =========== ==============================
+Stage end, global routes     setup WNS    TNS        failing    hold WNS    clk_core at ss_100C_1v60
+============================ ============ ========== ========== =========== ==============================
+grt-A3                       -1.099       -29.2      238        +0.066      4.217 to 4.940, skew 0.723
+grt-C3                       -0.669       -14.7      173        +0.080      3.728 to 4.441, skew 0.713
+============================ ============ ========== ========== =========== ==============================
+
+The clock figures are from ``flow/clock_report.tcl`` on the global-route databases. clk_core meets both limits
+at tt_025C_1v80 (2.077 to 2.478 ns in grt-C3) and ff_n40C_1v95. grt-C3's worst path runs from
+``u_solver/accumulate_bank[0][0]_reg`` to ``u_solver/init_im[25]_reg``; the read of ``u_est`` by ``u_regs``
+(launched at the RAM's falling edge, through a chain of buf_6 along the north band) is second.
+
+Not run on these databases: the ECO and sign-off.
