@@ -36,7 +36,7 @@ define stamp
 endef
 
 .PHONY: all views synth floorplan pdn gpl place cts grt route eco final gds handoff power-sources clock-report check-floorplan check-floorplan-bad check-drv eco-hold-test \
-	scan-sim bench early ci ci-bench ci-place signoff reset-sim latency pulse-width clean FORCE \
+	scan-sim bench early ci ci-bench ci-place signoff reset-sim latency pulse-width regport clean FORCE \
 	check-handoff check-handoff-bad
 FORCE:
 
@@ -262,6 +262,10 @@ signoff: gds handoff power-sources
 # Netlist and RTL from an unknown state through reset
 reset-sim: build/synth/beamdemod.v
 	tests/reset/run.sh
+
+# A core reset swept over a register read's answer; a listed miss until the register port changes
+regport:
+	tests/regport/run.sh
 
 # UW to first combined sample, on the workload and lagspread runs
 latency:
