@@ -419,10 +419,10 @@ bounding box round the macros and clk_core insertion reached 7.3 to 9.0 ns at ss
 Sign-off 8), and the solver, pressed against ``u_wgt``, overflowed at global route. The arrangement below
 replaces it.
 
-.. figure:: images/place-10.png
+.. figure:: images/grt-A3.png
    :width: 100%
 
-   Run place-10: macros and the placed units (picture made by flow/image.tcl)
+   Run grt-A3: macros and the placed units (picture made by flow/image.tcl from the placement stage)
 
 Die size
 ========

@@ -109,6 +109,7 @@ set clock_gate_pin_offset 20.0
 set clock_free_registers_at_gate {clk_core}
 set clock_pin_buffers {clk_core clk_smp clk_dec}
 set port_registers_at_pins {llr_*}
+set ram_capture_registers {u_regs/weight_word_q* u_regs/estimate_word_q* u_regs/plan_word_q*}
 # Trees that the script builds below the gate: regions per level as {columns rows}, split by count or size, then
 # leaf buffers of at most so many sinks within a square of so many um. On run cts-6 the clk_smp gate at the centre of
 # its sinks, 900 um from its pin, left the pin buffer 0.45 pF (0.68 ns slew) and two region buffers 0.47 pF each,

@@ -100,6 +100,53 @@ foreach pattern $port_registers_at_pins {
   puts "cts: $moved registers of $pattern moved next to their pins"
 }
 
+# Capture the read data of the named RAMs next to the RAMs' output pins. The macros launch dout0 at the falling
+# edge, so half a cycle remains, and on run grt-C3 u_regs/weight_word_q[15] stood 650 um from u_wgt behind 18
+# repeaters (-0.560 ns at ss_100C_1v60 after the route stage's repair). Each register is tied straight to the
+# RAM's output net, and repeaters left driving nothing are removed.
+set moved 0
+set removed 0
+foreach pattern $ram_capture_registers {
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set data [$inst findITerm D]
+    set net [$data getNet]
+    set chain {}
+    set source "NULL"
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {[[$cell getMaster] isBlock]} {
+        set source $driver
+        break
+      }
+      set inputs [lmap iterm [$cell getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $inputs] != 1} break
+      lappend chain $cell
+      set net [[lindex $inputs 0] getNet]
+    }
+    if {$source eq "NULL"} continue
+    $data disconnect
+    $data connect [$source getNet]
+    lassign [$source getAvgXY] - x y
+    $inst setLocation {*}[scan_inside_core $block [list $x $y]]
+    $inst setPlacementStatus PLACED
+    incr moved
+    foreach cell $chain {
+      set output [lindex [lmap iterm [$cell getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set out_net [$output getNet]
+      if {$out_net ne "NULL" && [llength [$out_net getITerms]] + [llength [$out_net getBTerms]] > 1} break
+      odb::dbInst_destroy $cell
+      if {$out_net ne "NULL"} {
+        odb::dbNet_destroy $out_net
+      }
+      incr removed
+    }
+  }
+}
+puts "cts: $moved RAM read registers tied to their RAMs' pins, $removed repeaters removed"
+
 # Give every tied pin its own tie cell beside it; one cell fanned out to the SRAM masks broke the slew limit
 repair_tie_fanout $tie_master/HI
 repair_tie_fanout $tie_master/LO
