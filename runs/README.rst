@@ -662,11 +662,31 @@ flow with the stage they reached. Figures come from the reports of the run named
      - grt-A3.rst
    * - cts-E3
      - c63ea2c, THREADS=7, grt-A3's placement
-     - clock tree
-     - -0.346 (placement estimates)
-     - -1.4
-     - +0.093
-     - n/a
+     - global route
+     - -0.448 (global routes)
+     - -19.0
+     - +0.096
+     - 29 (2 gcells)
      - not run
      - die 6,734,113
      - grt-A3.rst
+   * - grt-F3
+     - 1dbfb9d, THREADS=7, grt-A3's placement
+     - global route
+     - -0.371 (global routes)
+     - -22.0
+     - +0.091
+     - 34 (3 gcells)
+     - not run
+     - die 6,734,113
+     - grt-A3.rst
+   * - mutants-5
+     - fb289c0
+     - bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24 of 30, 13 of 20 (main bench)
+     - tests/README.rst

@@ -1,5 +1,5 @@
-Runs grt-A3, grt-B3, grt-C3 and cts-E3: the revised floorplan at global route
-==============================================================================
+Runs grt-A3 to grt-F3: the revised floorplan at global route
+=============================================================
 
 The first runs of the revised floorplan through global route, each ``make floorplan pdn place cts grt
 THREADS=7`` in a worktree of its own with a build folder of its own. Synthesis ran once (95 s, 119,302 cells
@@ -9,7 +9,9 @@ in all, 1,047,837 um2) and its folder was copied to each.
 - grt-B3: as grt-A3 with ``unit_regions`` holding ``u_solver`` in 1000 900 2400 1650 (39,203 cells).
 - grt-C3: commit 43247b7 (region buffers split at 24 leaves), from grt-A3's placement, so only its tree and
   global-route stages ran.
-- cts-E3: commit c63ea2c (the clk_smp gate and ungated groups buffered apart), from grt-A3's placement.
+- cts-E3: commit c63ea2c (the clk_smp gate and ungated groups buffered apart), from grt-A3's placement, to
+  global route.
+- grt-F3: commit 1dbfb9d (the RAM read registers of ``u_regs`` tied to the RAMs' pins), from grt-A3's placement.
 
 The attempt before them, grt-A2 from commit f4fc02e, stopped in its placement stage with DPL-0033: the
 legalizer's row check failed on 7,060 tap cells that stood under the hard channel blockages. The floorplan now
@@ -95,12 +97,20 @@ and after the repair::
     first route      Total  3672219  1280437  34.87%   0 / 0 / 0
     after repair     Total  3673167  1304129  35.50%   0 / 0 / 0
 
-============================ ============ ========== ========== =========== ==============================
-Stage end, global routes     setup WNS    TNS        failing    hold WNS    clk_core at ss_100C_1v60
-============================ ============ ========== ========== =========== ==============================
-grt-A3                       -1.099       -29.2      238        +0.066      4.217 to 4.940, skew 0.723
-grt-C3                       -0.669       -14.7      173        +0.080      3.728 to 4.441, skew 0.713
-============================ ============ ========== ========== =========== ==============================
+============================ ============ ========== ========== =========== ============ ==============================
+Stage end, global routes     setup WNS    TNS        failing    hold WNS    overflow     clk_core at ss_100C_1v60
+============================ ============ ========== ========== =========== ============ ==============================
+grt-A3                       -1.099       -29.2      238        +0.066      22           4.217 to 4.940, skew 0.723
+grt-C3                       -0.669       -14.7      173        +0.080      0            3.728 to 4.441, skew 0.713
+cts-E3                       -0.448       -19.0      193        +0.096      29           3.660 to 4.321, skew 0.660
+grt-F3                       -0.371       -22.0      219        +0.091      34           not measured
+============================ ============ ========== ========== =========== ============ ==============================
+
+cts-E3's clock report at global route gives clk_smp 2.273 to 2.662 ns with 0.389 ns skew at ss_100C_1v60, within
+both limits; clk_core misses only at ss_100C_1v60. grt-F3's 34 overflow lie in three gcells, each one horizontal
+track over its capacity, two at x = 1814.7 um (y = 634.8 and 669.3) and one at (2304.6, 552.0) in the solver,
+where grt-A3's solver gcells also lie. cts-E3's 29 lie in two gcells at ``u_snap3``'s read bus, as in grt-A3.
+grt-F3's stage took 2,224 s.
 
 The clock figures are from ``flow/clock_report.tcl`` on the global-route databases. clk_core meets both limits
 at tt_025C_1v80 (2.077 to 2.478 ns in grt-C3) and ff_n40C_1v95. grt-C3's worst path runs from
