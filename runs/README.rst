@@ -690,3 +690,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - n/a
      - 24 of 30, 13 of 20 (main bench)
      - tests/README.rst
+   * - cibench-1
+     - 0db6532, -j 6
+     - bench, coverage and mutants (the bench half of make ci), 790 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - coverage 98.9% lines, 97.2% branches; mutants as mutants-5
+     - README.rst

@@ -117,4 +117,18 @@ at tt_025C_1v80 (2.077 to 2.478 ns in grt-C3) and ff_n40C_1v95. grt-C3's worst p
 ``u_solver/accumulate_bank[0][0]_reg`` to ``u_solver/init_im[25]_reg``; the read of ``u_est`` by ``u_regs``
 (launched at the RAM's falling edge, through a chain of buf_6 along the north band) is second.
 
-Not run on these databases: the ECO and sign-off.
+The route stage ran on grt-C3's database by hand (``THREADS=14 openroad -no_init -exit flow/route.tcl``, so
+without a make stamp). Its repair on the final global routes gave::
+
+    route: repaired global routes: clk_core         -0.560     -2.726       31      0.095      0.000        0
+
+The worst path ran from ``u_wgt/u_macro`` (read data launched at the falling edge) to
+``u_regs/weight_word_q[15]_reg`` through 18 repeaters, about 650 um. This misses the 0.2 ns that a detailed route
+waits for, so the run was stopped three minutes into the detailed route. Commit 1dbfb9d ties these registers to
+the RAMs' pins (grt-F3).
+
+grt-F3's global-route database was lost: its session was stopped while it printed the last report, taken for the
+study step that was to follow, and make deleted the unfinished target. The figures above come from its log, and
+the stage was run again from the same tree database.
+
+Not run on these databases: the detailed route, the ECO and sign-off.
