@@ -700,3 +700,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - n/a
      - coverage 98.9% lines, 97.2% branches; mutants as mutants-5
      - README.rst
+   * - ciplace-1
+     - 1e06d66, THREADS=8, fresh clone, empty HOME
+     - global placement and its checks (the flow half of make ci), 401 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - die 6,734,113
+     - README.rst
