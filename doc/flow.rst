@@ -234,8 +234,9 @@ Clock tree
    that drive the ``llr_*`` outputs are moved next to their pins with the buffers between
    (``port_registers_at_pins``). The registers of ``u_regs`` that capture the read data of ``u_est``, ``u_wgt``
    and ``u_plan`` (``ram_capture_registers``) are tied straight to the RAM's output net and moved to its pin,
-   and repeaters that are left driving nothing are removed, because the macros launch ``dout0`` at the falling
-   edge and half a cycle remains. Every tied pin then gets a tie cell of its own, and the cells are legalized. A ``clkbuf_16`` is then inserted at the
+   the pin's other loads go behind a ``buf_4`` there, and repeaters that are left driving nothing are removed,
+   because the macros launch ``dout0`` at the falling edge and half a cycle remains. Every tied pin then gets a
+   tie cell of its own, and the cells are legalized. A ``clkbuf_16`` is then inserted at the
    clk_core, clk_smp and clk_dec pins (``clock_pin_buffers``), because the input driver of the constraints
    (``buf_4``) is too weak for the trunk to the gate.
 
@@ -245,7 +246,8 @@ Clock tree
    whose regions are split again, a region drives each of its child regions through a ``buf_16`` of its own, so
    that no single buffer drives the wire to all of them. A region of the last level drives its leaves through one
    ``buf_16``, or, with more than 24 leaves (``clock_region_leaves``), through one ``buf_16`` for each group of at
-   most 24 at the centre of the group, all at the same level. Each leaf is a ``clkbuf_16`` at the centre of its sinks. A group of sinks is halved at its median
+   most 24 at the centre of the group, all at the same level. Each leaf is a ``clkbuf_16`` at the centre of its
+   sinks. A group of sinks is halved at its median
    along the longer side of its bounding box until it holds at most 20 sinks within a 100 um square
    (``clock_leaf_size``, ``clock_leaf_span``). Every gated sink of a tree thus sees the same number of stages. A
    region or leaf buffer whose place falls on a macro or its halo is moved to the nearest side of it inside the
@@ -275,8 +277,8 @@ Clock tree
    therefore stands at its pin, and the split first level gives the four clk_smp regions a buffer each. In run
    grt-C3 the gate still drove the wire to the centre of its sinks itself, and the pin buffer beside it also
    drove 1,600 um of wire to the ungated groups, so clk_smp reached 3.54 ns. For the clocks of
-   ``clock_gate_buffers`` (clk_smp) a ``clkbuf_16`` beside the gate drives the trunk, and another beside it feeds
-   the ungated groups (run record grt-A3).
+   ``clock_gate_buffers`` (clk_smp and clk_core) a ``clkbuf_16`` beside the gate drives the trunk, and another
+   beside it feeds the ungated groups (run record grt-A3).
 
    ``clock_tree_synthesis`` builds the clk_ctl tree on met3 and met4, from ``clkbuf_4``, ``clkbuf_8`` and
    ``clkbuf_16`` with a ``clkbuf_16`` root, in clusters of up to 20 sinks within 50 um, and it skips the three

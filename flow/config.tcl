@@ -110,6 +110,7 @@ set clock_free_registers_at_gate {clk_core}
 set clock_pin_buffers {clk_core clk_smp clk_dec}
 set port_registers_at_pins {llr_*}
 set ram_capture_registers {u_regs/weight_word_q* u_regs/estimate_word_q* u_regs/plan_word_q*}
+set ram_capture_buffer sky130_fd_sc_hd__buf_4
 # Trees that the script builds below the gate: regions per level as {columns rows}, split by count or size, then
 # leaf buffers of at most so many sinks within a square of so many um. On run cts-6 the clk_smp gate at the centre of
 # its sinks, 900 um from its pin, left the pin buffer 0.45 pF (0.68 ns slew) and two region buffers 0.47 pF each,
@@ -129,8 +130,9 @@ set clock_leaf_size 20
 set clock_leaf_span 100.0
 # A last region drives at most so many leaves from one buffer. Forty-four leaves on one buf_16 carried 0.80 pF.
 set clock_region_leaves 24
-# Clocks whose gate drives its tree and whose ungated groups are fed through buffers beside the gate
-set clock_gate_buffers {clk_smp}
+# Clocks whose gate drives its tree and whose ungated groups are fed through buffers beside the gate. With clk_core
+# here, run cts-G3 read 0.11 ns less insertion at ss_100C_1v60 than grt-F3.
+set clock_gate_buffers {clk_smp clk_core}
 # Branch buffers between each region buffer and its leaves, in the trees named here: at most so many leaves within a
 # square of side clock_branch_span (um) behind each. None now: on this floorplan a region of the clk_core tree holds
 # about 16 leaves within about 300 by 200 um, which its buffer drives directly (about 0.22 pF), and the stage cost

@@ -103,7 +103,8 @@ foreach pattern $port_registers_at_pins {
 # Capture the read data of the named RAMs next to the RAMs' output pins. The macros launch dout0 at the falling
 # edge, so half a cycle remains, and on run grt-C3 u_regs/weight_word_q[15] stood 650 um from u_wgt behind 18
 # repeaters (-0.560 ns at ss_100C_1v60 after the route stage's repair). Each register is tied straight to the
-# RAM's output net, and repeaters left driving nothing are removed.
+# RAM's output net, the pin's other loads go behind a buffer at the pin, and repeaters left driving nothing are
+# removed. Without that buffer, repair put the register at the end of the RAM net's repeater tree again (grt-F3).
 set moved 0
 set removed 0
 foreach pattern $ram_capture_registers {
@@ -129,8 +130,25 @@ foreach pattern $ram_capture_registers {
     if {$source eq "NULL"} continue
     $data disconnect
     $data connect [$source getNet]
+
+    # Put the RAM pin's other loads behind a buffer at the pin, so that repair keeps the register on a short net
+    set ram_net [get_nets [[$source getNet] getName]]
+    if {[llength $ram_net] != 1} {
+      error "cts: RAM net [[$source getNet] getName] of [$inst getName] not found"
+    }
+    set others {}
+    foreach pin [get_pins -of_objects $ram_net -filter "direction==input"] {
+      if {[[sta::sta_to_db_pin $pin] getInst] ne $inst} {
+        lappend others $pin
+      }
+    }
     lassign [$source getAvgXY] - x y
-    $inst setLocation {*}[scan_inside_core $block [list $x $y]]
+    lassign [scan_inside_core $block [list $x $y]] x y
+    if {[llength $others]} {
+      insert_buffer -net $ram_net -load_pins $others -buffer_cell $ram_capture_buffer \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name rambuf -net_name ram_read
+    }
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr moved
     foreach cell $chain {

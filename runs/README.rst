@@ -710,3 +710,23 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - die 6,734,113
      - README.rst
+   * - cts-G3
+     - as grt-F3 with the clk_core gate buffered, THREADS=7
+     - clock tree
+     - -0.044 (placement estimates)
+     - -0.3
+     - +0.099
+     - n/a
+     - not run
+     - die 6,734,113
+     - grt-A3.rst
+   * - grt-H3
+     - working tree of the commit after 515ae14 without the clk_core gate buffer, THREADS=7
+     - global route and the route stage's repair alone
+     - -0.267 (global routes, after the route stage's repair)
+     - -2.2
+     - +0.101
+     - 0
+     - not run
+     - die 6,734,113
+     - grt-A3.rst

@@ -129,6 +129,26 @@ the RAMs' pins (grt-F3).
 
 grt-F3's global-route database was lost: its session was stopped while it printed the last report, taken for the
 study step that was to follow, and make deleted the unfinished target. The figures above come from its log, and
-the stage was run again from the same tree database.
+the stage was run again from the same tree database. The second run gave the same figures to the last digit
+(-0.371 ns, TNS -21.995 at 219 endpoints, hold +0.091 ns) in 1,547 s.
+
+The route stage's repair alone on grt-F3's database (``runs/grt-repair-study.tcl``, 514 s) went from -0.342 ns
+(TNS -20.5 at 207) to -0.415 ns, TNS -6.8 at 65 endpoints, hold +0.101 ns. The RAM read registers stood below
+their RAMs (``u_regs/weight_word_q*`` at y = 1,616 to 1,654 um), but the four worst paths still ran from the
+RAMs' ``dout0`` through 14 repeaters to them: repair had buffered each RAM output net as one tree towards its far
+loads and put the register at its end. The tree stage now puts those other loads behind a buffer at the pin
+(run grt-H3).
+
+grt-H3, grt-F3's placement with that buffer (the flow of this record's last commit except the clk_core gate
+buffer of cts-G3): no overflow after the first route or after the repair, and -0.637 ns (TNS -26.5 at 183) at the
+stage end, where the solver's ``accumulate_bank`` to ``init_re`` paths and the correlator lead. The route stage's
+repair alone (``runs/grt-repair-study.tcl``, 556 s) took it from -0.641 ns to -0.267 ns, TNS -2.2 at 19
+endpoints, hold +0.101 ns. That is 0.067 ns short of the 0.2 ns that the detailed route waits for. The worst
+paths are again RAM reads into ``u_regs`` (``u_plan`` to ``plan_word_q[4]`` through 15 repeaters), so the later
+repairs rebuilt the repeater trees on the RAM output nets. Why they did so was not traced in this session.
+
+cts-G3, grt-F3's tree with a ``clkbuf_16`` beside the clk_core gate (``clock_gate_buffers`` with clk_core,
+which the flow now sets), read clk_core 3.266 to 3.949 ns with 0.683 ns skew at ss_100C_1v60 after the tree
+stage, against grt-F3's 3.379 to 4.061 ns with the same skew, and setup -0.044 ns against -0.056 ns.
 
 Not run on these databases: the detailed route, the ECO and sign-off.
