@@ -151,7 +151,8 @@ Address         Name             Access Domain  Reset       Fields
 0x0101          THRESHOLD        RW     core    0           bits 15:0 detection threshold, compared
                                                             with each burst's own-beam metric
 0x0102          NOISE            RW     core    0           bits 23:0 diagonal load of every burst's
-                                                            covariance
+                                                            covariance, at least 2^s of the strongest
+                                                            record (section Start-up, step 5)
 0x0103          SLOT_LOAD        RW     core    0           bits 7:0 slot number to load. A write arms a
                                                             load. A read returns bit 31 aligned and bits
                                                             7:0 the last value written
@@ -306,13 +307,15 @@ Reset alone     What it clears                                   Effect elsewher
 =============== ================================================ ============================================
 ``rst_smp_n``   pin registers, sample and slot counters, both    The next word that reaches the core is a
                 pointers of the capture FIFO (words in it are    restart word. The core loses alignment, and
-                lost)                                            every group that needs samples older than it
-                                                                 is lost (section Collisions).
+                lost, except those that the core takes before    every group that needs samples older than it
+                the reset reaches it, section ``rst_smp_n``)     is lost (section Collisions).
                                                                  Firmware loads the slot number again.
 ``rst_core_n``  every core flop, with groups in flight, queues,  Words at the pins during the reset are lost.
-                registers (CORE_CONTROL, THRESHOLD, NOISE,       Beats in the LLR FIFO are lost, and bursts
-                SLOT_LOAD, counters), alignment, plan staging,   cut by the reset never complete. The core
-                and both pointers of both FIFOs                  registers answer ``reg_err`` while the core is
+                registers (CORE_CONTROL, THRESHOLD, NOISE,       Beats in the LLR FIFO are lost, except those
+                SLOT_LOAD, counters), alignment, plan staging,   that clk_dec takes before the reset reaches
+                and both pointers of both FIFOs                  it (section ``rst_core_n``), and bursts cut
+                                                                 by the reset never complete. The core
+                                                                 registers answer ``reg_err`` while the core is
                                                                  in reset. RAM contents are kept.
 ``rst_dec_n``   output registers, skid buffer, both pointers of  Beats in the FIFO and the output stage are
                 the LLR FIFO                                     lost. The combiner waits for room, so
@@ -342,7 +345,8 @@ A burst's span runs from the earlier of its slot word and its group's sample tim
 N + 22 and its last payload sample, as times at the west pins. Its occupancy runs from the start of its
 span to its last beat at the LLR port. For a burst that shows no last beat, the occupancy ends 1,500 core
 cycles (17 us) after its span ends, the longest time that a burst stays in the block while ``llr_ready``
-is high at least half the time. "May be lost" means that the burst is not delivered, or is delivered with
+is high at least half the time. This figure holds for plans whose slots are at least as long as their
+bursts, 2 (8 + P) samples. "May be lost" means that the burst is not delivered, or is delivered with
 its full beat count and ``llr_last`` but with LLR values that are not checked, except that a reset of
 clk_core or clk_dec may cut it short.
 
@@ -443,8 +447,11 @@ Start-up
    run, because its reset synchronizer needs two edges of it. Start that clock and poll again.
 #. Read ID and check 0x4244_0001. If it differs, the register port does not work and you go no further. A
    register test belongs here, because steps 5 to 8 write every core register that operation needs.
-#. Write THRESHOLD and NOISE. Keep NOISE above 0, because a beam without signal and NOISE at 0 make a
-   burst's covariance singular, and the burst's weights are then meaningless.
+#. Write THRESHOLD and NOISE. Set NOISE to about one beam's noise power summed over the eight UW samples,
+   and never below 2^s of the strongest record, where s is its block exponent. The front end adds NOISE
+   before it shifts each record right by s, so a smaller NOISE vanishes from the record. A beam without
+   signal then makes the burst's covariance as singular as with NOISE at 0, and the burst's weights are
+   meaningless. Full-scale 10-bit samples give s = 8, so a NOISE of 256 or more survives every record.
 #. Write the plan, for each descriptor the even address first and then the odd one.
 #. Write SLOT_LOAD with the number n of the next slot word, as section Slot loads gives.
 #. Write CORE_CONTROL with bit 0 = 1. Slot words that reach the core before this write takes effect open
@@ -484,8 +491,10 @@ Stop and restart of clk_core
 #. Write CLOCK_CONTROL with bit 1 = 1. The stopped window opens at edge 0 of this write. From the answer
    of this write until step 5 ends, every core access ends with ``reg_err`` after edge 1 and has no effect.
    The clk_core gate closes after the third clk_core edge after edge 1. The west pins keep taking words into
-   the capture FIFO, which holds 16 words (four sample times). Later words are dropped, and the first word
-   that enters after the restart is a gap word. The LLR port offers the beats that are already in its FIFO
+   the capture FIFO, which holds 16 words (four sample times). Later words are dropped, and the core
+   counts one gap word, or two in about one stop in four, both within 18 clk_ctl cycles of edge 0 of the
+   restart write. If fewer than 16 words arrive during the stop, none is dropped and no gap word is
+   made. The LLR port offers the beats that are already in its FIFO
    and output stage, and then holds ``llr_valid`` at 0.
 #. Poll CLOCK_STATUS until bit 1 is 1, with the bound 16 clk_ctl cycles after edge 0 of step 1. If the
    bound passes, clk_core does not run at its pin. Write bit 1 = 0 again and restore the clock.
@@ -530,8 +539,10 @@ the rules of section Register port.
 
 #. Read GAPS and keep the value.
 #. Pull ``rst_smp_n`` low and hold it for at least two clk_smp cycles (25 ns). From the falling edge the
-   west pins ignore words, and the words in the capture FIFO are lost. The core, the LLR port and the
-   registers carry on.
+   west pins ignore words, and the words in the capture FIFO are lost, except at most two that the core
+   takes at its first two clk_core edges after the fall, before the reset has passed the core side's
+   synchronizer (three when the fall comes within a flop's setup time of a clk_core edge). These words
+   were taken at the pins before the fall. The core, the LLR port and the registers carry on.
 #. Release ``rst_smp_n``. The domain leaves reset at the second clk_smp edge after the release.
 #. Poll CLOCK_STATUS until bit 4 is 0, with the bound 16 clk_ctl cycles after the release. If the bound
    passes, clk_smp does not run at its pin.
@@ -548,7 +559,10 @@ the rules of section Register port.
 
 #. Pull ``rst_core_n`` low and hold it for at least two clk_core cycles (23 ns). From the falling edge the
    words at the west pins are lost, and so are the beats in the LLR FIFO. The LLR port offers at
-   most the three beats of its output stage and then holds ``llr_valid`` at 0. CLOCK_STATUS bit 5 reads 1
+   most four beats and then holds ``llr_valid`` at 0. These are the three beats of its output stage and one
+   that it takes from the LLR FIFO before the reset has passed the clk_dec side's two-stage synchronizer
+   (one more when the fall comes within a flop's setup time of a clk_dec edge). They are in order and
+   belong to bursts that the reset cuts. CLOCK_STATUS bit 5 reads 1
    within the bound of the Polls table, and from then on core accesses end with ``reg_err`` after edge 1.
    An access that was in flight at the falling edge ends with ``reg_err`` after edge 65 at the latest.
 #. Release ``rst_core_n``. The core leaves reset at the second clk_core edge after the release. Core
@@ -610,7 +624,9 @@ write the stop bit again in step 5 of the ``rst_ctl_n`` sequence.
 
 A reset of the stopped domain itself leaves it stopped after the release, because CLOCK_CONTROL still
 holds its stop bit. The domain runs during its own reset, so its stopped bit reads 0 until after the
-release. In step 2 you therefore end the reset sequence with its in-reset poll, and then poll CLOCK_STATUS
+release. A stopped clk_smp domain takes words between its release and the renewed stop, so while the bus
+carries words GAPS counts two restart words, one after the release and one at the restart of step 3. In
+step 2 you therefore end the reset sequence with its in-reset poll, and then poll CLOCK_STATUS
 until the stopped bit is 1 again, with the bound 16 clk_ctl cycles after the release. At the nominal clocks
 the stopped bit follows the in-reset bit within 2 clk_ctl cycles. The restart of step 3 and the writes of
 step 4 then complete the reset.

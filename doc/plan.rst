@@ -28,8 +28,9 @@ times (9 bits) and slots (8 bits) on the clk_smp side, and passes each word with
 and each word is written into the snapshot RAM of its beam (``u_snap0`` to ``u_snap3``) at address
 ``sample_time[8:0]``. Each snapshot therefore holds the last 512 sample times of its beam, 25.6 us.
 
-Because samples and slot strobes are counted on the clk_smp side, a stop or reset of the core loses no
-count. Words that the FIFO cannot take while the core is stopped are dropped, and the next word that gets
+Because samples and slot strobes are counted on the clk_smp side, a stop or reset of the core loses neither
+the slot count nor the sample index modulo 512. The core's 16-bit sample time starts again from the index
+after a core reset, so it keeps only its nine low bits across that reset. Words that the FIFO cannot take while the core is stopped are dropped, and the next word that gets
 through is marked as a gap. A stop or reset of clk_smp marks the next word as a restart, after which the
 slot number must be loaded again through a register.
 
@@ -266,7 +267,11 @@ block exponent s_k so that every term fits 16 bits (section Normalization and la
    * - 16
      - 0
    * - 15:0
-     - t_k, the sample time of UW sample 0
+     - t_k, the sample time of UW sample 0 in the core's 16-bit count. The count starts at 0 with the
+       first word after start-up. After a ``rst_core_n`` it starts again from the sample index of the
+       next word, so it then differs from the count since start-up by a multiple of 512. After a
+       ``rst_smp_n`` the index starts again at 0, and at the restart word the count moves up to the next
+       multiple of 512, or stays if it is one.
 
 ******
 Clocks
