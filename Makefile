@@ -72,19 +72,23 @@ build/pdn/3_pdn.odb: build/pdn/inputs.sha
 
 place: build/place/4_place.odb
 build/place/inputs.sha: build/pdn/3_pdn.odb FORCE
-	$(call stamp,build/pdn/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl flow/image.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,placement))
+	$(call stamp,build/pdn/3_pdn.odb flow/place.tcl flow/check_place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl flow/image.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,placement))
 build/place/4_place.odb: build/place/inputs.sha
 	$(OPENROAD) -no_init -exit flow/place.tcl 2>&1 | tee build/place/place.log
+	PLACED_DB=$@ $(OPENROAD) -no_init -exit flow/check_place.tcl 2>&1 | tee build/place/check_place.log
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$@ IMAGE_PNG=build/place/4_place.png \
 	  $(OPENROAD) -no_init -exit flow/image.tcl > build/place/image.log 2>&1
 	@tail -1 build/place/image.log
 
-# Global placement and scan chains alone, for CI; the whole stage writes the same database on its way
+# Global placement and scan chains alone with the placement checks, for CI; the whole stage writes the same database
+# on its way
 gpl: build/place/4_gpl.odb
 build/place/gpl_inputs.sha: build/pdn/3_pdn.odb FORCE
-	$(call stamp,build/pdn/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,placement))
+	$(call stamp,build/pdn/3_pdn.odb flow/place.tcl flow/check_place.tcl flow/scan_stitch.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,placement))
 build/place/4_gpl.odb: build/place/gpl_inputs.sha
 	PLACE_STOP=gpl $(OPENROAD) -no_init -exit flow/place.tcl 2>&1 | tee build/place/gpl.log
+	PLACED_DB=$@ PLACED_STAGE=gpl PLACED_REPORTS=build/place/reports/gpl $(OPENROAD) -no_init -exit flow/check_place.tcl 2>&1 \
+	  | tee build/place/check_place_gpl.log
 
 cts: build/cts/5_cts.odb
 build/cts/inputs.sha: build/place/4_place.odb FORCE
