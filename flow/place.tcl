@@ -97,6 +97,10 @@ source flow/scan_stitch.tcl
 stitch_scan_chains build/place/reports/scan_chains.txt
 stage_done "place: scan chains"
 
+# Tie the new scan-out gates to the supplies, since the globally placed database is checked and used before the
+# next global_connect
+global_connect
+
 # Save the globally placed design with its chains, where CI stops
 write_db build/place/4_gpl.odb
 if {[info exists env(PLACE_STOP)] && $env(PLACE_STOP) eq "gpl"} {
