@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
 endef
 
-.PHONY: all views synth floorplan pdn gpl place cts grt route eco final gds handoff power-sources clock-report check-floorplan check-floorplan-bad check-drv eco-hold-test \
+.PHONY: all views synth floorplan pdn gpl place cts grt route eco final gds handoff power-sources clock-report check-floorplan check-floorplan-bad check-place-bad check-drv eco-hold-test \
 	scan-sim bench early ci ci-bench ci-place signoff reset-sim latency pulse-width regport clean FORCE \
 	check-handoff check-handoff-bad
 FORCE:
@@ -197,6 +197,25 @@ check-floorplan-bad: build/place/4_gpl.odb
 	  echo "check-floorplan-bad: caught '$$item'"; \
 	done
 
+# The placement checks on a broken copy of the globally placed design and a broken SDC must fail on each break and
+# on nothing else
+check-place-bad: build/place/4_gpl.odb
+	@mkdir -p build/place/bad
+	SOURCE_DB=build/place/4_gpl.odb BAD_DB=build/place/bad/bad_place.odb SOURCE_SDC=constraints/beamdemod_func.sdc \
+	  BAD_SDC=build/place/bad/bad_place.sdc $(OPENROAD) -no_init -exit tests/place/bad_place.tcl 2>&1 \
+	  | tee build/place/bad_place.log
+	! PLACED_DB=build/place/bad/bad_place.odb PLACED_STAGE=gpl PLACED_SDC=build/place/bad/bad_place.sdc \
+	  PLACED_REPORTS=build/place/bad $(OPENROAD) -no_init -exit flow/check_place.tcl > build/place/check_place_bad.log 2>&1
+	@for item in "check_setup finds reg_ack" "FAIL  no unconstrained endpoint" \
+	    "unbounded crossing clk_ctl to clk_core at u_regs/u_req_sync/" "FAIL  every crossing bounded" \
+	    "macro u_snap1/u_macro overlaps u_snap0/u_macro" "FAIL  macros fixed" \
+	    "/VPWR has no supply net" "FAIL  every supply pin on a net"; do \
+	  grep -q "$$item" build/place/check_place_bad.log || { echo "check-place-bad: no '$$item'"; exit 1; }; \
+	  echo "check-place-bad: caught '$$item'"; \
+	done
+	@failed=$$(grep -c 'FAIL  ' build/place/check_place_bad.log); [ "$$failed" -eq 4 ] || \
+	  { grep 'FAIL  ' build/place/check_place_bad.log; echo "check-place-bad: $$failed failures, 4 expected"; exit 1; }
+
 # Slew and load with the test ports free, failing on a violation on the scan_en or test_mode nets
 check-drv: build/place/4_place.odb
 	$(OPENROAD) -no_init -exit flow/check_drv.tcl 2>&1 | tee build/place/check_drv.log
@@ -238,7 +257,7 @@ ci:
 	$(MAKE) -j2 ci-bench ci-place
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j 6
-ci-place: build/place/4_gpl.odb check-floorplan-bad eco-hold-test
+ci-place: build/place/4_gpl.odb check-floorplan-bad check-place-bad eco-hold-test
 	PLACED_DB=build/place/4_gpl.odb PLACED_STAGE=gpl $(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 \
 	  | tee build/place/check_floorplan_gpl.log
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/place/4_gpl.odb --out build/signoff/early -j $(THREADS)

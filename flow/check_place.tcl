@@ -113,7 +113,7 @@ foreach fault $macro_faults {
   puts "check-place: macro $fault"
 }
 judge [expr {[llength $macro_boxes] && ![llength $macro_faults]}] \
-  "macros fixed, inside the die, on the grid and apart ([llength $macro_boxes] macros, [llength $macro_faults] faults)"
+  "macros fixed, inside the die, on the grid and apart ([llength $macro_boxes] macros, [llength $macro_faults] at fault)"
 
 # Fail on a supply pin without a net
 set supply_pins 0
