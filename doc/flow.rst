@@ -32,10 +32,11 @@ the ECO's repairs have not repeated exactly from the same inputs (run records Ro
      - ``flow/pdn.tcl``
      - ``build/pdn/3_pdn.odb``
    * - ``gpl``
-     - ``flow/place.tcl`` with ``PLACE_STOP=gpl``
-     - ``build/place/4_gpl.odb``, globally placed with its scan chains
+     - ``flow/place.tcl`` with ``PLACE_STOP=gpl``, ``flow/check_place.tcl``
+     - ``build/place/4_gpl.odb``, globally placed with its scan chains, and pass or fail of the placement checks
+       on it
    * - ``place``
-     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``, ``flow/image.tcl``
+     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``, ``flow/check_place.tcl``, ``flow/image.tcl``
      - ``build/place/4_place.odb``, ``build/place/4_place.png``, reports in ``build/place/reports/``
    * - ``check-floorplan``
      - ``flow/check_floorplan.tcl``
@@ -43,6 +44,10 @@ the ECO's repairs have not repeated exactly from the same inputs (run records Ro
    * - ``check-floorplan-bad``
      - ``tests/floorplan/bad_floorplan.tcl``, ``flow/check_floorplan.tcl``
      - pass when the floorplan check fails on each break of a broken copy of ``build/place/4_gpl.odb``
+   * - ``check-place-bad``
+     - ``tests/place/bad_place.tcl``, ``flow/check_place.tcl``
+     - pass when the placement checks fail on each break of broken copies of ``build/place/4_gpl.odb`` and the
+       functional SDC, and on nothing else
    * - ``check-drv``
      - ``flow/check_drv.tcl``
      - slew and capacitance violations, and pass or fail of the ``scan_en`` and ``test_mode`` nets
@@ -95,9 +100,10 @@ thread count on a placed database from elsewhere, hold the placed database with 
 
 - ``ci-bench`` runs the sign-off command on its lock, design, bench, mutant and coverage checks, with results in
   ``build/signoff/bench/``.
-- ``ci-place`` builds the flow through global placement (``build/place/4_gpl.odb``) and runs ``make
-  check-floorplan-bad`` and ``make eco-hold-test``. It then runs the floorplan check on the globally placed
-  database (log in ``build/place/check_floorplan_gpl.log``) and the sign-off command with ``--early`` on the same
+- ``ci-place`` builds the flow through global placement (``build/place/4_gpl.odb``) with the placement checks on
+  that database (log in ``build/place/check_place_gpl.log``) and runs ``make check-floorplan-bad``, ``make
+  check-place-bad`` and ``make eco-hold-test``. It then runs the floorplan check on the globally placed database
+  (log in ``build/place/check_floorplan_gpl.log``) and the sign-off command with ``--early`` on the same
   database, with results in ``build/signoff/early/``.
 
 CI therefore stops before the buffer trees, repairs and detailed placement of the placement stage, and it does not
@@ -172,10 +178,23 @@ Placement
    placement and ``check_placement``. The stage loads the setup corner alone, because ``repair_design`` with all
    three corners loaded is many times slower, so hold is judged after the clock tree. Setup is reported at
    ss_100C_1v60 with placement parasitics and ideal clocks, for each clock and for the recovery checks (group
-   ``asynchronous``) and the crossings (group ``path delay``). The stage fails on an unconstrained endpoint, a
-   crossing without a bound, a constraint that matches nothing, an illegal macro or an unconnected supply. The
-   make target also writes a picture of the placed design, with each unit in its own colour, to
-   ``build/place/4_place.png``.
+   ``asynchronous``) and the crossings (group ``path delay``). The make target also writes a picture of the
+   placed design, with each unit in its own colour, to ``build/place/4_place.png``.
+
+   Both ``make place`` and ``make gpl`` then run the placement checks (``flow/check_place.tcl``) on the database
+   that they wrote, and fail on a violation or on a check that cannot run. The checks are:
+
+   - the database and the functional SDC are read, and every name in the SDC matches
+   - ``check_setup`` finds no unconstrained endpoint, unclocked register or loop
+   - the worst path into every crossing endpoint between two clocks is bounded by ``set_max_delay``
+   - every macro is fixed, inside the die, on the 5 nm grid and apart from the others
+   - every supply pin of every instance is on a net, and ``check_power_grid`` passes on VPWR and VGND
+
+   Each check prints a pass or FAIL line, and the logs are ``build/place/check_place.log`` and
+   ``build/place/check_place_gpl.log``. Globally placed cells stand off the rails, so on ``build/place/4_gpl.odb``
+   (``PLACED_STAGE=gpl``) ``check_power_grid`` runs with ``-floorplanning``, which leaves the cells out. Their
+   rail contact is therefore checked only on the placed database. The stage runs ``global_connect`` after scan
+   stitching, so that the scan-out gates it adds have their supplies at the checkpoint.
 
    The nets in ``fanout_trees`` (``scan_en`` and ``sample_valid``) are driven through buffer trees that
    ``flow/fanout_tree.tcl`` builds by location before ``repair_design``. The sinks are split in halves across the
@@ -217,8 +236,9 @@ The placement reports are these.
      - failing setup endpoints counted by unit
    * - ``setup_endpoints.txt``
      - the worst endpoints of every group
-   * - ``check_setup.txt``, ``check_placement.txt``
-     - what the two checks found
+   * - ``check_setup.txt``, ``check_placement.txt``, ``VPWR.errors``, ``VGND.errors``
+     - what ``check_setup``, ``check_placement`` and ``check_power_grid`` found (for ``build/place/4_gpl.odb``
+       in ``gpl/``)
    * - ``scan_chains.txt``
      - clock, length, estimated wire and end flops of each scan chain
    * - ``drv.txt``
@@ -557,6 +577,14 @@ moves the ``clk_core`` pin to the east end of the south edge, and writes ``build
 floorplan check must then fail on that database, and its log (``build/place/check_floorplan_bad.log``) must hold a
 failure for the orientation of ``u_snap1``, for ``u_wgt`` against the north edge, for the logic rectangle and for
 the ``clk_core`` pin.
+
+``make check-place-bad`` proves that the placement checks catch each fault. ``tests/place/bad_place.tcl`` takes a
+copy of ``build/place/4_gpl.odb``, moves ``u_snap1`` onto ``u_snap0`` and takes the first cell's VPWR pin off
+its net, and writes a copy of the functional SDC without the output delays of ``reg_ack``, ``reg_err`` and
+``reg_rdata`` and without the ``set_max_delay`` on the request into ``u_regs/u_req_sync``. The checks must then
+fail on that database and SDC (log in ``build/place/check_place_bad.log``) with exactly four FAIL lines, each
+beside its cause: the unconstrained ``reg_ack``, the unbounded crossing at ``u_req_sync``, the overlap of
+``u_snap1`` and ``u_snap0``, and the open VPWR pin.
 
 ``make check-drv`` times the placed database (or ``DRV_DB``) at ss_100C_1v60 with placement parasitics and with the
 case analysis on ``test_mode`` and ``scan_en`` lifted. It counts the slew and capacitance violations of the whole
