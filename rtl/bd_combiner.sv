@@ -10,6 +10,7 @@ module bd_combiner (
   input  logic [3:0]  post_mask,
   output logic        group_free,
   output logic [1:0]  free_group,
+  input  logic        since_old,
 
   // Solver
   input  logic        solve_done,
@@ -57,6 +58,8 @@ module bd_combiner (
 
   // Samples older than write_time by more than this are treated as overwritten
   localparam logic [15:0] LAP_LIMIT = 16'd508;
+  // A live burst this far behind cannot come back within LAP_LIMIT in its 527 samples at most
+  localparam logic [15:0] FAR_LIMIT = 16'd2048;
   localparam logic [5:0] SPACE_MARGIN = 6'd2;
   localparam logic [4:0] SHIFT_LIMIT = 5'd25;
   localparam logic [2:0] WEIGHT_CUT = 3'd4;
@@ -125,6 +128,7 @@ module bd_combiner (
   logic [1:0]  spare_group [4];
   logic [3:0]  spare_full;
   logic [3:0]  spare_loading;
+  logic [3:0]  spare_lapped;
 
   // Live bank
   logic [23:0] weight [4][4];
@@ -143,6 +147,7 @@ module bd_combiner (
   logic [3:0]  slot_hot;
   logic [5:0]  in_flight;
   logic [3:0]  lost_count;
+  logic [3:0]  live_far;
 
   // Start check for the column whose slot follows
   logic [1:0]  column;
@@ -152,6 +157,7 @@ module bd_combiner (
   logic        column_busy;
   logic [15:0] column_oldest;
   logic [16:0] column_limit;
+  logic        column_lapped;
   logic        column_owned;
   logic        column_ready;
   logic        start_try;
@@ -164,12 +170,15 @@ module bd_combiner (
   logic [15:0] ahead_time;
   logic [8:0]  ahead_index;
   logic [8:0]  ahead_final;
+  logic        ahead_far;
   logic [15:0] slot_time;
   logic [16:0] slot_limit;
   logic [8:0]  slot_index;
   logic        slot_first;
   logic        slot_beat;
   logic        slot_last;
+  logic        slot_far;
+  logic [15:0] slot_age;
   logic        slot_busy;
   logic [5:0]  in_flight_up;
   logic [5:0]  in_flight_down;
@@ -531,10 +540,14 @@ module bd_combiner (
   always_ff @(posedge clk) begin
     column_oldest <= spare_start[slot + 2'd2] - 16'd1;
     column_limit <= {1'b0, spare_start[slot + 2'd2] - 16'd1} + 17'(LAP_LIMIT) + 17'd1;
+    column_lapped <= spare_lapped[slot + 2'd2];
   end
 
+  // Mask valid_since once it is old. It then lies 512 or more behind, so every sample older than it is beyond the
+  // lap anyway, and its 16-bit distance to newer samples would wrap after 32,768 sample times.
   assign column_owned = column_full && head_ready && (column_group == current_group);
-  assign column_ready = !older(column_oldest, valid_since) && !beyond_lap(write_time, column_oldest, column_limit);
+  assign column_ready = (since_old || !older(column_oldest, valid_since)) && !column_lapped
+                        && !beyond_lap(write_time, column_oldest, column_limit);
   assign start_try = column_owned && !column_busy;
   assign drop = start_try && !group_started && !group_dropped && (lapped || !column_ready);
   assign start = start_try && !group_dropped && !drop;
@@ -544,6 +557,21 @@ module bd_combiner (
     mask_count = 3'd0;
     for (int k = 0; k < 4; k++) begin
       mask_count = mask_count + 3'(current_mask[k]);
+    end
+  end
+
+  // Keep a spare burst marked once it is seen beyond the lap. A waiting burst only falls further behind, and the
+  // mark holds the start check after a long llr_ready low, when the 16-bit distance would wrap.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_lapped <= 4'd0;
+    end else begin
+      if (column_full && beyond_lap(write_time, column_oldest, column_limit)) begin
+        spare_lapped[column] <= 1'b1;
+      end
+      if (pick_valid) begin
+        spare_lapped[pick_column] <= 1'b0;
+      end
     end
   end
 
@@ -603,11 +631,13 @@ module bd_combiner (
     ahead_time = '0;
     ahead_index = '0;
     ahead_final = '0;
+    ahead_far = 1'b0;
     for (int k = 0; k < 4; k++) begin
       if (column_hot[k]) begin
         ahead_time = busy[k] ? next_time[k] : spare_start[k] - 16'd1;
         ahead_index = busy[k] ? sample_index[k] : 9'd0;
         ahead_final = busy[k] ? last_index[k] : {spare_payload[k], 1'b0} + 9'd16;
+        ahead_far = busy[k] && live_far[k];
       end
     end
   end
@@ -619,6 +649,7 @@ module bd_combiner (
     slot_first <= (ahead_index == 9'd0);
     slot_beat <= !ahead_index[0] && (ahead_index >= 9'd18);
     slot_last <= (ahead_index == ahead_final);
+    slot_far <= ahead_far;
   end
 
   always_comb begin
@@ -630,7 +661,8 @@ module bd_combiner (
 
   // Decide one slot per cycle in fixed order
   assign slot_available = !older(write_time, slot_time);
-  assign slot_stale = older(slot_time, valid_since) || beyond_lap(write_time, slot_time, slot_limit);
+  assign slot_stale = slot_far || (!since_old && older(slot_time, valid_since))
+                      || beyond_lap(write_time, slot_time, slot_limit);
   assign slot_room = ({1'b0, in_flight} + {1'b0, SPACE_MARGIN} + 7'd1) <= {1'b0, llr_free};
   assign slot_take = slot_busy && (slot_stale || slot_available) && (!slot_beat || slot_room);
 
@@ -691,6 +723,24 @@ module bd_combiner (
         group_dropped <= 1'b0;
         group_free <= 1'b1;
         free_group <= current_group;
+      end
+    end
+  end
+
+  // Mark a live burst whose next sample lies FAR_LIMIT or more behind. Every sample left to it is then an erasure,
+  // and the mark keeps it so while an llr_ready low holds the burst long enough for the 16-bit distance to wrap.
+  assign slot_age = write_time - slot_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_far <= 4'd0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (!busy[k]) begin
+          live_far[k] <= 1'b0;
+        end else if (slot_hot[k] && !slot_age[15] && (slot_age >= FAR_LIMIT)) begin
+          live_far[k] <= 1'b1;
+        end
       end
     end
   end
@@ -785,7 +835,7 @@ module bd_combiner (
     time_b <= time_a;
 
     // Erase a sample whose time fell behind valid_since while it was read
-    stage_erase[2] <= stage_erase[1] || older(time_b, valid_since);
+    stage_erase[2] <= stage_erase[1] || (!since_old && older(time_b, valid_since));
   end
 
   // Capture the read buses and select the burst's weights

@@ -48,6 +48,7 @@ module bd_scheduler (
   output logic [3:0]  post_mask,
   input  logic        group_free,
   input  logic [1:0]  group_free_id,
+  output logic        since_old,
 
   // correlator and covariance
   output logic        window_valid,
@@ -120,7 +121,7 @@ module bd_scheduler (
   logic [2:0]  head_count;
   logic [15:0] since_distance;
   logic [15:0] since_seen;
-  logic        since_old;
+  logic        since_mark;
   logic [15:0] head_age;
   logic        head_stale;
   logic        keep_record;
@@ -308,22 +309,26 @@ module bd_scheduler (
     end
   end
 
-  // Judge the age of valid_since while it is recent, because its modular distance wraps after 2^16 samples
+  // Judge the age of valid_since while it is recent, because its modular distance wraps after 2^16 samples.
+  // The mark is dropped in the cycle in which valid_since moves, not one later, because the combiner erases a
+  // sample read across a gap word in that very cycle.
   assign since_distance = sample_time - valid_since;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       since_seen <= '0;
-      since_old <= 1'b0;
+      since_mark <= 1'b0;
     end else begin
       since_seen <= valid_since;
       if (valid_since != since_seen) begin
-        since_old <= 1'b0;
+        since_mark <= 1'b0;
       end else if (sample_valid && !since_distance[15] && since_distance >= 16'd512) begin
-        since_old <= 1'b1;
+        since_mark <= 1'b1;
       end
     end
   end
+
+  assign since_old = since_mark && (valid_since == since_seen);
 
   assign head_age = head_close - valid_since;
   assign head_stale = !since_old && head_age < 16'd31;

@@ -298,6 +298,7 @@ module beamdemod (
   logic [3:0]  post_mask;
   logic        group_free;
   logic [1:0]  free_group;
+  logic        since_old;
   logic        window_valid;
   logic [15:0] window_nominal;
   logic        results_hold;
@@ -350,6 +351,7 @@ module beamdemod (
     .post_mask       (post_mask),
     .group_free      (group_free),
     .group_free_id   (free_group),
+    .since_old       (since_old),
     .window_valid    (window_valid),
     .window_nominal  (window_nominal),
     .results_hold    (results_hold),
@@ -530,6 +532,7 @@ module beamdemod (
     .post_mask           (post_mask),
     .group_free          (group_free),
     .free_group          (free_group),
+    .since_old           (since_old),
     .solve_done          (solve_done),
     .done_entry          (done_entry),
     .wgt_en1             (wgt_en1),

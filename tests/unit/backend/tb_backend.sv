@@ -107,6 +107,7 @@ module tb_backend;
     .oldest_unread_valid (oldest_unread_valid),
     .group_free (group_free),
     .free_group (free_group),
+    .since_old (1'b0),
     .llr_free (llr_free),
     .beat_valid (beat_valid),
     .burst_lost (burst_lost),

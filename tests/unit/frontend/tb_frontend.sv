@@ -126,6 +126,7 @@ module tb_frontend;
     .post_mask      (post_mask),
     .group_free     (group_free),
     .group_free_id  (group_free_id),
+    .since_old      (),
     .window_valid   (window_valid),
     .window_nominal (window_nominal),
     .results_hold   (results_hold),
