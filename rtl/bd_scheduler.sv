@@ -94,12 +94,12 @@ module bd_scheduler (
   logic [3:0]  free_mask;
   logic        free_any;
   logic [1:0]  free_group;
+  logic        queue_full;
   logic        accept_group;
   logic        refuse_group;
   logic [15:0] last_close;
   logic        last_close_valid;
 
-  logic [1:0]  queue_group [QUEUE];
   logic [15:0] queue_nominal [QUEUE];
   logic [15:0] queue_close [QUEUE];
   logic [7:0]  queue_payload [QUEUE];
@@ -297,8 +297,9 @@ module bd_scheduler (
   end
 
   assign free_any = free_mask != 4'b0000;
-  assign accept_group = fetch_stage[3] && planned != 4'b0000 && !overlap && free_any;
-  assign refuse_group = fetch_stage[3] && planned != 4'b0000 && (overlap || !free_any);
+  assign queue_full = queue_count == 3'(QUEUE);
+  assign accept_group = fetch_stage[3] && planned != 4'b0000 && !overlap && !queue_full;
+  assign refuse_group = fetch_stage[3] && planned != 4'b0000 && (overlap || queue_full);
 
   // Judge the closing group
   always_comb begin
@@ -332,8 +333,9 @@ module bd_scheduler (
 
   assign head_age = head_close - valid_since;
   assign head_stale = !since_old && head_age < 16'd31;
-  assign keep_record = window_close && !head_stale && !window_blocked;
-  assign drop_at_close = window_close && (head_stale || window_blocked);
+  // Take a group slot only at the close, since nothing before it uses one
+  assign keep_record = window_close && !head_stale && !window_blocked && free_any;
+  assign drop_at_close = window_close && (head_stale || window_blocked || !free_any);
 
   // Give the correlator the nominal time that the head will hold in the next cycle
   // The correlator places its next metric against it one cycle early, so the pop at a close and a write into the
@@ -376,7 +378,6 @@ module bd_scheduler (
   // Keep the queue of open groups
   always_ff @(posedge clk) begin
     if (accept_group) begin
-      queue_group[queue_tail] <= free_group;
       queue_nominal[queue_tail] <= new_nominal;
       queue_payload[queue_tail] <= plan_word0[7:0];
       queue_mods[queue_tail] <= plan_word0[23:16];
@@ -417,7 +418,7 @@ module bd_scheduler (
   // Take the kept group's fields
   always_ff @(posedge clk) begin
     if (keep_record) begin
-      record_group <= queue_group[queue_head];
+      record_group <= free_group;
       record_nominal <= head_nominal;
       record_upper_up <= head_nominal[15:4] + 12'd1;
       record_upper_down <= head_nominal[15:4] - 12'd1;
@@ -515,13 +516,10 @@ module bd_scheduler (
       free_mask <= 4'b1111;
     end else begin
       for (int g = 0; g < 4; g++) begin
-        if (accept_group && free_group == 2'(g)) begin
+        if (keep_record && free_group == 2'(g)) begin
           free_mask[g] <= 1'b0;
         end
         if (group_free && group_free_id == 2'(g)) begin
-          free_mask[g] <= 1'b1;
-        end
-        if (drop_at_close && queue_group[queue_head] == 2'(g)) begin
           free_mask[g] <= 1'b1;
         end
         if (drop_undetected && record_group == 2'(g)) begin
