@@ -341,8 +341,10 @@ def dense(args):
         lags = [rng.randrange(-8, 8) for _ in range(4)]
         lags[j % 4] = -8 if j % 2 else 7
         beams = [(rng.randrange(1, 4), lags[k], AMPLITUDE) for k in range(4)]
+        # A group takes the lowest free group slot at its close, about 123 cycles after the previous close, and the
+        # stand-in frees it about 280 cycles after its close, so three group slots take turns.
         slots.append(dict(number=j + 1, at=DENSE_LENGTH * j, O=DENSE_OFFSET, P=DENSE_PAYLOAD, beams=beams,
-                          fate="written", group=j % 4))
+                          fate="written", group=j % 3))
     length = DENSE_FIRST + DENSE_LENGTH * DENSE_SLOTS + 60
     x = build_samples(length, rng, slots, DENSE_FIRST)
     starts = [DENSE_FIRST + slot["at"] for slot in slots]
