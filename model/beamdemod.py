@@ -19,6 +19,7 @@ ADDRESS_SLOT_LOAD = 0x0103
 ADDRESS_PLAN = 0x0200
 
 GROUP_SLOTS = 4
+WINDOW_QUEUE = 4
 SOLVER_MACS = 2
 
 # Window geometry relative to the nominal UW start N
@@ -40,10 +41,10 @@ TDM_CYCLES = 4
 COMBINER_PIPELINE_CYCLES = 7
 LATENCY_LIMIT = 200
 
-# The group slot rule and the drop of a group that closes while the result bank still holds the
-# previous group need core times that the model only estimates from the figures above. A fetch or close that
-# falls within OCCUPANCY_MARGIN sample times of the event it depends on is reported as marginal,
-# and the vector generator refuses to write such a case.
+# The window queue at the fetch, the group slot taken at the close and the drop of a group that closes while the
+# result bank still holds the previous group need core times that the model only estimates from the figures above.
+# A fetch or close that falls within OCCUPANCY_MARGIN sample times of the event it depends on is reported as
+# marginal, and the vector generator refuses to write such a case.
 OCCUPANCY_MARGIN = 8.0
 
 
@@ -122,6 +123,7 @@ class Chain:
         self.aligned = False
         self.last_close = None
         self.free_cycles = []
+        self.close_cycles = []
         self.solver_plan = solver.schedule(solver_macs)
         self.solver_last = None
         self.solver_origin = None
@@ -154,14 +156,26 @@ class Chain:
         if slack < OCCUPANCY_MARGIN:
             self.marginal.append((name, time, round(slack, 1)))
 
-    def take_group_slot(self, slot_time):
+    def queue_room(self, slot_time):
         fetch = ready_cycle(slot_time)
-        busy = [cycle for cycle in self.free_cycles if cycle > fetch]
+        waiting = [cycle for cycle in self.close_cycles if cycle > fetch]
 
-        # note how close the fetch comes to the freeing it depends on
+        # flag a fetch that comes close to the close it depends on
+        recent = sorted(self.close_cycles)[-WINDOW_QUEUE:]
+        if len(recent) == WINDOW_QUEUE:
+            slack = abs(fetch - min(recent)) / CYCLES_PER_SAMPLE
+            if slack < OCCUPANCY_MARGIN:
+                self.marginal.append(("queue_slack", slot_time, round(slack, 1)))
+        return len(waiting) < WINDOW_QUEUE
+
+    def take_group_slot(self, nominal):
+        test = ready_cycle(nominal + WINDOW_CLOSE) + BANK_TEST_CYCLES
+        busy = [cycle for cycle in self.free_cycles if cycle > test]
+
+        # note how close the close comes to the freeing it depends on
         recent = sorted(self.free_cycles)[-GROUP_SLOTS:]
         if len(recent) == GROUP_SLOTS:
-            self.note_slack("slack", fetch - min(recent), slot_time)
+            self.note_slack("slack", test - min(recent), nominal)
         return len(busy) < GROUP_SLOTS
 
     def close_group(self, nominal):
@@ -261,21 +275,25 @@ class Chain:
                 self.mark(entries, "lost_window")
                 continue
 
-            # refuse the group when all group slots are busy
-            if not self.take_group_slot(start):
-                self.mark(entries, "lost_slots")
+            # refuse the group when the window queue is full
+            if not self.queue_room(start):
+                self.mark(entries, "lost_queue")
                 continue
 
             if nominal + WINDOW_CLOSE + 1 >= length:
                 raise ValueError(f"slot {slot_index}: window runs past the end of the samples")
 
-            # detect every burst and drop the group if the results are still held at the close
+            # detect every burst, then drop the group at the close if the results are still held or no group
+            # slot is free
             self.last_close = nominal + WINDOW_CLOSE
+            self.close_cycles.append(ready_cycle(nominal + WINDOW_CLOSE) + BANK_TEST_CYCLES)
             result = frontend.detect_group(samples, start, (word0, word1), self.threshold, self.noise)
             bursts = {burst["k"]: burst for burst in result["bursts"]}
             if not self.close_group(nominal):
-                self.free_cycles.append(ready_cycle(nominal + WINDOW_CLOSE))
                 self.mark(entries, "lost_hold")
+                continue
+            if not self.take_group_slot(nominal):
+                self.mark(entries, "lost_slots")
                 continue
 
             records = [bursts[beam] for beam in frontend.record_order(result)]
