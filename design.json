@@ -91,7 +91,7 @@
       "+test=stalls",
       "+test=stoprestart +seed=2",
       "+test=resets +seed=2",
-      "+test=collisions +seed=3",
+      "+test=offsets",
       "+test=stalls +seed=2"
     ]
   },

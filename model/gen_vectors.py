@@ -297,6 +297,20 @@ def case_stall():
     return case
 
 
+def case_offsets():
+    case = Case("offsets", 1707, 24.0,
+                "Back-to-back 28-sample slots with 14-symbol bursts on all four beams at UW offsets of 17 to 20 "
+                "samples, sixteen groups at each offset. Every burst must arrive, because a group takes its group "
+                "slot only at its close.")
+    for offset in (17, 18, 19, 20):
+        for index in range(16):
+            lags = [2 * int(case.rng.integers(-1, 2)) for _ in range(4)]
+            case.add_slot(28, offset, 6, case.random_modulations(range(4)), lags=lags)
+    case.keys["offset_groups"] = 16
+    case.notes.append("Lags are even, -2 to +2 samples, drawn per burst.")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "modulations": case_modulations,
@@ -304,6 +318,7 @@ CASES = {
     "stopwork": case_stopwork,
     "collisions": case_collisions,
     "stall": case_stall,
+    "offsets": case_offsets,
 }
 
 

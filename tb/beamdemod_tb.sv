@@ -1522,6 +1522,39 @@ module beamdemod_tb;
     check_counters(1'b1, 0);
   endtask
 
+  // offsets run
+  task automatic run_offsets();
+    ready_percent = 100;
+    start_up();
+    drain();
+    report_offsets();
+    check_counters(1'b1, 0);
+  endtask
+
+  // Report the bursts delivered whole at each UW offset of the plan
+  function automatic void report_offsets();
+    logic [31:0] word0;
+    int offset;
+    int wanted [256];
+    int complete [256];
+    foreach (wanted[index]) begin
+      wanted[index] = 0;
+      complete[index] = 0;
+    end
+    for (int burst = 0; burst < burst_total; burst++) begin
+      if (burst_origin[burst] != PLANNED || burst_expect[burst] == 0) continue;
+      word0 = written_value(ADDRESS_PLAN + 16'(2 * (burst_slot[burst] % 128)), 1'b0);
+      offset = int'(word0[15:8]);
+      wanted[offset]++;
+      if (burst_state[burst] == DONE && burst_mismatches[burst] == 0 && burst_count_errors[burst] == 0
+          && burst_zeros[burst] == 0) complete[offset]++;
+    end
+    for (int value = 0; value < 256; value++) begin
+      if (wanted[value] > 0) note($sformatf("UW offset %0d: %0d of %0d bursts delivered bit for bit", value,
+                                            complete[value], wanted[value]));
+    end
+  endfunction
+
   // plain runs
   task automatic run_plain(input int gap_percent, input int ready_share);
     west_gap_percent = gap_percent;
@@ -2250,9 +2283,9 @@ module beamdemod_tb;
     endcase
     void'($value$plusargs("case=%s", case_name));
 
-    // Stretch clk_smp and clk_dec by up to 0.2%, so that their phases drift against clk_ctl. The workload keeps
-    // the nominal periods.
-    if (test_name != "workload") begin
+    // Stretch clk_smp and clk_dec by up to 0.2%, so that their phases drift against clk_ctl. The workload and
+    // offsets runs keep the nominal periods.
+    if (test_name != "workload" && test_name != "offsets") begin
       smp_period = 12.5 + draw_range(0, 24) / 1000.0;
       dec_period = 13.33 + draw_range(0, 26) / 1000.0;
     end
@@ -2264,6 +2297,7 @@ module beamdemod_tb;
     clocks_on = 1'b1;
     case (test_name)
       "workload": run_workload();
+      "offsets": run_offsets();
       "modulations": run_plain(2, 80);
       "lagspread": run_plain(0, 90);
       "stoprestart": run_stoprestart();
