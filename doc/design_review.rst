@@ -173,10 +173,12 @@ from ``tests/unit/<unit>/run.sh``. The Result column gives what has passed on th
      - The 16-entry burst table could fill before the snapshot lapped, and the plan gave no outcome for
        a burst that found no entry.
      - serious
-     - Four group slots are taken at the descriptor fetch and freed when the combiner ends or drops the
-       group. A group that finds none free is refused and counted in BURSTS_LOST.
-     - bench run stalls (long low), bench run workload (counters), front-end unit bench
-     - unit bench passes; top-level bench passes (run bench-1, commit 3f77709)
+     - A group takes one of four group slots at its window close, and the combiner frees the slot when it ends or
+       drops the group. A group whose close finds none free is dropped and counted in BURSTS_LOST.
+     - bench run stalls (long low), bench run workload (counters), bench run offsets (back-to-back shortest
+       slots at UW offsets 17 to 20), front-end unit bench
+     - unit bench passes; top-level bench passes (run bench-1, commit 3f77709), run offsets passes on the RTL
+       of commit 10b9ebc
    * - G1
      - One covariance per group over N + 7 to N + 22, with one solve of all four bursts against it (the
        first fix of C1), cancelled the wanted burst. Each channel vector carries about 0.35 of every other

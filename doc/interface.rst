@@ -277,10 +277,14 @@ This table gives the outcome wherever two requests can meet on one address or re
        stream past a later close can therefore cause this.
    * - Records waiting for the solver
      - The records stay in ``u_est`` and their starts wait in order. A solver that falls behind keeps group
-       slots taken longer, and a group that then finds no free group slot is refused (below).
+       slots taken longer, and a group that then finds no free group slot is dropped (below).
    * - Four group slots busy
-     - A group that finds no free group slot at its fetch is refused, and its bursts count as BURSTS_LOST.
+     - A group that finds no free group slot at its close is dropped, and its bursts count as BURSTS_LOST.
        Nothing appears at the LLR port for it.
+   * - Four groups waiting for their close
+     - A group whose descriptor is fetched while four accepted groups still wait for their window close is
+       refused, and its bursts count as BURSTS_LOST. The BeamDemod specification, section Group slots and the
+       snapshot, gives the UW offsets at which this can happen.
    * - Register access against a stopped or resetting core
      - ``reg_err`` at once. In flight when the core enters reset, ``reg_err`` after edge 65 at the latest.
    * - CLOCK_CONTROL stop bit against that domain's reset

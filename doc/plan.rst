@@ -128,8 +128,8 @@ A planned burst is either delivered with its full beat count or not delivered at
 combiner has started a burst, it completes it, and symbols whose samples were lost are sent as
 erasures. Only a reset of clk_core or clk_dec can cut a burst short. The interface specification gives
 every case in which a burst is not delivered and the counter that records it. The main ones are a group
-whose lag window overlaps the previous group's, a group that finds all four group slots of ``u_est`` and
-``u_wgt`` busy, and a group that is lapped in the snapshots before the combiner starts it.
+whose lag window overlaps the previous group's, a group whose window closes while all four group slots of
+``u_est`` and ``u_wgt`` are busy, and a group that is lapped in the snapshots before the combiner starts it.
 
 ***************
 Block structure
@@ -389,25 +389,52 @@ slot on all four beams, needs 37.5 M beats/s, so the decoder must hold ``llr_rea
 half of its cycles on average. The dense phase of the workload run measures the group rate as
 ``FIGURE group_rate_kgps``, and the goal ``bench_group_rate_kgps`` is at least 690.
 
+At this pace no stage starts a group from idle. When a window closes, the previous group's records are still
+in the solver, so the group's first record waits for the solver's next period boundary. The combiner starts
+the bursts of a group only after the previous group has issued its last sample, so the first bursts of a group
+wait in their spare banks and the last one may wait as well. The groups still leave the combiner 123.2 cycles
+apart, but these waits lengthen the time that a group holds its group slot, which section Group slots and the
+snapshot derives.
+
 The front end holds a closed group in its result bank for 2 + 14n cycles after the close, for n detected
 bursts, because record writes never wait for the solver. Lag windows of accepted groups close at least
 18 sample times apart, so only a jump of the sample stream can bring a close while the bank is still
 busy, and that group is dropped. A solver that falls behind leaves the starts waiting in their queue of
-16 entries, which keeps group slots taken longer, so later groups are refused for want of a free group
-slot (see the interface specification, section Collisions).
+16 entries, which keeps group slots taken longer, so later groups are dropped at their close for want of a
+free group slot (see the interface specification, section Collisions).
 
 ****************************
 Group slots and the snapshot
 ****************************
 
-A group holds one of the four group slots of ``u_est`` and ``u_wgt`` (four burst entries) from its
-descriptor fetch at the slot word until the combiner has taken its last sample. Without contention and
-with four detected bursts this takes about 4.4 (O + 22) + 3.3 + 187.3 + 4 (2 (8 + P) + 1) core cycles,
-the 187.3 being capture, front end, the starts of the three earlier records, the solve, the weight load and
-the wait for the round slot from the latency table. With back-to-back shortest slots, a group's slot must
-be free again four slots later (492.8 cycles), so the UW offset O of such a plan must stay at or below
-about 20 samples with the solver as it stands. A group that finds no free slot is refused and its bursts
-are counted as lost.
+A group holds one of the four group slots of ``u_est`` and ``u_wgt`` (four burst entries) from its window
+close until the combiner has taken its last sample. Nothing uses the slot before the close, so the UW offset O
+does not enter the hold time. The table counts every wait of a group of four detected bursts in back-to-back
+shortest slots at N = 2.
+
+=============================================================== ============
+Step                                                            Core cycles
+=============================================================== ============
+close to the first record's ``solve_start``, solver idle        4
+wait behind the previous group's records for a solver period    0 to 26
+starts of the three later records, one period each              81
+last record, ``solve_start`` to ``solve_done``                  76
+weight load and the wait for the burst's slot of the round      11 to 14
+wait behind the previous group's last sample                    0 to 11
+last burst, 2 (8 + P) + 1 = 29 sample times at one per round    116
+total                                                           288 to 328
+=============================================================== ============
+
+The two waits come from the same previous group, and a record that waits longer for the solver finds the
+combiner free sooner. Traced in the offsets run of the testbench (16 groups at each of O = 17, 18, 19 and 20),
+the RTL held each group slot for 287 to 316 cycles. The group four slots later closes 492.8 cycles (4 x 123.2)
+after this group's close, so at least 164 cycles remain at any O. A group whose close finds no free slot is dropped and
+its bursts are counted as lost.
+
+A window waits in the scheduler's window queue from its descriptor fetch to its close, about 4.4 (O + 23)
+cycles. The queue has four entries, and a fetch that finds it full is refused. With back-to-back slots of L
+samples, O + 23 must therefore stay at or below 4L, which allows O up to 89 samples for the shortest slots.
+This bound is derived, and only O of 17 to 20 has been simulated with those slots.
 
 The combiner starts reading a burst at most about 58 sample times after the burst's UW ends, far from the
 512-sample depth of the snapshots and from the 508-sample limit at which it erases samples. Only a

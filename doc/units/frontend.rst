@@ -2,13 +2,13 @@ Front end
 =========
 
 The front end turns the core's sample stream into one estimate record per detected burst. It has three units in the
-core domain. ``bd_scheduler`` numbers the slots, fetches each slot's descriptor from the plan RAM, allocates a group
-slot and opens the group's window. ``bd_correlator`` searches the 16 lags of the window for each of the four unique
-words on its own beam and measures the channel vectors and the fractional timing. ``bd_covariance`` keeps the 4x4
-spatial covariance over the eight symbol-spaced samples of every correlation and latches it for each burst at the
-burst's peak. When the window closes, the results move into a result bank, so the peak registers are free for the
-next window at once. The scheduler announces the group, writes one 14-word record per detected burst from the bank
-into ``u_est`` and starts the solver on each record as ``solve_ready`` allows.
+core domain. ``bd_scheduler`` numbers the slots, fetches each slot's descriptor from the plan RAM, opens the group's
+window and gives the group a group slot when the window closes. ``bd_correlator`` searches the 16 lags of the window
+for each of the four unique words on its own beam and measures the channel vectors and the fractional timing.
+``bd_covariance`` keeps the 4x4 spatial covariance over the eight symbol-spaced samples of every correlation and
+latches it for each burst at the burst's peak. When the window closes, the results move into a result bank, so the
+peak registers are free for the next window at once. The scheduler announces the group, writes one 14-word record per
+detected burst from the bank into ``u_est`` and starts the solver on each record as ``solve_ready`` allows.
 
 All three units take every word of the sample stream (interface A) in the cycle it is presented. Words may arrive in
 consecutive cycles, so every unit accepts one beam word per cycle with no stall. One sample time is four words in
@@ -61,12 +61,14 @@ group. The four group slots ``g = 0..3`` own the burst entries ``4g + k``, whose
 with bursts is judged in the cycle after its descriptor arrives, in this order:
 
 1. If its window starts at or before the close of the last accepted group, it is refused.
-2. If no group slot is free, it is refused.
-3. Otherwise it takes the lowest free group slot and joins the window queue.
+2. If the window queue already holds four groups, it is refused.
+3. Otherwise it joins the window queue.
 
-A refused group adds its burst count to ``bursts_lost``. A group slot is freed by ``group_free`` from the combiner,
-or by the scheduler itself when it drops a group (below). The window queue is four deep and never overflows, because
-every entry holds a group slot.
+A refused group adds its burst count to ``bursts_lost``. An accepted group takes the lowest free group slot at its
+close (``keep_record``), because nothing before the close uses the slot number, and a close that finds no free slot
+drops the group (below). A group slot is freed by ``group_free`` from the combiner, or by the scheduler in the cycle
+after the close when the group has no detected burst. A group stays in the window queue from its fetch to its
+close, and the BeamDemod specification, section Group slots and the snapshot, gives the UW offsets that fill it.
 
 Windows
 -------
@@ -105,15 +107,16 @@ bits in full and registers the position ``e - N`` as those five bits, an equalit
 (against the sample time and against the sample time less 32) and nibble compares from which the sign is finished in
 the next cycle. The correlator raises ``window_close``
 for one cycle after it has processed sample time ``N + 22`` (or the first later one, should the stream jump), and
-the scheduler then pops the head. At the close the scheduler drops the group when either holds:
+the scheduler then pops the head. At the close the scheduler drops the group when any of these holds:
 
 * ``valid_since`` lies in ``N - 9 + 1`` to ``N + 22``, that is ``(N + 22 - valid_since) mod 2^16 < 31``.
   The scheduler marks ``valid_since`` as old once it lies 512 or more sample times behind the stream, and an old
   value never drops a group, so the modular test cannot wrap after a long run without gaps.
 * The result bank still holds the previous group (``results_hold`` high) two cycles before the close, so the
   correlator reports the window as blocked.
+* No group slot is free.
 
-A dropped group adds its bursts to ``bursts_lost`` and frees its group slot at once. The bank is taken at the close
+A dropped group adds its bursts to ``bursts_lost`` and takes no group slot. The bank is taken at the close
 and released ``2 + 14n`` cycles later for ``n`` detected bursts, 58 cycles for a group of four (see Latency).
 Record writes never wait for the solver, so this figure does not depend on the solver's pace. The next accepted
 window closes at ``N' + 22`` with ``N' >= N + 18``, at least 18 sample times or 72 cycles later, and its bank test
@@ -356,8 +359,8 @@ straight from flops. 16-bit fields are ``{high, low}`` and complex fields are ``
 The solver must take four records per group interval on average. In the dense phase (28-sample slots, 123.2 cycles
 per group) with a record every 28 cycles, the unit test below sees at most three entries in the queue and a start
 at most 65 cycles behind its ``c0``. With fewer than four records per group interval the
-queue grows, the group slots stay taken longer, and new slots are refused for want of a free group slot and counted
-in ``bursts_lost``. The result bank is not affected.
+queue grows, the group slots stay taken longer, and later groups are dropped at their close for want of a free group
+slot and counted in ``bursts_lost``. The result bank is not affected.
 
 .. list-table:: Record layout and write order
    :header-rows: 1
@@ -731,7 +734,7 @@ record word changed in one bit and must reject it. The script prints PASS or FAI
 * a group with all four beams at lags -8, +7, 0 and +3
 * a group with two bursts at the same lag, written lower beam first
 * a below-threshold burst in a written group, and a group whose only burst is below the threshold
-* a group refused for window overlap and one refused for want of a group slot
+* a group refused for window overlap and one dropped at its close for want of a group slot
 * a group dropped because ``valid_since`` moved into its window
 * starts delayed by ``solve_ready`` held low, with the records of two groups queued for the solver
 * a window closed by a stream jump while the last group's records are being read from the bank, and so dropped
@@ -744,8 +747,9 @@ The channel of the stimulus gives each burst a gain of 0.6 to 1.0 on its own bea
 A second stimulus (``gen.py --dense``) is the dense phase: 40 slots of 28 samples back to back, each with four
 bursts, one of them at lag -8 or +7, and sample words at ten per eleven cycles (80 MHz against 88 MHz). The solver
 stand-in follows the solver's schedule with a record every 28 cycles, and the combiner stand-in frees each group 180
-cycles after the start of its last record. The run must write all 160 records with no burst lost. The same
-stimulus with a record every 40 cycles, which is too slow for the slot rate, must fail the check with lost bursts.
+cycles after the start of its last record, so group slots 0 to 2 take turns. The run must write all 160 records with
+no burst lost. The same stimulus with a record every 40 cycles, which is too slow for the slot rate, must fail the
+check with lost bursts.
 
 Running ``python3 model/frontend.py`` solves ``(R + NOISE I) w = h`` in floating point from the integer records of
 four co-channel QPSK bursts per group (the signal generator's channel, lags -8..+7, Es/N0 24 dB) and compares the
