@@ -89,7 +89,7 @@
       "+test=resetstop",
       "+test=collisions",
       "+test=stalls",
-      "+test=stoprestart +seed=2",
+      "+test=wrap",
       "+test=resets +seed=2",
       "+test=offsets",
       "+test=stalls +seed=2"

@@ -31,6 +31,11 @@ LEAD_TIMES = 24
 TAIL_TIMES = 24
 MAX_SLOTS = 128
 
+# The wrap case puts its first slot word 680 sample times before 32,768 and holds the LLR port low across a
+# break long enough for the held burst to fall more than 32,768 sample times behind.
+WRAP_FIRST_SLOT = 32088
+WRAP_BREAK_TIMES = 33500
+
 ALL_MODULATIONS = (MOD_QPSK, MOD_8PSK, MOD_16QAM)
 
 
@@ -311,6 +316,38 @@ def case_offsets():
     return case
 
 
+def case_wrap():
+    case = Case("wrap", 1707, 24.0,
+                "Groups around sample time 32,768 after start-up, a group held across an llr_ready low of more "
+                "than 32,768 sample times, and groups after it past 65,536. The testbench drives the quiet "
+                "stretches named below, so that the slot words reach the pins at the sample times listed.")
+
+    # one burst per slot across 32,768, every beam and modulation in turn
+    for index in range(21):
+        modulations = [0, 0, 0, 0]
+        modulations[index % 4] = ALL_MODULATIONS[index % 3]
+        case.add_slot(90, 20, 12, modulations, lags=(-3, 3))
+
+    # four long bursts that fill the LLR FIFO, so the combiner waits in the middle of them
+    case.keys["stall_slot"] = len(case.slots)
+    case.add_slot(160, 20, 40, case.random_modulations(range(4)), lags=(-3, 3))
+
+    # the quiet break falls on noise only, and the next slot keeps the case's usual lead after it
+    case.keys["quiet_break_time"] = case.time
+    case.time += LEAD_TIMES
+    for index in range(8):
+        beams = sorted(case.rng.choice(4, size=int(case.rng.integers(1, 5)), replace=False).tolist())
+        case.add_slot(90, 20, 12, case.random_modulations(beams), lags=(-3, 3))
+
+    case.keys["quiet_lead_times"] = WRAP_FIRST_SLOT - LEAD_TIMES
+    case.keys["quiet_break_times"] = WRAP_BREAK_TIMES
+    case.notes.append(f"Slot 0 reaches the pins at sample time {WRAP_FIRST_SLOT}, after quiet_lead_times sample "
+                      f"times of zero words, and quiet_break_times more follow case time quiet_break_time.")
+    case.notes.append("Times in bursts.hex and in the table below count case sample times, without the quiet "
+                      "stretches.")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "modulations": case_modulations,
@@ -319,6 +356,7 @@ CASES = {
     "collisions": case_collisions,
     "stall": case_stall,
     "offsets": case_offsets,
+    "wrap": case_wrap,
 }
 
 

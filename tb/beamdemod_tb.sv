@@ -257,6 +257,10 @@ module beamdemod_tb;
   int meta_dense_first = -1;
   int meta_dense_last = -1;
   int meta_rewrite_slot = -1;
+  int meta_quiet_lead = 0;
+  int meta_quiet_break_time = -1;
+  int meta_quiet_break = 0;
+  int meta_stall_slot = -1;
 
   // slot words
   int slot_total = 0;
@@ -405,6 +409,10 @@ module beamdemod_tb;
         if (key == "dense_first_slot") meta_dense_first = value;
         if (key == "dense_last_slot") meta_dense_last = value;
         if (key == "rewrite_slot") meta_rewrite_slot = value;
+        if (key == "quiet_lead_times") meta_quiet_lead = value;
+        if (key == "quiet_break_time") meta_quiet_break_time = value;
+        if (key == "quiet_break_times") meta_quiet_break = value;
+        if (key == "stall_slot") meta_stall_slot = value;
       end
     end
     $fclose(handle);
@@ -583,15 +591,40 @@ module beamdemod_tb;
   real sample_ns [TIME_LIMIT];
   real slot_ns [SLOT_LIMIT];
 
-  // Drive 3 ns after the clk_smp edge, inside the input delay range.
+  // quiet words that meta.txt places before and inside the case
+  int quiet_left = 0;
+  int quiet_driven = 0;
+  logic break_taken = 1'b0;
+
+  function automatic int quiet_total();
+    return meta_quiet_lead + (meta_quiet_break_time >= 0 ? meta_quiet_break : 0);
+  endfunction
+
+  // Drive 3 ns after the clk_smp edge, inside the input delay range. Quiet words are zero, in beam order and without
+  // a slot flag, and count neither as case words nor in pin_time.
   initial begin
     logic [23:0] word;
     wait (west_start);
-    while (words_driven < word_total && !finished) begin
+    quiet_left = 4 * meta_quiet_lead;
+    if (quiet_left > 0) note($sformatf("driving %0d quiet sample times before the case", meta_quiet_lead));
+    while ((words_driven < word_total || quiet_left > 0) && !finished) begin
       @(posedge clk_smp);
       #3.0;
+      if (quiet_left == 0 && !break_taken && meta_quiet_break_time >= 0 && words_driven == 4 * meta_quiet_break_time) begin
+        quiet_left = 4 * meta_quiet_break;
+        break_taken = 1'b1;
+        note($sformatf("driving %0d quiet sample times after case time %0d", meta_quiet_break, meta_quiet_break_time));
+      end
       if (west_gap_percent > 0 && draw_range(0, 99) < west_gap_percent) begin
         smp_valid = 1'b0;
+      end else if (quiet_left > 0) begin
+        smp_valid = 1'b1;
+        smp_slot = 1'b0;
+        smp_beam = 2'(3 - (quiet_left - 1) % 4);
+        smp_i = 10'd0;
+        smp_q = 10'd0;
+        quiet_left--;
+        quiet_driven++;
       end else begin
         word = sample_lines[words_driven];
         smp_valid = 1'b1;
@@ -618,7 +651,12 @@ module beamdemod_tb;
   end
 
   function automatic real stream_ns();
-    return word_total * smp_period * (100.0 / (100.0 - west_gap_percent));
+    return (word_total + 4 * quiet_total()) * smp_period * (100.0 / (100.0 - west_gap_percent));
+  endfunction
+
+  // sample times at the pins, quiet ones included
+  function automatic int pin_times_driven();
+    return (words_driven + quiet_driven) / 4;
   endfunction
 
   // east port
@@ -2243,6 +2281,66 @@ module beamdemod_tb;
     return count;
   endfunction
 
+  // Wrap run. The case's slot words reach the pins from sample time 32,088, past 32,768 after the restart word of
+  // the start-up, and the bursts of the stall slot are held at the LLR port across a quiet break of more than
+  // 32,768 sample times. Every group outside that llr_ready low must arrive bit for bit, and none may be lost.
+  task automatic run_wrap();
+    int window;
+    int held;
+    int zeros;
+    ready_percent = 100;
+    if (meta_quiet_lead <= 0 || meta_quiet_break_time < 0 || meta_quiet_break <= 0 || meta_stall_slot < 0) begin
+      fail("wrap needs quiet_lead_times, quiet_break_time, quiet_break_times and stall_slot in meta.txt");
+      return;
+    end
+    start_up();
+    note($sformatf("slot word 0 at pin sample time %0d, the stall slot %0d at %0d", meta_quiet_lead + slot_time[0],
+                   meta_stall_slot, meta_quiet_lead + slot_time[meta_stall_slot]));
+
+    // hold llr_ready low from the stall slot's first beat to the end of the break
+    while (!stall_started() && !west_done) @(negedge clk_dec);
+    if (!stall_started()) begin
+      fail("the stream ended before a beat of the stall slot");
+    end else begin
+      ready_force_low = 1'b1;
+      window = open_window("llr_ready low across the quiet break", LAPPING, $realtime);
+      note($sformatf("llr_ready low at pin sample time %0d with %0d bursts on the port", pin_times_driven(),
+                     open_count()));
+      wait ((break_taken && quiet_left == 0) || west_done);
+      held = 0;
+      for (int burst = 0; burst < burst_total; burst++) begin
+        if (burst_slot[burst] == meta_stall_slot && burst_state[burst] != DONE) held++;
+      end
+      check(held > 0, "the llr_ready low held no burst of the stall slot, the LLR FIFO took them whole");
+
+      // The window ends at the release, so that every later group is judged in full.
+      ready_force_low = 1'b0;
+      close_window(window, $realtime);
+      note($sformatf("llr_ready back at pin sample time %0d, %0d bursts of the stall slot held", pin_times_driven(),
+                     held));
+    end
+    drain();
+
+    // the held bursts end with erasures, neither lost nor cut
+    zeros = 0;
+    for (int burst = 0; burst < burst_total; burst++) begin
+      if (burst_slot[burst] != meta_stall_slot || burst_origin[burst] != PLANNED || burst_expect[burst] == 0) continue;
+      check(burst_state[burst] == DONE, $sformatf("burst %0d of the stall slot did not finish after the llr_ready low",
+                                                  burst_index[burst]));
+      zeros += burst_zeros[burst];
+    end
+    check(zeros > 0, "the bursts held across the break came back without an erased beat");
+    note($sformatf("stall slot: %0d erased beats after the llr_ready low", zeros));
+    check_counters(1'b1, 0);
+  endtask
+
+  function automatic logic stall_started();
+    for (int burst = 0; burst < burst_total; burst++) begin
+      if (burst_slot[burst] == meta_stall_slot && burst_state[burst] != PENDING) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // watchdog
   initial begin
     wait (clocks_on);
@@ -2262,7 +2360,8 @@ module beamdemod_tb;
     while (!finished && !west_done) begin
       #(stream_ns() / 5.0);
       if (!west_done && !finished) note($sformatf("%0d of %0d sample times driven, %0d bursts delivered, %0d errors",
-                                                  pin_time + 1, word_total / 4, delivered_bursts, failures));
+                                                  pin_times_driven(), word_total / 4 + quiet_total(),
+                                                  delivered_bursts, failures));
     end
   end
 
@@ -2305,6 +2404,7 @@ module beamdemod_tb;
       "resetstop": run_resetstop();
       "collisions": run_collisions();
       "stalls": run_stalls();
+      "wrap": run_wrap();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
