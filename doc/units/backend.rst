@@ -35,6 +35,7 @@ Port                        Dir   Width  Function
 ``post_mask``               in    4      Detected bursts of the group, bit ``k``
 ``group_free``              out   1      Group slot released, pulse, to the scheduler
 ``free_group``              out   2      Group slot of ``group_free``
+``since_old``               in    1      ``valid_since`` lies 512 or more behind the stream, from the scheduler
 ``solve_done``              in    1      Weights of one burst written, pulse
 ``done_entry``              in    4      Burst entry ``e = 4g + k`` of ``solve_done``
 ``wgt_en1``                 out   1      ``u_wgt`` port 1 enable
@@ -143,13 +144,20 @@ group never share the round with bursts of another group, and each burst starts 
 
 The first burst of a group to start is checked against the capture pointers. Its oldest sample is
 ``t_k - 1``. All time comparisons are 16-bit modular (``a`` is older than ``b`` when ``a - b`` is negative as
-a signed 16-bit number).
+a signed 16-bit number), so they hold only between times less than 32,768 apart. Two rules keep every
+comparison within that range:
+
+* ``valid_since`` is compared only while ``since_old`` is low. Once it lies 512 or more behind, every sample
+  older than it is also more than 508 behind ``write_time``. The lap rule then decides the same, and the
+  comparison cannot wrap in a long run without gaps.
+* A burst that waits through a long ``llr_ready`` low keeps a mark of its own (see Sample schedule and below),
+  set while its distance to ``write_time`` is still exact.
 
 =================================================================== ========================================
 Condition at the first start of a group                             Outcome
 =================================================================== ========================================
-``t_k - 1`` not older than ``valid_since``,                         The group runs
-``write_time - (t_k - 1) <= 508``, and ``lapped`` low
+``t_k - 1`` not older than ``valid_since`` (or ``since_old``),      The group runs
+``write_time - (t_k - 1) <= 508``, no lap mark, and ``lapped`` low
 Otherwise                                                           The group is dropped: one ``burst_lost``
                                                                     pulse per burst of ``post_mask`` on
                                                                     consecutive cycles
@@ -160,6 +168,11 @@ start after the first one are not checked (their stale samples become erasures).
 (``group_free`` with the group slot) when every burst of its mask has taken its last sample or has been
 retired. A dropped group is therefore freed only after its last ``solve_done``, so the solver never writes
 into a group slot that the scheduler has already reused.
+
+A spare burst is compared with ``write_time`` every four cycles while its bank is full, and it is marked once
+``t_k - 1`` lies more than 508 behind. A waiting burst only falls further behind, so the mark stays until the
+bank is picked again, and the start check drops the group even after a wait that wraps the distance past
+65,536.
 
 Note that ``lapped`` is sampled only at the first start. It can still be high from the previous group, so a
 group may be dropped that would still have been complete. This happens only after the output has been
@@ -177,8 +190,9 @@ completes payload symbol ``j/2 - 1``.
 State of sample ``n`` in its slot                          Action
 ========================================================= ===============================================
 Beat sample and ``in_flight + 3 > llr_free``               Slot idle, the burst waits
-``n`` older than ``valid_since``, or ``n <= write_time``   Taken as an erasure, no RAM read 
-and ``write_time - n > 508``
+Far mark, or ``n`` older than ``valid_since`` while        Taken as an erasure, no RAM read 
+``since_old`` is low, or ``n <= write_time`` and
+``write_time - n > 508``
 ``n <= write_time``                                        RAM read of address ``n[8:0]``, sample taken
 ``n > write_time``                                         Slot idle, the burst waits
 ========================================================= ===============================================
@@ -188,6 +202,12 @@ are registered one cycle before its slot, together with ``n + 509``, so that ``w
 ``valid_since`` meet comparators only. A taken sample advances the burst's pointers one cycle after its slot,
 and ``oldest_unread`` takes the advanced time in that cycle.
 
+A live burst gets its far mark in a slot in which ``write_time - n`` is 2,048 to 32,767, and keeps it until it
+ends. It has at most 527 samples, so it cannot come back within 508 of ``write_time``, and every sample it has
+left is an erasure. The mark is needed because a burst held by an ``llr_ready`` low until the distance passes
+32,768 would otherwise take its next sample for a future one and hold every later group until ``write_time``
+wraps round to it.
+
 The limit of 508 keeps every read out of the way of capture. A read decided in cycle ``c`` reaches the RAM at
 the rising edge of cycle ``c + 2``, when capture writes time ``write_time + 2`` at most (one time takes four
 words), and ``(write_time + 2) - (write_time - 508) = 510`` is below 512. The read therefore never meets a write
@@ -196,7 +216,7 @@ of the same address, and the sample it returns has not been overwritten.
 A gap or restart word is the exception, because its time can land on any address. The combiner cannot see it
 coming, so the read in that cycle may meet the write. The sample is then erased after the read, because its
 time is older than the new ``valid_since``. This requires capture to present the new ``valid_since`` in the cycle
-that follows the edge writing the gap word.
+that follows the edge writing the gap word, and ``since_old`` to be low in that same cycle.
 
 ``oldest_unread`` is the oldest over the four bursts of the next sample time of a live burst or, for an idle
 burst with a full spare bank, of the spare burst's ``t_k - 1``. A live burst hides the spare burst of the same

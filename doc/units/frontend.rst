@@ -111,7 +111,8 @@ the scheduler then pops the head. At the close the scheduler drops the group whe
 
 * ``valid_since`` lies in ``N - 9 + 1`` to ``N + 22``, that is ``(N + 22 - valid_since) mod 2^16 < 31``.
   The scheduler marks ``valid_since`` as old once it lies 512 or more sample times behind the stream, and an old
-  value never drops a group, so the modular test cannot wrap after a long run without gaps.
+  value never drops a group, so the modular test cannot wrap after a long run without gaps. The mark falls in
+  the cycle in which ``valid_since`` moves, and the combiner takes it as ``since_old`` for its own comparisons.
 * The result bank still holds the previous group (``results_hold`` high) two cycles before the close, so the
   correlator reports the window as blocked.
 * No group slot is free.
@@ -512,7 +513,8 @@ Ports
 
 Every unit has ``clk`` (the gated core clock) and its own ``rst_n`` (asynchronous, active low). All outputs come
 from flops, except these: ``window_valid``, ``window_nominal``, ``corr_select`` and ``cov_select`` of the scheduler
-are decoded from flops, ``old_sum``, ``old_diff``, ``corr_lags`` and ``corr_frac`` of the correlator are flops taken
+are decoded from flops, ``since_old`` is a flop ANDed with the equality of ``valid_since`` and its copy one cycle
+old, ``old_sum``, ``old_diff``, ``corr_lags`` and ``corr_frac`` of the correlator are flops taken
 straight out, ``est_en`` and ``est_we`` are the OR of two flops and a flop, ``solve_entry`` is read from the start
 queue, and ``solve_start`` is a flop ANDed with ``solve_ready``.
 
@@ -637,6 +639,10 @@ The scheduler does not use ``sample_gap``, because ``valid_since`` carries its e
      - in
      - 1, 2
      - group slot released by the combiner
+   * - ``since_old``
+     - out
+     - 1
+     - ``valid_since`` lies 512 or more behind the stream, to the combiner
 
 .. list-table:: bd_correlator and bd_covariance
    :header-rows: 1
