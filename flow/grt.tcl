@@ -22,12 +22,8 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
   -congestion_report_file build/route/reports/congestion.rpt -verbose
 stage_done "grt: global route"
 
-# Repair what the routes lengthened, then route again from scratch. Detours around the solver put up to 0.5 pF
-# on single gates and read -5.4 ns against -0.05 ns with placement estimates. An incremental reroute of the
-# repaired nets had not ended after 12 minutes, where a whole route takes under 3. The test ports are freed for
-# repair_design, which leaves nets under case analysis alone.
-estimate_parasitics -global_routing
 # Balance the hand-built clock trees again on the global routes (flow/clock_balance.tcl)
+estimate_parasitics -global_routing
 if {$clock_balance_at_global_route} {
   # insert_buffer legalizes each new buffer and stopped with signal 8 (in dpl::Opendp::pointOffMacro) while the
   # legalizer had not run in this session
@@ -35,7 +31,18 @@ if {$clock_balance_at_global_route} {
   legalize
   balance_clock_trees
   stage_done "grt: clock trees balanced"
+  global_route -congestion_iterations $route_congestion_iterations -allow_congestion
+  stage_done "grt: global route of the balanced trees"
 }
+
+# Repair what the routes lengthened, then route again from scratch. Detours around the solver put up to 0.5 pF
+# on single gates and read -5.4 ns against -0.05 ns with placement estimates. The repair runs in incremental mode
+# from a whole route, as in the route stage, so that each net it changes is routed again before it is timed.
+# Outside that mode repair_timing stopped on a net that it had buffered itself (RSZ-0074), and incremental mode
+# begun before the clock balance stopped with an edge usage of 65535 (GRT-0228), both in run grt-A4. The test
+# ports are freed for repair_design, which leaves nets under case analysis alone.
+estimate_parasitics -global_routing
+global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
@@ -43,6 +50,7 @@ repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_master -left 1 -right 1
 legalize
+global_route -end_incremental -allow_congestion
 stage_done "grt: repair"
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file build/route/reports/congestion_repaired.rpt -verbose

@@ -730,3 +730,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - die 6,734,113
      - grt-A3.rst
+   * - grt-A4
+     - 7e45472
+     - cts (global route stopped, RSZ-0074 and GRT-0228)
+     - -0.044 (cts)
+     - -0.262 (cts)
+     - 0.099 (cts)
+     - n/a
+     - n/a
+     - n/a
+     - grt-A4.rst
