@@ -740,3 +740,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - n/a
      - n/a
      - grt-A4.rst
+   * - bench-24a
+     - 8ad77fc
+     - RTL bench (18 of 18, wrap and offsets runs pass, 713.3 kgps)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - README.rst (What is closed and what is open)
