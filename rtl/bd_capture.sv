@@ -94,15 +94,21 @@ module bd_capture (
     if (!smp_rst_n) begin
       index_q <= '0;
       slot_binary_q <= '0;
-      slot_gray_q <= '0;
     end else begin
       if (pin_last_beam) begin
         index_q <= index_q + 9'd1;
       end
       if (pin_slot_word) begin
         slot_binary_q <= slot_binary_next;
-        slot_gray_q <= slot_binary_next ^ (slot_binary_next >> 1);
       end
+    end
+  end
+
+  // Keep the Gray copy through a clk_smp reset. A slot word already in the FIFO can still be taken by the core
+  // after the reset falls, and a reset would move several bits of the count while it crosses.
+  always_ff @(posedge clk_smp) begin
+    if (pin_slot_word) begin
+      slot_gray_q <= slot_binary_next ^ (slot_binary_next >> 1);
     end
   end
 

@@ -139,6 +139,7 @@ module bd_regs (
   logic        answer_seq_sync;
   logic [31:0] answer_rdata_q;
   logic        answer_match;
+  logic        pass_access;
 
   // The sequence bit changes a cycle before the acknowledge rises
   bd_sync #(.WIDTH(2)) u_ack_sync (
@@ -151,15 +152,24 @@ module bd_regs (
   // Accept only the answer to the access now waiting, so that a late answer is dropped
   assign answer_match = core_ack_sync & (answer_seq_sync == access_seq_q);
 
+  assign pass_access = (ctl_state_q == CTL_IDLE) & pin_req_q & ~ctl_valid & core_valid & ~core_unavailable;
+
+  // Hold the access for the core. It has no reset, because a clk_ctl reset can fall while the request is still in
+  // the core's synchronizer, and the core decodes these flops in the cycle in which it takes the request.
+  always_ff @(posedge clk_ctl) begin
+    if (pass_access) begin
+      access_we_q <= pin_we_q;
+      access_addr_q <= pin_addr_q[10:0];
+      access_wdata_q <= pin_wdata_q;
+    end
+  end
+
   always_ff @(posedge clk_ctl or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
       ctl_state_q <= CTL_IDLE;
       wait_count_q <= '0;
       core_req_q <= 1'b0;
       access_seq_q <= 1'b0;
-      access_we_q <= 1'b0;
-      access_addr_q <= '0;
-      access_wdata_q <= '0;
       clock_stop <= '0;
       reg_ack <= 1'b0;
       reg_err <= 1'b0;
@@ -186,11 +196,8 @@ module bd_regs (
               end
 
             // Pass core accesses on while the core runs
-            end else if (core_valid && !core_unavailable) begin
+            end else if (pass_access) begin
               access_seq_q <= ~access_seq_q;
-              access_we_q <= pin_we_q;
-              access_addr_q <= pin_addr_q[10:0];
-              access_wdata_q <= pin_wdata_q;
               wait_count_q <= '0;
               ctl_state_q <= CTL_REQUEST;
 
@@ -256,12 +263,14 @@ module bd_regs (
   logic [7:0]  loaded_value_q;
   logic        capture_wgt_q;
   logic        capture_plan_q;
+  logic        capture_register_q;
   logic [31:0] core_rdata;
   logic [31:0] plan_word_q;
   logic [31:0] estimate_word_q;
   logic [31:0] weight_word_q;
   logic [2:0]  request_space;
   logic [7:0]  request_offset;
+  logic        selected_read;
 
   logic [15:0] bursts_done_q;
   logic [15:0] bursts_lost_q;
@@ -304,6 +313,29 @@ module bd_regs (
     weight_word_q <= wgt_rdata;
   end
 
+  assign selected_read = (request_space == SPACE_EST) | (request_space == SPACE_WGT)
+                         | (~access_we_q & ((request_space == SPACE_CORE) | (request_space == SPACE_PLAN)));
+
+  // Load the answer, with no reset, and load a read's word only in CORE_SELECT. A core reset can fall while the
+  // acknowledge of the last answer is still in the clk_ctl synchronizer, and the control side can then take the word
+  // up to two clk_ctl cycles later (80 ns). An access served again after a two-cycle reset reaches CORE_SELECT no
+  // earlier than 91 ns after the reset fell.
+  always_ff @(posedge clk_core) begin
+    if (core_state_q == CORE_IDLE && core_req_sync && !selected_read) begin
+      answer_rdata_q <= '0;
+    end else if (core_state_q == CORE_SELECT) begin
+      if (capture_register_q) begin
+        answer_rdata_q <= core_rdata;
+      end else if (capture_plan_q) begin
+        answer_rdata_q <= plan_word_q;
+      end else if (capture_wgt_q) begin
+        answer_rdata_q <= weight_word_q;
+      end else begin
+        answer_rdata_q <= estimate_word_q;
+      end
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       core_state_q <= CORE_IDLE;
@@ -312,11 +344,11 @@ module bd_regs (
       serving_offset_q <= '0;
       serving_wdata_q <= '0;
       answer_seq_q <= 1'b0;
-      answer_rdata_q <= '0;
       staged_word_q <= '0;
       loaded_value_q <= '0;
       capture_wgt_q <= 1'b0;
       capture_plan_q <= 1'b0;
+      capture_register_q <= 1'b0;
       core_run <= 1'b0;
       threshold <= '0;
       noise <= '0;
@@ -342,14 +374,14 @@ module bd_regs (
             serving_seq_q <= request_seq_sync;
             serving_offset_q <= request_offset;
             serving_wdata_q <= access_wdata_q;
-            answer_rdata_q <= '0;
             core_state_q <= CORE_ANSWER;
 
-            // Core registers
+            // Core registers, read in CORE_SELECT
             if (request_space == SPACE_CORE) begin
-              answer_rdata_q <= core_rdata;
-              if (access_we_q) begin
-                answer_rdata_q <= '0;
+              capture_register_q <= ~access_we_q;
+              if (!access_we_q) begin
+                core_state_q <= CORE_SELECT;
+              end else begin
                 case (request_offset)
                   CORE_CONTROL: core_run <= access_wdata_q[0];
                   THRESHOLD: threshold <= access_wdata_q[15:0];
@@ -376,11 +408,13 @@ module bd_regs (
             end else if (request_space == SPACE_PLAN) begin
               plan_en <= 1'b1;
               plan_addr <= request_offset;
+              capture_register_q <= 1'b0;
               capture_plan_q <= 1'b1;
               core_state_q <= CORE_PLAN_READ;
 
             // Estimate and weight reads through their port owners
             end else if (request_space == SPACE_EST || request_space == SPACE_WGT) begin
+              capture_register_q <= 1'b0;
               capture_plan_q <= 1'b0;
               capture_wgt_q <= (request_space == SPACE_WGT);
               est_rd_req <= (request_space == SPACE_EST);
@@ -390,8 +424,7 @@ module bd_regs (
               core_state_q <= CORE_RAM_GRANT;
             end
 
-            // Any other space reads zero. A clk_ctl reset can clear the held address after the request has
-            // crossed, and waiting for a grant that nobody asked for would hang every later access.
+            // Any other space answers at once, so that the core never waits for a grant that nobody asked for
           end
         end
 
@@ -441,13 +474,6 @@ module bd_regs (
         end
 
         CORE_SELECT: begin
-          if (capture_plan_q) begin
-            answer_rdata_q <= plan_word_q;
-          end else if (capture_wgt_q) begin
-            answer_rdata_q <= weight_word_q;
-          end else begin
-            answer_rdata_q <= estimate_word_q;
-          end
           core_state_q <= core_req_sync ? CORE_ANSWER : CORE_IDLE;
         end
 
