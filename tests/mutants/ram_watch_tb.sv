@@ -83,7 +83,7 @@ module ram_watch (
         end
       end
 
-      // Port 0 reads the plan RAM only for a plan read that waits at the register port.
+      // Port 0 reads the plan RAM only for a plan read that waits at the register port or was just cut.
       if (plan && !csb0 && web0) begin
         judge(ram_watch_pkg::plan_read_open, "port 0 read with no plan read at the register port");
       end
@@ -116,6 +116,19 @@ module ram_watch_tb;
 
   beamdemod_tb bench ();
 
-  always_comb ram_watch_pkg::plan_read_open = bench.reg_req && !bench.reg_we && bench.reg_addr[15:8] == 8'h02;
+  // A clk_ctl reset can cut a plan read whose request is already in the core's synchronizer, and the core then
+  // makes the read within four clk_core cycles
+  logic plan_read_cut = 1'b0;
+
+  always @(negedge bench.rst_ctl_n) begin
+    if (bench.reg_req && !bench.reg_we && bench.reg_addr[15:8] == 8'h02) begin
+      plan_read_cut = 1'b1;
+      #100.0;
+      plan_read_cut = 1'b0;
+    end
+  end
+
+  always_comb ram_watch_pkg::plan_read_open = (bench.reg_req && !bench.reg_we && bench.reg_addr[15:8] == 8'h02)
+                                              || plan_read_cut;
 
 endmodule
