@@ -286,7 +286,7 @@ signoff: gds handoff power-sources
 reset-sim: build/synth/beamdemod.v
 	tests/reset/run.sh
 
-# A core reset swept over a register read's answer; a listed miss until the register port changes
+# Resets swept over register accesses, with the crossing data watched inside the testbench
 regport:
 	tests/regport/run.sh
 

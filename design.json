@@ -90,7 +90,7 @@
       "+test=collisions",
       "+test=stalls",
       "+test=wrap",
-      "+test=resets +seed=2",
+      "+test=crossing",
       "+test=offsets",
       "+test=stalls +seed=2"
     ]

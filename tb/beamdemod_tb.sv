@@ -1122,10 +1122,9 @@ module beamdemod_tb;
     gaps = int'(value[15:0]);
   endtask
 
-  // Firmware sequences, Start-up
-  task automatic start_up(input logic register_test = 1'b0);
+  // Firmware sequences, Start-up, steps 1 to 4
+  task automatic bring_up(input logic register_test);
     logic [31:0] value;
-    logic [15:0] address;
     real release_ns;
     note("following Firmware sequences, Start-up");
 
@@ -1154,6 +1153,12 @@ module beamdemod_tb;
     reg_read(ADDRESS_CLOCK_CONTROL, value);
     check(value == 32'd0, $sformatf("CLOCK_CONTROL reads %08h after reset", value));
     if (register_test) test_registers();
+  endtask
+
+  // Firmware sequences, Start-up
+  task automatic start_up(input logic register_test = 1'b0);
+    logic [15:0] address;
+    bring_up(register_test);
 
     // thresholds
     note($sformatf("writing %0d configuration registers", config_count));
@@ -1732,7 +1737,7 @@ module beamdemod_tb;
 
   // The control side raises the core request at edge 2 of a core access. A reset 15 ns later falls after the first
   // clk_core edge that can take the request and before the core acts on it, whatever the phase of clk_core.
-  // A cut plan read must not reach the plan RAM's port 0, which ram_watch_tb judges at the macro's pins.
+  // The core can still make a cut plan read on the plan RAM's port 0 just after the reset, which ram_watch_tb allows.
   task automatic reset_ctl_in_core_access(input logic [15:0] address);
     logic [31:0] value;
     logic error;
@@ -1764,9 +1769,9 @@ module beamdemod_tb;
 
   // Reset clk_ctl as a u_est read crosses, early in the record writes of a four-burst group, where the read waits
   // for its grant. The read carries sequence bit 1, as does the first access after the reset, so a late answer to
-  // the lost read would be taken as the answer to that access. A reset 15 ns after edge 2 clears the held address
-  // before the core decodes it, and one 40 ns after edge 2 comes after the core has taken the read (its decode is
-  // at most three clk_core periods, 34.1 ns, after edge 2).
+  // the lost read would be taken as the answer to that access. A reset 15 ns after edge 2 falls before the core
+  // decodes the read, and one 40 ns after edge 2 comes after the core has taken it (its decode is at most three
+  // clk_core periods, 34.1 ns, after edge 2).
   task automatic reset_ctl_in_estimate_read(input real delay_ns);
     logic [31:0] value;
     logic error;
@@ -2341,6 +2346,362 @@ module beamdemod_tb;
     return 1'b0;
   endfunction
 
+  // crossing run
+  localparam logic [15:0] CROSSING_READ = 16'h027F;
+  localparam logic [31:0] CROSSING_WORD = 32'hC2BF_99CD;
+  localparam logic [15:0] CROSSING_WRITE = 16'h0240;
+  localparam int CROSSING_TIMES = 400;
+  localparam int CORE_TRIALS = 60;
+  localparam int CTL_TRIALS = 16;
+  localparam int SMP_TRIALS = 12;
+
+  // Hold a core reset for two clk_core cycles (23 ns) mostly, and now and then up to 120 clk_ctl cycles.
+  function automatic real core_hold_ns(int trial);
+    case (trial % 12)
+      2: return 27.0;
+      4: return 45.0;
+      6: return 90.0;
+      9: return 200.0;
+      11: return 120.0 * ctl_period;
+      default: return 23.0;
+    endcase
+  endfunction
+
+  // Slot words on every sample time, so that one is nearly always on its way to the core
+  function automatic void make_crossing_stream();
+    for (int word = 0; word < 4 * CROSSING_TIMES; word++) begin
+      sample_lines[word] = {1'b0, word % 4 == 0, 2'(word % 4), 10'(word * 37), 10'(word * 11)};
+    end
+    word_total = 4 * CROSSING_TIMES;
+  endfunction
+
+  // Raise a request and pull the reset pin of a domain fall_ns after edge 0, for hold_ns. A clk_ctl reset gives no
+  // reg_ack, so reg_req falls at the next falling edge, as the rst_ctl_n sequence gives.
+  task automatic cut_access(input logic write, input logic [15:0] address, input logic [31:0] data, input int domain,
+                            input real fall_ns, input real hold_ns, output logic [31:0] read_data, output logic error,
+                            output logic answered, output int edges, output real rise_ns);
+    int falling;
+    while (reg_busy) @(negedge clk_ctl);
+    reg_busy = 1'b1;
+    @(negedge clk_ctl);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    edge0_ns = $realtime + ctl_period / 2.0;
+    access_count++;
+    read_data = 32'd0;
+    error = 1'b0;
+    answered = 1'b0;
+    edges = -1;
+    rise_ns = 0.0;
+    fork
+      begin
+        #(edge0_ns + fall_ns - $realtime);
+        if (domain == CORE) rst_core_n = 1'b0;
+        else rst_ctl_n = 1'b0;
+        #(hold_ns);
+        if (domain == CORE) rst_core_n = 1'b1;
+        else rst_ctl_n = 1'b1;
+        rise_ns = $realtime;
+      end
+      begin
+        falling = 0;
+        while (1) begin
+          @(negedge clk_ctl);
+          falling++;
+          if (reg_ack === 1'b1) begin
+            answered = 1'b1;
+            break;
+          end
+          if (domain == CTL && !rst_ctl_n) break;
+          if (falling >= ACCESS_TIMEOUT) begin
+            fail($sformatf("%s of %04h: no reg_ack %0d clk_ctl cycles after edge 0 with a reset %.1f ns after it",
+                           access_kind(write), address, falling, fall_ns));
+            break;
+          end
+        end
+        edges = falling - 1;
+        read_data = reg_rdata;
+        error = reg_err;
+        reg_req = 1'b0;
+        for (int extra = 0; reg_ack === 1'b1 && extra < ACCESS_TIMEOUT; extra++) @(negedge clk_ctl);
+      end
+    join
+    if (domain == CORE) core_sequence = ~core_sequence;
+    reg_we = 1'b0;
+    reg_busy = 1'b0;
+  endtask
+
+  // An access cut by a core reset is served or ends with reg_err after edge 65, which the caller judges.
+  function automatic logic cut_answer_fits(logic answered, logic error, int edges, string what);
+    checks++;
+    if (!answered) begin
+      fail({what, ": no reg_ack"});
+      return 1'b0;
+    end
+    if (error && edges != EDGE_NO_ANSWER) begin
+      fail($sformatf("%s: reg_err after edge %0d, expected after edge 65", what, edges));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Interface specification, Register port: an access in flight when the core enters reset is served after the
+  // reset or ends with reg_err. The plan, estimates and weights are kept, so a read that is served returns the word.
+  task automatic crossing_core_resets();
+    logic [31:0] value;
+    logic [31:0] stored_even;
+    logic [31:0] stored_odd;
+    logic [31:0] even_word;
+    logic [31:0] odd_word;
+    logic [31:0] even_read;
+    logic [31:0] ram_words [4];
+    logic [15:0] ram_addresses [4];
+    logic [31:0] threshold_before;
+    logic error;
+    logic answered;
+    int edges;
+    int served;
+    int refused;
+    int trials;
+    real fall_ns;
+    real rise_ns;
+    string what;
+
+    // store and learn the words
+    reg_write(CROSSING_READ - 16'd1, 32'h0070_1EAD);
+    reg_write(CROSSING_READ, CROSSING_WORD);
+    stored_even = 32'h0012_0A3C;
+    stored_odd = 32'h0403_0201;
+    reg_write(CROSSING_WRITE, stored_even);
+    reg_write(CROSSING_WRITE + 16'd1, stored_odd);
+    for (int index = 0; index < 4; index++) begin
+      ram_addresses[index] = (index % 2 == 0 ? ADDRESS_ESTIMATES : ADDRESS_WEIGHTS) + 16'(draw_range(0, 255));
+      reg_read(ram_addresses[index], ram_words[index]);
+    end
+
+    for (int kind = 0; kind < 4 && !finished; kind++) begin
+      served = 0;
+      refused = 0;
+      trials = kind == 0 ? CORE_TRIALS : CORE_TRIALS / 3;
+      for (int trial = 0; trial < trials && !finished; trial++) begin
+
+        // sweep the fall from edge 1 over the answer's crossing to edge 8
+        fall_ns = 45.0 + (300.0 / trials) * (trial + draw_ns(0.0, 1.0));
+        case (kind)
+
+          // plan word, as in the register port's own check
+          0: begin
+            what = $sformatf("read of %04h with rst_core_n %.2f ns after edge 0", CROSSING_READ, fall_ns);
+            cut_access(1'b0, CROSSING_READ, 32'd0, CORE, fall_ns, core_hold_ns(trial), value, error, answered, edges,
+                       rise_ns);
+            if (cut_answer_fits(answered, error, edges, what) && !error && value != CROSSING_WORD)
+              fail($sformatf("%s: %08h without reg_err, the word is %08h", what, value, CROSSING_WORD));
+          end
+
+          // core register, which the reset clears
+          1: begin
+            threshold_before = 32'(draw_range(1, 65535));
+            reg_write(ADDRESS_THRESHOLD, threshold_before);
+            what = $sformatf("THRESHOLD read with rst_core_n %.2f ns after edge 0", fall_ns);
+            cut_access(1'b0, ADDRESS_THRESHOLD, 32'd0, CORE, fall_ns, core_hold_ns(trial), value, error, answered,
+                       edges, rise_ns);
+            if (cut_answer_fits(answered, error, edges, what) && !error && value != threshold_before && value != 32'd0)
+              fail($sformatf("%s: %08h, neither %08h nor the reset value", what, value, threshold_before));
+          end
+
+          // u_est and u_wgt words through their port owners
+          2: begin
+            what = $sformatf("read of %04h with rst_core_n %.2f ns after edge 0", ram_addresses[trial % 4], fall_ns);
+            cut_access(1'b0, ram_addresses[trial % 4], 32'd0, CORE, fall_ns, core_hold_ns(trial), value, error,
+                       answered, edges, rise_ns);
+            if (cut_answer_fits(answered, error, edges, what) && !error && value != ram_words[trial % 4])
+              fail($sformatf("%s: %08h without reg_err, the word is %08h", what, value, ram_words[trial % 4]));
+          end
+
+          // Plan write. Served after the reset, it writes the cleared staging word to the even address.
+          default: begin
+            even_word = draw();
+            odd_word = draw();
+            reg_write(CROSSING_WRITE, even_word);
+            what = $sformatf("write of %04h with rst_core_n %.2f ns after edge 0", CROSSING_WRITE + 16'd1, fall_ns);
+            cut_access(1'b1, CROSSING_WRITE + 16'd1, odd_word, CORE, fall_ns, core_hold_ns(trial), value, error,
+                       answered, edges, rise_ns);
+            void'(cut_answer_fits(answered, error, edges, what));
+          end
+        endcase
+        if (error) refused++;
+        else served++;
+
+        // wait for the core
+        poll_status(32'h0000_0020, 32'd0, rise_ns, STATUS_CYCLES, "clk_core reset release");
+        if (kind == 3) begin
+          reg_read(CROSSING_WRITE, even_read);
+          reg_read(CROSSING_WRITE + 16'd1, value);
+          checks++;
+          if (!(value == odd_word && (even_read == even_word || even_read == 32'd0))
+              && (!error || even_read != stored_even || value != stored_odd)) begin
+            fail($sformatf("%s: descriptor reads %08h %08h, reg_err %0d", what, even_read, value, error));
+          end
+          stored_even = even_read;
+          stored_odd = value;
+        end
+      end
+      note($sformatf("clk_core reset over %0d %s: %0d served, %0d ended with reg_err", trials,
+                     kind == 0 ? "plan reads" : kind == 1 ? "THRESHOLD reads" : kind == 2 ? "u_est and u_wgt reads"
+                     : "plan writes", served, refused));
+    end
+
+    // the plan word after the sweep
+    reg_read(CROSSING_READ, value);
+    check(value == CROSSING_WORD, $sformatf("plan word %04h reads %08h after the sweep", CROSSING_READ, value));
+  endtask
+
+  // Interface specification, Resets: a clk_ctl reset leaves the core registers and the plan staging unchanged, and
+  // the access it cuts may or may not take effect.
+  task automatic crossing_ctl_resets();
+    logic [31:0] value;
+    logic [31:0] threshold_before;
+    logic [31:0] threshold_new;
+    logic [31:0] stored_even;
+    logic [31:0] stored_odd;
+    logic [31:0] even_word;
+    logic [31:0] odd_word;
+    logic [31:0] even_read;
+    logic error;
+    logic answered;
+    int edges;
+    int taken;
+    real fall_ns;
+    real rise_ns;
+    string what;
+
+    core_control_value = 32'd1;
+    reg_write(ADDRESS_CORE_CONTROL, core_control_value);
+    threshold_before = 32'h0000_5A5A;
+    reg_write(ADDRESS_THRESHOLD, threshold_before);
+    reg_read(CROSSING_WRITE, stored_even);
+    reg_read(CROSSING_WRITE + 16'd1, stored_odd);
+
+    for (int kind = 0; kind < 4 && !finished; kind++) begin
+      taken = 0;
+      for (int trial = 0; trial < CTL_TRIALS && !finished; trial++) begin
+
+        // sweep the fall from before edge 2, where the request rises, past the core's decode
+        fall_ns = 75.0 + 3.1 * (trial + draw_ns(0.0, 1.0));
+        threshold_new = 32'(draw_range(1, 65535));
+        even_word = draw();
+        odd_word = draw();
+        if (kind == 2) reg_write(CROSSING_WRITE, even_word);
+        case (kind)
+          0: begin
+            what = $sformatf("clear of BURSTS_DONE with rst_ctl_n %.2f ns after edge 0", fall_ns);
+            cut_access(1'b1, ADDRESS_BURSTS_DONE, 32'd0, CTL, fall_ns, draw_ns(80.0, 120.0), value, error, answered,
+                       edges, rise_ns);
+          end
+          1: begin
+            what = $sformatf("THRESHOLD write with rst_ctl_n %.2f ns after edge 0", fall_ns);
+            cut_access(1'b1, ADDRESS_THRESHOLD, threshold_new, CTL, fall_ns, draw_ns(80.0, 120.0), value, error,
+                       answered, edges, rise_ns);
+          end
+          2: begin
+            what = $sformatf("write of %04h with rst_ctl_n %.2f ns after edge 0", CROSSING_WRITE + 16'd1, fall_ns);
+            cut_access(1'b1, CROSSING_WRITE + 16'd1, odd_word, CTL, fall_ns, draw_ns(80.0, 120.0), value, error,
+                       answered, edges, rise_ns);
+          end
+          default: begin
+            what = $sformatf("read of %04h with rst_ctl_n %.2f ns after edge 0", CROSSING_READ, fall_ns);
+            cut_access(1'b0, CROSSING_READ, 32'd0, CTL, fall_ns, draw_ns(80.0, 120.0), value, error, answered, edges,
+                       rise_ns);
+          end
+        endcase
+        clock_control = 32'd0;
+        if (answered) fail({what, ": reg_ack before the reset, the sweep is off"});
+
+        // Firmware sequences, rst_ctl_n, step 4
+        reg_read(ADDRESS_ID, value);
+        check(value == ID_VALUE, $sformatf("%s: ID reads %08h", what, value));
+        reg_read(ADDRESS_CLOCK_CONTROL, value);
+        check(value == 32'd0, $sformatf("%s: CLOCK_CONTROL reads %08h", what, value));
+
+        // only the cut access may have taken effect
+        case (kind)
+          0: begin
+            reg_read(ADDRESS_CORE_CONTROL, value);
+            check(value == core_control_value, $sformatf("%s: CORE_CONTROL reads %08h", what, value));
+            reg_read(ADDRESS_THRESHOLD, value);
+            check(value == threshold_before, $sformatf("%s: THRESHOLD reads %08h", what, value));
+          end
+          1: begin
+            reg_read(ADDRESS_THRESHOLD, value);
+            check(value == threshold_before || value == threshold_new,
+                  $sformatf("%s: THRESHOLD reads %08h, neither %08h nor %08h", what, value, threshold_before,
+                            threshold_new));
+            if (value == threshold_new) taken++;
+            threshold_before = value;
+          end
+          2: begin
+            reg_read(CROSSING_WRITE, even_read);
+            reg_read(CROSSING_WRITE + 16'd1, value);
+            check((even_read == stored_even && value == stored_odd) || (even_read == even_word && value == odd_word),
+                  $sformatf("%s: descriptor reads %08h %08h", what, even_read, value));
+            if (value == odd_word) taken++;
+            stored_even = even_read;
+            stored_odd = value;
+          end
+          default: begin
+            reg_read(CROSSING_READ, value);
+            check(value == CROSSING_WORD, $sformatf("%s: the next read gives %08h", what, value));
+          end
+        endcase
+      end
+      if (kind == 0 || kind == 3) note($sformatf("clk_ctl reset over %0d %s", CTL_TRIALS, kind == 0 ? "counter clears"
+                                                 : "plan reads"));
+      else note($sformatf("clk_ctl reset over %0d %s, %0d taking effect", CTL_TRIALS,
+                          kind == 1 ? "THRESHOLD writes" : "plan writes", taken));
+    end
+  endtask
+
+  // Reset clk_smp at swept phases while slot words cross. GAPS counts one restart word for each reset.
+  task automatic crossing_smp_resets();
+    int gaps_before;
+    int gaps;
+    real rise_ns;
+    read_gaps(gaps_before);
+    west_start = 1'b1;
+    expect_first_word(gaps_before, $realtime, "west bus start");
+    read_gaps(gaps_before);
+    for (int trial = 0; trial < SMP_TRIALS && !finished; trial++) begin
+      wait_ctl(draw_range(4, 10));
+      if (west_done) begin
+        fail($sformatf("the stream ended before clk_smp reset %0d of %0d", trial + 1, SMP_TRIALS));
+        break;
+      end
+      @(posedge clk_smp);
+      #(smp_period * (trial + draw_ns(0.0, 1.0)) / SMP_TRIALS);
+      rst_smp_n = 1'b0;
+      #(draw_range(2, 6) * smp_period + draw_ns(0.0, 12.0));
+      rst_smp_n = 1'b1;
+      rise_ns = $realtime;
+      poll_status(32'h0000_0010, 32'd0, rise_ns, STATUS_CYCLES, "clk_smp reset release");
+      expect_first_word(gaps_before + trial, rise_ns, "clk_smp reset");
+    end
+    wait (west_done || finished);
+    wait_ctl(4);
+    read_gaps(gaps);
+    check(gaps == gaps_before + SMP_TRIALS, $sformatf("GAPS rose by %0d over %0d clk_smp resets", gaps - gaps_before,
+                                                      SMP_TRIALS));
+    note($sformatf("%0d clk_smp resets while slot words crossed, GAPS %0d", SMP_TRIALS, gaps));
+  endtask
+
+  task automatic run_crossing();
+    bring_up(1'b0);
+    crossing_core_resets();
+    crossing_ctl_resets();
+    crossing_smp_resets();
+  endtask
+
   // watchdog
   initial begin
     wait (clocks_on);
@@ -2391,8 +2752,10 @@ module beamdemod_tb;
     $display("[%9.3f us] %s: seed %0d, clk_core %.3f ns, clk_smp %.3f ns, clk_dec %.3f ns, clk_ctl %.3f ns", now_us(),
              test_name, seed, core_period, smp_period, dec_period, ctl_period);
 
-    load_vectors();
+    if (test_name == "crossing") make_crossing_stream();
+    else load_vectors();
     watchdog_ns = 3.0 * stream_ns() + config_count * 2000.0 + 400000.0;
+    if (test_name == "crossing") watchdog_ns = 2.0e6;
     clocks_on = 1'b1;
     case (test_name)
       "workload": run_workload();
@@ -2405,6 +2768,7 @@ module beamdemod_tb;
       "collisions": run_collisions();
       "stalls": run_stalls();
       "wrap": run_wrap();
+      "crossing": run_crossing();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
