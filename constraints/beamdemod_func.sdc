@@ -129,6 +129,7 @@ set_max_delay 10 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_regs/u_ack_sync/stage1_q*_reg/D]
 set_max_delay 10 -ignore_clock_latency -from [get_pins u_regs/answer_rdata_q*_reg/CLK] -to [get_clocks clk_ctl]
 set_false_path -hold -from [get_pins u_regs/answer_rdata_q*_reg/CLK] -to [get_clocks clk_ctl]
+# The held access and the answer have no reset, so a clock pin is each flop's only launch into the other domain
 
 # clock control, clk_ctl to each gated domain and back
 # Bound each stop request into the synchronizer on its domain's free-running clock
