@@ -129,9 +129,10 @@ it writes a read-only address, or when it goes to a core address (0x0100 and up)
 CLOCK_CONTROL bit 1, CLOCK_STATUS bit 1 or CLOCK_STATUS bit 5 is 1. A core access that has no answer by
 edge 65 ends after edge 65 with ``reg_err`` = 1. If the core enters reset while an access is in flight,
 the access is either served after the core leaves reset, when that happens in time, or ends in this way.
-A core write that ends with ``reg_err`` after edge 65 may or may not have been performed, and firmware
-repeats it. An answer
-that the core gives after the port has ended the access is discarded.
+A read that is served returns the register's value from before the reset or from after it, never a mix, so
+PLAN, ESTIMATES and WEIGHTS, which the reset keeps, return the stored word. A core write that ends with
+``reg_err`` after edge 65 may or may not have been performed, and firmware repeats it. An answer that the core
+gives after the port has ended the access is discarded.
 
 Register map
 ============
@@ -326,7 +327,8 @@ Reset alone     What it clears                                   Effect elsewher
                                                                  later bursts are complete.
 ``rst_ctl_n``   CLOCK_CONTROL (so every stopped domain           Core registers and plan staging are
                 restarts) and the register port                  unchanged. An access in flight ends
-                                                                 without ``reg_ack``.
+                                                                 without ``reg_ack``, and a write takes
+                                                                 effect whole or not at all.
 =============== ================================================ ============================================
 
 A burst that has lost beats to a reset of clk_core or clk_dec arrives with fewer beats than its payload,
@@ -338,6 +340,33 @@ before that transfer are ignored, and the first word taken is a restart word. A 
 ``reg_req`` is high in the first clk_ctl cycle after ``rst_ctl_n`` rises is served normally. A core access
 made in the first cycle after ``rst_core_n`` rises, or at any time before CLOCK_STATUS bit 5 reads 0
 again, ends with ``reg_err`` at once.
+
+Clock domain crossings
+======================
+
+Every signal that passes between two of the four clocks either goes through a two-flop synchronizer on the
+receiving clock or is held stable by the sending side while a synchronized qualifier crosses. The synchronized
+signals are single bits or Gray codes: the FIFO pointers and their reset handshakes, the slot count, the register
+port's request, acknowledge and sequence bits, the stop requests, and the stopped and in-reset flags. The held
+data is given in the table.
+
+=============================== ======== ======== ============================ ======================================
+Held data                       From     To       Qualifier                    Held until
+=============================== ======== ======== ============================ ======================================
+core access (write flag,        clk_ctl  clk_core request and sequence bit     the request has fallen and left the
+address bits 10:0, write data)                                                 core's synchronizer
+answer word of a core access    clk_core clk_ctl  acknowledge and sequence bit the control side has taken it, or the
+                                                                               acknowledge has left its synchronizer
+capture FIFO words              clk_smp  clk_core write pointer                the word is popped or the FIFO cleared
+LLR FIFO words                  clk_core clk_dec  write pointer                the word is popped or the FIFO cleared
+=============================== ======== ======== ============================ ======================================
+
+No reset changes held data. A reset of the sending side clears its qualifier at once, but the receiving side's
+synchronizer can still show the old qualifier for two edges and take the data then. The held flops therefore have
+no reset. They are unknown after power-up until the first access or word loads them, and nothing reads them before
+that. The slot count has no reset either, because the core can number a slot word that is already in the capture
+FIFO from the synchronized count after ``rst_smp_n`` falls. Each path from held data to the receiving clock is
+bounded to 10 ns (BeamDemod specification, section Clocks).
 
 Stopped windows
 ===============

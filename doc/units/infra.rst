@@ -129,7 +129,9 @@ every beam 3 word. The slot counter counts slot words (``smp_slot`` with a beam 
 binary and in Gray code, and the Gray copy crosses into the core through ``bd_sync``. Both counters change when
 the word leaves the pin register, two clk_smp cycles before the word is written into the FIFO, so the core sees
 the new slot count no later than the slot word. Both counters count every word at the pins, including words that
-are later dropped.
+are later dropped. The Gray copy has no reset. A slot word that is already in the FIFO when ``rst_smp_n`` falls can
+still be popped by the core, which may number it from the synchronized count, so the reset must not move that count
+by several bits while it crosses. The first slot word after the release sets the Gray copy to 1.
 
 The FIFO word is 34 bits wide:
 
@@ -250,16 +252,27 @@ A core access uses a level request and a level acknowledge, each with a sequence
 #. The control side loads the access (write flag, address bits 10:0, data) and toggles its sequence bit.
 #. One cycle later it raises the request. The request and the sequence bit cross through one two-bit
    ``bd_sync`` on the gated core clock.
-#. The core side copies the access into its own flops, performs it, sets its answer data, then sets its answer
-   sequence bit, and one cycle later raises the acknowledge. Both cross back through a two-bit ``bd_sync``.
+#. The core side decodes the access and copies it into its own flops, performs it, sets its answer data, then
+   sets its answer sequence bit, and one cycle later raises the acknowledge. Both cross back through a two-bit
+   ``bd_sync``.
 #. The control side accepts the acknowledge only when the answer's sequence bit equals its own, lowers the
    request and answers at the pins.
 #. The core side lowers the acknowledge when the request falls, or when a request with a new sequence bit
    arrives.
 
-The access data crosses without synchronizers. It is stable from one clk_ctl cycle before the request rises until
-the core has copied it. The answer data is stable from before the answer sequence bit changes until the
-acknowledge falls.
+The access data (``access_we_q``, ``access_addr_q``, ``access_wdata_q``) and the answer data (``answer_rdata_q``)
+cross without synchronizers. The access is stable from one clk_ctl cycle before the request rises until the
+request has fallen and left the core's synchronizer, and the answer from before the answer sequence bit changes
+until the control side has taken it or the acknowledge has left its synchronizer. Neither has a reset, because a
+reset of the sending side clears the request or the acknowledge at once while the old value is still in the other
+side's synchronizer for up to two edges, and the other side would then take cleared data. Each is loaded only by
+its own side's next access, so nothing reads it before a first access gives it a value.
+
+A core reset also restarts an access in flight, which the core serves again after the reset if its request is
+still high. The control side can take the previous answer up to two clk_ctl cycles (80 ns) after the reset falls.
+The core therefore loads a read's answer only in ``CORE_SELECT``, which an access served again after a reset of two
+clk_core cycles reaches no earlier than 91 ns after the reset fell, and it loads 0 for a write when it decodes it.
+A write's answer is 0 before and after the reset alike.
 
 Outcomes
 ~~~~~~~~
@@ -277,13 +290,16 @@ core access without an answer                ``reg_err`` after edge 65. The wait
                                              cycles from the cycle the access is passed to the core
 answer after the time-out                    dropped by the sequence bit. If a newer access is waiting, the core
                                              lowers the stale acknowledge and serves the newer access
-core reset during an access                  the core's request synchronizer is cleared. If the request is still
+core reset during an access                  the core's request synchronizer is cleared, and an answer already
+                                             crossing may still be taken with its word. If the request is still
                                              high when the core leaves reset, the access is served then. Otherwise
                                              it ends with the time-out
 core clock stopped during an access          ends with the time-out. The core may perform the access when its
                                              clock restarts, because the request can be frozen in its
                                              synchronizer. A write that ended with ``reg_err`` must be repeated
-clk_ctl reset                                the access ends without ``reg_ack``. Core registers are kept
+clk_ctl reset                                the access ends without ``reg_ack``. Core registers are kept. The
+                                             core may still perform an access whose request had reached its
+                                             synchronizer, as it was passed, because the held access is kept
 ============================================ ==================================================================
 
 Core side
@@ -329,7 +345,9 @@ second edge after the grant cycle began, which is the first edge after the falli
 Each of the three read buses is registered every cycle in its own flop (``plan_word_q``, ``estimate_word_q``,
 ``weight_word_q``) with no logic in front, and the answer register selects among them one cycle later. The select
 would otherwise sit behind the falling-edge data of ``u_est`` and ``u_wgt``, which stand at the far edge of the
-core. A RAM read therefore takes one core cycle more than a register read, far inside the 32 edges allowed.
+core. A RAM read therefore takes one core cycle more, far inside the 32 edges allowed. A core register read passes
+``CORE_SELECT`` too, where the answer register takes the register's value one cycle after the decode, for the reason
+given in Crossing into the core.
 
 Clock control
 -------------
@@ -366,15 +384,16 @@ Reset            Effect on these units
 ================ ================================================================================================
 ``rst_smp_n``    Capture's sample side restarts with index 0 and slot count 0, and both sides of the capture FIFO
                  are cleared through the handshake. The first word after the release carries restart = 1. The
-                 core's synchronized slot count returns to 0.
+                 Gray copy of the slot count keeps its value until the first slot word after the release.
 ``rst_core_n``   Capture's core side, the core registers, the plan staging register, the counters and the core
                  side of both FIFOs are cleared, and both FIFOs clear their other side through the handshake.
                  The time extension restarts from 0, ``valid_since`` takes the first word's time, and words
-                 dropped at the sample side during the reset give a gap word.
+                 dropped at the sample side during the reset give a gap word. The register port's answer word is
+                 kept.
 ``rst_dec_n``    The output registers and the skid buffer are cleared, ``llr_valid`` falls at once, and both
                  sides of the LLR FIFO are cleared. ``llr_free`` is 0 until the handshake ends.
 ``rst_ctl_n``    CLOCK_CONTROL returns to 0, so every stopped domain restarts, and the register port returns to
-                 idle. The core registers are kept.
+                 idle. The core registers and the held access are kept.
 ================ ================================================================================================
 
 Verification
