@@ -269,7 +269,7 @@ eco-hold-test:
 # Everything from a clean checkout: the flow to GDS and hand-off views, the whole sign-off run, then every own check.
 # The own checks run whatever the sign-off run's verdict (run signoff-7 ended in SIGNOFF FAIL and make stopped before
 # them); the target fails at the end if the command or any own check did.
-OWN_CHECKS := check-floorplan clock-report scan-sim reset-sim latency pulse-width check-handoff check-handoff-bad
+OWN_CHECKS := check-floorplan clock-report scan-sim reset-sim regport latency pulse-width check-handoff check-handoff-bad
 signoff: gds handoff power-sources
 	@failed=""; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS) || failed=" signoff-run"; \
 	for check in $(OWN_CHECKS); do \

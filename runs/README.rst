@@ -750,3 +750,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - n/a
      - n/a
      - README.rst (What is closed and what is open)
+   * - bench-25a
+     - 420ff03
+     - RTL bench (18 of 18, crossing run passes, 713.3 kgps); ``make regport`` PASS on the same commit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - README.rst (What is closed and what is open)
