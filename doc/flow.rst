@@ -334,15 +334,18 @@ Global route
    ``flow/clock_balance.tcl``), because the routes lengthen the trunk nets unevenly and the pads of the tree stage
    no longer balance them (run cts-5). Each leaf's pads are taken back to the count that the tree stage's rule gives
    on these parasitics, and each delay chain before the ungated registers to the length that brings their mean
-   arrival to that of the gated sinks. Slew, load, setup and hold are then repaired, the cells are legalized and
-   the design is routed again from scratch, because detours lengthen nets that placement estimated as short (run
+   arrival to that of the gated sinks. Slew, load, setup and hold are then repaired on the global-route
+   parasitics, each repair outside the router's incremental mode with every net routed, and after each the new
+   cells are legalized and the nets that changed are routed in an incremental pass (run record grt-A6: with that
+   mode begun before it, repair_timing stopped with GRT-0228). The design is then routed again from scratch, because detours lengthen nets that placement estimated as short (run
    record Route 1). The antenna repair of this stage is a setting (``antenna_at_global_route``) and is off, because
    it reroutes every net that it changes and had not finished after 25 minutes (run record Route 3). The stage
    writes the antennas that are left to ``build/route/reports/antenna_grt.txt``.
 
 Detailed route
    The stage first repairs slew, load, setup and hold once more on the saved global routes and reroutes only the
-   nets that change (``global_route -start_incremental`` and ``-end_incremental``). The whole reroute at the end
+   nets that change, in the same order as the global-route stage (``global_route -start_incremental`` and
+   ``-end_incremental`` round the legalization after each repair). The whole reroute at the end
    of the global-route stage lengthens some nets that its repair left alone, and in run route-4 one ``nand2_2``
    drove 0.52 pF and clk_core read -4.38 ns there (run record Route 4).
 

@@ -36,21 +36,29 @@ if {$clock_balance_at_global_route} {
 }
 
 # Repair what the routes lengthened, then route again from scratch. Detours around the solver put up to 0.5 pF
-# on single gates and read -5.4 ns against -0.05 ns with placement estimates. The repair runs in incremental mode
-# from a whole route, as in the route stage, so that each net it changes is routed again before it is timed.
-# Outside that mode repair_timing stopped on a net that it had buffered itself (RSZ-0074), and incremental mode
-# begun before the clock balance stopped with an edge usage of 65535 (GRT-0228), both in run grt-A4. The test
-# ports are freed for repair_design, which leaves nets under case analysis alone.
+# on single gates and read -5.4 ns against -0.05 ns with placement estimates. Each repair runs outside the
+# router's incremental mode on a design whose every net has a global route, and the cells it adds are then
+# legalized and their nets routed in an incremental pass, as the reference flow of the installed OpenROAD does.
+# With incremental mode begun before it, repair_timing stopped at its first timing update with an edge usage of
+# 65534 (GRT-0228, run grt-A5); started on nets that repair_design had left without routes, it stopped on a net
+# that it had buffered itself (RSZ-0074, run grt-A4). The test ports are freed for repair_design, which leaves nets under case analysis alone.
+proc route_changed_nets {} {
+  global tie_master
+  global_route -start_incremental
+  set_placement_padding -masters $tie_master -left 1 -right 1
+  legalize
+  global_route -end_incremental -allow_congestion
+}
 estimate_parasitics -global_routing
-global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+route_changed_nets
+stage_done "grt: repair_design"
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters $tie_master -left 1 -right 1
-legalize
-global_route -end_incremental -allow_congestion
+route_changed_nets
 stage_done "grt: repair"
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file build/route/reports/congestion_repaired.rpt -verbose

@@ -14,20 +14,28 @@ foreach {layer adjustment} $route_layer_adjustment {
 
 # Repair again on the final global routes and reroute only the nets that change. The whole reroute at the end of
 # the global-route stage lengthens some nets that its repair had left alone, and in run route-4 it left 0.52 pF on
-# one nand2_2 and clk_core at -4.38 ns. This round touched 651 nets and took about 2.5 minutes there. The test
-# ports are freed for repair_design, as in the global-route stage.
+# one nand2_2 and clk_core at -4.38 ns. The test ports are freed for repair_design, as in the global-route stage.
+# Each repair runs outside the router's incremental mode, and the cells it adds are then legalized and their nets
+# routed in an incremental pass, as in the global-route stage: with that mode begun before it, repair_timing
+# stopped with GRT-0228 in run grt-A5.
+proc route_changed_nets {} {
+  global tie_master
+  global_route -start_incremental
+  set_placement_padding -masters $tie_master -left 1 -right 1
+  legalize
+  global_route -end_incremental -allow_congestion
+}
 estimate_parasitics -global_routing
-global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+route_changed_nets
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
-set_placement_padding -masters $tie_master -left 1 -right 1
-legalize
-global_route -end_incremental
+route_changed_nets
 check_placement -verbose -report_file_name build/route/reports/check_placement_route.txt
 estimate_parasitics -global_routing
 report_slack "route: repaired global routes" build/route/reports/grt_repaired

@@ -760,3 +760,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - n/a
      - n/a
      - README.rst (What is closed and what is open)
+   * - grt-A6
+     - 7e45472 RTL, flow of this record
+     - global route and the route stage's repair alone
+     - -0.332 (global routes, after the route stage's repair); -1.656 after the global-route stage
+     - -2.06
+     - +0.100
+     - 20 (met3 19, met4 1)
+     - not run
+     - n/a
+     - grt-A6.rst
