@@ -770,3 +770,14 @@ flow with the stage they reached. Figures come from the reports of the run named
      - not run
      - n/a
      - grt-A6.rst
+   * - cov-25a
+     - 7846da8
+     - RTL bench, mutants and coverage (26 of 30, 14 of 20; main testbench alone 25 and 13; lines 99.0%,
+       branches 97.2%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tests/README.rst (Mutant benches)
