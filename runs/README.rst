@@ -781,3 +781,14 @@ flow with the stage they reached. Figures come from the reports of the run named
      - n/a
      - n/a
      - tests/README.rst (Mutant benches)
+   * - own-25a
+     - 420ff03 RTL (checked out at b96a84a)
+     - ``make latency`` (PASS: uncontended 172.4 and 183.3 core cycles, queued 260.8) and ``make pulse-width``
+       (PASS: every gated root phase 50.0%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - README.rst (Targets and results)
