@@ -792,3 +792,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - n/a
      - n/a
      - README.rst (Targets and results)
+   * - signoff-9
+     - 7846da8 flow, 420ff03 RTL
+     - detailed route (in progress at this record)
+     - -0.365 (global routes, after the route stage's repair)
+     - -1.12
+     - +0.105
+     - 52 (three gcells in the report)
+     - 737 router markers after pass 11
+     - n/a
+     - signoff-9.rst

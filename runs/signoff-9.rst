@@ -1,0 +1,50 @@
+Run signoff-9: the merged RTL laid out from synthesis (in progress)
+===================================================================
+
+``make signoff THREADS=8`` in a new worktree with an empty build folder, on the flow of commit 7846da8 and the
+RTL of commit 420ff03 (the sample-time wrap, group slot and crossing mends together, for the first time). It is
+the first run of the revised floorplan to reach the detailed route. Every stage time is the stage's own.
+
+=============================== =============================================================== ==========
+Stage                           Result                                                          Time
+=============================== =============================================================== ==========
+synth                           written; Yosys 147 s                                            147 s
+floorplan, pdn                  as before                                                       15 s
+place                           repair_design 6,451 buffers on 5,397 nets; repair_timing        1,305 s
+                                -2.470 to -0.158 ns; after legalization clk_core -0.187 ns,
+                                TNS -5.07 at 69; all five placement checks pass (470 crossing
+                                endpoints bounded, 619,504 supply pins on a net)
+cts                             clk_core -0.008 ns (TNS -0.02 at 4), hold +0.098 ns; clk_dec    1,070 s
+                                -0.649 ns at 1 (``llr_data[5]``: the register's Q also feeds
+                                a gate 515 um away)
+grt                             first route overflow 18; clock balance; repair_design 780       2,266 s
+                                buffers on 420 nets; repair_timing -1.970 to -0.355 ns, hold
+                                +0.101 ns; whole route again: overflow 52 (the congestion
+                                report names three gcells of ``u_solver`` with one track over
+                                each); clk_core -1.091 ns, TNS -21.2 at 134; clk_dec +0.014 ns
+route, repair on global routes  repair_design 628 buffers on 188 nets; repair_timing -1.419 to   460 s
+                                -0.365 ns; clk_core -0.365 ns, TNS -1.12 at 23; hold +0.105 ns;
+                                every other group met
+route, antennas                 1,761 antenna nets on the global routes, 11 after the repair    125 s
+route, detailed route           markers after passes 0 to 10: 160,728 106,624 99,243 29,595
+                                12,733 8,471 6,176 5,049 3,967 3,016 1,249
+=============================== =============================================================== ==========
+
+Passes 0 to 2 took about 16 minutes each at eight threads, and the later ones 5 to 13 minutes with the work on
+fewer threads. The counts follow run route-9's on the first floorplan (155,456 97,136 91,166 26,185 10,895 ...
+337). After pass 2 the markers were 64,554 met1 shorts, 15,292 met1 spacing, 10,595 met2 shorts and 4,810 met3
+shorts; the placed standard cells (taps, fill and decap aside) fill 40 um bins to 81% at most (``u_covariance``
+at 2,040, 1,560 um), and 98% of bins to less than 70%.
+
+The worst path after the route stage's repair is the ``u_est`` read into ``u_regs/estimate_word_q[19]`` at
+-0.365 ns: the SRAM's falling-edge read (clock to ``dout0`` 1.41 ns) runs through fifteen repeaters (3.15 ns)
+to a register 23 um below the macro, because ``dout0`` leaves the macro's north side, which faces the channel,
+and the channel and the gaps between the RAMs hold no rows. The other failing endpoints are ``u_correlator``
+metric registers within 0.08 ns.
+
+The global-route stage writes the congestion report of its incremental passes to a file named
+``clock_balance_at_global_route`` in the checkout's root (the name of a Tcl variable of the stage; why the tool
+takes it was not traced). No ``-end_incremental`` call names a report file. The next change to the stage names
+one in each call, which reruns the stage, so it was left out of this run.
+
+``make reset-sim`` on this run's netlist passed (1,047 samples, none unknown, netlist and RTL).
