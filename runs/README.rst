@@ -799,6 +799,6 @@ flow with the stage they reached. Figures come from the reports of the run named
      - -1.12
      - +0.105
      - 52 (three gcells in the report)
-     - 737 router markers after pass 11
+     - 629 router markers after pass 12
      - n/a
      - signoff-9.rst

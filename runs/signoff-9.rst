@@ -26,11 +26,15 @@ route, repair on global routes  repair_design 628 buffers on 188 nets; repair_ti
                                 -0.365 ns; clk_core -0.365 ns, TNS -1.12 at 23; hold +0.105 ns;
                                 every other group met
 route, antennas                 1,761 antenna nets on the global routes, 11 after the repair    125 s
-route, detailed route           markers after passes 0 to 10: 160,728 106,624 99,243 29,595
-                                12,733 8,471 6,176 5,049 3,967 3,016 1,249
+route, detailed route           markers after passes 0 to 12: 160,728 106,624 99,243 29,595     9,403 s
+                                12,733 8,471 6,176 5,049 3,967 3,016 1,249 737 629; at the
+                                end 498 met1 and 127 met2 shorts and spacing, 4 met4 shorts;
+                                502 antenna nets
 =============================== =============================================================== ==========
 
-Passes 0 to 2 took about 16 minutes each at eight threads, and the later ones 5 to 13 minutes with the work on
+Of the 629 markers left, 596 lie in one patch of ``u_solver`` from (2,002, 475) to (2,062, 570) um; the
+nets with the most are ``u_solver/net2550`` (85) and ``scan_en_fanout0_341_net`` (53). Why that patch was not
+traced. Passes 0 to 2 took about 16 minutes each at eight threads, and the later ones 5 to 13 minutes with the work on
 fewer threads. The counts follow run route-9's on the first floorplan (155,456 97,136 91,166 26,185 10,895 ...
 337). After pass 2 the markers were 64,554 met1 shorts, 15,292 met1 spacing, 10,595 met2 shorts and 4,810 met3
 shorts; the placed standard cells (taps, fill and decap aside) fill 40 um bins to 81% at most (``u_covariance``
