@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 export THREADS
+ROUTE_THREADS ?= $(THREADS)
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -102,11 +103,13 @@ build/route/grt_inputs.sha: build/cts/5_cts.odb FORCE
 build/route/6_grt.odb: build/route/grt_inputs.sha
 	$(OPENROAD) -no_init -exit flow/grt.tcl 2>&1 | tee build/route/grt.log
 
+# The detailed route may take its own thread count (ROUTE_THREADS), which its stamp holds instead of THREADS, so that
+# it can run wider than the stages before it without redoing them
 route: build/route/7_route.odb
 build/route/inputs.sha: build/route/6_grt.odb FORCE
-	$(call stamp,build/route/6_grt.odb flow/route.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,routing|detailed route))
+	$(call stamp,build/route/6_grt.odb flow/route.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(ROUTE_THREADS) $(call settings,routing|detailed route))
 build/route/7_route.odb: build/route/inputs.sha
-	$(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee build/route/route.log
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee build/route/route.log
 
 eco: build/eco/8_eco.odb
 build/eco/inputs.sha: build/route/7_route.odb FORCE

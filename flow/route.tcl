@@ -23,7 +23,7 @@ proc route_changed_nets {} {
   global_route -start_incremental
   set_placement_padding -masters $tie_master -left 1 -right 1
   legalize
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion -congestion_report_file build/route/reports/congestion_incremental.rpt
 }
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {test_mode scan_en}]
@@ -37,6 +37,10 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
 route_changed_nets
 check_placement -verbose -report_file_name build/route/reports/check_placement_route.txt
+# The tie cells' padding serves the legalizer during the repairs above. repair_antennas puts its diodes beside the
+# gates without it, and in run signoff-9 one tie beside a diode failed check_placement after the first antenna
+# round on the detailed routes (a padding failure, no overlap), which stopped the stage before it saved anything.
+set_placement_padding -masters $tie_master -left 0 -right 0
 estimate_parasitics -global_routing
 report_slack "route: repaired global routes" build/route/reports/grt_repaired
 stage_done "route: repair on global routes"
@@ -60,6 +64,11 @@ puts "route: detailed routing"
 detailed_route -output_drc build/route/reports/drc.rpt -drc_report_iter_step $route_drc_report_step \
   -droute_end_iter $route_end_iteration -verbose 1
 stage_done "route: detailed route"
+
+# Keep the detailed routes before the antenna rounds, so that a stop in them leaves the routes for study (not an
+# input of any stage)
+write_db build/route/7_detailed.odb
+stage_done "route: detailed routes saved"
 
 # Repair the antennas left on the detailed routes with diodes and route the changed nets again
 for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
