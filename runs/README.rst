@@ -794,7 +794,7 @@ flow with the stage they reached. Figures come from the reports of the run named
      - README.rst (Targets and results)
    * - signoff-9
      - 7846da8 flow, 420ff03 RTL
-     - detailed route (in progress at this record)
+     - detailed route; stopped in the first antenna round, nothing saved
      - -0.365 (global routes, after the route stage's repair)
      - -1.12
      - +0.105

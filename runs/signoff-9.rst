@@ -1,5 +1,5 @@
-Run signoff-9: the merged RTL laid out from synthesis (in progress)
-===================================================================
+Run signoff-9: the merged RTL laid out from synthesis, stopped in the route stage
+=================================================================================
 
 ``make signoff THREADS=8`` in a new worktree with an empty build folder, on the flow of commit 7846da8 and the
 RTL of commit 420ff03 (the sample-time wrap, group slot and crossing mends together, for the first time). It is
@@ -30,11 +30,17 @@ route, detailed route           markers after passes 0 to 12: 160,728 106,624 99
                                 12,733 8,471 6,176 5,049 3,967 3,016 1,249 737 629; at the
                                 end 498 met1 and 127 met2 shorts and spacing, 4 met4 shorts;
                                 502 antenna nets
+route, first antenna round      1,848 diodes; check_placement failed on one padding failure
+                                (a tie cell, ``u_clkctl/u_smp_reset/stage_q[0]_reg_6779``, at
+                                408.0, 1,052.6 um, beside a diode); the stage stopped, and
+                                make deleted nothing because the stage had saved nothing
 =============================== =============================================================== ==========
 
 Of the 629 markers left, 596 lie in one patch of ``u_solver`` from (2,002, 475) to (2,062, 570) um; the
-nets with the most are ``u_solver/net2550`` (85) and ``scan_en_fanout0_341_net`` (53). Why that patch was not
-traced. Passes 0 to 2 took about 16 minutes each at eight threads, and the later ones 5 to 13 minutes with the work on
+nets with the most are ``u_solver/net2550`` (85) and ``scan_en_fanout0_341_net`` (53). On the global-route database that
+patch holds cells over 62% of its area, no more than its neighbours, but 29 ``buf_16`` and 9 ``buf_12``
+(repair buffers of the broadcast nets of ``complex_re`` and ``complex_im``) beside 35 scan flops; the wide pins
+of so many large buffers together are the likely cause, not yet shown. Passes 0 to 2 took about 16 minutes each at eight threads, and the later ones 5 to 13 minutes with the work on
 fewer threads. The counts follow run route-9's on the first floorplan (155,456 97,136 91,166 26,185 10,895 ...
 337). After pass 2 the markers were 64,554 met1 shorts, 15,292 met1 spacing, 10,595 met2 shorts and 4,810 met3
 shorts; the placed standard cells (taps, fill and decap aside) fill 40 um bins to 81% at most (``u_covariance``
@@ -52,3 +58,15 @@ takes it was not traced). No ``-end_incremental`` call names a report file. The 
 one in each call, which reruns the stage, so it was left out of this run.
 
 ``make reset-sim`` on this run's netlist passed (1,047 samples, none unknown, netlist and RTL).
+
+The stop
+--------
+
+The route stage set the tie cells' padding for its legalization and kept it through the antenna rounds.
+``repair_antennas`` placed a diode beside a tie, and ``check_placement -verbose`` counted that as a padding
+failure and stopped the stage, which writes its database only after the antenna rounds. The 9,403 s of detailed
+routing were lost. Commit 7b89c94 sets the padding to none before the antenna repairs, saves the detailed routes
+before the rounds, names the incremental route's congestion report, and lets the route stage take its own thread
+count. ``make signoff ROUTE_THREADS=14`` was started on the same build folder at that commit: only the route
+stage's stamp changed, so it began again from this run's global routes (run signoff-9b, not finished when this
+record was written).
