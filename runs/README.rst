@@ -802,3 +802,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 629 router markers after pass 12
      - n/a
      - signoff-9.rst
+   * - signoff-9b
+     - 7b89c94
+     - detailed route at fourteen threads (pass 7 of 12 when recorded; ECO, final views and sign-off to follow)
+     - -0.365 (global routes, after the route stage's repair)
+     - -1.12
+     - +0.105
+     - as signoff-9
+     - 4,443 router markers after pass 7
+     - n/a
+     - signoff-9.rst

@@ -68,5 +68,9 @@ failure and stopped the stage, which writes its database only after the antenna 
 routing were lost. Commit 7b89c94 sets the padding to none before the antenna repairs, saves the detailed routes
 before the rounds, names the incremental route's congestion report, and lets the route stage take its own thread
 count. ``make signoff ROUTE_THREADS=14`` was started on the same build folder at that commit: only the route
-stage's stamp changed, so it began again from this run's global routes (run signoff-9b, not finished when this
-record was written).
+stage's stamp changed, so it began again from this run's global routes (run signoff-9b). Its repair on the global
+routes gave the same figures at fourteen threads (clk_core -0.365 ns, TNS -1.12 at 23, hold +0.105 ns), with 4
+antenna nets left on the global routes against 11. Its detailed route read 160,324 106,923 100,979 31,060
+13,431 7,533 5,877 4,443 markers after passes 0 to 7, passes 0 to 2 taking about 9 minutes each; it was still
+routing when this record was written, with the antenna rounds, the ECO stage, the final views, the sign-off run
+and the own checks to follow in the same make.
