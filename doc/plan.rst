@@ -432,8 +432,9 @@ after this group's close, so at least 164 cycles remain at any O. A group whose 
 its bursts are counted as lost.
 
 A window waits in the scheduler's window queue from its descriptor fetch to its close, about 4.4 (O + 23)
-cycles. The queue has four entries, and a fetch that finds it full is refused. With back-to-back slots of L
-samples, O + 23 must therefore stay at or below 4L, which allows O up to 89 samples for the shortest slots.
+cycles. The queue has four entries, and a fetch that finds it full is refused. A fetch judged in the same cycle as
+the close of the group four slots earlier still finds four entries. With back-to-back slots of L samples, O + 23
+must therefore stay below 4L, which allows O up to 88 samples for the shortest slots.
 This bound is derived, and only O of 17 to 20 has been simulated with those slots.
 
 The combiner starts reading a burst at most about 58 sample times after the burst's UW ends, far from the
