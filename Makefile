@@ -8,6 +8,9 @@ SHELL := /bin/bash
 THREADS ?= 8
 export THREADS
 ROUTE_THREADS ?= $(THREADS)
+# The ECO stage's repairs in place of flow/config.tcl's list; none passes the routed database through
+ECO_REPAIRS ?=
+export ECO_REPAIRS
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -113,7 +116,7 @@ build/route/7_route.odb: build/route/inputs.sha
 
 eco: build/eco/8_eco.odb
 build/eco/inputs.sha: build/route/7_route.odb FORCE
-	$(call stamp,build/route/7_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.py flow/eco_route.tcl flow/eco_load.tcl flow/eco_clean.tcl flow/eco_clean.sh flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(call settings,clock tree|routing|detailed route|eco))
+	$(call stamp,build/route/7_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.py flow/eco_route.tcl flow/eco_load.tcl flow/eco_clean.tcl flow/eco_clean.sh flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(ECO_REPAIRS) $(call settings,clock tree|routing|detailed route|eco))
 # Edit, hold the routed nets as special wiring, route the others, give their new wiring to the edited database, and
 # let the router clear the markers over the whole database
 TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef

@@ -394,7 +394,8 @@ ECO
       Unchanged cells are locked during legalization. Every net whose pins changed or moved loses its wiring, a
       global route that leaves every wire as it is gives the guides, and the stage writes ``build/eco/edit.def``,
       ``build/eco/edit.guide`` and the edited database ``build/eco/edit.odb``. With ``eco_repairs`` empty, the
-      routed database passes through unchanged.
+      routed database passes through unchanged. ``make ECO_REPAIRS="antenna hold"`` takes the place of the list,
+      ``ECO_REPAIRS=none`` empties it, and the stage's stamp holds the value.
    2. ``flow/eco_hold.py hold`` writes ``build/eco/held.def``, in which every routed net is a special net whose
       wiring has the same metal (each point's wire extension made explicit, each patch a segment of its size),
       and lists the nets to route: those that lost their wiring, and those whose li1 or met1 lies on a cell that

@@ -193,6 +193,11 @@ set fill_masters {
 # passes after it leave more markers than route-8 had, and the rerouted nets' detours cost setup (-1.421 to
 # -2.765 ns at the worst endpoint, TNS -110.7 to -27.7 ns). An empty list passes the routed database through.
 set eco_repairs {antenna design setup hold}
+# make's ECO_REPAIRS, where given, takes the place of this list, and ECO_REPAIRS=none passes the routed database
+# through
+if {[info exists ::env(ECO_REPAIRS)] && $::env(ECO_REPAIRS) ne ""} {
+  set eco_repairs [expr {$::env(ECO_REPAIRS) eq "none" ? {} : $::env(ECO_REPAIRS)}]
+}
 # Buffers that the ECO's slew and setup repairs may not use. Run eco-9's worst paths after the reroute passed two
 # load-splitting buffers of the smallest size (clkbuf_1 at 0.243 pF and 4.4 ns slew, buf_1 at 0.309 pF and 5.6 ns),
 # and eco-7's a clkbuf_2 at 0.803 pF: the repair sized them before their nets had routed wire. Hold repair keeps
