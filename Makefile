@@ -28,7 +28,7 @@ SRAM_SOURCES := $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/s
 
 # Hash the common sections of flow/config.tcl and the one of a stage, so that a setting reruns only its own stage
 # and those after it
-SECTIONS := design|kit|corners|synthesis|floorplan|power grid|placement|clock tree|routing|detailed route|final|eco
+SECTIONS := design|kit|corners|synthesis|floorplan|power grid|placement|clock tree|routing|detailed route|antenna rounds|final|eco
 settings = $(shell awk '/^\# ($(SECTIONS))/{section = substr($$0, 3)} section ~ /^(design|kit|corners|$(1))/' flow/config.tcl | sha256sum)
 
 # Rewrite a stage's stamp only when the content of its inputs or settings changes, so that a fresh checkout with
@@ -39,7 +39,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
 endef
 
-.PHONY: all views synth floorplan pdn gpl place cts grt route eco final gds handoff power-sources clock-report check-floorplan check-floorplan-bad check-place-bad check-drv eco-hold-test \
+.PHONY: all views synth floorplan pdn gpl place cts grt route droute eco final gds handoff power-sources clock-report check-floorplan check-floorplan-bad check-place-bad check-drv eco-hold-test \
 	scan-sim bench early ci ci-bench ci-place signoff reset-sim latency pulse-width regport clean FORCE \
 	check-handoff check-handoff-bad
 FORCE:
@@ -108,11 +108,17 @@ build/route/6_grt.odb: build/route/grt_inputs.sha
 
 # The detailed route may take its own thread count (ROUTE_THREADS), which its stamp holds instead of THREADS, so that
 # it can run wider than the stages before it without redoing them
+# Detailed route, then the antenna rounds with the saved database and its reports
 route: build/route/7_route.odb
+droute: build/route/7_detailed.odb
 build/route/inputs.sha: build/route/6_grt.odb FORCE
 	$(call stamp,build/route/6_grt.odb flow/route.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(ROUTE_THREADS) $(call settings,routing|detailed route))
-build/route/7_route.odb: build/route/inputs.sha
+build/route/7_detailed.odb: build/route/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee build/route/route.log
+build/route/antenna_inputs.sha: build/route/7_detailed.odb FORCE
+	$(call stamp,build/route/7_detailed.odb flow/route_antenna.tcl flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(ROUTE_THREADS) $(call settings,routing|detailed route|antenna rounds))
+build/route/7_route.odb: build/route/antenna_inputs.sha
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/route_antenna.tcl 2>&1 | tee build/route/route_antenna.log
 
 eco: build/eco/8_eco.odb
 build/eco/inputs.sha: build/route/7_route.odb FORCE

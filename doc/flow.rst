@@ -9,8 +9,8 @@ Running the flow
 ----------------
 
 Run ``make`` from the root of the repository. It builds every stage through placement and then checks the placed
-design against the floorplan targets. ``make THREADS=4`` sets the OpenROAD thread count (8 by default), and ``ROUTE_THREADS`` that of the route
-stage alone (``THREADS`` by default), so that the detailed route can run wider without redoing the stages before
+design against the floorplan targets. ``make THREADS=4`` sets the OpenROAD thread count (8 by default), and ``ROUTE_THREADS`` that of the route and
+antenna stages alone (``THREADS`` by default), so that the detailed route can run wider without redoing the stages before
 it. Through
 placement, a run with the same inputs at the same thread count gives the same result. The global-route stage and
 the ECO's repairs have not repeated exactly from the same inputs (run records Route 9 and Route 10).
@@ -359,20 +359,27 @@ Detailed route
    guides up to the pass ``route_end_iteration``, counted from 0 (12), and writes its markers to
    ``build/route/reports/drc.rpt`` and, every ``route_drc_report_step`` passes, to a numbered copy. The route stops
    after thirteen passes, because in run route-3 the fourteenth took about 27 minutes, mostly on one thread, to go
-   from 380 to 342 markers (run record Route 3). The detailed routes are then saved to
-   ``build/route/7_detailed.odb``, which no stage reads, so that a stop in the antenna rounds leaves them for study.
+   from 380 to 342 markers (run record Route 3). The stage prints the router's own count of violations and saves
+   the detailed routes to ``build/route/7_detailed.odb`` (``make droute``).
 
    Before the antenna repairs the tie cells' padding, which the legalizer keeps during the timing repairs, is set
    to none: ``repair_antennas`` puts its diodes beside the gates without it, and in run signoff-9 one tie beside a
    diode failed ``check_placement`` (a padding failure, no overlap) and stopped the stage after 9,403 s of
-   detailed routing. Up to ``antenna_route_rounds`` rounds (2) then repair the antennas left on the detailed routes. A round counts
-   the antenna nets and ends the loop when there are none. Otherwise it puts diodes on them (``repair_antennas``
-   with one iteration), checks the placement and runs ``detailed_route`` again up to the same pass, with its
-   markers in ``build/route/reports/drc_antenna_N.rpt``. The database and DEF are written before extraction,
-   because extraction drops the router's patches. The stage prints the router's own count of violations and
-   writes the antenna report ``build/route/reports/antenna.txt``. Each loaded corner (setup and hold) is then
-   extracted with the kit's OpenRCX rules, its SPEF is written to ``build/route/spef/``, and setup and hold are
-   reported on it.
+   detailed routing.
+
+Antenna rounds
+   ``flow/route_antenna.tcl`` reads the detailed routes and runs up to ``antenna_route_rounds`` rounds on them, a
+   stage of its own so that a change here does not route again. A round counts the antenna nets and ends the loop
+   when there are none. Otherwise it puts diodes on them (``repair_antennas`` with one iteration, on the detailed
+   wiring, since the session has no global routes), checks the placement and runs ``detailed_route`` again up to
+   the same pass, with its markers in ``build/route/reports/drc_antenna_N.rpt``. The setting is 0: in run
+   signoff-10 the first round, run inside the route stage, began its router passes again from 102,371 markers and
+   took 38 minutes at fourteen threads to reach 23,306 after pass 4, and the ECO stage repairs antennas on the
+   detailed routes while rerouting only the nets that it changes. A round in this stage's own session has not yet
+   run. The database and DEF are written as ``build/route/7_route.odb`` and ``7_route.def`` before extraction,
+   because extraction drops the router's patches, and the antenna report goes to
+   ``build/route/reports/antenna.txt``. Each loaded corner (setup and hold) is then extracted with the kit's
+   OpenRCX rules, its SPEF is written to ``build/route/spef/``, and setup and hold are reported on it.
 
 ECO
    The router rips up and reroutes every routed net in its first three passes, so any change on the detailed

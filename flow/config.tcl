@@ -175,11 +175,16 @@ set route_end_iteration 12
 set route_drc_report_step 4
 # Antenna step on the global routes before the detailed route: jumpers only (1) or jumpers and diodes (0), and its
 # iterations. Run record Route 7 found that diodes there doubled the router's first pass on the first floorplan;
-# the revised floorplan leaves the solver room, so the route stage now repairs with diodes, and rounds of diodes on
-# the detailed routes follow until no antenna net is left or the rounds run out.
+# the revised floorplan leaves the solver room, so the route stage now repairs with diodes.
 set antenna_global_jumper_only 0
 set antenna_route_iterations 3
-set antenna_route_rounds 2
+
+# antenna rounds
+# Rounds of diodes on the detailed routes (flow/route_antenna.tcl), until no antenna net is left or the rounds run
+# out. None by default: in run signoff-10 the first round's router passes began again from 102,371 markers and took
+# 38 minutes at fourteen threads to reach 23,306 after pass 4, about as long as the same passes of the first detailed
+# route, while the ECO stage's antenna repair routes only the nets that it changes.
+set antenna_route_rounds 0
 
 # final
 set fill_masters {

@@ -65,32 +65,8 @@ detailed_route -output_drc build/route/reports/drc.rpt -drc_report_iter_step $ro
   -droute_end_iter $route_end_iteration -verbose 1
 stage_done "route: detailed route"
 
-# Keep the detailed routes before the antenna rounds, so that a stop in them leaves the routes for study (not an
-# input of any stage)
+# The stage's database. The antenna rounds, the saved database and its reports are the next stage's
+# (flow/route_antenna.tcl), so that a change there does not route again.
+puts "route: [detailed_route_num_drvs] router violations"
 write_db build/route/7_detailed.odb
 stage_done "route: detailed routes saved"
-
-# Repair the antennas left on the detailed routes with diodes and route the changed nets again
-for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
-  set left [check_antennas]
-  puts "route: $left antenna nets on the detailed routes before round $round"
-  if {$left == 0} break
-  repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_ratio_margin
-  check_placement -verbose -report_file_name build/route/reports/check_placement_antenna_$round.txt
-  detailed_route -output_drc build/route/reports/drc_antenna_$round.rpt -droute_end_iter $route_end_iteration -verbose 1
-  stage_done "route: antenna round $round"
-}
-
-# Save before extraction, which drops the router's patches
-write_db build/route/7_route.odb
-write_def build/route/7_route.def
-stage_done "route: saved"
-
-# Count what the router left from its own tally; its report file holds far fewer markers
-puts "route: [detailed_route_num_drvs] router violations"
-check_antennas -report_file build/route/reports/antenna.txt
-
-# time with extracted parasitics
-extract_corners build/route/spef
-report_slack route build/route/reports
-stage_done route
