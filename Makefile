@@ -185,7 +185,10 @@ build/handoff/handoff.done: build/handoff/inputs.sha
 
 # Supply feed points for sign-off, at the ends of the met5 straps
 power-sources: signoff/beamdemod.sources.toml
-signoff/beamdemod.sources.toml: build/pdn/3_pdn.odb flow/power_sources.tcl
+# from the content of the power grid, not the dates: a fresh checkout's file is newer than any build
+build/pdn/sources_inputs.sha: build/pdn/3_pdn.odb FORCE
+	$(call stamp,build/pdn/3_pdn.odb flow/power_sources.tcl,)
+signoff/beamdemod.sources.toml: build/pdn/sources_inputs.sha
 	$(OPENROAD) -no_init -exit flow/power_sources.tcl 2>&1 | tail -3
 
 # Insertion and skew of each domain at every corner; CLOCK_DB and limits as CLOCK=NS or skew=NS may be given
