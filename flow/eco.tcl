@@ -11,6 +11,8 @@ file mkdir build/eco/reports
 if {![llength $eco_repairs]} {
   puts "eco: no repairs set"
   file copy -force build/route/7_route.odb build/eco/8_eco.odb
+  # the copy keeps the routed database's date, older than the stage's stamp, and make would copy it again each time
+  file mtime build/eco/8_eco.odb [clock seconds]
   file delete -force build/eco/edit.def build/eco/edit.odb
   stage_done eco
   exit
