@@ -443,7 +443,9 @@ Supply feed points
    ``make power-sources`` writes ``signoff/beamdemod.sources.toml`` from the power grid stage. It lists both ends of
    every met5 strap of each supply as a feed point of the IR check, where the chip's grid meets the block. The block
    pins cover each strap along its whole length, and a feed at every pin shape would hide the drop along the straps.
-   The file is committed and ``make signoff`` writes it again.
+   The file is committed, and ``make power-sources`` (and so ``make signoff``) writes it again when the content of
+   the power grid database or of its generator changes, not when only dates do: run signoff-10's checkout held the
+   first floorplan's points, newer by date than the build, and its IR check stopped on them.
 
 GDS
    ``flow/gds.py`` runs in KLayout. It reads the final DEF with absolute LEF paths, because the LEF paths of a

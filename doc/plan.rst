@@ -697,7 +697,8 @@ draw 250 mW of the 306 mW that signoff-8 reported over about 4 mm2, 35 nA/um2 at
 for the densest logic. A met1 rail then carries 0.19 uA/um, and over a met4 pitch of 108.56 um it drops
 0.19 uA/um x 0.26 ohm/um x 108.56^2 / 8 = 0.07 mV. A met4 strap at that pitch drops 0.002 mV between met5 straps.
 The predicted drop is therefore 13.9 + 0.1 = 14 mV (0.78%), and the met4 pitch could grow much further before
-the lower levels mattered.
+the lower levels mattered. On the revised floorplan, with met4 straps at 108.56 um, run signoff-10b read 14.4 mV
+(0.80%) on VPWR and 14.5 mV on VGND.
 
 The met4 straps are laid at 108.56 um (four times 27.14 um), 1.6 um wide, in VPWR and VGND pairs. That gives
 back three quarters of the grid's met4 tracks and still puts six strap pairs across each 683 um column channel.

@@ -804,7 +804,8 @@ flow with the stage they reached. Figures come from the reports of the run named
      - signoff-9.rst
    * - signoff-9b
      - 7b89c94
-     - detailed route at fourteen threads (pass 7 of 12 when recorded; ECO, final views and sign-off to follow)
+     - detailed route at fourteen threads; stopped at the session's end in pass 8, nothing saved after the global
+       routes
      - -0.365 (global routes, after the route stage's repair)
      - -1.12
      - +0.105
@@ -812,3 +813,45 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 4,443 router markers after pass 7
      - n/a
      - signoff-9.rst
+   * - own-26a
+     - 1421a16 (RTL of 420ff03)
+     - ``make latency``, ``make pulse-width`` and ``make regport``, all PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - signoff-10.rst
+   * - signoff-10
+     - 7b89c94 route stage, 93c3c00 after it
+     - detailed route (first antenna round stopped), no ECO; final views, GDS, hand-off views; whole sign-off run
+       (SIGNOFF FAIL on rtl, ir, clocks and record)
+     - -1.050 (extracted)
+     - -18.65
+     - -0.126 (ss_100C_1v60)
+     - as signoff-9
+     - 414 router markers; 390 markers and 85 DRC markers at sign-off
+     - 1,449,700 (cells)
+     - signoff-10.rst
+   * - grt-N1
+     - 0bd5507 with runs/grt-N1-floorplan.patch
+     - global route (study, six threads): rows in the north band
+     - -1.109 (global routes)
+     - -15.8
+     - +0.084
+     - 54 first, 66 final
+     - n/a
+     - n/a
+     - grt-N1.rst
+   * - signoff-10b
+     - b573baa
+     - whole sign-off run on signoff-10's layout with the revised feed points and pending list, ``--record``
+       (SIGNOFF OPEN: 22 passed; rtl, routing, antenna, drc, lvs, slack, electrical open)
+     - -1.050 (extracted)
+     - -18.65
+     - -0.126 (ss_100C_1v60)
+     - n/a
+     - 390 router markers, 85 DRC markers
+     - 1,449,700 (cells)
+     - signoff-10.rst
