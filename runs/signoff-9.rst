@@ -74,3 +74,6 @@ antenna nets left on the global routes against 11. Its detailed route read 160,3
 13,431 7,533 5,877 4,443 markers after passes 0 to 7, passes 0 to 2 taking about 9 minutes each; it was still
 routing when this record was written, with the antenna rounds, the ECO stage, the final views, the sign-off run
 and the own checks to follow in the same make.
+
+Run signoff-9b was stopped at the end of its session in pass 8 of its detailed route and saved nothing after the
+global routes. Run signoff-10 (runs/signoff-10.rst) routed again from the same global routes.
