@@ -31,7 +31,8 @@ if {$clock_balance_at_global_route} {
   legalize
   balance_clock_trees
   stage_done "grt: clock trees balanced"
-  global_route -congestion_iterations $route_congestion_iterations -allow_congestion
+  global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file build/route/reports/congestion_balanced.rpt
   stage_done "grt: global route of the balanced trees"
 }
 
@@ -47,7 +48,8 @@ proc route_changed_nets {} {
   global_route -start_incremental
   set_placement_padding -masters $tie_master -left 1 -right 1
   legalize
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file build/route/reports/congestion_incremental_grt.rpt
 }
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {test_mode scan_en}]
