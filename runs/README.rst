@@ -855,3 +855,13 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 390 router markers, 85 DRC markers
      - 1,449,700 (cells)
      - signoff-10.rst
+   * - grt-G1
+     - 48e43a4
+     - global route on signoff-9's build, congestion reports named
+     - -1.091 (global routes)
+     - -21.2
+     - +0.088
+     - 18 first, 52 final
+     - n/a
+     - n/a
+     - grt-G1.rst

@@ -2,7 +2,7 @@ Run grt-G1: the global-route stage with its congestion reports named
 ====================================================================
 
 ``make grt THREADS=8`` on a copy of run signoff-9's build up to the clock-tree stage, with ``flow/grt.tcl`` of
-commit GRT_COMMIT, which names a congestion report in the global route after the clock balancing
+commit 48e43a4, which names a congestion report in the global route after the clock balancing
 (``build/route/reports/congestion_balanced.rpt``) and in each ``-end_incremental`` call
 (``congestion_incremental_grt.rpt``). Signoff-9's stage, without those names, wrote the report of one of these
 calls to a file named ``clock_balance_at_global_route`` in the checkout's root.
