@@ -121,7 +121,7 @@ if {[llength $names] == 7} {
   judge [expr {$east >= $east_channel - $tolerance}] [format "u_plan %.1f um off the east edge (at least %.1f)" $east $east_channel]
 
   # One logic rectangle east of the column and south of the north RAMs holds no macro, and every cell outside it
-  # lies in the column's read and write channels
+  # lies in the column's read and write channels or in the band of the north RAMs, clear of their halos
   set halo_dbu [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
   set logic [list [expr {$column_right + $halo_dbu}] [$core yMin] [$core xMax] [expr {$logic_top - $halo_dbu}]]
   lassign $logic lx0 ly0 lx1 ly1
@@ -140,6 +140,12 @@ if {[llength $names] == 7} {
     lassign [dict get $boxes $high] - y1 - -
     lappend channels [list [$core xMin] $y0 $lx0 $y1]
   }
+  set band [list $lx0 $ly1 [$core xMax] [$core yMax]]
+  set halos {}
+  foreach name {u_est u_wgt u_plan} {
+    lassign [dict get $boxes $name] x0 y0 x1 y1
+    lappend halos [list [expr {$x0 - $halo_dbu}] [expr {$y0 - $halo_dbu}] [expr {$x1 + $halo_dbu}] [expr {$y1 + $halo_dbu}]]
+  }
   set outside {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -156,10 +162,20 @@ if {[llength $names] == 7} {
       }
     }
     if {$in_channel} continue
+    lassign $band bx0 by0 bx1 by1
+    if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+      set in_halo 0
+      foreach halo $halos {
+        lassign $halo hx0 hy0 hx1 hy1
+        if {$x > $hx0 && $x < $hx1 && $y > $hy0 && $y < $hy1} {
+          set in_halo 1
+        }
+      }
+      if {!$in_halo} continue
+    }
     lappend outside [$inst getName]
   }
-  set routed [list [list [$core xMin] [$core yMin] $lx0 $column_bottom] [list [$core xMin] $column_top $lx0 [$core yMax]] \
-    [list $lx0 [expr {$ly1 + $halo_dbu}] [$core xMax] [$core yMax]]]
+  set routed [list [list [$core xMin] [$core yMin] $lx0 $column_bottom] [list [$core xMin] $column_top $lx0 [$core yMax]]]
   set covered 0
   foreach channel $routed {
     lassign $channel cx0 cy0 cx1 cy1
@@ -172,13 +188,13 @@ if {[llength $names] == 7} {
       }
     }
   }
-  judge [expr {$covered == 3}] "placement blockages over the $covered of 3 routed channels (south and north of the column, north band)"
+  judge [expr {$covered == 2}] "placement blockages over the $covered of 2 routed channels (south and north of the column)"
   # Global placement leaves tie cells and small pin drivers over the blockages until legalization moves them
   if {[info exists ::env(PLACED_STAGE)] && $::env(PLACED_STAGE) eq "gpl"} {
     puts "check-floorplan: skip  cells outside the rectangle not judged before legalization ([llength $outside] now)"
   } else {
     judge [expr {![llength $outside]}] \
-      "no cell outside the rectangle and the column channels ([llength $outside] cells [lrange $outside 0 3])"
+      "no cell outside the rectangle, the column channels and the north band ([llength $outside] cells [lrange $outside 0 3])"
   }
 }
 

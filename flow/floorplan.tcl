@@ -198,10 +198,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep cells out of the routed channels (south of the column, above u_snap3 and the north RAMs, and the gaps
-# between the north RAMs), so that the logic stays in one rectangle south of the north RAMs and east of the column.
-# Soft blockages let the legalizer and repair put 470 cells there in run place-10, register-port flops among them.
-# The blockages are made before the rows are cut, so that no row and no tap lies under them.
+# Keep cells out of the routed channels south and north of the column, so that the logic stays east of the column
+# and in its read and write channels. Soft blockages let the legalizer and repair put 470 cells there in run
+# place-10, register-port flops among them. The blockages are made before the rows are cut, so that no row and no
+# tap lies under them. The band of the north RAMs (the gaps between them and the channel over them) keeps its rows,
+# so that the register port's port 0 logic and the repeaters of the RAMs' port 0 outputs stand beside their pins
+# (run record grt-N1).
 proc channel_blockage {x0 y0 x1 y1} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   if {$x1 <= $x0 || $y1 <= $y0} return
@@ -219,7 +221,6 @@ lassign [macro_box u_snap0] - snap0_bottom - -
 channel_blockage $core_left $core_bottom [expr {$column_right + $macro_halo}] $snap0_bottom
 channel_blockage $core_left $column_top [expr {$column_right + $macro_halo}] $core_top
 set logic_top [expr {[lindex [macro_box u_est] 1] - $macro_halo}]
-channel_blockage [expr {$column_right + $macro_halo}] $logic_top $core_right $core_top
 puts [format "floorplan: logic rectangle %.1f %.1f %.1f %.1f" [expr {$column_right + $macro_halo}] $core_bottom \
   $core_right $logic_top]
 

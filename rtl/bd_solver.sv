@@ -150,6 +150,9 @@ module bd_solver #(
   bank_t       norm_bank1;
   logic [1:0]  norm_pivot1;
   logic [12:0] norm_value1;
+  // A plain register, not a state machine: synthesis keeps its encoding and name, so that the netlist's
+  // norm_index2 can be matched with this code
+  (* fsm_encoding = "none" *)
   logic [3:0]  norm_length1;
   logic        norm_stage2;
   bank_t       norm_bank2;
