@@ -39,7 +39,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
 endef
 
-.PHONY: all views synth floorplan pdn gpl place cts grt route droute eco final gds handoff power-sources clock-report check-floorplan check-floorplan-bad check-place-bad check-drv eco-hold-test \
+.PHONY: all views synth floorplan pdn gpl place cts grt route droute eco final gds handoff power-sources clock-report check-floorplan check-floorplan-bad check-floorplan-band-bad check-place-bad check-drv eco-hold-test \
 	scan-sim bench early ci ci-bench ci-place signoff reset-sim latency pulse-width regport clean FORCE \
 	check-handoff check-handoff-bad
 FORCE:
@@ -212,6 +212,18 @@ check-floorplan-bad: build/place/4_gpl.odb
 	  echo "check-floorplan-bad: caught '$$item'"; \
 	done
 
+# The floorplan check on a broken copy of the placed design must refuse a cell in a north RAM's halo and one on a
+# blocked column channel, while it accepts the cells in the band of the north RAMs
+check-floorplan-band-bad: build/place/4_place.odb
+	SOURCE_DB=build/place/4_place.odb BAD_DB=build/place/bad_band.odb \
+	  $(OPENROAD) -no_init -exit tests/floorplan/bad_band.tcl 2>&1 | tee build/place/bad_band.log
+	! PLACED_DB=build/place/bad_band.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl \
+	  > build/place/check_floorplan_band_bad.log 2>&1
+	@grep -q "FAIL  no cell outside the rectangle, the column channels and the north band (2 cells" \
+	  build/place/check_floorplan_band_bad.log || { grep 'FAIL  ' build/place/check_floorplan_band_bad.log; \
+	  echo "check-floorplan-band-bad: the two moved cells not both refused"; exit 1; }
+	@echo "check-floorplan-band-bad: caught both moved cells"
+
 # The placement checks on a broken copy of the globally placed design and a broken SDC must fail on each break and
 # on nothing else
 check-place-bad: build/place/4_gpl.odb
@@ -284,7 +296,7 @@ eco-hold-test:
 # Everything from a clean checkout: the flow to GDS and hand-off views, the whole sign-off run, then every own check.
 # The own checks run whatever the sign-off run's verdict (run signoff-7 ended in SIGNOFF FAIL and make stopped before
 # them); the target fails at the end if the command or any own check did.
-OWN_CHECKS := check-floorplan clock-report scan-sim reset-sim regport latency pulse-width check-handoff check-handoff-bad
+OWN_CHECKS := check-floorplan check-floorplan-band-bad clock-report scan-sim reset-sim regport latency pulse-width check-handoff check-handoff-bad
 signoff: gds handoff power-sources
 	@failed=""; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS) || failed=" signoff-run"; \
 	for check in $(OWN_CHECKS); do \

@@ -468,7 +468,7 @@ Floorplan
 ---------
 
 Every macro stands against a die edge, and the standard cells fill one logic rectangle east of the snapshot column
-and south of the north RAMs. The BeamDemod specification, section Floorplan, gives the sizes of the present
+and south of the north RAMs, the column's read and write channels, and the band of the north RAMs. The BeamDemod specification, section Floorplan, gives the sizes of the present
 synthesis and the derivation of each channel, and section Logic rectangle and pins gives the pin counts. The
 first floorplan, a 2x2 snapshot cluster with ``u_est`` and ``u_wgt`` east of it, is described in History of the
 first floorplan (``runs/history.rst``).
@@ -531,15 +531,15 @@ The macros are placed as follows.
   244 of its 375 router markers at one corner of that edge (run records Route 4 and Place 8).
 - Each macro has a 10 um halo. Rows are cut under the macros and halos, and every stack of rows beside a macro is
   either absent or at least 14 um tall, so that it holds taps. Tap cells stand every 14 um.
-- Hard placement blockages cover the routed channels: south of the column, north of the column, and the whole
-  band of the north RAMs from the column's halo to the east core edge and from the halo under the RAMs to the north
-  core edge, which takes in the gaps between them. No cell, repair buffers included, is placed there. The read and
-  write channels of the column carry no blockage, since the capture registers and the capture stage sit in them.
-  With soft blockages instead, legalization and repair put 470 cells into the routed channels in run place-10,
-  register-port flops among them (run record Placement 10 and Clock tree 6). Global placement still leaves a few
-  tie cells and RAM pin drivers over the north band (15 in run grt-A), which the legalizer cannot move that far, so
-  every stage legalizes through ``legalize`` (``flow/common.tcl``), which first moves each movable cell whose
-  centre lies on a blockage to the nearest point of the logic rectangle.
+- Hard placement blockages cover the routed channels south and north of the column. No cell, repair buffers
+  included, is placed there. The read and write channels of the column carry no blockage, since the capture
+  registers and the capture stage sit in them. With soft blockages instead, legalization and repair put 470 cells
+  into the routed channels in run place-10, register-port flops among them (run record Placement 10 and Clock tree
+  6). The band of the north RAMs (the gaps between them and the channel above them) keeps its rows, so that the
+  register port's port 0 logic and the repeaters of the RAMs' port 0 outputs stand beside their pins (run record
+  grt-N1). Global placement can leave tie cells and pin drivers over a blockage, which the legalizer cannot move
+  that far, so every stage legalizes through ``legalize`` (``flow/common.tcl``), which first moves each movable
+  cell whose centre lies on a blockage to the nearest point of the logic rectangle.
 
 The pins are placed on their edges in groups, in the order that the script lists them, on met3 on the west and east
 edges and on met2 on the north and south edges.
@@ -581,8 +581,8 @@ edges and on met2 on the north and south edges.
 - ``u_est``, ``u_wgt`` and ``u_plan`` against the north edge in that order, each at least ``table_gap_min`` east
   of its west neighbour, and ``u_plan`` at least ``east_channel`` off the east edge
 - a logic rectangle that holds no macro, and no placed cell outside it other than in the column's read and write
-  channels
-- hard placement blockages over the three routed channels (south and north of the column, and the north band)
+  channels and in the band of the north RAMs outside their halos
+- hard placement blockages over the two routed channels south and north of the column
 - rows beside macros absent or at least 14 um tall, and taps present
 - every signal pin on its edge, the west pins beside the write channel, the north pins between ``u_wgt`` and
   ``u_plan``, and ``clk_core`` within 20 um of the middle of its sinks' span
@@ -596,6 +596,12 @@ moves the ``clk_core`` pin to the east end of the south edge, and writes ``build
 floorplan check must then fail on that database, and its log (``build/place/check_floorplan_bad.log``) must hold a
 failure for the orientation of ``u_snap1``, for ``u_wgt`` against the north edge, for the logic rectangle and for
 the ``clk_core`` pin.
+
+``make check-floorplan-band-bad`` proves that the check refuses cells where the band of the north RAMs ends.
+``tests/floorplan/bad_band.tcl`` takes a copy of ``build/place/4_place.odb``, moves one ``u_regs`` cell into the
+halo under ``u_wgt`` and another onto the blocked channel north of the column, and writes
+``build/place/bad_band.odb``. The check must then fail on that database and count both cells outside the places
+that it allows. ``make signoff`` runs it among the own checks.
 
 ``make check-place-bad`` proves that the placement checks catch each fault. ``tests/place/bad_place.tcl`` takes a
 copy of ``build/place/4_gpl.odb``, moves ``u_snap1`` onto ``u_snap0`` and takes the first cell's VPWR pin off

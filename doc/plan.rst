@@ -533,15 +533,19 @@ half of each neighbour's port 0 bus (37 wires each way), the west-edge port 0 pi
 address and select (8) of the other, 91 vertical wires or about 31 um on met2 and met4. The gap between
 ``u_wgt`` and ``u_plan`` also takes the 86 register pins, 177 wires or about 60 um. The least gap is therefore
 90 um with two 10 um halos, and the band leaves each gap about 321 um. The gaps and the channel above the
-RAMs carry a placement blockage, so no cell goes there (run record Placement 10 found 470 cells in them under
-soft blockages).
+RAMs keep their rows, outside the RAMs' halos: the register port reaches the three RAMs through port 0, whose
+pins face the core edge, and with the band blocked every repeater of those nets stood south of the RAMs (run
+signoff-10: the ``u_est`` read into ``u_regs`` 0.803 ns short, ``dout0`` loads up to 237.7 fF against
+27.56 fF). Run grt-N1 gave the band rows and took those paths and loads out of the failing set at global
+route. Only the routed channels south and north of the column carry a placement blockage (run record
+Placement 10 found 470 cells in routed channels under soft blockages).
 
 Logic rectangle and pins
 ========================
 
 The logic rectangle spans the core east of the column's halo and south of the north RAMs' halo, 2,432.8 x
 1,648.0 um (4.01 mm2). With 1.22 mm2 of cells it starts at 31% utilization, and the read and write channels
-add 0.18 mm2 of rows. Interpolation, derotation and demapping run east to the LLR pins, and the clk_dec domain
+add 0.18 mm2 of rows, and the band of the north RAMs the rows of its gaps and of the channel above them. Interpolation, derotation and demapping run east to the LLR pins, and the clk_dec domain
 stays at the east edge.
 
 ===== ============================================================================ =====
@@ -560,8 +564,9 @@ south ``clk_core`` within 5 um of the middle of its sinks' span (x = 1,599 um), 
 
 That is 169 signal pins. Signals route on met1 to met4, and met5 carries only power. The floorplan check
 (``flow/check_floorplan.tcl``) tests the orientations, the column's order and channels, the north RAMs' edge
-channel and gaps, that the logic rectangle holds no macro and no logic lies outside it and the column
-channels, the placement blockages over the routed channels, the pin sides, the west and north pin windows, the
+channel and gaps, that the logic rectangle holds no macro and no logic lies outside it, the column
+channels and the band of the north RAMs (clear of their halos), the placement blockages over the column's routed
+channels, the pin sides, the west and north pin windows, the
 clk_core pin position, and the layers. Its bad input
 (``make check-floorplan-bad``) moves ``u_wgt`` into the logic, turns ``u_snap1`` upright and moves the clk_core
 pin east, and the check must fail on each.

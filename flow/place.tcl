@@ -77,7 +77,7 @@ if {$place_timing_driven} {
   lappend gpl_args -timing_driven -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow $place_timing_overflows
 }
 if {$place_routability_driven} {
-  lappend gpl_args -routability_driven
+  lappend gpl_args -routability_driven -routability_target_rc_metric $place_routability_target
 }
 global_placement {*}$gpl_args
 stage_done "place: global placement"
