@@ -106,8 +106,8 @@ build/route/grt_inputs.sha: build/cts/5_cts.odb FORCE
 build/route/6_grt.odb: build/route/grt_inputs.sha
 	$(OPENROAD) -no_init -exit flow/grt.tcl 2>&1 | tee build/route/grt.log
 
-# The detailed route may take its own thread count (ROUTE_THREADS), which its stamp holds instead of THREADS, so that
-# it can run wider than the stages before it without redoing them
+# The detailed route, the antenna rounds and the ECO stage may take their own thread count (ROUTE_THREADS), which
+# their stamps hold instead of THREADS, so that they can run wider than the stages before them without redoing them
 # Detailed route, then the antenna rounds with the saved database and its reports
 route: build/route/7_route.odb
 droute: build/route/7_detailed.odb
@@ -122,17 +122,17 @@ build/route/7_route.odb: build/route/antenna_inputs.sha
 
 eco: build/eco/8_eco.odb
 build/eco/inputs.sha: build/route/7_route.odb FORCE
-	$(call stamp,build/route/7_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.py flow/eco_route.tcl flow/eco_load.tcl flow/eco_clean.tcl flow/eco_clean.sh flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(THREADS) $(ECO_REPAIRS) $(call settings,clock tree|routing|detailed route|eco))
+	$(call stamp,build/route/7_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.py flow/eco_route.tcl flow/eco_load.tcl flow/eco_clean.tcl flow/eco_clean.sh flow/clocked.tcl flow/common.tcl constraints/beamdemod_func.sdc,$(ROUTE_THREADS) $(ECO_REPAIRS) $(call settings,clock tree|routing|detailed route|eco))
 # Edit, hold the routed nets as special wiring, route the others, give their new wiring to the edited database, and
 # let the router clear the markers over the whole database
 TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 build/eco/8_eco.odb: build/eco/inputs.sha
 	rm -f $@ build/eco/edit.def build/eco/edit.odb
-	$(OPENROAD) -no_init -exit flow/eco_extract.tcl 2>&1 | tee build/eco/eco.log
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/eco_extract.tcl 2>&1 | tee build/eco/eco.log
 	# OpenROAD can stop with signal 11 in its exit after the edit step has written everything (run route-9's ECO:
 	# edit.def ends with END DESIGN). Go on only if the step's last line was printed and its database exists.
-	$(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee -a build/eco/eco.log || \
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee -a build/eco/eco.log || \
 	  { tail -n 30 build/eco/eco.log | grep -q '^eco: edits written: done' && tail -n 2 build/eco/edit.def | grep -q '^END DESIGN' && \
 	    [ -s build/eco/edit.odb ] && echo "eco: openroad stopped with an error after the edits were written; they are kept" | \
 	    tee -a build/eco/eco.log; }
@@ -141,11 +141,11 @@ build/eco/8_eco.odb: build/eco/inputs.sha
 	    $(CELL_LEF) build/route/7_route.def | tee -a build/eco/eco.log && \
 	  python3 flow/eco_hold.py guides build/route/7_route.def build/eco/edit.def build/eco/route_list.txt \
 	    build/eco/edit.guide build/eco/route.guide | tee -a build/eco/eco.log && \
-	  $(OPENROAD) -no_init -exit flow/eco_route.tcl 2>&1 | tee build/eco/eco_route.log && \
+	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/eco_route.tcl 2>&1 | tee build/eco/eco_route.log && \
 	  python3 flow/eco_hold.py wires build/eco/routed.def build/eco/route_list.txt build/eco/wires.txt \
 	    | tee -a build/eco/eco.log && \
-	  $(OPENROAD) -no_init -exit flow/eco_load.tcl 2>&1 | tee build/eco/eco_load.log && \
-	  flow/eco_clean.sh $(OPENROAD); \
+	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/eco_load.tcl 2>&1 | tee build/eco/eco_load.log && \
+	  THREADS=$(ROUTE_THREADS) flow/eco_clean.sh $(OPENROAD); \
 	fi
 	test -f $@
 

@@ -9,9 +9,9 @@ Running the flow
 ----------------
 
 Run ``make`` from the root of the repository. It builds every stage through placement and then checks the placed
-design against the floorplan targets. ``make THREADS=4`` sets the OpenROAD thread count (8 by default), and ``ROUTE_THREADS`` that of the route and
-antenna stages alone (``THREADS`` by default), so that the detailed route can run wider without redoing the stages before
-it. Through
+design against the floorplan targets. ``make THREADS=4`` sets the OpenROAD thread count (8 by default), and ``ROUTE_THREADS`` that of the route,
+antenna and ECO stages alone (``THREADS`` by default), so that the routing can run wider without redoing the stages
+before it. Through
 placement, a run with the same inputs at the same thread count gives the same result. The global-route stage and
 the ECO's repairs have not repeated exactly from the same inputs (run records Route 9 and Route 10).
 
@@ -163,7 +163,10 @@ Power grid
 Placement
    Global placement runs at a target density of 0.5 in routability mode, with one site of padding on each side
    of every solver cell (``padded_units``), because the solver's operand crossbars held almost all of the
-   global-route overflow (run record Placement 5). Tie cells are padded by one site too, because a ``conb_1``
+   global-route overflow (run record Placement 5). The routability loop stops once its weighted congestion is
+   below ``place_routability_target`` (1.35), because OpenROAD's default of 1.01 is out of reach on this floorplan
+   and, on the present netlist, the loop then ran eighteen rounds and returned twice the wire (run record
+   signoff-11). Tie cells are padded by one site too, because a ``conb_1``
    beside some cells breaks npc.2. Two settings that the first floorplan needed are empty on the present one. Soft
    partial blockages (``place_partial_blockages``) limit global placement to a share of the sites in a box, and
    unit regions (``unit_regions``) hold a unit's cells during global placement and are removed before

@@ -1,0 +1,72 @@
+Run signoff-11: the present RTL with rows in the north band, through the whole flow
+===================================================================================
+
+The layout that takes the changes found on run signoff-10's layout: the band of the north RAMs keeps its rows
+(commit a3a14d3, run record grt-N1), ``u_solver.norm_length1`` is kept as a plain register (``fsm_encoding =
+"none"``, commit a3a14d3), and the global-route stage names its congestion reports (commit 48e43a4). The build
+runs from an empty build folder.
+
+Placement
+---------
+
+``make place THREADS=8`` at commit a3a14d3 synthesized 119,318 cells (119,103 in run signoff-9; the register
+that Yosys no longer recodes brings the difference) and cut 38 rows at the column's channels. Global placement's
+routability loop did not settle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-9 (band blocked)
+     - grt-N1 (band open)
+     - a3a14d3, default target 1.01
+     - target 1.30
+     - target 1.35
+   * - routability rounds; weighted congestion of the last
+     - 7; 1.344 (best 1.262)
+     - 7; 1.352 (best 1.310)
+     - 18; 1.199 (best 1.190)
+     - 8; 1.255
+     - 3; 1.343
+   * - wirelength at the end of global placement
+     - 5.95 m
+     - 5.90 m
+     - 12.71 m
+     - about 8.1 m
+     - 5.70 m
+   * - repair_design: area, buffers
+     - +4.9%, 6,451
+     - +4.7%, 6,082
+     - +7.8%, 9,531
+     - +6.2%, 7,656
+     - +4.6%, 6,061
+   * - clk_core WNS before repair_timing
+     - -2.470
+     - -2.552
+     - -7.312 (TNS -6,549.5 at 4,264)
+     - -3.559
+     - -2.127
+   * - clk_core after the stage: WNS, TNS, failing
+     - -0.187, -5.07, 69
+     - -0.171, -1.64, 23
+     - stopped in repair_timing
+     - -0.367, -3.72, 38
+     - -0.394, -5.23, 54
+
+With OpenROAD's default target the loop kept finding small improvements, so it ran eighteen rounds instead of
+stopping after three rounds without one, as in signoff-9 and grt-N1; the cell inflation grew with each round, and
+the placement that the loop returned held twice the wire. Global placement repeated this exactly at 6, 7 and 8
+threads (``make place`` stopped in global placement at 6 and 7), so the netlist, not the thread count, set the
+course. The run at 8 threads was stopped in repair_timing. Its logs were overwritten by the next attempt; the
+figures in its column were read from them while it ran.
+
+Commit 4c6a017 gives the loop a target (``place_routability_target`` in ``flow/config.tcl``): at 1.35 it stops
+after the third round, at 1.30 after the eighth. The two ran side by side (``make place`` at 8 and at 6 threads).
+The target of 1.35 was taken: its placement holds the least wire of all five and the least repair area, at about
+the same setup after placement. Its build continues at ``THREADS=6`` (the flow files of 4c6a017 in a checkout of
+a3a14d3).
+
+Floorplan check on that placement: every item passed (``flow/check_floorplan.tcl``). On a copy with one
+``u_regs`` cell moved into the halo of ``u_wgt`` and one onto the blocked channel north of the column
+(``tests/floorplan/bad_band.tcl``), it failed on exactly those two cells. The placement checks
+(``flow/check_place.tcl``) passed.
