@@ -70,3 +70,42 @@ Floorplan check on that placement: every item passed (``flow/check_floorplan.tcl
 ``u_regs`` cell moved into the halo of ``u_wgt`` and one onto the blocked channel north of the column
 (``tests/floorplan/bad_band.tcl``), it failed on exactly those two cells. The placement checks
 (``flow/check_place.tcl``) passed.
+
+Clock tree and global route
+---------------------------
+
+``make grt THREADS=6`` went on from that placement. Figures from ``build/cts/cts.log``, ``build/route/grt.log``,
+``build/route/route.log`` and the reports beside them; run signoff-9 (band blocked) is the comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-9
+     - signoff-11
+   * - tree stage: clk_core WNS, TNS, failing; hold
+     - -0.008, -0.02, 4; +0.098
+     - -0.322, -1.36, 11; +0.099
+   * - global route: overflow after the first route, at the end of the stage
+     - 18, 52
+     - 29, 37
+   * - global-route stage: clk_core WNS, TNS, failing; hold
+     - -1.091, -21.2, 134; +0.088
+     - -1.052, -21.1, 144; +0.095
+   * - route stage's repair on the final global routes: clk_core WNS, TNS, failing; hold
+     - -0.365, -1.12, 23; +0.105
+     - -0.025, -0.08, 10; +0.100
+   * - antenna nets on the global routes, before and after repair
+     - 1,761, 4
+     - 1,528, 4
+
+The tree stage's worst path (``u_correlator/corr_beam[1]_reg`` to ``metric[1][12]_reg``, -0.322 ns) ran through
+eleven ``buf_1`` rebuffers in series (1.9 ns) that the stage's own setup repair had strung, and three ``clkbuf_16``
+wire repeaters (1.1 ns). The database after the tree holds that one chain of eleven and one of two; after the
+global-route stage the longest is five. The global-route stage's worst path is a ``u_solver`` lane accumulator into
+``complex_im[0][137]_reg``, whose last gate (``o21ai_1``) drives 81 fF with 2.46 ns of slew at ss_100C_1v60. Of
+the 37 overflowing gcells, 27 are on met3; the congestion report names five ``u_solver`` gcells near x = 2,035 to
+2,090 um and at x = 2,415 um, and two at the RAMs' read ports.
+
+Every clk_core endpoint was within 25 ps of met on the final global routes, and the overflow was the least of any
+run of this floorplan, so the detailed route went ahead: ``make route THREADS=6 ROUTE_THREADS=14``.
