@@ -865,3 +865,35 @@ flow with the stage they reached. Figures come from the reports of the run named
      - n/a
      - n/a
      - grt-G1.rst
+   * - place-11a
+     - a3a14d3
+     - global placement and repair (eight threads), stopped in repair_timing: the routability loop ran eighteen
+       rounds and returned 12.7 m of wire
+     - -7.312 (before repair_timing)
+     - -6,549.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - signoff-11.rst
+   * - place-11b
+     - 4c6a017 flow, routability target 1.30
+     - placement (eight threads), beside signoff-11's
+     - -0.367 (placement)
+     - -3.72
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - signoff-11.rst
+   * - signoff-11
+     - 4c6a017 flow (checkout of a3a14d3) to the route stage
+     - placement, tree and global route at six threads; route stage's repair on the global routes; detailed route
+       at fourteen threads under way
+     - -0.025 (global routes, after the route stage's repair)
+     - -0.08
+     - +0.100
+     - 29 first, 37 final
+     - n/a
+     - n/a
+     - signoff-11.rst

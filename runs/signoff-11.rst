@@ -109,3 +109,28 @@ the 37 overflowing gcells, 27 are on met3; the congestion report names five ``u_
 
 Every clk_core endpoint was within 25 ps of met on the final global routes, and the overflow was the least of any
 run of this floorplan, so the detailed route went ahead: ``make route THREADS=6 ROUTE_THREADS=14``.
+
+Detailed route
+--------------
+
+Markers after the router's passes (``build/route/route.log``), against run signoff-10's:
+
+========== ======= ======= ======= ====== ====== ====== ====== ====== ======
+pass       0       1       2       3      4      5      6      7      8
+========== ======= ======= ======= ====== ====== ====== ====== ====== ======
+signoff-10 160,324 106,923 100,979 31,060 13,431 7,533  5,877  4,443  3,251
+signoff-11 163,525 116,421 110,700 44,787 28,802 22,854 20,591 18,797 16,986
+========== ======= ======= ======= ====== ====== ====== ====== ====== ======
+
+The marker report after pass 8 (``build/route/reports/drc.rpt-8.rpt``, 12,982 markers: 10,000 shorts, 2,953
+spacing; 8,521 on met1, 3,592 on met2) puts 9,931 of them in a strip of ``u_solver`` from x = 2,000 to 2,100 um
+and y = 700 to 1,100 um, beside the patch at x = 2,002 to 2,062 um where run signoff-10 left 345 of its 414.
+That strip is not denser than the rest of the solver (41 to 56% of its area in cells, 0.11 to 0.18 signal pins
+per um2, against up to 0.25 elsewhere), but it holds 237 of the design's 2,452 ``wire`` and ``load_slew``
+repeaters of size 12 and 16 (from a read of ``build/route/6_grt.odb``). They belong to 173 nets whose drivers
+stand in two clusters of ``u_solver`` decode gates, at about (2,170 to 2,220, 1,200) um and (2,845 to 2,925,
+760) um. Three of them, traced through their repeaters: ``u_solver/_20904_`` (``nand2_8``) drives 39 ``o21ai``
+inputs across x = 1,679 to 2,365 um through 6 buffers, ``_20929_`` 39 loads over the same span through 7, and
+``_30887_`` 38 ``a21oi_1`` inputs through 5. The solver's wide selects thus run as parallel repeater trees
+through one corridor, and the markers stand where those trees cross. That this is the cause is likely and not
+yet shown: no run has changed it.
