@@ -164,9 +164,9 @@ Placement
    Global placement runs at a target density of 0.5 in routability mode, with one site of padding on each side
    of every solver cell (``padded_units``), because the solver's operand crossbars held almost all of the
    global-route overflow (run record Placement 5). The routability loop stops once its weighted congestion is
-   below ``place_routability_target`` (1.35), because OpenROAD's default of 1.01 is out of reach on this floorplan
-   and, on the present netlist, the loop then ran eighteen rounds and returned twice the wire (run record
-   signoff-11). Tie cells are padded by one site too, because a ``conb_1``
+   below ``place_routability_target`` (1.30), because OpenROAD's default of 1.01 is out of reach on this floorplan
+   and, on the present netlist, the loop then ran eighteen rounds and returned twice the wire. A target of 1.35
+   stopped it after three rounds, and that placement's detailed route did not converge (run record signoff-11). Tie cells are padded by one site too, because a ``conb_1``
    beside some cells breaks npc.2. Two settings that the first floorplan needed are empty on the present one. Soft
    partial blockages (``place_partial_blockages``) limit global placement to a share of the sites in a box, and
    unit regions (``unit_regions``) hold a unit's cells during global placement and are removed before

@@ -83,9 +83,11 @@ set place_timing_overflows {30}
 set place_routability_driven 1
 # The routability loop stops once its weighted congestion is below this (OpenROAD's default is 1.01, which no run
 # of this floorplan reached). Runs signoff-9 and grt-N1 stopped on their own after seven rounds at 1.26 to 1.31. On
-# the netlist of commit a3a14d3 the loop went on for eighteen rounds at 1.19 to 1.23, and the placement diverged:
-# wirelength 12.7 m against 5.9 m, clk_core -7.31 ns before repair against -2.47 (run record signoff-11).
-set place_routability_target 1.35
+# the netlist of commit a3a14d3 the loop went on for eighteen rounds at 1.19 to 1.23 and the placement diverged
+# (12.7 m of wire). At 1.35 (run signoff-11) it stopped after three rounds at 1.343, and the detailed route still
+# held 15,702 markers after pass 9, most of them in one solver corridor; run signoff-10, routed to 414, had placed
+# at 1.262. At 1.30 the loop stops after eight rounds at 1.255 (run record signoff-11).
+set place_routability_target 1.30
 # Soft partial blockages as corners in um and the share of their sites that global placement may fill
 set place_partial_blockages {}
 # Regions that hold a unit's cells during global placement, as corners in um

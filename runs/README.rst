@@ -889,11 +889,11 @@ flow with the stage they reached. Figures come from the reports of the run named
    * - signoff-11
      - 4c6a017 flow (checkout of a3a14d3) to the route stage
      - placement, tree and global route at six threads; route stage's repair on the global routes; detailed route
-       at fourteen threads under way
+       at fourteen threads stopped in pass 10 (not converging)
      - -0.025 (global routes, after the route stage's repair)
      - -0.08
      - +0.100
      - 29 first, 37 final
-     - n/a
+     - 15,702 router markers after pass 9
      - n/a
      - signoff-11.rst

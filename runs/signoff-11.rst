@@ -134,3 +134,12 @@ inputs across x = 1,679 to 2,365 um through 6 buffers, ``_20929_`` 39 loads over
 ``_30887_`` 38 ``a21oi_1`` inputs through 5. The solver's wide selects thus run as parallel repeater trees
 through one corridor, and the markers stand where those trees cross. That this is the cause is likely and not
 yet shown: no run has changed it.
+
+Pass 9 ended at 15,702 markers, 8% fewer than pass 8, and at that pace pass 12 would have ended above 12,000, against
+414 for signoff-10. The route stage was stopped in pass 10, so it saved no detailed routes; ``build/route/6_grt.odb``
+and the reports above stay in signoff-11's build folder.
+
+Decision: the routability loop's target goes to 1.30 (commit of this record), which stopped the loop after eight
+rounds at 1.255 on this netlist, near signoff-10's 1.262, and gave clk_core -0.367 ns after placement (place-11b).
+The solver corridor is what the routability rounds spread: with three rounds it kept its congestion. The whole flow
+runs again as run signoff-12 at eight threads, with ``ROUTE_THREADS=14``.
