@@ -897,3 +897,14 @@ flow with the stage they reached. Figures come from the reports of the run named
      - 15,702 router markers after pass 9
      - n/a
      - signoff-11.rst
+   * - signoff-12
+     - f088236
+     - placement, tree and global route at eight threads; route stage's repair on the global routes; detailed route
+       at fourteen threads under way
+     - -0.352 (global routes, after the route stage's repair)
+     - -6.16
+     - +0.101
+     - 50 first, 55 final
+     - n/a
+     - n/a
+     - signoff-12.rst

@@ -1,0 +1,43 @@
+Run signoff-12: the present flow with the routability target at 1.30 (under way)
+===============================================================================
+
+The whole flow of commit f088236 from the synthesized netlist of run signoff-11 (the same RTL and synthesis),
+``make grt THREADS=8`` then ``make route THREADS=8 ROUTE_THREADS=14``, in a build folder of its own. Figures from
+``build/place/place.log``, ``build/cts/cts.log``, ``build/route/grt.log`` and ``build/route/route.log``; run
+signoff-11 (target 1.35, six threads) is the comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-11
+     - signoff-12
+   * - routability rounds; weighted congestion of the last
+     - 3; 1.343
+     - 8; 1.255
+   * - placement: clk_core WNS, TNS, failing
+     - -0.394, -5.23, 54
+     - -0.367, -3.72, 38 (as place-11b)
+   * - tree stage: clk_core WNS, TNS, failing; hold
+     - -0.322, -1.36, 11; +0.099
+     - -0.029, -0.10, 7; +0.097
+   * - global route: share of capacity used; overflow after the first route, at the end of the stage
+     - 32.9%; 29, 37
+     - 39.2%; 50, 55
+   * - global-route stage: clk_core WNS, TNS, failing; hold
+     - -1.052, -21.1, 144; +0.095
+     - -0.892, -22.2, 152; +0.085
+   * - route stage's repair on the final global routes: clk_core WNS, TNS, failing; hold
+     - -0.025, -0.08, 10; +0.100
+     - -0.352, -6.16, 53; +0.101
+   * - antenna nets on the global routes, before and after repair
+     - 1,528, 4
+     - 2,281, 5
+   * - stage times: tree, global route (s)
+     - 843, 1,960
+     - 1,432, 2,770
+
+The eight routability rounds spread the placement: the global routes use a fifth more of the routing capacity,
+and setup on the final global routes is 0.33 ns worse than signoff-11's. The detailed route started at 10:31 on
+the session's clock; whether its markers converge better than signoff-11's, which is what the target was changed
+for, is not yet known.
