@@ -38,6 +38,6 @@ signoff-11 (target 1.35, six threads) is the comparison.
      - 1,432, 2,770
 
 The eight routability rounds spread the placement: the global routes use a fifth more of the routing capacity,
-and setup on the final global routes is 0.33 ns worse than signoff-11's. The detailed route started at 10:31 on
-the session's clock; whether its markers converge better than signoff-11's, which is what the target was changed
+and setup on the final global routes is 0.33 ns worse than signoff-11's. The detailed route started at 10:31 UTC
+on 2026-12-25; whether its markers converge better than signoff-11's, which is what the target was changed
 for, is not yet known.
