@@ -5,12 +5,15 @@ import sys
 
 PAIRS = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
 
-WIDTH = 14
-FRACTION = 11
-RECIPROCAL_BITS = 13
-TABLE_BITS = 7
-DIAGONAL_LIMIT = (1 << (WIDTH - 1)) - 1
-CHANNEL_SHIFT = 2
+# Register file entries are WIDTH-bit complex integers. A loaded diagonal lies in [2^(WIDTH-3), 2^(WIDTH-1)), and the
+# normalized rows, the substitution terms and the weights keep a FRACTION-bit fraction, so they hold magnitudes
+# below 2^(WIDTH-1-FRACTION).
+WIDTH = 18
+FRACTION = 13
+RECIPROCAL_BITS = 17
+TABLE_BITS = 9
+DIAGONAL_SHIFT = WIDTH - 16
+CHANNEL_SHIFT = DIAGONAL_SHIFT + 4
 SCAN_EMPTY = -64
 RECORD_WORDS = 14
 WEIGHT_WORDS = 7
@@ -165,9 +168,9 @@ def load_record(record):
 
     # equilibrate the matrix by powers of four on the diagonal
     for a in range(4):
-        values[matrix_name(a, a)] = (min(DIAGONAL_LIMIT, round_shift(max(1, diag[a]) << (2 * scale[a]), 2)), 0)
+        values[matrix_name(a, a)] = (shift_signed(max(1, diag[a]) << (2 * scale[a]), DIAGONAL_SHIFT), 0)
     for (a, b), (real, imag) in zip(PAIRS, cross):
-        shift = scale[a] + scale[b] - 2
+        shift = scale[a] + scale[b] + DIAGONAL_SHIFT
         values[matrix_name(a, b)] = (saturate(shift_signed(real, shift)), saturate(shift_signed(imag, shift)))
 
     # scale the channel vector by the bound that the covariance puts on it
@@ -260,9 +263,10 @@ def output_base(exponent):
 
 
 def format_weight(value, shift):
+    # A right shift by WIDTH or more gives zero for every register value
     if shift >= 0:
         return saturate(value << min(shift, 16), 16)
-    return saturate(round_shift(value, min(-shift, 16)), 16)
+    return saturate(round_shift(value, min(-shift, WIDTH)), 16)
 
 
 def solve_record(record, n_macs=2):
@@ -712,39 +716,54 @@ def float_weights(record):
     return 256 * 2.0 ** -record["s"] * np.linalg.solve(matrix, h)
 
 
-def combine(w, wshift, sample):
-    real = sum(int(w[b].real) * int(sample[b].real) + int(w[b].imag) * int(sample[b].imag) for b in range(4))
-    imag = sum(int(w[b].real) * int(sample[b].imag) - int(w[b].imag) * int(sample[b].real) for b in range(4))
-    return complex(round_shift(real, wshift), round_shift(imag, wshift))
+def combine(w, wshift, samples):
+    """y = (sum_b conj(w_b) x_b) >>> wshift with round half up, for the samples in the columns of a 4 x n array"""
+    import numpy as np
+
+    wr = np.array([int(v.real) for v in w], dtype=np.int64)[:, None]
+    wi = np.array([int(v.imag) for v in w], dtype=np.int64)[:, None]
+    xr = np.asarray(samples.real, dtype=np.int64)
+    xi = np.asarray(samples.imag, dtype=np.int64)
+    real = (wr * xr + wi * xi).sum(axis=0)
+    imag = (wr * xi - wi * xr).sum(axis=0)
+    if wshift > 0:
+        real = (real + (1 << (wshift - 1))) >> wshift
+        imag = (imag + (1 << (wshift - 1))) >> wshift
+    return real + 1j * imag
 
 
-SELF_TEST_CASES = [(20, 1, 100, 1.0), (20, 4, 100, 1.0), (30, 4, 200, 1.0), (15, 4, 60, 1.0), (25, 4, 8, 1.0),
-                   (20, 4, 100, 0.0), (40, 4, 300, 1.0), (30, 4, 400, 0.1)]
+# Cases: SNR (dB), bursts, amplitude, loading (NOISE in noise powers per sample), neighbour-beam gain, records.
+# The first eight have neighbour-beam gains of up to half the wanted beam's. The last eight couple the beams with
+# gains up to 0.8 and 1.0 of the wanted beam's, with NOISE at eight noise powers, as the interface advises.
+SELF_TEST_CASES = [(20, 1, 100, 1.0, 0.5, 60), (20, 4, 100, 1.0, 0.5, 60), (30, 4, 200, 1.0, 0.5, 60),
+                   (15, 4, 60, 1.0, 0.5, 60), (25, 4, 8, 1.0, 0.5, 60), (20, 4, 100, 0.0, 0.5, 60),
+                   (40, 4, 300, 1.0, 0.5, 60), (30, 4, 400, 0.1, 0.5, 60),
+                   (15, 4, 60, 8.0, 1.0, 400), (20, 4, 100, 8.0, 1.0, 400), (25, 4, 150, 8.0, 1.0, 400),
+                   (30, 4, 200, 8.0, 1.0, 400), (35, 4, 250, 8.0, 1.0, 400), (40, 4, 300, 8.0, 1.0, 400),
+                   (30, 4, 200, 8.0, 0.8, 400), (35, 4, 250, 8.0, 0.8, 400)]
 
 
-def self_test(seed=1, records=60):
+def self_test(seed=1):
     import numpy as np
 
     rng = np.random.default_rng(seed)
     print("solver self-test: error of y = w^H x >>> wshift in dB of the symbol power (256 per component)")
-    print(f"{'SNR':>4s} {'bursts':>6s} {'amplitude':>9s} {'loading':>7s} {'fixed':>7s} {'float':>7s} {'gap':>7s}"
-          f" {'worst':>7s}")
+    print(f"{'SNR':>4s} {'bursts':>6s} {'amplitude':>9s} {'loading':>7s} {'gain':>5s} {'records':>7s} {'fixed':>7s}"
+          f" {'float':>7s} {'gap':>7s} {'worst':>7s}")
     worst_total = -200.0
     worst_record = -200.0
-    worst_contract = -200.0
-    for snr, users, amplitude, load in SELF_TEST_CASES:
+    for snr, users, amplitude, load, leak, records in SELF_TEST_CASES:
         totals = np.zeros(4)
         worst = -200.0
         for _ in range(records):
-            record, x, wanted = make_record(rng, snr, users, amplitude, load)
+            record, x, wanted = make_record(rng, snr, users, amplitude, load, leak)
             result = solve_record(record)
             reference = float_weights(record)
-            errors = np.zeros(3)
-            for n in range(x.shape[1]):
-                y = combine(result["w"], result["wshift"], x[:, n])
-                y_float = np.vdot(reference, x[:, n])
-                target = 256 * wanted[n]
-                errors += [abs(y - target) ** 2, abs(y_float - target) ** 2, abs(y - y_float) ** 2]
+            y = combine(result["w"], result["wshift"], x)
+            y_float = reference.conj() @ x
+            target = 256 * wanted
+            errors = np.array([np.sum(np.abs(y - target) ** 2), np.sum(np.abs(y_float - target) ** 2),
+                               np.sum(np.abs(y - y_float) ** 2)])
             power = 2 * 256 ** 2 * x.shape[1]
             worst = max(worst, 10 * np.log10(errors[2] / power + 1e-30))
             totals[:3] += errors
@@ -752,9 +771,8 @@ def self_test(seed=1, records=60):
         fixed, floating, gap = (10 * np.log10(totals[i] / totals[3] + 1e-30) for i in range(3))
         worst_total = max(worst_total, gap)
         worst_record = max(worst_record, worst)
-        if snr >= 20 and load > 0:
-            worst_contract = max(worst_contract, fixed - floating)
-        print(f"{snr:4d} {users:6d} {amplitude:9d} {load:7.1f} {fixed:7.1f} {floating:7.1f} {gap:7.1f} {worst:7.1f}")
+        print(f"{snr:4d} {users:6d} {amplitude:9d} {load:7.1f} {leak:5.1f} {records:7d} {fixed:7.1f} {floating:7.1f}"
+              f" {gap:7.1f} {worst:7.1f}")
     print(f"largest gap to floating point: {worst_total:.1f} dB over a case, {worst_record:.1f} dB in one record")
     passed = worst_total < -40.0 and worst_record < -30.0
     print("PASS" if passed else "FAIL")

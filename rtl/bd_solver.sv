@@ -31,6 +31,14 @@ module bd_solver #(
   localparam int PERIOD = (N == 2) ? 27 : (N == 3) ? 22 : 17;
   localparam int BANKS = (N == 2) ? 3 : 4;
 
+  // Number formats, as in model/solver.py: WIDTH-bit register file entries, a FRACTION-bit fraction in the normalized
+  // rows, substitution terms and weights, a RECIPROCAL_BITS-bit reciprocal from a table indexed by TABLE_BITS bits
+  localparam int W = 18;
+  localparam int F = 13;
+  localparam int RB = W - 1;
+  localparam int TB = 9;
+  localparam int ACC = 2 * W + 3;
+
   localparam int LANE_BITS = 42;
   localparam int WORD = LANE_BITS * N + 28;
   localparam int COMMON = LANE_BITS * N;
@@ -86,11 +94,11 @@ module bd_solver #(
   bank_t      done_bank;
 
   // Register file, one bank per record in flight
-  logic signed [13:0] diagonal [BANKS][4];
-  logic signed [13:0] complex_re [BANKS][13];
-  logic signed [13:0] complex_im [BANKS][13];
-  logic [12:0]        reciprocal [BANKS][4];
-  logic [3:0]         pivot_bits [BANKS][4];
+  logic signed [W-1:0] diagonal [BANKS][4];
+  logic signed [W-1:0] complex_re [BANKS][13];
+  logic signed [W-1:0] complex_im [BANKS][13];
+  logic [RB-1:0]       reciprocal [BANKS][4];
+  logic [4:0]          pivot_bits [BANKS][4];
   logic [2:0]         scale [BANKS][4];
   logic [4:0]         exponent [BANKS];
   logic [3:0]         entry [BANKS];
@@ -114,12 +122,11 @@ module bd_solver #(
   logic [14:0]        diagonal_clipped [2];
   logic               general_stage;
   logic [4:0]         general_code;
-  logic signed [29:0] general_re;
-  logic signed [29:0] general_im;
-  logic signed [13:0] general_result_re;
-  logic signed [13:0] general_result_im;
-  logic [15:0]        diagonal_shifted [2];
-  logic [13:0]        diagonal_result [2];
+  logic signed [W+15:0] general_re;
+  logic signed [W+15:0] general_im;
+  logic signed [W-1:0]  general_result_re;
+  logic signed [W-1:0]  general_result_im;
+  logic [W-2:0]         diagonal_result [2];
   logic signed [5:0]  next_shift;
   logic [3:0]         next_word;
   logic [4:0]         next_exponent;
@@ -127,48 +134,48 @@ module bd_solver #(
   logic [31:0]        copy_timing;
 
   // Lanes
-  logic signed [13:0] lane_a_re [N];
-  logic signed [13:0] lane_a_im [N];
-  logic signed [13:0] lane_b_re [N];
-  logic signed [13:0] lane_b_im [N];
-  logic signed [13:0] init_re [N];
-  logic signed [13:0] init_im [N];
-  logic               init_used [N];
-  logic signed [30:0] lane_start_re [N];
-  logic signed [30:0] lane_start_im [N];
-  logic [4:0]         lane_shift [N];
-  logic signed [13:0] lane_result_re [N];
-  logic signed [13:0] lane_result_im [N];
-  logic               lane_below_one [N];
-  logic signed [13:0] lane_write_re [N];
-  logic signed [13:0] lane_write_im [N];
+  logic signed [W-1:0]   lane_a_re [N];
+  logic signed [W-1:0]   lane_a_im [N];
+  logic signed [W-1:0]   lane_b_re [N];
+  logic signed [W-1:0]   lane_b_im [N];
+  logic signed [W-1:0]   init_re [N];
+  logic signed [W-1:0]   init_im [N];
+  logic                  init_used [N];
+  logic signed [ACC-1:0] lane_start_re [N];
+  logic signed [ACC-1:0] lane_start_im [N];
+  logic [4:0]            lane_shift [N];
+  logic signed [W-1:0]   lane_result_re [N];
+  logic signed [W-1:0]   lane_result_im [N];
+  logic                  lane_below_one [N];
+  logic signed [W-1:0]   lane_write_re [N];
+  logic signed [W-1:0]   lane_write_im [N];
 
   // Pivot unit
-  logic [12:0] pivot_value;
-  logic [3:0]  pivot_length;
-  logic        norm_stage1;
-  bank_t       norm_bank1;
-  logic [1:0]  norm_pivot1;
-  logic [12:0] norm_value1;
+  logic [RB-1:0] pivot_value;
+  logic [4:0]    pivot_length;
+  logic          norm_stage1;
+  bank_t         norm_bank1;
+  logic [1:0]    norm_pivot1;
+  logic [RB-1:0] norm_value1;
   // A plain register, not a state machine: synthesis keeps its encoding and name, so that the netlist's
   // norm_index2 can be matched with this code
   (* fsm_encoding = "none" *)
-  logic [3:0]  norm_length1;
-  logic        norm_stage2;
-  bank_t       norm_bank2;
-  logic [1:0]  norm_pivot2;
-  logic [6:0]  norm_index2;
-  logic [12:0] normalized;
-  logic [12:0] table_value;
+  logic [4:0]    norm_length1;
+  logic          norm_stage2;
+  bank_t         norm_bank2;
+  logic [1:0]    norm_pivot2;
+  logic [TB-1:0] norm_index2;
+  logic [RB-1:0] normalized;
+  logic [RB-1:0] table_value;
 
   // Scan and shift units
-  logic signed [13:0] scan_re;
-  logic signed [13:0] scan_im;
-  logic               scan_stage;
-  bank_t              scan_bank1;
-  logic [1:0]         scan_beam1;
-  logic               scan_first1;
-  logic [13:0]        scan_size;
+  logic signed [W-1:0] scan_re;
+  logic signed [W-1:0] scan_im;
+  logic                scan_stage;
+  bank_t               scan_bank1;
+  logic [1:0]          scan_beam1;
+  logic                scan_first1;
+  logic [W-1:0]        scan_size;
   logic signed [6:0]  scan_candidate;
   logic signed [6:0]  scan_best;
   logic signed [7:0]  shift_total;
@@ -177,19 +184,19 @@ module bd_solver #(
   logic               align_stage;
   bank_t              align_bank;
   logic [2:0]         align_word;
-  logic signed [13:0] align_re;
-  logic signed [13:0] align_im;
-  logic [4:0]         align_distance;
-  logic               format_stage;
-  bank_t              format_bank;
-  logic [2:0]         format_word;
-  logic signed [30:0] format_value_re;
-  logic signed [30:0] format_value_im;
-  logic signed [13:0] emit_re;
-  logic signed [13:0] emit_im;
-  logic signed [7:0]  emit_total;
-  logic signed [5:0]  emit_clipped;
-  logic [4:0]         emit_distance;
+  logic signed [W-1:0]  align_re;
+  logic signed [W-1:0]  align_im;
+  logic [5:0]           align_distance;
+  logic                 format_stage;
+  bank_t                format_bank;
+  logic [2:0]           format_word;
+  logic signed [W+16:0] format_value_re;
+  logic signed [W+16:0] format_value_im;
+  logic signed [W-1:0]  emit_re;
+  logic signed [W-1:0]  emit_im;
+  logic signed [7:0]    emit_total;
+  logic signed [6:0]    emit_clipped;
+  logic [5:0]           emit_distance;
   logic signed [15:0] rounded_re;
   logic signed [15:0] rounded_im;
   logic               read_holdoff;
@@ -339,7 +346,7 @@ module bd_solver #(
       diagonal_clipped[1] = load_low[14:0];
     end
     for (int i = 0; i < 2; i++) begin
-      scale_now[i] = 3'((4'd15 - length15(diagonal_clipped[i])) >> 1);
+      scale_now[i] = 3'((5'd15 - bit_length(18'(diagonal_clipped[i]))) >> 1);
     end
   end
 
@@ -356,7 +363,7 @@ module bd_solver #(
       4'd6: next_shift = cross_shift(1, 3);
       4'd7: next_shift = cross_shift(2, 3);
       4'd9, 4'd10, 4'd11, 4'd12: begin
-        next_shift = 6'(signed'({3'd0, scale[load_bank][2'(next_word - 4'd9)]})) + 6'sd2
+        next_shift = 6'(signed'({3'd0, scale[load_bank][2'(next_word - 4'd9)]})) + 6'sd6
                      - 6'(signed'({2'd0, next_exponent[4:1]}));
       end
       default: next_shift = '0;
@@ -396,15 +403,15 @@ module bd_solver #(
       copy_timing <= record_word;
     end
     general_code <= (load_word < 4'd9) ? 5'(load_word + 4'd2) : 5'(load_word + 4'd1);
-    general_re <= 30'(($signed({load_high, 14'd0})) >>> (6'sd13 - load_shift));
-    general_im <= 30'(($signed({load_low, 14'd0})) >>> (6'sd13 - load_shift));
+    general_re <= ($signed({load_high, 18'd0})) >>> (6'sd17 - load_shift);
+    general_im <= ($signed({load_low, 18'd0})) >>> (6'sd17 - load_shift);
   end
 
   // Scale the arriving word: second stage, rounding and saturation
+  // A diagonal times 4^k is below 2^15, so the diagonal needs neither rounding nor a limit.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      diagonal_shifted[i] = 16'({1'b0, diagonal_value[i]} << {diagonal_scale[i], 1'b0}) + 16'd2;
-      diagonal_result[i] = (diagonal_shifted[i][15:2] > 14'd8191) ? 14'd8191 : diagonal_shifted[i][15:2];
+      diagonal_result[i] = (W - 1)'(diagonal_value[i]) << {diagonal_scale[i], 1'b0} << (W - 16);
     end
     general_result_re = round_general(general_re);
     general_result_im = round_general(general_im);
@@ -425,8 +432,8 @@ module bd_solver #(
       {init_re[l], init_im[l]} <= read_init(accumulate_init_code[l], accumulate_bank[l]);
       init_used[l] <= accumulate_init[l];
       case (accumulate_shift[l])
-        2'd1: shift_code = 5'd1;
-        2'd2: shift_code = 5'd11;
+        2'd1: shift_code = 5'(RB - 1 - F);
+        2'd2: shift_code = 5'(F);
         default: shift_code = 5'd0;
       endcase
       if (accumulate_use_pivot[l]) begin
@@ -439,17 +446,19 @@ module bd_solver #(
   // Start each operation with its initial value and the rounding half
   always_comb begin
     for (int l = 0; l < N; l++) begin
-      lane_start_re[l] = 31'(31'sd1 <<< (lane_shift[l] - 5'd1));
-      lane_start_im[l] = 31'(31'sd1 <<< (lane_shift[l] - 5'd1));
+      lane_start_re[l] = (lane_shift[l] == 5'd0) ? '0 : ACC'(1) <<< (lane_shift[l] - 5'd1);
+      lane_start_im[l] = lane_start_re[l];
       if (init_used[l]) begin
-        lane_start_re[l] = lane_start_re[l] + 31'(signed'({init_re[l], 11'd0}));
-        lane_start_im[l] = lane_start_im[l] + 31'(signed'({init_im[l], 11'd0}));
+        lane_start_re[l] = lane_start_re[l] + (ACC'(init_re[l]) <<< F);
+        lane_start_im[l] = lane_start_im[l] + (ACC'(init_im[l]) <<< F);
       end
     end
   end
 
   for (genvar l = 0; l < N; l++) begin : g_lane
-    bd_solver_lane u_lane (
+    bd_solver_lane #(
+      .W (W)
+    ) u_lane (
       .clk               (clk),
       .issue_conjugate   (issue_conjugate[l]),
       .a_re              (lane_a_re[l]),
@@ -474,7 +483,7 @@ module bd_solver #(
       lane_write_re[l] = lane_result_re[l];
       lane_write_im[l] = lane_result_im[l];
       if (write_clamp[l]) begin
-        lane_write_re[l] = lane_below_one[l] ? 14'sd1 : lane_result_re[l];
+        lane_write_re[l] = lane_below_one[l] ? W'(1) : lane_result_re[l];
         lane_write_im[l] = '0;
       end
     end
@@ -485,7 +494,7 @@ module bd_solver #(
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int a = 0; a < 4; a++) begin
         if (diagonal_stage && load_bank == bank_t'(bank) && diagonal_pair == 2'(a & 2)) begin
-          diagonal[bank][a] <= signed'(diagonal_result[a & 1]);
+          diagonal[bank][a] <= signed'({1'b0, diagonal_result[a & 1]});
         end
         for (int l = 0; l < N; l++) begin
           if (write_valid[l] && write_bank[l] == bank_t'(bank) && write_code[l] == 5'(a)) begin
@@ -518,9 +527,9 @@ module bd_solver #(
 
   // Find the pivot length, normalize the pivot and look up its reciprocal
   always_comb begin
-    pivot_value = diagonal[norm_bank][norm_pivot][12:0];
-    pivot_length = length15({2'd0, pivot_value});
-    normalized = norm_value1 << (4'd13 - norm_length1);
+    pivot_value = diagonal[norm_bank][norm_pivot][RB-1:0];
+    pivot_length = bit_length(18'(pivot_value));
+    normalized = norm_value1 << (5'(RB) - norm_length1);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -540,7 +549,7 @@ module bd_solver #(
     norm_length1 <= pivot_length;
     norm_bank2 <= norm_bank1;
     norm_pivot2 <= norm_pivot1;
-    norm_index2 <= normalized[11:5];
+    norm_index2 <= normalized[RB-2:RB-1-TB];
   end
 
   bd_solver_recip u_recip (
@@ -566,13 +575,13 @@ module bd_solver #(
     scan_bank1 <= scan_bank;
     scan_beam1 <= scan_beam;
     scan_first1 <= scan_first;
-    scan_size <= larger(magnitude14(scan_re), magnitude14(scan_im));
+    scan_size <= larger(magnitude(scan_re), magnitude(scan_im));
   end
 
   always_comb begin
     scan_candidate = SCAN_EMPTY;
-    if (scan_size != 14'd0) begin
-      scan_candidate = 7'(length15({1'b0, scan_size})) + 7'(scale[scan_bank1][scan_beam1]);
+    if (scan_size != '0) begin
+      scan_candidate = 7'(bit_length(18'(scan_size))) + 7'(scale[scan_bank1][scan_beam1]);
     end
     scan_best = largest[scan_bank1];
     if (scan_first1 || scan_candidate > scan_best) begin
@@ -582,7 +591,7 @@ module bd_solver #(
 
   // Derive the weight shift from the largest exponent
   always_comb begin
-    shift_total = 8'sd22 + 8'(({1'b0, exponent[shift_bank]} + 6'd1) >> 1)
+    shift_total = 8'(11 + F) + 8'(({1'b0, exponent[shift_bank]} + 6'd1) >> 1)
                   - 8'(largest[shift_bank]);
   end
 
@@ -605,16 +614,16 @@ module bd_solver #(
   always_comb begin
     emit_re = complex_re[port_bank][4'(6) + 4'(port_word[1:0])];
     emit_im = complex_im[port_bank][4'(6) + 4'(port_word[1:0])];
-    emit_total = 8'(scale[port_bank][port_word[1:0]]) + 8'(wshift[port_bank]) - 8'sd7
+    emit_total = 8'(scale[port_bank][port_word[1:0]]) + 8'(wshift[port_bank]) + 8'(4 - F)
                  - 8'(({1'b0, exponent[port_bank]} + 6'd1) >> 1);
     if (emit_total > 8'sd16) begin
-      emit_clipped = 6'sd16;
-    end else if (emit_total < -8'sd15) begin
-      emit_clipped = -6'sd15;
+      emit_clipped = 7'sd16;
+    end else if (emit_total < -8'(W)) begin
+      emit_clipped = -7'(W);
     end else begin
-      emit_clipped = 6'(emit_total);
+      emit_clipped = 7'(emit_total);
     end
-    emit_distance = 5'(6'sd16 - emit_clipped);
+    emit_distance = 6'(7'sd16 - emit_clipped);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -729,17 +738,17 @@ module bd_solver #(
   endfunction
 
   // Read a first operand as {re, im}: pivots, cross terms, reciprocals and responses
-  function automatic logic [27:0] read_first(input logic [BANKS-1:0][31:0] select);
-    logic [BANKS*15-1:0][27:0] terms;
+  function automatic logic [2*W-1:0] read_first(input logic [BANKS-1:0][31:0] select);
+    logic [BANKS*15-1:0][2*W-1:0] terms;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int a = 0; a < 3; a++) begin
-        terms[bank * 15 + a] = select[bank][a] ? {diagonal[bank][a], 14'd0} : '0;
+        terms[bank * 15 + a] = select[bank][a] ? {diagonal[bank][a], W'(0)} : '0;
       end
       for (int c = 0; c < 6; c++) begin
         terms[bank * 15 + 3 + c] = select[bank][c + 4] ? {complex_re[bank][c], complex_im[bank][c]} : '0;
       end
       for (int j = 0; j < 4; j++) begin
-        terms[bank * 15 + 9 + j] = select[bank][j + 14] ? {1'b0, reciprocal[bank][j], 14'd0} : '0;
+        terms[bank * 15 + 9 + j] = select[bank][j + 14] ? {1'b0, reciprocal[bank][j], W'(0)} : '0;
       end
       for (int c = 10; c < 12; c++) begin
         terms[bank * 15 + 3 + c] = select[bank][c + 8] ? {complex_re[bank][c], complex_im[bank][c]} : '0;
@@ -749,11 +758,11 @@ module bd_solver #(
   endfunction
 
   // Read a second operand as {re, im}: matrix, right-hand side and responses
-  function automatic logic [27:0] read_second(input logic [BANKS-1:0][31:0] select);
-    logic [BANKS*15-1:0][27:0] terms;
+  function automatic logic [2*W-1:0] read_second(input logic [BANKS-1:0][31:0] select);
+    logic [BANKS*15-1:0][2*W-1:0] terms;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int a = 1; a < 4; a++) begin
-        terms[bank * 15 + a - 1] = select[bank][a] ? {diagonal[bank][a], 14'd0} : '0;
+        terms[bank * 15 + a - 1] = select[bank][a] ? {diagonal[bank][a], W'(0)} : '0;
       end
       for (int c = 0; c < 10; c++) begin
         terms[bank * 15 + 3 + c] = select[bank][c + 4] ? {complex_re[bank][c], complex_im[bank][c]} : '0;
@@ -766,8 +775,8 @@ module bd_solver #(
   endfunction
 
   // OR the selected operands pairwise, as a balanced tree
-  function automatic logic [27:0] merge(input logic [BANKS*15-1:0][27:0] terms);
-    logic [BANKS*15-1:0][27:0] level;
+  function automatic logic [2*W-1:0] merge(input logic [BANKS*15-1:0][2*W-1:0] terms);
+    logic [BANKS*15-1:0][2*W-1:0] level;
     level = terms;
     for (int width = BANKS * 15; width > 1; width = (width + 1) / 2) begin
       for (int i = 0; i < width / 2; i++) begin
@@ -781,8 +790,8 @@ module bd_solver #(
   endfunction
 
   // Read an initial value as {re, im}
-  function automatic logic [27:0] read_init(input logic [4:0] code, input bank_t bank);
-    logic [27:0] value;
+  function automatic logic [2*W-1:0] read_init(input logic [4:0] code, input bank_t bank);
+    logic [2*W-1:0] value;
     value = '0;
     case (code)
       5'd6, 5'd8, 5'd10, 5'd11, 5'd12: begin
@@ -794,50 +803,50 @@ module bd_solver #(
   endfunction
 
   function automatic logic signed [5:0] cross_shift(input int a, input int b);
-    return 6'(scale[load_bank][a]) + 6'(scale[load_bank][b]) - 6'sd2;
+    return 6'(scale[load_bank][a]) + 6'(scale[load_bank][b]) + 6'(W - 16);
   endfunction
 
-  function automatic logic [3:0] length15(input logic [14:0] value);
-    logic [3:0] length;
+  function automatic logic [4:0] bit_length(input logic [17:0] value);
+    logic [4:0] length;
     length = '0;
-    for (int i = 0; i < 15; i++) begin
+    for (int i = 0; i < 18; i++) begin
       if (value[i]) begin
-        length = 4'(i + 1);
+        length = 5'(i + 1);
       end
     end
     return length;
   endfunction
 
-  function automatic logic [13:0] magnitude14(input logic signed [13:0] value);
-    return value[13] ? 14'(-value) : 14'(value);
+  function automatic logic [W-1:0] magnitude(input logic signed [W-1:0] value);
+    return value[W-1] ? W'(-value) : W'(value);
   endfunction
 
-  function automatic logic [13:0] larger(input logic [13:0] a, input logic [13:0] b);
+  function automatic logic [W-1:0] larger(input logic [W-1:0] a, input logic [W-1:0] b);
     return (a > b) ? a : b;
   endfunction
 
-  // Halve with rounding and saturate to 14 bits
+  // Halve with rounding and saturate to W bits
   // The range is tested on the input, so that the adder only spans the bits that are kept.
-  function automatic logic signed [13:0] round_general(input logic signed [29:0] value);
-    logic [14:0] sum;
-    sum = value[14:0] + 15'd1;
-    if (value > 30'sd16382) begin
-      return 14'sh1FFF;
+  function automatic logic signed [W-1:0] round_general(input logic signed [W+15:0] value);
+    logic [W:0] sum;
+    sum = value[W:0] + (W + 1)'(1);
+    if (value > (W + 16)'((1 << W) - 2)) begin
+      return {1'b0, {(W - 1){1'b1}}};
     end
-    if (value < -30'sd16385) begin
-      return 14'sh2000;
+    if (value < -(W + 16)'((1 << W) + 1)) begin
+      return {1'b1, {(W - 1){1'b0}}};
     end
-    return sum[14:1];
+    return sum[W:1];
   endfunction
 
   // Halve with rounding and saturate to 16 bits, tested on the input as above
-  function automatic logic signed [15:0] round_weight(input logic signed [30:0] value);
+  function automatic logic signed [15:0] round_weight(input logic signed [W+16:0] value);
     logic [16:0] sum;
     sum = value[16:0] + 17'd1;
-    if (value > 31'sd65534) begin
+    if (value > (W + 17)'(65534)) begin
       return 16'sh7FFF;
     end
-    if (value < -31'sd65537) begin
+    if (value < -(W + 17)'(65537)) begin
       return 16'sh8000;
     end
     return sum[16:1];

@@ -1,70 +1,90 @@
 // Solver complex MAC lane
 
-module bd_solver_lane (
-  input  logic               clk,
-  input  logic               issue_conjugate,
-  input  logic signed [13:0] a_re,
-  input  logic signed [13:0] a_im,
-  input  logic signed [13:0] b_re,
-  input  logic signed [13:0] b_im,
-  input  logic               accumulate_valid,
-  input  logic               accumulate_first,
-  input  logic               accumulate_negate,
-  input  logic signed [30:0] start_re,
-  input  logic signed [30:0] start_im,
-  input  logic [4:0]         start_shift,
-  output logic signed [13:0] result_re,
-  output logic signed [13:0] result_im,
-  output logic               result_below_one
+module bd_solver_lane #(
+  parameter int W = 18,
+  localparam int A = 2 * W + 3
+) (
+  input  logic                 clk,
+  input  logic                 issue_conjugate,
+  input  logic signed [W-1:0]  a_re,
+  input  logic signed [W-1:0]  a_im,
+  input  logic signed [W-1:0]  b_re,
+  input  logic signed [W-1:0]  b_im,
+  input  logic                 accumulate_valid,
+  input  logic                 accumulate_first,
+  input  logic                 accumulate_negate,
+  input  logic signed [A-1:0]  start_re,
+  input  logic signed [A-1:0]  start_im,
+  input  logic [4:0]           start_shift,
+  output logic signed [W-1:0]  result_re,
+  output logic signed [W-1:0]  result_im,
+  output logic                 result_below_one
 );
 
+  // Widths: a real product, a complex product and the accumulator (A, above)
+  localparam int PRODUCT = 2 * W;
+  localparam int COMPLEX = 2 * W + 1;
+
+  // Slices of the multiplier: a signed high slice and two unsigned slices below it, six bits each, as the row
+  // sums below are written
+  localparam int LOW = 6;
+  localparam int MIDDLE = 6;
+  localparam int HIGH = W - LOW - MIDDLE;
+  localparam int HIGH_WIDTH = W + HIGH;
+  localparam int MIDDLE_WIDTH = W + MIDDLE + 1;
+  localparam int LOW_WIDTH = W + LOW + 1;
+
   // Operands
-  logic signed [13:0] operand_a_re;
-  logic signed [13:0] operand_a_im;
-  logic signed [13:0] operand_b_re;
-  logic signed [13:0] operand_b_im;
-  logic               conjugate_1;
-  logic               conjugate_2;
-  logic               conjugate_3;
+  logic signed [W-1:0] operand_a_re;
+  logic signed [W-1:0] operand_a_im;
+  logic signed [W-1:0] operand_b_re;
+  logic signed [W-1:0] operand_b_im;
+  logic                conjugate_1;
+  logic                conjugate_2;
+  logic                conjugate_3;
 
   // Partial products, by three slices of the second operand
-  logic signed [13:0] multiplicand [4];
-  logic signed [13:0] multiplier [4];
-  logic signed [18:0] partial_high [4];
-  logic signed [19:0] partial_middle [4];
-  logic signed [18:0] partial_low [4];
+  logic signed [W-1:0]            multiplicand [4];
+  logic signed [W-1:0]            multiplier [4];
+  logic signed [HIGH_WIDTH-1:0]   partial_high [4];
+  logic signed [MIDDLE_WIDTH-1:0] partial_middle [4];
+  logic signed [LOW_WIDTH-1:0]    partial_low [4];
 
   // Products and accumulator
-  logic signed [27:0] product [4];
-  logic signed [27:0] product_q [4];
-  logic               subtract_re;
-  logic               subtract_im;
-  logic [29:0]        sum_re;
-  logic [29:0]        sum_im;
-  logic signed [28:0] product_re;
-  logic signed [28:0] product_im;
-  logic               valid_1;
-  logic               first_1;
-  logic               negate_1;
-  logic               valid_2;
-  logic               first_2;
-  logic               negate_2;
-  logic signed [30:0] start_q_re;
-  logic signed [30:0] start_q_im;
-  logic [4:0]         start_q_shift;
-  logic signed [30:0] base_re;
-  logic signed [30:0] base_im;
-  logic signed [31:0] total_re;
-  logic signed [31:0] total_im;
-  logic signed [30:0] accumulator_re;
-  logic signed [30:0] accumulator_im;
-  logic [4:0]         shift;
-  logic [30:0]        kept_mask;
-  logic [30:0]        sign_mask;
-  logic signed [30:0] shifted_re;
-  logic signed [30:0] shifted_im;
-  logic               fits_re;
-  logic               fits_im;
+  logic signed [PRODUCT-1:0] product [4];
+  logic signed [PRODUCT-1:0] product_q [4];
+  logic                      subtract_re;
+  logic                      subtract_im;
+  logic [COMPLEX:0]          sum_re;
+  logic [COMPLEX:0]          sum_im;
+  logic signed [COMPLEX-1:0] product_re;
+  logic signed [COMPLEX-1:0] product_im;
+  logic                      valid_1;
+  logic                      first_1;
+  logic                      negate_1;
+  logic                      valid_2;
+  logic                      first_2;
+  logic                      negate_2;
+  logic signed [A-1:0]       start_q_re;
+  logic signed [A-1:0]       start_q_im;
+  logic [4:0]                start_q_shift;
+  logic signed [A-1:0]       base_re;
+  logic signed [A-1:0]       base_im;
+  logic signed [A:0]         total_re;
+  logic signed [A:0]         total_im;
+  logic signed [A-1:0]       accumulator_re;
+  logic signed [A-1:0]       accumulator_im;
+  logic [4:0]                shift;
+  logic [A-1:0]              kept_mask;
+  logic [A-1:0]              sign_mask;
+  logic signed [A-1:0]       shifted_re;
+  logic signed [A-1:0]       shifted_im;
+  logic                      fits_re;
+  logic                      fits_im;
+
+  if (HIGH != 6) begin : g_width_check
+    $error("bd_solver_lane: the row sums are written for W = 18");
+  end
 
   // Register the operands
   always_ff @(posedge clk) begin
@@ -92,16 +112,17 @@ module bd_solver_lane (
   // Multiply by the slices of the multiplier in the first stage
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      partial_high[i] <= high_rows(multiplicand[i], multiplier[i][13:9]);
-      partial_middle[i] <= middle_rows(multiplicand[i], multiplier[i][8:4]);
-      partial_low[i] <= low_rows(multiplicand[i], multiplier[i][3:0]);
+      partial_high[i] <= high_rows(multiplicand[i], multiplier[i][W-1:LOW+MIDDLE]);
+      partial_middle[i] <= middle_rows(multiplicand[i], multiplier[i][LOW+MIDDLE-1:LOW]);
+      partial_low[i] <= low_rows(multiplicand[i], multiplier[i][LOW-1:0]);
     end
   end
 
   // Add the slices in the second stage
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      product[i] = (28'(partial_high[i]) <<< 9) + (28'(partial_middle[i]) <<< 4) + 28'(partial_low[i]);
+      product[i] = (PRODUCT'(partial_high[i]) <<< (LOW + MIDDLE)) + (PRODUCT'(partial_middle[i]) <<< LOW)
+                   + PRODUCT'(partial_low[i]);
     end
   end
 
@@ -113,8 +134,8 @@ module bd_solver_lane (
   always_comb begin
     subtract_re = !conjugate_3;
     subtract_im = conjugate_3;
-    sum_re = {29'(product_q[0]), subtract_re} + {29'(product_q[1]) ^ {29{subtract_re}}, subtract_re};
-    sum_im = {29'(product_q[2]), subtract_im} + {29'(product_q[3]) ^ {29{subtract_im}}, subtract_im};
+    sum_re = {COMPLEX'(product_q[0]), subtract_re} + {COMPLEX'(product_q[1]) ^ {COMPLEX{subtract_re}}, subtract_re};
+    sum_im = {COMPLEX'(product_q[2]), subtract_im} + {COMPLEX'(product_q[3]) ^ {COMPLEX{subtract_im}}, subtract_im};
   end
 
   always_ff @(posedge clk) begin
@@ -124,8 +145,8 @@ module bd_solver_lane (
     valid_2 <= valid_1;
     first_2 <= first_1;
     negate_2 <= negate_1;
-    product_re <= 29'(sum_re[29:1]) ^ {29{negate_1}};
-    product_im <= 29'(sum_im[29:1]) ^ {29{negate_1}};
+    product_re <= COMPLEX'(sum_re[COMPLEX:1]) ^ {COMPLEX{negate_1}};
+    product_im <= COMPLEX'(sum_im[COMPLEX:1]) ^ {COMPLEX{negate_1}};
   end
 
   // Register the start value beside the product
@@ -143,19 +164,19 @@ module bd_solver_lane (
 
   // Complete the two's complement through the carry into a guard bit, to keep one adder per part
   always_comb begin
-    total_re = {base_re, negate_2} + {31'(product_re), negate_2};
-    total_im = {base_im, negate_2} + {31'(product_im), negate_2};
+    total_re = {base_re, negate_2} + {A'(product_re), negate_2};
+    total_im = {base_im, negate_2} + {A'(product_im), negate_2};
   end
 
   always_ff @(posedge clk) begin
     if (valid_2) begin
-      accumulator_re <= total_re[31:1];
-      accumulator_im <= total_im[31:1];
+      accumulator_re <= total_re[A:1];
+      accumulator_im <= total_im[A:1];
     end
     if (valid_2 && first_2) begin
       shift <= start_q_shift;
-      kept_mask <= {31{1'b1}} << start_q_shift;
-      sign_mask <= {31{1'b1}} << (6'(start_q_shift) + 6'd13);
+      kept_mask <= {A{1'b1}} << start_q_shift;
+      sign_mask <= {A{1'b1}} << (6'(start_q_shift) + 6'(W - 1));
     end
   end
 
@@ -167,31 +188,43 @@ module bd_solver_lane (
     shifted_im = accumulator_im >>> shift;
     fits_re = &(accumulator_re | ~sign_mask) || ~|(accumulator_re & sign_mask);
     fits_im = &(accumulator_im | ~sign_mask) || ~|(accumulator_im & sign_mask);
-    result_re = fits_re ? shifted_re[13:0] : {accumulator_re[30], {13{!accumulator_re[30]}}};
-    result_im = fits_im ? shifted_im[13:0] : {accumulator_im[30], {13{!accumulator_im[30]}}};
-    result_below_one = accumulator_re[30] || (accumulator_re & kept_mask) == '0;
+    result_re = fits_re ? shifted_re[W-1:0] : {accumulator_re[A-1], {(W - 1){!accumulator_re[A-1]}}};
+    result_im = fits_im ? shifted_im[W-1:0] : {accumulator_im[A-1], {(W - 1){!accumulator_im[A-1]}}};
+    result_below_one = accumulator_re[A-1] || (accumulator_re & kept_mask) == '0;
   end
 
   // Slice products as sums of shifted rows, paired for a balanced adder tree
   // Written out rather than as a multiply, because the Booth mapping of a 5-bit slice was 1.3 ns slower.
-  function automatic logic signed [18:0] high_rows(input logic signed [13:0] a, input logic [4:0] b);
-    logic signed [18:0] x;
-    x = 19'(a);
-    return ((b[0] ? x : '0) + (b[1] ? x <<< 1 : '0)) + ((b[2] ? x <<< 2 : '0) + (b[3] ? x <<< 3 : '0))
-           - (b[4] ? x <<< 4 : '0);
+  function automatic logic signed [HIGH_WIDTH-1:0] high_rows(input logic signed [W-1:0] a,
+                                                             input logic [HIGH-1:0] b);
+    logic signed [HIGH_WIDTH-1:0] x;
+    logic signed [HIGH_WIDTH-1:0] row [HIGH];
+    x = HIGH_WIDTH'(a);
+    for (int i = 0; i < HIGH; i++) begin
+      row[i] = b[i] ? x <<< i : '0;
+    end
+    return ((row[0] + row[1]) + (row[2] + row[3])) + (row[4] - row[5]);
   endfunction
 
-  function automatic logic signed [19:0] middle_rows(input logic signed [13:0] a, input logic [4:0] b);
-    logic signed [19:0] x;
-    x = 20'(a);
-    return ((b[0] ? x : '0) + (b[1] ? x <<< 1 : '0)) + ((b[2] ? x <<< 2 : '0) + (b[3] ? x <<< 3 : '0))
-           + (b[4] ? x <<< 4 : '0);
+  function automatic logic signed [MIDDLE_WIDTH-1:0] middle_rows(input logic signed [W-1:0] a,
+                                                                 input logic [MIDDLE-1:0] b);
+    logic signed [MIDDLE_WIDTH-1:0] x;
+    logic signed [MIDDLE_WIDTH-1:0] row [MIDDLE];
+    x = MIDDLE_WIDTH'(a);
+    for (int i = 0; i < MIDDLE; i++) begin
+      row[i] = b[i] ? x <<< i : '0;
+    end
+    return ((row[0] + row[1]) + (row[2] + row[3])) + (row[4] + row[5]);
   endfunction
 
-  function automatic logic signed [18:0] low_rows(input logic signed [13:0] a, input logic [3:0] b);
-    logic signed [18:0] x;
-    x = 19'(a);
-    return ((b[0] ? x : '0) + (b[1] ? x <<< 1 : '0)) + ((b[2] ? x <<< 2 : '0) + (b[3] ? x <<< 3 : '0));
+  function automatic logic signed [LOW_WIDTH-1:0] low_rows(input logic signed [W-1:0] a, input logic [LOW-1:0] b);
+    logic signed [LOW_WIDTH-1:0] x;
+    logic signed [LOW_WIDTH-1:0] row [LOW];
+    x = LOW_WIDTH'(a);
+    for (int i = 0; i < LOW; i++) begin
+      row[i] = b[i] ? x <<< i : '0;
+    end
+    return ((row[0] + row[1]) + (row[2] + row[3])) + (row[4] + row[5]);
   endfunction
 
 endmodule

@@ -52,6 +52,21 @@ for name, text in (("bd_solver_program.sv", solver.emit_rom()), ("bd_solver_reci
         sys.exit(1)
 PY
 
+# The model's error budget: the self-test and the fixed records, and the record check on a bad input
+echo "== model self-test"
+if ! python3 "$root/model/solver.py" | sed 's/^/  /'; then
+  status=1
+fi
+echo "== fixed records against the least-squares solution"
+if ! python3 "$here/budget.py" | sed 's/^/  /'; then
+  status=1
+fi
+echo "== fixed records, first weight moved by 1% (must fail)"
+if python3 "$here/budget.py" --bad | sed 's/^/  /'; then
+  echo "  the record check passed a bad input"
+  status=1
+fi
+
 # Generate the vectors with the model
 echo "== vectors"
 python3 "$here/gen.py" --cases "$cases" "$scratch" ${CORRUPT:+--corrupt}
