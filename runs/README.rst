@@ -900,7 +900,7 @@ flow with the stage they reached. Figures come from the reports of the run named
    * - signoff-12
      - f088236
      - placement, tree and global route at eight threads; route stage's repair on the global routes; detailed route
-       at fourteen threads under way
+       stopped in pass 1 (149,194 markers after pass 0)
      - -0.352 (global routes, after the route stage's repair)
      - -6.16
      - +0.101

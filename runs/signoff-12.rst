@@ -1,5 +1,5 @@
-Run signoff-12: the present flow with the routability target at 1.30 (under way)
-===============================================================================
+Run signoff-12: the present flow with the routability target at 1.30 (stopped in the detailed route)
+===================================================================================================
 
 The whole flow of commit f088236 from the synthesized netlist of run signoff-11 (the same RTL and synthesis),
 ``make grt THREADS=8`` then ``make route THREADS=8 ROUTE_THREADS=14``, in a build folder of its own. Figures from
@@ -38,6 +38,10 @@ signoff-11 (target 1.35, six threads) is the comparison.
      - 1,432, 2,770
 
 The eight routability rounds spread the placement: the global routes use a fifth more of the routing capacity,
-and setup on the final global routes is 0.33 ns worse than signoff-11's. The detailed route started at 10:31 UTC
-on 2026-12-25; whether its markers converge better than signoff-11's, which is what the target was changed
-for, is not yet known.
+and setup on the final global routes is 0.33 ns worse than signoff-11's.
+
+Detailed route: the first start (14 threads, 10:31 UTC on 2026-12-25) ended with the machine in pass 0. The second
+start from ``build/route/6_grt.odb`` (``ROUTE_THREADS=10``, 11:20 UTC) ended pass 0 with 149,194 markers
+(signoff-10 160,324, signoff-11 163,525) and was stopped in pass 1 at 11:41 UTC, to free its threads for the
+layout of the solver with 18-bit registers (run signoff-13), whose netlist replaces this one. Whether the target
+of 1.30 lets the detailed route converge was not learnt from this run.
