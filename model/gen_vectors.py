@@ -348,6 +348,23 @@ def case_wrap():
     return case
 
 
+def case_coupled():
+    case = Case("coupled", 1808, 40.0,
+                "Groups of four bursts at 40 dB in which the bursts on beams 0 and 1 share one gain vector up to "
+                "a phase, so that the covariance of their records is near-singular and the weight solver's lanes "
+                "saturate. The weights of those bursts separate them poorly; the model and the design must still "
+                "agree word for word.")
+    for index in range(12):
+        slot = case.add_slot(72, 8, 10, case.random_modulations(range(4)), lags=[0, 0, 1, -1])
+        shared = channel.random_gains(case.rng, 0)
+        shared[1] = abs(shared[0]) * np.exp(1j * case.rng.uniform(0, 2 * math.pi))
+        for beam in (0, 1):
+            slot.bursts[beam].gains = shared * np.exp(1j * case.rng.uniform(0, 2 * math.pi))
+    case.notes.append("The bursts on beams 0 and 1 of every slot have the same gain vector up to a phase, with "
+                      "equal gains on beams 0 and 1.")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "modulations": case_modulations,
@@ -357,6 +374,7 @@ CASES = {
     "stall": case_stall,
     "offsets": case_offsets,
     "wrap": case_wrap,
+    "coupled": case_coupled,
 }
 
 

@@ -83,3 +83,10 @@ plusargs = ["+test=collisions", "+test=collisions +seed=4", "+test=collisions +s
 top = "restart_marker_tb"
 files = ["tests/mutants/restart_marker_tb.sv"]
 plusargs = ["+trials=4"]
+
+# near-singular records: groups whose bursts on beams 0 and 1 share one gain vector, so that the weight solver's
+# lanes saturate (tests/cases/coupled, 9 of its 48 records in the model)
+[[extra_bench]]
+top = "beamdemod_tb"
+files = ["tb/beamdemod_tb.sv"]
+plusargs = ["+test=lagspread +case=coupled"]
