@@ -1,0 +1,127 @@
+Run signoff-13: the solver with 18-bit registers, through the whole flow (under way)
+===================================================================================
+
+The RTL of commit 80996a5 (the weight solver's 18-bit registers, 13-bit fraction and 512-entry reciprocal
+table, with the earlier sample-time wrap, group slot and crossing mends) through the flow of commit f088236
+(routability target 1.30), ``make grt THREADS=5`` in a build folder of its own, then the route stage at
+``ROUTE_THREADS=14``. Figures from ``build/synth/synth.log``, ``build/floorplan/floorplan.log``,
+``build/place/place.log``, ``build/cts/cts.log``, ``build/route/grt.log`` and ``build/route/route.log``; run
+signoff-12 (the same flow on the 14-bit solver) is the comparison.
+
+Synthesis and floorplan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-12
+     - signoff-13
+   * - cells in all; the solver; one lane; the reciprocal table
+     - 119,325; 21,056 without its lanes; 8,775; 275
+     - 135,013; 25,589 without its lanes; 13,996; 1,039
+   * - logic cells, buffers and ties aside (sign-off size check, bar 117,000)
+     - passed (run signoff-10b on the same RTL but the FSM attribute)
+     - 129,060 (failed; ``signoff run --only size``)
+   * - core (um), utilization at the floorplan
+     - 3,145.94 x 2,097.12 (raised for the snapshot column)
+     - 3,175.38 x 2,118.88, 45%
+
+Placement and tree
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-12
+     - signoff-13
+   * - routability rounds; weighted congestion kept
+     - 8; 1.255 (target reached)
+     - 11; 1.313, the lowest of the rounds (1.30 not reached)
+   * - wire at the end of global placement (HPWL)
+     - 8.1 m
+     - 10.5 m
+   * - repair_design at placement: buffers inserted in nets
+     - not recorded
+     - 10,453 in 8,620 nets (9,706 slew and 1,882 capacitance violations)
+   * - placement: clk_core WNS, TNS, failing
+     - -0.367, -3.72, 38
+     - -0.269, -10.67, 115
+   * - tree stage: clk_core WNS, TNS, failing; clk_dec; hold
+     - -0.029, -0.10, 7; met; +0.097
+     - -0.141, -0.53, 8; -0.131 at 1 (``llr_data[21]``); +0.092
+   * - clk_core latest sink after the tree's padding
+     - not recorded
+     - 4.565 ns
+   * - stage times: placement, tree (s)
+     - 1,356, 1,432
+     - 2,021, 1,412
+
+Large buffers at placement. The placed database of signoff-12 held 3,081 ``buf_16`` and 1,539 ``buf_12`` from
+repair_design, 2,986 of them on nets that reach the solver, up to 63 in one 100 um square; signoff-13's holds
+4,814 and 2,124 (4,986 on solver nets), up to 65 in one square; signoff-9's (the placement under signoff-10, whose
+detailed route reached 414 markers) 2,164 and 1,273, up to 66. A placement of signoff-13's netlist with
+``buf_12`` and ``buf_16`` kept out of repair_design put 7,538 ``clkbuf_16`` in their place (up to 70 in one
+square), so that change was dropped. Large repeaters are as dense in the placement that routed as in those that
+did not, so they alone do not explain signoff-11's markers.
+
+Density. A placement at ``place_density`` 0.44 stopped its routability loop after three rounds without
+improvement at 1.354, above the 1.313 of 0.50, and was stopped.
+
+Global route. The global-route stage of signoff-13 (after the tree) overflowed by 5,490 after its first route,
+with 58.8% of the routing capacity used and 18.6 m of wire (signoff-12: 50, 39.2%, 12.5 m; signoff-10's layout:
+10.9 m), in the north of the logic between ``u_est`` and ``u_wgt`` where the eleven routability rounds had spread
+the solver. The stage was stopped: no detailed route converges from there.
+
+Placements of the same netlist
+------------------------------
+
+Each from signoff-13's floorplan and supplies, ``make place THREADS=5`` with one setting changed, then a global
+route of the placed database (``global_route`` with the flow's layer adjustments and ten congestion iterations,
+before the tree). The overflow is the sum over the congestion report's regions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setting
+     - Routability rounds; congestion kept
+     - Wire after placement (HPWL)
+     - Placement: clk_core WNS, TNS, failing
+     - Overflow of the global route
+   * - signoff-13
+     - target 1.30
+     - 11; 1.313
+     - 12.0 m
+     - -0.269, -10.67, 115
+     - 5,389 (after the tree)
+   * - place-13a
+     - target 1.45
+     - 3; 1.428
+     - 8.4 m
+     - -0.170, -2.86, 51
+     - 2,247 in 1,869 regions
+   * - place-13b
+     - no routability rounds
+     - none
+     - 6.7 m
+     - -0.263, -2.92, 39
+     - 47,913 in 10,429 regions
+   * - place-13c
+     - target 1.40
+     - 5; 1.387
+     - 10.2 m
+     - -0.515, -4.89, 75
+     - not yet read
+   * - signoff-12 (14-bit solver)
+     - target 1.30
+     - 8; 1.255
+     - 8.2 m
+     - -0.367, -3.72, 38
+     - 6 (after the tree)
+
+The routability rounds trade wire for local congestion, and past three rounds the wire they add costs more
+routing capacity than they free. With three rounds the overflow still lies in the solver, at x = 2,000 to 2,800
+um and y = 500 to 1,200 um (place-13a), where the solver's 59,000 instances (40% of the design's, repair buffers
+included) are densest; the 18-bit register file's read crossbars need 29% more wires than the 14-bit ones.
