@@ -41,7 +41,11 @@ set synth_driver sky130_fd_sc_hd__buf_4
 set synth_load_ff 10
 
 # floorplan
-set target_utilization 0.45
+# Utilization of the core at the floorplan. The specification's die-area goal (at most 6,820,000 um2) was set at 45%
+# of an earlier RTL's cells and macros. At 45% the RTL of commit 80996a5 would give a 3,175.38 um core and a die of
+# 6,866,330 um2; at 46% the core is set by the snapshot column (2,097.12 um high, 3,145.94 um wide) and the die
+# is 6,734,113 um2, as before (run record signoff-13).
+set target_utilization 0.46
 set aspect_ratio 1.5
 set die_margin_y 10.88
 set die_margin_x 16.1
@@ -82,12 +86,11 @@ set place_timing_driven 0
 set place_timing_overflows {30}
 set place_routability_driven 1
 # The routability loop stops once its weighted congestion is below this (OpenROAD's default is 1.01, which no run
-# of this floorplan reached). Runs signoff-9 and grt-N1 stopped on their own after seven rounds at 1.26 to 1.31. On
-# the netlist of commit a3a14d3 the loop went on for eighteen rounds at 1.19 to 1.23 and the placement diverged
-# (12.7 m of wire). At 1.35 (run signoff-11) it stopped after three rounds at 1.343, and the detailed route still
-# held 15,702 markers after pass 9, most of them in one solver corridor; run signoff-10, routed to 414, had placed
-# at 1.262. At 1.30 the loop stops after eight rounds at 1.255 (run record signoff-11).
-set place_routability_target 1.30
+# of this floorplan reached). Each round spreads the placement and adds wire. On the RTL of commit 80996a5 (the
+# 18-bit solver) at 1.30 the loop ran eleven rounds to 12.0 m of wire, and the global route overflowed by 5,490;
+# at 1.45 it stopped after three rounds, and a global route of the placed database overflowed by 2,247 in the
+# solver; at 1.40 it stopped after five rounds at 1.380, and that route overflowed by 371 (run record signoff-13).
+set place_routability_target 1.40
 # Soft partial blockages as corners in um and the share of their sites that global placement may fill
 set place_partial_blockages {}
 # Regions that hold a unit's cells during global placement, as corners in um
