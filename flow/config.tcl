@@ -79,7 +79,9 @@ set met4_strap {1.6 108.56 13.57}
 set met5_strap {1.6 27.2 13.6}
 
 # placement
-set place_density 0.50
+# Target density of global placement. On the RTL of commit 80996a5 at target 1.40 a density of 0.40 left 20
+# overflow in a global route of the placed database against 371 at 0.50 (run record signoff-13).
+set place_density 0.40
 set padded_units {u_solver}
 set unit_padding_sites 1
 set place_timing_driven 0

@@ -77,8 +77,8 @@ the solver. The stage was stopped: no detailed route converges from there.
 Placements of the same netlist
 ------------------------------
 
-Each from signoff-13's floorplan and supplies, ``make place THREADS=5`` with one setting changed, then a global
-route of the placed database (``global_route`` with the flow's layer adjustments and ten congestion iterations,
+Each from signoff-13's floorplan and supplies (place-13f from the floorplan at 46% utilization, whose die is
+signoff-12's), ``make place THREADS=5`` with the settings shown, then a global route of the placed database (``global_route`` with the flow's layer adjustments and ten congestion iterations,
 before the tree). The overflow is the sum over the congestion report's regions.
 
 .. list-table::
@@ -95,7 +95,7 @@ before the tree). The overflow is the sum over the congestion report's regions.
      - 11; 1.313
      - 12.0 m
      - -0.269, -10.67, 115
-     - 5,389 (after the tree)
+     - 3,382 in 3,034 regions (5,389 after the tree)
    * - place-13a
      - target 1.45
      - 3; 1.428
@@ -113,15 +113,54 @@ before the tree). The overflow is the sum over the congestion report's regions.
      - 5; 1.387
      - 10.2 m
      - -0.515, -4.89, 75
-     - not yet read
+     - 866 in 813 regions
+   * - place-13d
+     - target 1.45, soft blockage at 40% over (2,000, 450) to (2,800, 1,250) um
+     - 3; 1.362
+     - 8.7 m
+     - -0.425, -25.40, 182
+     - 850 in 762 regions
+   * - place-13e
+     - target 1.45, the same blockage at 30%
+     - 3; 1.385
+     - 8.7 m
+     - -0.187, -7.40, 121
+     - 1,129 in 1,028 regions
+   * - place-13f (46% floorplan)
+     - target 1.40
+     - 5; 1.380
+     - 10.2 m
+     - -0.167, -1.81, 40
+     - 371 in 353 regions
+   * - place-13g (46% floorplan)
+     - target 1.40, density 0.40
+     - 3; 1.355
+     - 9.1 m
+     - -0.502, -12.04, 124
+     - 20 in 20 regions
+   * - place-13h (46% floorplan)
+     - target 1.40, soft blockage at 40% over (2,000, 450) to (2,800, 1,250) um
+     - 3; 1.344
+     - 8.6 m
+     - -0.542, -14.27, 112
+     - 427 in 409 regions
    * - signoff-12 (14-bit solver)
      - target 1.30
      - 8; 1.255
      - 8.2 m
      - -0.367, -3.72, 38
-     - 6 (after the tree)
+     - 3 in 3 regions (6 after the tree)
 
-The routability rounds trade wire for local congestion, and past three rounds the wire they add costs more
-routing capacity than they free. With three rounds the overflow still lies in the solver, at x = 2,000 to 2,800
-um and y = 500 to 1,200 um (place-13a), where the solver's 59,000 instances (40% of the design's, repair buffers
-included) are densest; the 18-bit register file's read crossbars need 29% more wires than the 14-bit ones.
+The global routes of placed databases route the gated clk_core net (20,409 pins) as one net; on the placements
+of signoff-12 and signoff-13 they gave 3 and 3,382 against 6 and 5,389 after the tree, so they rank placements
+as the global-route stage does. With three rounds (place-13a) the
+overflow lies in the solver, at x = 2,000 to 2,800 um and y = 500 to 1,200 um, where the solver's 59,000
+instances (40% of the design's, repair buffers included) are densest; the 18-bit register file's read crossbars
+need 29% more wires than the 14-bit ones. Five rounds (place-13c) or a soft blockage over that area (place-13d)
+spread it and leave about 850, at the cost of 0.25 ns of placement setup.
+
+Decision: density 0.40 with target 1.40 (place-13g) leaves 20 overflow, the level of signoff-11 and signoff-12,
+against 371 at 0.50; its placement setup (-0.502 ns, TNS -12.0) is left to the later stages' repairs. The layout
+goes on from that placement as run signoff-13b (commit of this record's decision: ``flow/config.tcl`` with
+``place_density`` 0.40, ``place_routability_target`` 1.40 and ``target_utilization`` 0.46), ``make grt
+THREADS=5``.
