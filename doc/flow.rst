@@ -161,12 +161,13 @@ Power grid
    and VGND.
 
 Placement
-   Global placement runs at a target density of 0.5 in routability mode, with one site of padding on each side
-   of every solver cell (``padded_units``), because the solver's operand crossbars held almost all of the
-   global-route overflow (run record Placement 5). The routability loop stops once its weighted congestion is
-   below ``place_routability_target`` (1.30), because OpenROAD's default of 1.01 is out of reach on this floorplan
-   and, on the present netlist, the loop then ran eighteen rounds and returned twice the wire. A target of 1.35
-   stopped it after three rounds, and that placement's detailed route did not converge (run record signoff-11). Tie cells are padded by one site too, because a ``conb_1``
+   Global placement runs at a target density of 0.40 in routability mode, with one site of padding on each
+   side of every solver cell (``padded_units``); global placement ran the same rounds with two sites (run record
+   signoff-13), so the padding acts in legalization. The routability loop stops once its weighted
+   congestion is below ``place_routability_target`` (1.40), because OpenROAD's default of 1.01 is out of reach on
+   this floorplan and each round adds wire. With the 18-bit solver (commit 80996a5) a target of 1.30 ran eleven
+   rounds and the global route overflowed by 5,490; at 1.40 and density 0.50 a global route of the placed
+   database overflowed by 371 in the solver, and at density 0.40 by 20 (run record signoff-13). Tie cells are padded by one site too, because a ``conb_1``
    beside some cells breaks npc.2. Two settings that the first floorplan needed are empty on the present one. Soft
    partial blockages (``place_partial_blockages``) limit global placement to a share of the sites in a box, and
    unit regions (``unit_regions``) hold a unit's cells during global placement and are removed before
@@ -476,8 +477,8 @@ synthesis and the derivation of each channel, and section Logic rectangle and pi
 first floorplan, a 2x2 snapshot cluster with ``u_est`` and ``u_wgt`` east of it, is described in History of the
 first floorplan (``runs/history.rst``).
 
-The core is sized for 45% utilization of standard cells and macros in a 1.5:1 rectangle with the long edges north
-and south. The cell area is taken after the scan flops are swapped in, and the core is rounded up to whole sites
+The core is sized for 46% utilization of standard cells and macros in a 1.5:1 rectangle with the long edges north
+and south (``target_utilization``; at 45% the present RTL's die would exceed the specification's goal). The cell area is taken after the scan flops are swapped in, and the core is rounded up to whole sites
 and rows. If that core is lower than the snapshot column, it is raised to the column's height and widened to keep
 1.5:1. The die adds 16.1 um at the east and west edges and 10.88 um at the north and south edges. The floorplan
 script prints each step.
@@ -575,7 +576,7 @@ edges and on met2 on the north and south edges.
 ``make check-floorplan`` holds the floorplan and the placed design (``build/place/4_place.odb``, or
 ``PLACED_DB``) to these targets:
 
-- utilization at the floorplan within 2 points of 45%, taps and scan flops included
+- utilization at the floorplan within 2 points of ``target_utilization`` (46%), taps and scan flops included
 - die aspect within 1% of 1.5:1 with the long edges north and south
 - the orientation of every RAM, and every macro fixed, inside the core, on the 5 nm grid, apart from the others
   and with a halo of at least 10 um

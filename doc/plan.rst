@@ -164,7 +164,7 @@ total                                                                           
 ================= =========== ======================================================= ============ ============
 
 The unit syntheses (Booth multipliers, typical library, each unit on its own, ``bd_solver`` at N = 2) are
-those of the unit sections. The whole block synthesizes to 94,552 cells in the flow (run place-2), against
+those of the unit sections. The whole block synthesizes to 135,013 cells in the flow (run signoff-13), against
 the 39,000 planned, mostly in the solver, the covariance and the combiner. N = 2 gives the smallest solver,
 so the planned size is corrected to the measured one rather than met.
 
@@ -460,23 +460,24 @@ replaces it.
 Die size
 ========
 
-The core holds the standard cells and the macros at 45% utilization, 1.5:1 with the long edges north and
+The core holds the standard cells and the macros at 46% utilization, 1.5:1 with the long edges north and
 south, and the core sits 10.88 um (y) and 16.1 um (x) inside the die. The macros cover 4 x 683.1 x 416.54 um
 plus 3 x 479.78 x 397.5 um, which is 1,710,292 um2. The floorplan script reads the cell area of the
 synthesized netlist and adds the scan flops, so the die follows the synthesis. If the area gives a core
-lower than the snapshot column needs, the core is raised to the column's height and widened to keep 1.5:1,
-which leaves the floorplan at 45.7% utilization.
+lower than the snapshot column needs, the core is raised to the column's height and widened to keep 1.5:1. With
+the present RTL the column sets the core, and the floorplan stands at 45.9% utilization; at 45% the cells alone
+would give a die of 6,866,330 um2, over the specification's goal.
 
 ========================= ==================== =======================================
 Quantity                  Value                Source
 ========================= ==================== =======================================
-cell area, synthesized    1,056,735 um2        run place-10 (``map -D 6000``)
-cell area with scan flops 1,222,294 um2        run place-10
-core at 45%               6,516,856 um2        (cells + macros) / 0.45
-core width at 1.5:1       3,126.6 um           whole sites of 0.46 um
+cell area, synthesized    1,143,327 um2        run signoff-13 (``map -D 6000``)
+cell area with scan flops 1,314,458 um2        run signoff-13
+core at 46%               6,575,543 um2        (cells + macros) / 0.46
+core width at 1.5:1       3,140.9 um           whole sites of 0.46 um
 core width after raising  3,145.9 um           1.5 x the core height
 column height needed      2,096.2 um           4 x 416.54 + 2 x 40 + 2 x 95 + 120 + 40
-core height               2,097.1 um           raised from 2,086.2 for the column
+core height               2,097.1 um           raised from 2,094.4 for the column
 die                       3,178.1 x 2,118.9 um 6,734,113 um2 (goal 6,820,000 um2)
 ========================= ==================== =======================================
 

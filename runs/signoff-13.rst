@@ -66,8 +66,10 @@ detailed route reached 414 markers) 2,164 and 1,273, up to 66. A placement of si
 square), so that change was dropped. Large repeaters are as dense in the placement that routed as in those that
 did not, so they alone do not explain signoff-11's markers.
 
-Density. A placement at ``place_density`` 0.44 stopped its routability loop after three rounds without
-improvement at 1.354, above the 1.313 of 0.50, and was stopped.
+Density and padding. A placement at ``place_density`` 0.44 (target 1.30) stopped its routability loop after three
+rounds without improvement at 1.354, above the 1.313 of 0.50, and was stopped before its global route. One with
+two sites of solver padding (``unit_padding_sites`` 2) gave the same routability rounds, figure for figure, as
+signoff-13's, and was stopped.
 
 Global route. The global-route stage of signoff-13 (after the tree) overflowed by 5,490 after its first route,
 with 58.8% of the routing capacity used and 18.6 m of wire (signoff-12: 50, 39.2%, 12.5 m; signoff-10's layout:
