@@ -908,3 +908,63 @@ flow with the stage they reached. Figures come from the reports of the run named
      - n/a
      - n/a
      - signoff-12.rst
+   * - solver-width
+     - 8f4154a model
+     - solver formats on coupled-beam records (model only)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - solver-width.rst
+   * - bench-33a
+     - 80996a5
+     - lock, design, bench (18 of 18, 713.3 kgps), coverage (99.1/97.9%) passed; mutants 25 of 30
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - solver-width.rst
+   * - bench-33b
+     - 4732210
+     - bench passed; mutants check stopped on the failing extra bench of case coupled
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - signoff/pending
+   * - signoff-13
+     - 80996a5 RTL, f088236 flow
+     - synthesis (135,013 cells; size check failed at 129,060), placement (eleven rounds), tree, global route stopped
+     - -0.141 (tree)
+     - -0.53
+     - +0.092
+     - 5,490 first
+     - n/a
+     - n/a
+     - signoff-13.rst
+   * - place-13a to 13h
+     - 80996a5 RTL, placement settings varied
+     - placement and a global route of the placed database, five threads
+     - -0.167 to -0.542 (placement)
+     - -1.81 to -25.40
+     - n/a
+     - 20 to 47,913
+     - n/a
+     - n/a
+     - signoff-13.rst
+   * - signoff-13b
+     - 1240f8a
+     - placement (density 0.40, target 1.40, 46% floorplan), tree, global route at five threads; route stage under way
+     - -0.107 (tree)
+     - -0.23
+     - +0.099
+     - see record
+     - n/a
+     - n/a
+     - signoff-13.rst
