@@ -1,5 +1,5 @@
-Run signoff-13: the solver with 18-bit registers, through the whole flow (under way)
-===================================================================================
+Run signoff-13: the solver with 18-bit registers, through the whole flow (under way as signoff-13b)
+===================================================================================================
 
 The RTL of commit 80996a5 (the weight solver's 18-bit registers, 13-bit fraction and 512-entry reciprocal
 table, with the earlier sample-time wrap, group slot and crossing mends) through the flow of commit f088236
@@ -166,3 +166,41 @@ against 371 at 0.50; its placement setup (-0.502 ns, TNS -12.0) is left to the l
 goes on from that placement as run signoff-13b (commit of this record's decision: ``flow/config.tcl`` with
 ``place_density`` 0.40, ``place_routability_target`` 1.40 and ``target_utilization`` 0.46), ``make grt
 THREADS=5``.
+
+Run signoff-13b
+---------------
+
+``make grt THREADS=5`` at commit 1240f8a from place-13g's placement, then ``make route THREADS=5
+ROUTE_THREADS=14``. Figures from ``build/cts/cts.log`` and ``build/route/grt.log``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-12
+     - signoff-13b
+   * - tree stage: clk_core WNS, TNS, failing; hold
+     - -0.029, -0.10, 7; +0.097
+     - -0.107, -0.23, 3; +0.099 (clk_dec +0.029)
+   * - global route: share of capacity used; overflow after the first route, after balancing the trees, at the
+       end of the stage
+     - 39.2%; 50, not recorded, 55
+     - 44.8%; 85 (45 in the congestion report's regions), 53, 55
+   * - wire after the first global route
+     - 12.5 m
+     - 14.4 m
+   * - global-route stage: clk_core WNS, TNS, failing; clk_dec; hold
+     - -0.892, -22.2, 152; met; +0.085
+     - -1.315, -187.8, 563; -0.100 at 4; +0.097
+   * - antenna nets on the global routes before repair
+     - 2,281
+     - 2,498
+   * - stage times: tree, global route (s)
+     - 1,432, 2,770
+     - 1,122, 3,979
+
+The global-route stage's worst paths all start at ``u_solver/scan_bank[1]_reg`` and end at
+``u_solver/scan_size[*]_reg`` (-1.315 ns): the scan unit reads a weight through the register file's bank and
+beam multiplexer and forms the larger magnitude of its two 18-bit parts in one cycle, a negation and a
+comparison that the 14-bit solver did in four fewer bits. Before repair the stage read -2.892 ns at 2,789
+endpoints.
