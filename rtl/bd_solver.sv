@@ -175,7 +175,7 @@ module bd_solver #(
   bank_t               scan_bank1;
   logic [1:0]          scan_beam1;
   logic                scan_first1;
-  logic [W-1:0]        scan_size;
+  logic [4:0]          scan_length;
   logic signed [6:0]  scan_candidate;
   logic signed [6:0]  scan_best;
   logic signed [7:0]  shift_total;
@@ -575,13 +575,13 @@ module bd_solver #(
     scan_bank1 <= scan_bank;
     scan_beam1 <= scan_beam;
     scan_first1 <= scan_first;
-    scan_size <= larger(magnitude(scan_re), magnitude(scan_im));
+    scan_length <= larger_length(magnitude_length(scan_re), magnitude_length(scan_im));
   end
 
   always_comb begin
     scan_candidate = SCAN_EMPTY;
-    if (scan_size != '0) begin
-      scan_candidate = 7'(bit_length(18'(scan_size))) + 7'(scale[scan_bank1][scan_beam1]);
+    if (scan_length != '0) begin
+      scan_candidate = 7'(scan_length) + 7'(scale[scan_bank1][scan_beam1]);
     end
     scan_best = largest[scan_bank1];
     if (scan_first1 || scan_candidate > scan_best) begin
@@ -817,11 +817,21 @@ module bd_solver #(
     return length;
   endfunction
 
-  function automatic logic [W-1:0] magnitude(input logic signed [W-1:0] value);
-    return value[W-1] ? W'(-value) : W'(value);
+  // Bit length of |value| without the negation: for a negative value, the bit length of ~value, one more when
+  // ~value has no zero below its top one, so that ~value + 1 is a power of two
+  function automatic logic [4:0] magnitude_length(input logic signed [W-1:0] value);
+    logic [W-1:0] ones;
+    logic [4:0]   length;
+    ones = value[W-1] ? ~value : value;
+    length = bit_length(18'(ones));
+    if (value[W-1] && ((ones >> 1) & ~ones) == '0) begin
+      length = length + 5'd1;
+    end
+    return length;
   endfunction
 
-  function automatic logic [W-1:0] larger(input logic [W-1:0] a, input logic [W-1:0] b);
+  // The bit length of the larger of two magnitudes is the larger of their bit lengths
+  function automatic logic [4:0] larger_length(input logic [4:0] a, input logic [4:0] b);
     return (a > b) ? a : b;
   endfunction
 
