@@ -148,7 +148,7 @@ Unit              Clock       Job                                               
                               maximum, channel vectors, fractional delay, result bank
 ``bd_covariance`` core        running 8-sample 4x4 covariance, latched per burst at          5,000       20,595
                               its peak, scaling, result bank
-``bd_solver``     core        one burst solve per record with N complex MACs,                9,000       34,817
+``bd_solver``     core        one burst solve per record with N complex MACs,                9,000       34,128
                               overlapped records
 ``bd_combiner``   core        four snapshot read buses, live and spare weights per           7,000       13,308
                               burst, four complex multipliers, adder tree

@@ -86,7 +86,7 @@ Decision: W = 18, DT = 17, F = 13 (magnitudes below 16), RB = 17, TB = 9, in the
 eight coupled cases of 400 records passes at -56.1 dB over a case and -40.3 dB in one record, where the formats of
 commit 8f4154a fail at -33.1 and -8.7 dB; the fixture record's excess is -41.4 dB against +3.8 dB.
 
-Cost: a unit synthesis of ``bd_solver`` at ``N = 2`` (doc/units/solver.rst, Area) gives 34,817 cells against
-27,236. The flow's synthesis of the whole block (run signoff-13) gives 135,013 cells in all, 15,688 more than
+Cost: a unit synthesis of ``bd_solver`` at ``N = 2`` (the script of doc/units/solver.rst, Area) gives 34,817 cells
+at commit 80996a5 against 27,236. The flow's synthesis of the whole block (run signoff-13) gives 135,013 cells in all, 15,688 more than
 signoff-12's 119,325: the two lanes 13,996 cells each against 8,775, the reciprocal table 1,039 against 275, and
 the rest of the solver 4,533 more. The sign-off size check counts 129,060 logic cells against its bar of 117,000.
