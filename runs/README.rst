@@ -960,11 +960,12 @@ flow with the stage they reached. Figures come from the reports of the run named
      - signoff-13.rst
    * - signoff-13b
      - 1240f8a
-     - placement (density 0.40, target 1.40, 46% floorplan), tree, global route at five threads; route stage under way
-     - -0.107 (tree)
-     - -0.23
-     - +0.099
-     - see record
+     - placement (density 0.40, target 1.40, 46% floorplan), tree, global route at five threads; route stage's
+       repair on the global routes; detailed route at fourteen threads under way (247,130 markers after pass 0)
+     - -0.423 (global routes, after the route stage's repair)
+     - -12.6
+     - +0.100
+     - 85 first, 55 final
      - n/a
      - n/a
      - signoff-13.rst

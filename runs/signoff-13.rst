@@ -204,3 +204,10 @@ The global-route stage's worst paths all start at ``u_solver/scan_bank[1]_reg`` 
 beam multiplexer and forms the larger magnitude of its two 18-bit parts in one cycle, a negation and a
 comparison that the 14-bit solver did in four fewer bits. Before repair the stage read -2.892 ns at 2,789
 endpoints.
+
+The route stage (``ROUTE_THREADS=14``) repaired on the final global routes to clk_core -0.423 ns (TNS -12.6 at 81
+endpoints; the worst now ``u_correlator/metric[0][1]_reg``), clk_dec +0.018 ns and hold +0.100 ns at
+ss_100C_1v60 and ff_n40C_1v95, and its antenna step left 1 of 2,498 nets (878 and 964 s). Its detailed route
+started at 16:24 UTC and ended pass 0 with 247,130 markers (signoff-10: 160,324, signoff-11: 163,525, signoff-12:
+149,194) in 9 min 28 s. Whether it converges is not known at the commit of this record; the route stage runs on
+beyond it.
