@@ -46,6 +46,8 @@ class Case:
         self.snr_db = snr_db
         self.summary = summary
         self.rng = np.random.default_rng(seed)
+        self.amplitude = AMPLITUDE
+        self.noise = None
         self.slots = []
         self.time = LEAD_TIMES
         self.next_tag = 0
@@ -101,7 +103,9 @@ class Case:
 
 
 def noise_register(case):
-    sigma = AMPLITUDE / math.sqrt(10 ** (case.snr_db / 10))
+    if case.noise is not None:
+        return case.noise
+    sigma = case.amplitude / math.sqrt(10 ** (case.snr_db / 10))
     return int(round(2 * sigma * sigma * NOISE_LOADING))
 
 
@@ -365,6 +369,27 @@ def case_coupled():
     return case
 
 
+def case_lone():
+    case = Case("lone", 1909, 45.0,
+                "Slots with one burst each at 45 dB per sample and four times the usual amplitude, the burst on "
+                "each beam in turn, gains of at most 0.5 on the other beams, and NOISE at 2^s of the strongest "
+                "record, the least that the interface allows. The records of these groups have fewer bursts than "
+                "beams; no delivered bit may be wrong.")
+    case.amplitude = 3 * AMPLITUDE
+    case.noise = 64
+    for index in range(24):
+        beam = index % 4
+        modulations = [0, 0, 0, 0]
+        modulations[beam] = ALL_MODULATIONS[(index // 4) % 3]
+        slot = case.add_slot(130, 8, 40, modulations, lags=(-2, 2))
+        gains = case.rng.uniform(0.2, 0.5, 4) * np.exp(2j * math.pi * case.rng.uniform(0, 1, 4))
+        gains[beam] = np.exp(2j * math.pi * case.rng.uniform())
+        slot.bursts[beam].gains = gains
+    case.keys["bit_errors_allowed"] = 0
+    case.notes.append("NOISE is 64, which is 2^s for s = 6, the block exponent of the strongest record.")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "modulations": case_modulations,
@@ -375,6 +400,7 @@ CASES = {
     "offsets": case_offsets,
     "wrap": case_wrap,
     "coupled": case_coupled,
+    "lone": case_lone,
 }
 
 
@@ -455,7 +481,7 @@ def generate(name, out_root):
 
     # render the channel
     bursts = [burst for slot in case.slots for burst in slot.bursts.values()]
-    real, imag, sigma, clipped = channel.render(bursts, case.length, AMPLITUDE, case.snr_db, case.rng)
+    real, imag, sigma, clipped = channel.render(bursts, case.length, case.amplitude, case.snr_db, case.rng)
     words = channel.pin_words(real, imag, [slot.start for slot in case.slots])
     print(f"{name}: rendered {len(bursts)} sent bursts, {clipped} clipped components")
 
@@ -478,6 +504,11 @@ def generate(name, out_root):
             transmitted[(index, beam)] = burst.bits
     totals = beamdemod.check_bits(results, transmitted)
     report = judge(case, results, samples)
+    if "bit_errors_allowed" in case.keys:
+        errors = sum(count["errors"] for count in totals.values())
+        if errors > case.keys["bit_errors_allowed"]:
+            raise ValueError(f"{name}: {errors} wrong or zero LLRs in the delivered bits, at most "
+                             f"{case.keys['bit_errors_allowed']} allowed")
 
     statuses = {}
     for entry in results:
@@ -526,7 +557,7 @@ def write_meta(path, title, case, results, totals, report, chain, writes, sigma,
     keys = {
         "seed": case.seed,
         "snr_db": case.snr_db,
-        "amplitude": AMPLITUDE,
+        "amplitude": case.amplitude,
         "noise_sigma": round(sigma, 3),
         "threshold": THRESHOLD,
         "noise_register": noise_register(case),

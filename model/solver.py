@@ -13,6 +13,10 @@ FRACTION = 13
 RECIPROCAL_BITS = 17
 TABLE_BITS = 9
 DIAGONAL_SHIFT = WIDTH - 16
+# The load unit adds DIAGONAL_LOAD to every diagonal field of the record, that is DIAGONAL_LOAD * 2^s in the units
+# of the covariance. The shift by s truncates each field, which can take up to 1 + 3 sqrt(2) < 5.25 from the
+# smallest eigenvalue of the record; with NOISE of at least 2^s the loaded record keeps every eigenvalue above 3.75.
+DIAGONAL_LOAD = 8
 CHANNEL_SHIFT = DIAGONAL_SHIFT + 4
 SCAN_EMPTY = -64
 RECORD_WORDS = 14
@@ -161,14 +165,20 @@ def beam_scale(diag):
     return max(0, 15 - bitlength(max(1, diag))) >> 1
 
 
+def loaded_diagonal(diag):
+    # A negative field counts as 0; the sum saturates at the largest 15-bit field
+    return min((1 << 15) - 1, max(0, diag) + DIAGONAL_LOAD)
+
+
 def load_record(record):
     words, diag, cross, channel, exponent = record_fields(record)
-    scale = [beam_scale(d) for d in diag]
+    loaded = [loaded_diagonal(d) for d in diag]
+    scale = [beam_scale(d) for d in loaded]
     values = {}
 
     # equilibrate the matrix by powers of four on the diagonal
     for a in range(4):
-        values[matrix_name(a, a)] = (shift_signed(max(1, diag[a]) << (2 * scale[a]), DIAGONAL_SHIFT), 0)
+        values[matrix_name(a, a)] = (shift_signed(loaded[a] << (2 * scale[a]), DIAGONAL_SHIFT), 0)
     for (a, b), (real, imag) in zip(PAIRS, cross):
         shift = scale[a] + scale[b] + DIAGONAL_SHIFT
         values[matrix_name(a, b)] = (saturate(shift_signed(real, shift)), saturate(shift_signed(imag, shift)))
@@ -681,8 +691,19 @@ def make_record(rng, snr_db, users, amplitude, load, leak=0.5, length=108):
     xi = [[(int(v.real), int(v.imag)) for v in x[b]] for b in range(4)]
 
     # covariance and correlation over the eight unique-word samples
-    noise_value = int(load * sigma * sigma)
-    diag = [sum(xi[a][i][0] ** 2 + xi[a][i][1] ** 2 for i in range(8)) + noise_value for a in range(4)]
+    # load is NOISE in noise powers per sample, "2^s" for 2^s of the record, or "advice" for eight noise powers but
+    # at least 2^s, as the interface's start-up sequence advises
+    power = [sum(xi[a][i][0] ** 2 + xi[a][i][1] ** 2 for i in range(8)) for a in range(4)]
+    if isinstance(load, str):
+        noise_value = 0
+        for _ in range(3):
+            exponent = max(0, (max(power) + noise_value).bit_length() - 15)
+            noise_value = 1 << exponent
+            if load == "advice":
+                noise_value = max(noise_value, int(8 * sigma * sigma))
+    else:
+        noise_value = int(load * sigma * sigma)
+    diag = [value + noise_value for value in power]
     cross = []
     for a, b in PAIRS:
         real = sum(xi[a][i][0] * xi[b][i][0] + xi[a][i][1] * xi[b][i][1] for i in range(8))
@@ -708,7 +729,7 @@ def float_weights(record):
 
     matrix = np.zeros((4, 4), complex)
     for a in range(4):
-        matrix[a, a] = max(1, record["D"][a])
+        matrix[a, a] = loaded_diagonal(record["D"][a])
     for (a, b), (real, imag) in zip(PAIRS, record["R"]):
         matrix[a, b] = complex(real, imag)
         matrix[b, a] = complex(real, -imag)
@@ -732,7 +753,8 @@ def combine(w, wshift, samples):
     return real + 1j * imag
 
 
-# Cases: SNR (dB), bursts, amplitude, loading (NOISE in noise powers per sample), neighbour-beam gain, records.
+# Cases: SNR (dB), bursts, amplitude, loading (NOISE in noise powers per sample, or a rule of make_record),
+# neighbour-beam gain, records.
 # The first eight have neighbour-beam gains of up to half the wanted beam's. The last eight couple the beams with
 # gains up to 0.8 and 1.0 of the wanted beam's, with NOISE at eight noise powers, as the interface advises.
 SELF_TEST_CASES = [(20, 1, 100, 1.0, 0.5, 60), (20, 4, 100, 1.0, 0.5, 60), (30, 4, 200, 1.0, 0.5, 60),
@@ -741,6 +763,9 @@ SELF_TEST_CASES = [(20, 1, 100, 1.0, 0.5, 60), (20, 4, 100, 1.0, 0.5, 60), (30, 
                    (15, 4, 60, 8.0, 1.0, 400), (20, 4, 100, 8.0, 1.0, 400), (25, 4, 150, 8.0, 1.0, 400),
                    (30, 4, 200, 8.0, 1.0, 400), (35, 4, 250, 8.0, 1.0, 400), (40, 4, 300, 8.0, 1.0, 400),
                    (30, 4, 200, 8.0, 0.8, 400), (35, 4, 250, 8.0, 0.8, 400)]
+# Groups of fewer bursts than beams at high SNR, with NOISE at 2^s of the record and as the interface advises
+SELF_TEST_CASES += [(snr, users, 300, "2^s", 0.5, 100) for users in (1, 2, 3) for snr in (30, 35, 40, 45)]
+SELF_TEST_CASES += [(snr, users, 300, "advice", 0.5, 100) for users in (1, 2, 3) for snr in (40, 45)]
 
 
 def self_test(seed=1):
@@ -771,7 +796,8 @@ def self_test(seed=1):
         fixed, floating, gap = (10 * np.log10(totals[i] / totals[3] + 1e-30) for i in range(3))
         worst_total = max(worst_total, gap)
         worst_record = max(worst_record, worst)
-        print(f"{snr:4d} {users:6d} {amplitude:9d} {load:7.1f} {leak:5.1f} {records:7d} {fixed:7.1f} {floating:7.1f}"
+        loading = load if isinstance(load, str) else f"{load:.1f}"
+        print(f"{snr:4d} {users:6d} {amplitude:9d} {loading:>7s} {leak:5.1f} {records:7d} {fixed:7.1f} {floating:7.1f}"
               f" {gap:7.1f} {worst:7.1f}")
     print(f"largest gap to floating point: {worst_total:.1f} dB over a case, {worst_record:.1f} dB in one record")
     passed = worst_total < -40.0 and worst_record < -30.0

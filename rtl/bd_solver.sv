@@ -37,6 +37,9 @@ module bd_solver #(
   localparam int F = 13;
   localparam int RB = W - 1;
   localparam int TB = 9;
+  // Load added to every diagonal field of the record (model/solver.py, DIAGONAL_LOAD); a negative field counts as
+  // 0 and the sum saturates at the largest 15-bit field
+  localparam int DIAGONAL_LOAD = 8;
   localparam int ACC = 2 * W + 3;
 
   localparam int LANE_BITS = 42;
@@ -119,7 +122,9 @@ module bd_solver #(
   logic [14:0]        diagonal_value [2];
   logic [2:0]         diagonal_scale [2];
   logic [2:0]         scale_now [2];
-  logic [14:0]        diagonal_clipped [2];
+  logic signed [15:0] diagonal_field [2];
+  logic [15:0]        diagonal_sum [2];
+  logic [14:0]        diagonal_loaded [2];
   logic               general_stage;
   logic [4:0]         general_code;
   logic signed [W+15:0] general_re;
@@ -331,22 +336,17 @@ module bd_solver #(
     record_word <= est_dout1;
   end
 
-  // Split the arriving word
+  // Split the arriving word and load the diagonal fields
   always_comb begin
     load_word = 4'(load_cycle - 5'd3);
     load_high = record_word[31:16];
     load_low = record_word[15:0];
+    diagonal_field[0] = load_high;
+    diagonal_field[1] = load_low;
     for (int i = 0; i < 2; i++) begin
-      diagonal_clipped[i] = 15'd1;
-    end
-    if (!load_high[15] && load_high != 16'sd0) begin
-      diagonal_clipped[0] = load_high[14:0];
-    end
-    if (!load_low[15] && load_low != 16'sd0) begin
-      diagonal_clipped[1] = load_low[14:0];
-    end
-    for (int i = 0; i < 2; i++) begin
-      scale_now[i] = 3'((5'd15 - bit_length(18'(diagonal_clipped[i]))) >> 1);
+      diagonal_sum[i] = (diagonal_field[i][15] ? 16'd0 : {1'b0, diagonal_field[i][14:0]}) + 16'(DIAGONAL_LOAD);
+      diagonal_loaded[i] = diagonal_sum[i][15] ? 15'h7fff : diagonal_sum[i][14:0];
+      scale_now[i] = 3'((5'd15 - bit_length(18'(diagonal_loaded[i]))) >> 1);
     end
   end
 
@@ -388,7 +388,7 @@ module bd_solver #(
   always_ff @(posedge clk) begin
     diagonal_pair <= {load_word[0], 1'b0};
     for (int i = 0; i < 2; i++) begin
-      diagonal_value[i] <= diagonal_clipped[i];
+      diagonal_value[i] <= diagonal_loaded[i];
       diagonal_scale[i] <= scale_now[i];
     end
     if (load_cycle == 5'd3 || load_cycle == 5'd4) begin

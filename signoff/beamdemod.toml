@@ -85,8 +85,15 @@ files = ["tests/mutants/restart_marker_tb.sv"]
 plusargs = ["+trials=4"]
 
 # near-singular records: groups whose bursts on beams 0 and 1 share one gain vector, so that the weight solver's
-# lanes saturate (tests/cases/coupled, 9 of its 48 records in the model)
+# lanes saturate (tests/cases/coupled)
 [[extra_bench]]
 top = "beamdemod_tb"
 files = ["tb/beamdemod_tb.sv"]
 plusargs = ["+test=lagspread +case=coupled"]
+
+# groups of one burst at 45 dB with NOISE at 2^s of the strongest record, whose records have fewer bursts than
+# beams (tests/cases/lone)
+[[extra_bench]]
+top = "beamdemod_tb"
+files = ["tb/beamdemod_tb.sv"]
+plusargs = ["+test=lagspread +case=lone"]

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Weights of fixed records against the least-squares solution, by the fit over the unique word
 
-For a record with covariance A (the D and R fields times 2^s) and channel vector h, the fit of weights w over the
+For a record with covariance A (the D and R fields times 2^s, each diagonal field loaded as the solver loads it)
+and channel vector h, the fit of weights w over the
 eight unique-word symbols is J(w) = w^H A w - 2 Re(w^H h) + 16, where 16 is the sum of |U|^2 for symbols
 +-1 +-1j. The least-squares solution w_opt = A^-1 h gives the smallest fit, and J(w) - J(w_opt) =
 (w - w_opt)^H A (w - w_opt). A record passes when that excess is at least 30 dB below J(w_opt), the error budget
@@ -40,11 +41,14 @@ def fit_excess(words, bad=False):
     _, diag, cross, channel, s = solver.record_fields(words)
     a = np.zeros((4, 4), complex)
     for b in range(4):
-        a[b, b] = max(1, diag[b])
+        a[b, b] = solver.loaded_diagonal(diag[b])
     for (i, k), (real, imag) in zip(solver.PAIRS, cross):
         a[i, k] = complex(real, imag)
         a[k, i] = complex(real, -imag)
     a *= 2.0 ** s
+    smallest = np.linalg.eigvalsh(a)[0]
+    if smallest <= 0:
+        raise ValueError(f"the loaded covariance is not positive definite (smallest eigenvalue {smallest:.3g})")
     h = np.array([complex(*pair) for pair in channel])
     result = solver.solve_record(words)
     w = np.array(result["w"]) / (256 * 2.0 ** result["wshift"])

@@ -23,6 +23,9 @@ def stress_words(rng):
         diag = [rng.randrange(-32768, 32768) for _ in range(4)]
     elif style == 1:
         diag = [rng.randrange(0, 4) for _ in range(4)]
+    elif style == 2:
+        # fields at which the loaded diagonal saturates or moves to the next bit length
+        diag = [rng.choice([32767, 32760, 32759, 8184, 8183, 2040, 0, -1]) for _ in range(4)]
     else:
         diag = [rng.randrange(1, 32768) >> rng.randrange(15) for _ in range(4)]
     words = [solver.pack(diag[0], diag[1]), solver.pack(diag[2], diag[3])]
@@ -38,10 +41,10 @@ def stress_words(rng):
 
 
 def channel_words(rng, numpy_rng):
-    snr = rng.choice([10, 20, 30, 40])
-    users = rng.choice([1, 2, 4])
-    amplitude = rng.choice([4, 30, 120, 400])
-    load = rng.choice([0.0, 0.5, 1.0, 4.0, 8.0])
+    snr = rng.choice([10, 20, 30, 40, 45])
+    users = rng.choice([1, 2, 3, 4])
+    amplitude = rng.choice([4, 30, 120, 300, 400])
+    load = rng.choice([0.0, 0.5, 1.0, 4.0, 8.0, "2^s", "advice"])
     leak = rng.choice([0.0, 0.3, 0.7, 0.95, 1.0])
     record, _, _ = solver.make_record(numpy_rng, snr, users, amplitude, load, leak=leak)
     record.pop("timing")

@@ -67,6 +67,13 @@ if python3 "$here/budget.py" --bad | sed 's/^/  /'; then
   status=1
 fi
 
+# The model's chain on case lone (one burst per group at 45 dB, NOISE at 2^s): no delivered bit may be wrong
+echo "== model chain on case lone"
+if ! python3 "$root/model/gen_vectors.py" lone --out "$scratch/cases" 2>&1 | grep -v ': wrote ' | sed 's/^/  /'; then
+  echo "  case lone: the model's chain failed"
+  status=1
+fi
+
 # Generate the vectors with the model
 echo "== vectors"
 python3 "$here/gen.py" --cases "$cases" "$scratch" ${CORRUPT:+--corrupt}
