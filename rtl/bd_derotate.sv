@@ -74,8 +74,9 @@ module bd_derotate
   logic               product_valid;
   logic [1:0]         product_burst;
   logic [2:0]         product_index;
-  logic signed [12:0] product_real;
-  logic signed [12:0] product_imag;
+  // A product holds the sum of two flipped parts, up to 4096 in magnitude
+  logic signed [13:0] product_real;
+  logic signed [13:0] product_imag;
   logic signed [16:0] base_real;
   logic signed [16:0] base_imag;
   logic               payload;
@@ -218,8 +219,8 @@ module bd_derotate
   always_ff @(posedge clk) begin
     product_burst <= flip_burst;
     product_index <= flip_index;
-    product_real <= flip_i + flip_q;
-    product_imag <= flip_q_by_i - flip_i_by_q;
+    product_real <= 14'(flip_i) + 14'(flip_q);
+    product_imag <= 14'(flip_q_by_i) - 14'(flip_i_by_q);
     base_real <= (flip_index == 3'd0) ? 17'sd0 : sum_real[flip_burst];
     base_imag <= (flip_index == 3'd0) ? 17'sd0 : sum_imag[flip_burst];
   end
