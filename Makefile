@@ -57,7 +57,7 @@ build/views/views.done: build/views/inputs.sha
 
 synth: build/synth/beamdemod.v
 build/synth/inputs.sha: build/views/views.done FORCE
-	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/abc_map.abc build/views/*.lib,$(RTL_FILES) $(call settings,synthesis))
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/fa_map.v flow/abc_map.abc build/views/*.lib,$(RTL_FILES) $(call settings,synthesis))
 build/synth/beamdemod.v: build/synth/inputs.sha
 	TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
 	@grep -E '^(synth|puts):|^End of script' build/synth/synth.log

@@ -75,6 +75,13 @@ opt -full
 techmap -map +/techmap.v -map +/choices/han-carlson.v
 opt -purge
 
+# Map the full adders of the solver lanes' carry-save multipliers to the kit's full-adder cell, which ABC does not
+# use: it maps each one to about eight two-input gates. Only the lanes: in bd_combiner's Booth trees the cell
+# made the stage 4 ns too slow without wires (flow/unit_sta.sh).
+extract_fa -fa bd_solver_lane*
+techmap -map flow/fa_map.v
+opt_clean
+
 # drop constant and unread flops now that no merge follows
 setattr -unset keep t:*DFF*
 opt_dff

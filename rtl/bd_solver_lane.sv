@@ -25,15 +25,6 @@ module bd_solver_lane #(
   localparam int PRODUCT = 2 * W;
   localparam int COMPLEX = 2 * W + 1;
 
-  // Slices of the multiplier: a signed high slice and two unsigned slices below it, six bits each, as the row
-  // sums below are written
-  localparam int LOW = 6;
-  localparam int MIDDLE = 6;
-  localparam int HIGH = W - LOW - MIDDLE;
-  localparam int HIGH_WIDTH = W + HIGH;
-  localparam int MIDDLE_WIDTH = W + MIDDLE + 1;
-  localparam int LOW_WIDTH = W + LOW + 1;
-
   // Operands
   logic signed [W-1:0] operand_a_re;
   logic signed [W-1:0] operand_a_im;
@@ -43,12 +34,12 @@ module bd_solver_lane #(
   logic                conjugate_2;
   logic                conjugate_3;
 
-  // Partial products, by three slices of the second operand
-  logic signed [W-1:0]            multiplicand [4];
-  logic signed [W-1:0]            multiplier [4];
-  logic signed [HIGH_WIDTH-1:0]   partial_high [4];
-  logic signed [MIDDLE_WIDTH-1:0] partial_middle [4];
-  logic signed [LOW_WIDTH-1:0]    partial_low [4];
+  // Partial products in carry-save form: two words whose sum is the product modulo 2^PRODUCT
+  logic signed [W-1:0]       multiplicand [4];
+  logic signed [W-1:0]       multiplier [4];
+  logic [2*PRODUCT-1:0]      carry_save [4];
+  logic [PRODUCT-1:0]        partial_sum [4];
+  logic [PRODUCT-1:0]        partial_carry [4];
 
   // Products and accumulator
   logic signed [PRODUCT-1:0] product [4];
@@ -82,10 +73,6 @@ module bd_solver_lane #(
   logic                      fits_re;
   logic                      fits_im;
 
-  if (HIGH != 6) begin : g_width_check
-    $error("bd_solver_lane: the row sums are written for W = 18");
-  end
-
   // Register the operands
   always_ff @(posedge clk) begin
     operand_a_re <= a_re;
@@ -109,20 +96,24 @@ module bd_solver_lane #(
     multiplier[3] = operand_b_re;
   end
 
-  // Multiply by the slices of the multiplier in the first stage
-  always_ff @(posedge clk) begin
+  // Reduce the partial products to two words in the first stage
+  always_comb begin
     for (int i = 0; i < 4; i++) begin
-      partial_high[i] <= high_rows(multiplicand[i], multiplier[i][W-1:LOW+MIDDLE]);
-      partial_middle[i] <= middle_rows(multiplicand[i], multiplier[i][LOW+MIDDLE-1:LOW]);
-      partial_low[i] <= low_rows(multiplicand[i], multiplier[i][LOW-1:0]);
+      carry_save[i] = carry_save_product(multiplicand[i], multiplier[i]);
     end
   end
 
-  // Add the slices in the second stage
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      partial_sum[i] <= carry_save[i][PRODUCT-1:0];
+      partial_carry[i] <= carry_save[i][2*PRODUCT-1:PRODUCT];
+    end
+  end
+
+  // Add the two words in the second stage
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      product[i] = (PRODUCT'(partial_high[i]) <<< (LOW + MIDDLE)) + (PRODUCT'(partial_middle[i]) <<< LOW)
-                   + PRODUCT'(partial_low[i]);
+      product[i] = signed'(partial_sum[i] + partial_carry[i]);
     end
   end
 
@@ -193,38 +184,35 @@ module bd_solver_lane #(
     result_below_one = accumulator_re[A-1] || (accumulator_re & kept_mask) == '0;
   end
 
-  // Slice products as sums of shifted rows, paired for a balanced adder tree
-  // Written out rather than as a multiply, because the Booth mapping of a 5-bit slice was 1.3 ns slower.
-  function automatic logic signed [HIGH_WIDTH-1:0] high_rows(input logic signed [W-1:0] a,
-                                                             input logic [HIGH-1:0] b);
-    logic signed [HIGH_WIDTH-1:0] x;
-    logic signed [HIGH_WIDTH-1:0] row [HIGH];
-    x = HIGH_WIDTH'(a);
-    for (int i = 0; i < HIGH; i++) begin
-      row[i] = b[i] ? x <<< i : '0;
-    end
-    return ((row[0] + row[1]) + (row[2] + row[3])) + (row[4] - row[5]);
-  endfunction
+  // Signed product as two words, carry above sum, whose sum is a * b modulo 2^PRODUCT
+  // The rows are those of the modified Baugh-Wooley form: a_i b_j, inverted where exactly one of i and j is the sign
+  // bit, and the constant 2^W + 2^(2W-1). Full adders (3:2 compressors) reduce them in first-in, first-out order,
+  // which gives a tree of logarithmic depth: compressor k takes rows 3k to 3k+2 and appends rows W+1+2k and W+2+2k,
+  // and the last two rows are the result. Only the second stage has a carry-propagate adder.
+  localparam int ROWS = W + 1;
+  localparam int QUEUE = 3 * W - 1;
 
-  function automatic logic signed [MIDDLE_WIDTH-1:0] middle_rows(input logic signed [W-1:0] a,
-                                                                 input logic [MIDDLE-1:0] b);
-    logic signed [MIDDLE_WIDTH-1:0] x;
-    logic signed [MIDDLE_WIDTH-1:0] row [MIDDLE];
-    x = MIDDLE_WIDTH'(a);
-    for (int i = 0; i < MIDDLE; i++) begin
-      row[i] = b[i] ? x <<< i : '0;
+  function automatic logic [2*PRODUCT-1:0] carry_save_product(input logic signed [W-1:0] a,
+                                                              input logic signed [W-1:0] b);
+    logic [PRODUCT-1:0] queue [QUEUE];
+    logic [PRODUCT-1:0] x;
+    logic [PRODUCT-1:0] y;
+    logic [PRODUCT-1:0] z;
+    for (int j = 0; j < W; j++) begin
+      queue[j] = '0;
+      for (int i = 0; i < W; i++) begin
+        queue[j][i + j] = (a[i] & b[j]) ^ ((i == W - 1) != (j == W - 1));
+      end
     end
-    return ((row[0] + row[1]) + (row[2] + row[3])) + (row[4] + row[5]);
-  endfunction
-
-  function automatic logic signed [LOW_WIDTH-1:0] low_rows(input logic signed [W-1:0] a, input logic [LOW-1:0] b);
-    logic signed [LOW_WIDTH-1:0] x;
-    logic signed [LOW_WIDTH-1:0] row [LOW];
-    x = LOW_WIDTH'(a);
-    for (int i = 0; i < LOW; i++) begin
-      row[i] = b[i] ? x <<< i : '0;
+    queue[W] = (PRODUCT'(1) << W) | (PRODUCT'(1) << (PRODUCT - 1));
+    for (int k = 0; k < ROWS - 2; k++) begin
+      x = queue[3 * k];
+      y = queue[3 * k + 1];
+      z = queue[3 * k + 2];
+      queue[ROWS + 2 * k] = x ^ y ^ z;
+      queue[ROWS + 2 * k + 1] = ((x & y) | (x & z) | (y & z)) << 1;
     end
-    return ((row[0] + row[1]) + (row[2] + row[3])) + (row[4] + row[5]);
+    return {queue[QUEUE - 1], queue[QUEUE - 2]};
   endfunction
 
 endmodule
