@@ -39,7 +39,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
 endef
 
-.PHONY: all views synth floorplan pdn gpl place cts grt route droute eco final gds handoff power-sources clock-report check-floorplan check-floorplan-bad check-floorplan-band-bad check-place-bad check-drv eco-hold-test solver-test \
+.PHONY: all views synth floorplan pdn gpl place cts grt route droute eco final gds handoff power-sources clock-report check-floorplan check-floorplan-bad check-floorplan-band-bad check-place-bad check-drv eco-hold-test solver-test backend-test \
 	scan-sim bench early ci ci-bench ci-place signoff reset-sim latency pulse-width regport clean FORCE \
 	check-handoff check-handoff-bad
 FORCE:
@@ -282,11 +282,17 @@ early: build/place/4_place.odb
 # with the floorplan check and the early sign-off run on that database
 ci:
 	$(MAKE) -j3 ci-bench ci-place solver-test
+	$(MAKE) backend-test
 
 # The solver's unit test: schedule constants, generated files, the model's error budget and the RTL against the
 # model at N = 2, 3 and 4 (tests/unit/solver/run.sh)
 solver-test:
 	SOLVER_SCRATCH=build/unit/solver bash tests/unit/solver/run.sh
+
+# The back end's unit test: combiner, interpolator, derotator and demapper against the model on four generated
+# cases, one group of them with saturated combined samples (tests/unit/backend/run.sh)
+backend-test:
+	BUILD_DIR=build/unit/backend sh tests/unit/backend/run.sh
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j 6
 ci-place: build/place/4_gpl.odb check-floorplan-bad check-place-bad eco-hold-test

@@ -482,9 +482,9 @@ Start-up
    register test belongs here, because steps 5 to 8 write every core register that operation needs.
 #. Write THRESHOLD and NOISE. Set NOISE to about one beam's noise power summed over the eight UW samples,
    and never below 2^s of the strongest record, where s is its block exponent. The front end adds NOISE
-   before it shifts each record right by s, so a smaller NOISE vanishes from the record. A beam without
-   signal then makes the burst's covariance as singular as with NOISE at 0, and the burst's weights are
-   meaningless. Full-scale 10-bit samples give s = 8, so a NOISE of 256 or more survives every record.
+   before it shifts each record right by s, so a smaller NOISE vanishes from the record, and the weights then
+   rest on the solver's own load of 8 * 2^s alone, for which the weight solver's error budget is not stated.
+   Full-scale 10-bit samples give s = 8, so a NOISE of 256 or more survives every record.
 #. Write the plan, for each descriptor the even address first and then the odd one.
 #. Write SLOT_LOAD with the number n of the next slot word, as section Slot loads gives.
 #. Write CORE_CONTROL with bit 0 = 1. Slot words that reach the core before this write takes effect open

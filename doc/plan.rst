@@ -82,8 +82,9 @@ start waits in a queue until the solver can take it. A group without a detected 
 Solve
 =====
 
-``bd_solver`` solves (R_k + NOISE I) w_k = h_k for one burst per record, with the covariance in the
-scaled form of the record. This is a least-squares fit of the combined UW to the known UW, so the combined
+``bd_solver`` solves (R_k + NOISE I + 8 * 2^s_k I) w_k = h_k for one burst per record, with the covariance in
+the scaled form of the record; 8 * 2^s_k is the solver's own load of 8 on every diagonal field of the record,
+which keeps the record positive definite after the shift by s_k. This is a least-squares fit of the combined UW to the known UW, so the combined
 sample w_k^H x estimates the transmitted symbol directly. The weights and their shift are scaled so that a
 UW symbol of +-1 +-j comes out of the combiner at about +-256 +-256j (Q8).
 
@@ -148,7 +149,7 @@ Unit              Clock       Job                                               
                               maximum, channel vectors, fractional delay, result bank
 ``bd_covariance`` core        running 8-sample 4x4 covariance, latched per burst at          5,000       20,595
                               its peak, scaling, result bank
-``bd_solver``     core        one burst solve per record with N complex MACs,                9,000       34,128
+``bd_solver``     core        one burst solve per record with N complex MACs,                9,000       42,537
                               overlapped records
 ``bd_combiner``   core        four snapshot read buses, live and spare weights per           7,000       13,308
                               burst, four complex multipliers, adder tree
@@ -163,9 +164,11 @@ Unit              Clock       Job                                               
 total                                                                                       39,000
 ================= =========== ======================================================= ============ ============
 
-The unit syntheses (Booth multipliers, typical library, each unit on its own, ``bd_solver`` at N = 2) are
-those of the unit sections. The whole block synthesizes to 135,013 cells in the flow (run signoff-13), against
-the 39,000 planned, mostly in the solver, the covariance and the combiner. N = 2 gives the smallest solver,
+The unit syntheses (Booth multipliers, typical library, each unit on its own) are those of the unit sections;
+``bd_solver`` at N = 2 is synthesized alone with the flow's own script at ``ss_100C_1v60``, since its lanes'
+full adders map to the kit's full-adder cell only there. The whole block synthesizes to 122,446 cells in the flow
+(116,600 logic cells, buffers and ties aside; run synth-4), against the 39,000 planned, mostly in the solver,
+the covariance and the combiner. N = 2 gives the smallest solver,
 so the planned size is corrected to the measured one rather than met.
 
 Every kit object sits behind a wrapper. ``bd_sram_512x32`` wraps sky130_sram_2kbyte_1rw1r_32x512_8,

@@ -3,7 +3,8 @@
 yosys -import
 source flow/config.tcl
 
-# SYNTH_TOP and SYNTH_OUT let flow/unit_sta.sh synthesize one unit alone with the same script
+# SYNTH_TOP and SYNTH_OUT let flow/unit_sta.sh synthesize one unit alone with the same script, and SYNTH_PARAMS
+# sets its parameters (read_slang -G options, such as "-G N=3")
 if {[info exists env(SYNTH_TOP)]} {
   set design_name $env(SYNTH_TOP)
 }
@@ -26,7 +27,11 @@ foreach master $sram_masters {
 }
 
 # elaborate in the order of design.json
-read_slang --keep-hierarchy --top $design_name {*}$env(RTL_FILES)
+set slang_params {}
+if {[info exists env(SYNTH_PARAMS)]} {
+  set slang_params $env(SYNTH_PARAMS)
+}
+read_slang --keep-hierarchy --top $design_name {*}$slang_params {*}$env(RTL_FILES)
 hierarchy -check -top $design_name
 
 # convert processes

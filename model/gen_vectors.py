@@ -355,9 +355,8 @@ def case_wrap():
 def case_coupled():
     case = Case("coupled", 1808, 40.0,
                 "Groups of four bursts at 40 dB in which the bursts on beams 0 and 1 share one gain vector up to "
-                "a phase, so that the covariance of their records is near-singular and the weight solver's lanes "
-                "saturate. The weights of those bursts separate them poorly; the model and the design must still "
-                "agree word for word.")
+                "a phase, so that the covariance of their records is near-singular. The weights of those bursts "
+                "separate them poorly; the model and the design must still agree word for word.")
     for index in range(12):
         slot = case.add_slot(72, 8, 10, case.random_modulations(range(4)), lags=[0, 0, 1, -1])
         shared = channel.random_gains(case.rng, 0)

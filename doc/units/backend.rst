@@ -296,8 +296,8 @@ Derotation
 Phases are 20-bit words (a full turn is ``2^20``), frequencies are phase steps per symbol in the same unit.
 
 UW estimate. Each UW symbol is multiplied by ``conj(u_i)`` of UW ``k`` (``u = ±1 ± j``, so the product is a
-sum of sign-flipped components) and the eight products are summed in 17 bits, which holds the largest sum
-exactly. The sum is divided by 8 (``>>> 3``) and passed through a vectoring CORDIC: if ``x < 0`` it is negated
+sum of sign-flipped components). Each product is held in 14 bits, since the two flipped parts of a UW symbol can
+add up to 4096 in magnitude, and the eight products are summed in 17 bits, which holds the largest sum exactly. The sum is divided by 8 (``>>> 3``) and passed through a vectoring CORDIC: if ``x < 0`` it is negated
 and the angle starts at half a turn, then 12 steps ``i = 0..11`` with 16-bit angle constants
 ``round(atan(2^-i) 2^16 / 2 pi)``::
 
@@ -554,10 +554,12 @@ the UW halves fails this row (5.5e-2). The row with the loop off keeps the UW ph
 whole payload and shows why the loop is needed. The row at ``|frac| >= 3`` shows the limit of linear
 interpolation, and the row at 0.003 the pull-in beyond the design range.
 
-``tests/unit/backend/run.sh`` builds the four modules with behavioural RAMs and runs six groups (all three
-modulations, P from 6 to 100, ``wshift`` from 11 to 13, an undetected and an absent burst, a nine-sample gap
-in the middle of a group, a group released too late that must be dropped, and sample times that wrap past
-65535). A stand-in for the scheduler and solver posts each group and then writes and announces its bursts in
+``tests/unit/backend/run.sh`` (``make backend-test``, part of ``make ci``) builds the four modules with
+behavioural RAMs and runs seven groups (all three modulations, P from 6 to 100, ``wshift`` from 8 to 13, an
+undetected and an absent burst, a nine-sample gap in the middle of a group, a group released too late that must
+be dropped, sample times that wrap past 65535, and a last group whose weights take each burst's own beam alone
+with a weight shift three smaller, so that its combined samples saturate in part and a UW symbol -1 - j can
+reach the derotator at -2048 in both parts). A stand-in for the scheduler and solver posts each group and then writes and announces its bursts in
 order of start time, one every 14 cycles or more. The script compares every beat with ``demod_burst``, using
 the erasures that the testbench reads from ``comb_erase`` at the combiner's output, and checks the number of
 combined samples per burst, the ``burst_done`` and ``burst_lost`` counts, the LLR FIFO bound and the RAM

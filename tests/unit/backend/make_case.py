@@ -23,8 +23,15 @@ GROUPS = [
     (100, [(1, 40, 1), (2, 45, -2), (3, 38, 3), (3, 40, 0)]),
     (12, [(3, 40, 2), (1, 40, 0), (2, 40, 1), None]),
     (30, [(2, 40, 0), (3, 43, -1), (1, 36, 2), (3, 41, -4)]),
+    (10, [(1, 40, 0), (2, 41, 1), (3, 39, -1), (1, 42, 2)]),
 ]
 DETECTED = {(2, 1): False}
+
+# Groups whose weights take each burst's own beam alone, with a weight shift 3 smaller: the other bursts are not
+# cancelled and the combined samples come out eight times too large, so that some UW symbols saturate and others
+# do not. A UW symbol -1 - j that comes out at -2048 in both parts gives the derotator's largest UW product,
+# 2048 + 2048.
+SATURATED = {6}
 DROPPED = {4}
 GAP_GROUP = 3
 
@@ -95,6 +102,10 @@ def main():
             wshift = 11 + (n + k) % 3
             scale = 1 << (wshift + 1)
             weights = [(round(scale * solution[k][b].real), -round(scale * solution[k][b].imag)) for b in range(4)]
+            if n in SATURATED:
+                wshift -= 3
+                own = channel[k][k]
+                weights = [(round(scale * own.real), round(scale * own.imag)) if b == k else (0, 0) for b in range(4)]
             entries.append({"mod": mod, "start": start & 0xFFFF, "time": start, "frac": frac, "w": weights,
                             "wshift": wshift,
                             "detected": DETECTED.get((n, k), True), "tag": 4 * n + k})
