@@ -127,7 +127,9 @@ Views
 Synthesis
    Yosys reads the RTL with ``read_slang`` in the order of ``design.json`` and keeps every module, so that the units
    keep their names in timing reports and placement. OpenROAD flattens the netlist on reading, with ``/`` between
-   the levels. Multipliers are Booth encoded, carry chains are mapped to Han-Carlson prefix adders, and ABC maps
+   the levels. Multipliers are Booth encoded, carry chains are mapped to Han-Carlson prefix adders, the full adders
+   of the solver lanes' carry-save products are extracted and mapped to ``sky130_fd_sc_hd__fa_1``
+   (``flow/fa_map.v``; ABC would map each to about eight two-input gates, run record Synthesis 4), and ABC maps
    at the slow corner with the project's script ``flow/abc_map.abc``. The script maps with a delay bound
    (``map -D 6000``, in ABC's units), which recovers area on every path that stays within the bound, and then
    buffers and sizes. On the RTL of run signoff-8 this gave 116,203 logic cells against 132,141 with the former
