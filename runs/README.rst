@@ -961,7 +961,9 @@ flow with the stage they reached. Figures come from the reports of the run named
    * - signoff-13b
      - 1240f8a
      - placement (density 0.40, target 1.40, 46% floorplan), tree, global route at five threads; route stage's
-       repair on the global routes; detailed route at fourteen threads under way (247,130 markers after pass 0)
+       repair on the global routes; detailed route at fourteen threads (247,130 markers after pass 0, 184,624
+       after pass 2); its build folder was lost with the machine before it was read again, so whether it
+       converged is not known
      - -0.423 (global routes, after the route stage's repair)
      - -12.6
      - +0.100
@@ -969,3 +971,36 @@ flow with the stage they reached. Figures come from the reports of the run named
      - n/a
      - n/a
      - signoff-13.rst
+   * - synth-4
+     - b70302b
+     - synthesis with the lanes' carry-save products and full-adder cells: 122,446 cells, 116,600 logic cells
+       (size check passed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,110,000 (cells, ``stat``)
+     - synth-4.rst
+   * - bench-37a
+     - b70302b
+     - lock, design, bench (18 of 18, 713.3 kgps), coverage (99.1/97.9%) passed with the extra benches coupled and
+       lone; mutants 25 of 30 (bar 26) and 14 of 20 in control logic
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - signoff/pending
+   * - signoff-14
+     - b70302b
+     - placement, tree, global route at eight threads; route stage's repair on the global routes; detailed route
+       at fourteen threads, 25,255 markers after pass 8 (still running at the commit of this row)
+     - -0.598 (global routes, after the route stage's repair)
+     - -19.5
+     - +0.100
+     - 34 first, 59 final
+     - n/a
+     - 3,323,117 (cells, after the global-route stage)
+     - signoff-14.rst

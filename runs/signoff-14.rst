@@ -60,3 +60,34 @@ At the end of the global-route stage the worst paths run from a lane's accumulat
 shift into the register file's write multiplexer (``u_solver/complex_re``), where the last gate, an ``a21oi_1``,
 drives 0.097 pF with a 3.13 ns slew; the global route after the repair lengthened that net. The launch clock is
 0.41 ns later than the capture clock on that path. The route stage repairs again on the final global routes.
+
+Route stage
+-----------
+
+``make route THREADS=8 ROUTE_THREADS=14``, started 00:09 UTC. Figures from ``build/route/route.log``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - signoff-13b
+     - signoff-14
+   * - repair on the final global routes: clk_core WNS, TNS, failing; clk_dec; hold
+     - -0.423, -12.6, 81; +0.018; +0.100
+     - -0.598, -19.5, 67 (worst ``u_correlator/metric[1][7]``); +0.309; +0.100 (1,727 s)
+   * - antenna nets on the global routes, before and after repair
+     - 2,498, 1
+     - 2,261, 5
+   * - detailed route, router markers after passes 0 to 8 (signoff-10 for comparison: 160,324 106,923 100,979
+       31,060 13,431 7,533 5,877 4,443 3,251)
+     - 247,130 194,119 184,624 after passes 0 to 2, then not known
+     - 185,626 135,465 126,858 57,203 40,849 35,370 31,937 29,147 25,255 (passes from 6 to 22 minutes)
+
+The router's report after pass 4 (``build/route/reports/drc.rpt-4.rpt``, 17,899 markers: met1 shorts 7,210, met1
+spacing 4,805, met2 spacing 2,362, met2 shorts 2,105) puts 15,290 of them in the 600 by 600 um square at x = 2,000
+to 2,600 um, y = 400 to 1,000 um, and 32,759 of its 34,333 net references are ``u_solver`` nets; only 149 name a
+lane net. The markers therefore lie on the solver's nets outside the lanes, whose register file and its read
+and write multiplexers make up most of that logic (as signoff-13 found for its overflow), and hardly on the
+lanes' full-adder trees; which nets they are has not been read further. Whether the passes from 9 to 12 clean it is not known at the commit
+of this record: the route converges far more slowly than signoff-10's, and with 25,255 markers after pass 8 it is
+not expected to end clean. No ECO, final views or sign-off run exist for this layout.
