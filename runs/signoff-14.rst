@@ -5,7 +5,7 @@ Commit b70302b: the 18-bit solver with its scan unit of 49ee8c2 and its diagonal
 14-bit UW products (da732d7), the lanes' carry-save products with full-adder cells (b70302b), and the sample-time
 wrap, group slot and crossing mends of 420ff03. The flow settings are those of signoff-13b (placement density
 0.40, routability target 1.40, the floorplan at 46%). The synthesized netlist of the later head (a676b64, whose
-``flow/synth.tcl`` only gained the unused ``SYNTH_PARAMS``) is byte for byte the same. Checkout ``/work/wtA``,
+``flow/synth.tcl`` only gained the unused ``SYNTH_PARAMS``) is byte for byte the same. A checkout of b70302b ran
 ``make grt THREADS=8`` from an empty build folder, then ``make route THREADS=8 ROUTE_THREADS=14``. Figures come
 from ``build/place/place.log``, ``build/cts/cts.log`` and ``build/route/grt.log``.
 
