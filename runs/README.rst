@@ -996,7 +996,7 @@ flow with the stage they reached. Figures come from the reports of the run named
    * - signoff-14
      - b70302b
      - placement, tree, global route at eight threads; route stage's repair on the global routes; detailed route
-       at fourteen threads, 25,255 markers after pass 8 (still running at the commit of this row)
+       at fourteen threads, 20,911 markers after pass 9 (still running at the commit of this row)
      - -0.598 (global routes, after the route stage's repair)
      - -19.5
      - +0.100

@@ -78,16 +78,16 @@ Route stage
    * - antenna nets on the global routes, before and after repair
      - 2,498, 1
      - 2,261, 5
-   * - detailed route, router markers after passes 0 to 8 (signoff-10 for comparison: 160,324 106,923 100,979
-       31,060 13,431 7,533 5,877 4,443 3,251)
+   * - detailed route, router markers after passes 0 to 9 (signoff-10 for comparison: 160,324 106,923 100,979
+       31,060 13,431 7,533 5,877 4,443 3,251 2,355)
      - 247,130 194,119 184,624 after passes 0 to 2, then not known
-     - 185,626 135,465 126,858 57,203 40,849 35,370 31,937 29,147 25,255 (passes from 6 to 22 minutes)
+     - 185,626 135,465 126,858 57,203 40,849 35,370 31,937 29,147 25,255 20,911 (passes from 6 to 22 minutes)
 
 The router's report after pass 4 (``build/route/reports/drc.rpt-4.rpt``, 17,899 markers: met1 shorts 7,210, met1
 spacing 4,805, met2 spacing 2,362, met2 shorts 2,105) puts 15,290 of them in the 600 by 600 um square at x = 2,000
 to 2,600 um, y = 400 to 1,000 um, and 32,759 of its 34,333 net references are ``u_solver`` nets; only 149 name a
 lane net. The markers therefore lie on the solver's nets outside the lanes, whose register file and its read
 and write multiplexers make up most of that logic (as signoff-13 found for its overflow), and hardly on the
-lanes' full-adder trees; which nets they are has not been read further. Whether the passes from 9 to 12 clean it is not known at the commit
-of this record: the route converges far more slowly than signoff-10's, and with 25,255 markers after pass 8 it is
+lanes' full-adder trees; which nets they are has not been read further. Whether the passes from 10 to 12 clean it is not known at the commit
+of this record: the route converges far more slowly than signoff-10's, and with 20,911 markers after pass 9 it is
 not expected to end clean. No ECO, final views or sign-off run exist for this layout.
